@@ -1,0 +1,229 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst          Ports, registers and reset behaviour of bfjd
+.. -----------------------------------------------------------------------------
+
+==========================
+Aytosa-BFJD interface
+==========================
+
+1 Ports
+=======
+
+Every stream port is AXI4-Stream on ``core_clk``. The AXI4-Lite slave is on
+``cfg_clk``. Each input is registered in its first flop and each output leaves
+a flop. Signed fields are two's complement. The table lists every port of the
+top module ``bfjd``.
+
+=====================  =====  =====  ==========================================================
+Port                   Dir    Width  Content
+=====================  =====  =====  ==========================================================
+``core_clk``           in     1      Core clock, 78 MHz
+``core_rst_n``         in     1      Core reset, active low, asynchronous assertion
+``cfg_clk``            in     1      Configuration clock, ``core_clk`` divided by 2, rising edges aligned
+``cfg_rst_n``          in     1      Configuration reset, active low, asynchronous assertion
+``ant_tvalid``         in     1      Antenna chip valid
+``ant_tdata``          in     160    Antenna ``a`` (0 to 7): I at ``[20a+9:20a]``, Q at ``[20a+19:20a+10]``
+``ant_tuser``          in     3      ``[0]`` first chip of a field, ``[1]`` field (0 = DF1, 1 = DF2), ``[2]`` slot parity
+``chest_tvalid``       in     1      Channel estimate valid
+``chest_tready``       out    1      Channel estimate accepted
+``chest_tdata``        in     24     I at ``[11:0]``, Q at ``[23:12]``
+``chest_tuser``        in     11     ``[2:0]`` antenna, ``[6:3]`` tap, ``[9:7]`` user, ``[10]`` slot parity
+``chest_tlast``        in     1      Last estimate of a user
+``wgt_tvalid``         out    1      Weight valid
+``wgt_tready``         in     1      Weight accepted by the downlink beamformer
+``wgt_tdata``          out    20     I at ``[9:0]``, Q at ``[19:10]``
+``wgt_tuser``          out    6      ``[2:0]`` antenna, ``[5:3]`` user
+``wgt_tlast``          out    1      Antenna 7 of a user's weight vector
+``sym_tvalid``         out    1      Soft symbol valid
+``sym_tready``         in     1      Soft symbol accepted
+``sym_tdata``          out    32     I at ``[15:0]``, Q at ``[31:16]``
+``sym_tuser``          out    10     ``[4:0]`` symbol, ``[7:5]`` user, ``[8]`` field, ``[9]`` flag
+``sym_tlast``          out    1      Last symbol of a field
+``axil_awvalid``       in     1      Write address valid
+``axil_awready``       out    1      Write address ready
+``axil_awaddr``        in     12     Write byte address
+``axil_wvalid``        in     1      Write data valid
+``axil_wready``        out    1      Write data ready
+``axil_wdata``         in     32     Write data
+``axil_wstrb``         in     4      Write byte strobes
+``axil_bvalid``        out    1      Write response valid
+``axil_bready``        in     1      Write response ready
+``axil_bresp``         out    2      Write response
+``axil_arvalid``       in     1      Read address valid
+``axil_arready``       out    1      Read address ready
+``axil_araddr``        in     12     Read byte address
+``axil_rvalid``        out    1      Read data valid
+``axil_rready``        in     1      Read data ready
+``axil_rdata``         out    32     Read data
+``axil_rresp``         out    2      Read response
+``scan_in``            in     17     Scan chain inputs, chain 16 on ``cfg_clk``
+``scan_out``           out    17     Scan chain outputs
+``scan_en``            in     1      Scan shift enable
+``test_mode``          in     1      Test mode: resets bypassed to their ports, clock gates open
+=====================  =====  =====  ==========================================================
+
+The scan ports are declared in the RTL. Their outputs are driven low until scan
+stitching connects the chains after placement. ``scan_en`` and ``test_mode``
+must be held low in functional operation.
+
+2 Stream framing
+================
+
+2.1 Antenna chips (``ant_``)
+----------------------------
+
+A data field is 352 beats. The first beat of a field has ``ant_tuser[0]`` set.
+The first beat of DF1 (``ant_tuser[1:0]`` = ``01``) starts a slot and defines
+the slot time T. Beats of one field follow each other at least 8 cycles apart.
+At the TD-SCDMA chip rate they are 60 or 61 cycles apart. The midamble and the
+guard period carry no beats. There is no ``ant_tready``. A beat is ignored
+while the core domain is in reset, during the weight initialization after a
+core reset, and while the core is not running (section 5).
+
+2.2 Channel estimates (``chest_``)
+----------------------------------
+
+Estimates are taken one user at a time, in user order, by ``chest_tready``. A
+user's set is 128 beats, one for each antenna and tap, in any order. The
+estimate is written at the antenna and tap that ``chest_tuser`` gives, and the
+beat with ``chest_tlast`` set ends the user's set. A beat whose slot parity is
+not the parity of the slot being served, or whose user is not the user being
+loaded, is accepted and discarded. ``chest_tready`` is low while the core is in
+reset, during weight initialization, and while no user is being loaded.
+
+2.3 Weights (``wgt_``)
+----------------------
+
+After the power iteration of a user, its 8 weights leave as one packet, antenna
+0 first, ``wgt_tlast`` on antenna 7. The packet is held in an 8-entry buffer.
+``wgt_`` never stalls the block: if the buffer still holds an unsent packet
+when the next user's vector is ready, the new vector is dropped whole and
+counted in ``DROPPED_WEIGHTS``. A packet in progress is never cut.
+
+2.4 Soft symbols (``sym_``)
+---------------------------
+
+Back substitution solves a field from symbol 21 down to symbol 0. Each symbol
+block leaves as soon as it is solved, users 0 to K-1 in order, with
+``sym_tlast`` on user K-1 of symbol 0. ``sym_tuser[9]`` is set for every symbol
+of a flagged field (section 4 of the specification). ``sym_tready`` low holds
+back the substitution. When the matched filter of the next field must start, a
+field that has not been sent whole is abandoned, and every symbol of it that has
+not left is counted in ``DROPPED_SYMBOLS``. The consumer therefore must accept
+a field's symbols within its substitution window.
+
+2.5 AXI4-Lite
+-------------
+
+The slave takes one write and one read at a time. ``axil_awready`` and
+``axil_wready`` are asserted together, for one cycle, once both valid signals
+are high and no write response is pending. The response follows in the next
+cycle. A read address is accepted when no read data is pending, and the data
+follows in the next cycle. A read and a write of the same register in the same
+cycle are independent: the read returns the value before the write. Byte
+strobes apply to every writable register. An unmapped address answers SLVERR
+(``2'b10``) and reads as zero. Read-only registers ignore writes and answer
+OKAY.
+
+3 Registers
+===========
+
+The configuration registers are on ``cfg_clk`` and are read by the core only at
+a slot start, and only while ``COMMIT`` is set. The status registers are kept by
+the core and sampled on ``cfg_clk`` at a read. The table lists every register.
+
+=======  ==================  ======  ============  =========================================================
+Offset   Name                Access  Reset         Fields
+=======  ==================  ======  ============  =========================================================
+0x000    ``CONTROL``         RW      0x00000000    ``[0]`` COMMIT: configuration valid, the core runs slots
+0x004    ``USERS``           RW      0x00000008    ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
+0x008    ``ITERATIONS``      RW      0x00000008    ``[3:0]`` power-iteration steps. A write of 0 stores 1
+0x00C    ``BEAM_SHIFT``      RW      0x88888888    ``[4b+3:4b]`` combiner shift s_b of beam b
+0x010    ``CHANNEL_SHIFT``   RW      0x00000014    ``[4:0]`` effective-channel shift S_G
+0x020+4k ``CODE_k``          RW      0x00000000    ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
+0x100    ``STATUS``          RO      see fields    ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
+0x104    ``SLOT_COUNT``      RO      0x00000000    slots started while running (wraps)
+0x108    ``LATE_ESTIMATES``  RO      0x00000000    ``[15:0]`` slots whose estimates were late (saturates)
+0x10C    ``LATE_FILTER``     RO      0x00000000    ``[15:0]`` fields whose matched filter started late (saturates)
+0x110    ``DROPPED_SYMBOLS`` RO      0x00000000    ``[15:0]`` symbols dropped (saturates)
+0x114    ``DROPPED_WEIGHTS`` RO      0x00000000    ``[15:0]`` weight vectors dropped (saturates)
+0x118    ``SLOT_BUSY``       RO      0x00000000    ``[15:0]`` lane-busy cycles of the last finished slot
+0x11C    ``SLOT_BUSY_MAX``   RO      0x00000000    ``[15:0]`` largest ``SLOT_BUSY`` since reset
+=======  ==================  ======  ============  =========================================================
+
+``MAX_USERS`` is the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
+and 5 lanes (specification, section 6). Software writes every configuration
+register first and ``COMMIT`` last. To change a running configuration it
+clears ``COMMIT``, writes the registers, and sets ``COMMIT`` again. Counter
+registers are 16 bits wide and read zero above bit 15.
+
+4 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer on its own clock. In test mode (``test_mode`` = 1) each
+synchronized reset is bypassed to its port.
+
+========================  ========================================================================
+Event                     Outcome
+========================  ========================================================================
+``cfg_rst_n`` alone       The AXI4-Lite slave and every configuration register return to their reset
+                          values, which clears ``COMMIT``. Outstanding AXI4-Lite transfers are lost.
+                          The core finishes the detection of any field in progress with its own copy
+                          of the configuration, then idles at the next slot start.
+``core_rst_n`` alone      Every stream port stops: ``chest_tready``, ``wgt_tvalid`` and ``sym_tvalid``
+                          are low and ``ant_`` beats are ignored. Status registers read their reset
+                          values. Configuration registers keep their contents.
+End of a core reset       The block writes unit beams (weight 256 + 0j on antenna k of beam k) into
+                          both weight sets. No port accepts a transfer until this is done (128 cycles).
+                          The block then synchronizes (section 5) and flags the symbols of its first
+                          processed slot.
+========================  ========================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+ready signals are low during a cfg reset. An access in the first cycle after a
+reset ends is served normally: on AXI4-Lite it is accepted in that cycle, on
+``chest_`` it waits for ``chest_tready``, and an ``ant_`` beat in the first
+cycle after a core reset is ignored because the weight initialization is still
+running.
+
+5 Running, idling and synchronization
+======================================
+
+At each slot start the core samples ``COMMIT``. If it is set, the shadow
+registers load the configuration and the slot runs. If it is clear, the core
+idles for that slot: it pulls no estimates, sends no weights and starts no
+field. Work that belongs to an earlier slot (the matched filter, substitution
+and symbols of the previous DF2) still finishes with the detector's own copy of
+the configuration.
+
+After a core reset and after any idle slot the block synchronizes before it
+serves a slot. It accepts and discards every estimate until cycle 27,000 of one
+complete slot, then serves the next slot. Estimates left over from before the
+idle period cannot then be taken for the current slot, whatever their parity.
+The first slot served after a core reset, and after synchronization, has its
+symbols flagged.
+
+6 Concurrent requests
+=====================
+
+The table lists every case in which two requests meet on one address or
+resource, with its outcome.
+
+=========================================  =================================================================
+Case                                       Outcome
+=========================================  =================================================================
+AXI4-Lite read and write, same register    The read returns the value before the write
+Write to a configuration register while    Takes effect at the next slot start at which ``COMMIT`` is set
+running
+``COMMIT`` cleared during a slot           The slot in progress finishes. The next slot is idle
+Combiner write and matched-filter read,    Both are served in the same slot order. The write waits in a
+same data-field macro                      4-word queue and takes the port when the queue is full
+Estimate of the wrong slot parity          Accepted and discarded
+Estimates incomplete at cycle 27,000       The users not yet served keep their weights and effective channels
+                                           from the last slot that served them. The slot is flagged and
+                                           counted in ``LATE_ESTIMATES``
+New weight vector while ``wgt_`` busy      The new vector is dropped and counted
+Next field's matched filter due while a    The rest of the field is dropped and counted
+field's symbols are held back
+=========================================  =================================================================

@@ -1,0 +1,435 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst      Function, formats and schedule of bfjd
+.. -----------------------------------------------------------------------------
+
+==============================
+Aytosa-BFJD specification
+==============================
+
+1 Design
+========
+
+Aytosa-BFJD is the uplink smart-antenna beamformer and joint detector of one
+TD-SCDMA carrier. The chip holds three copies, one per carrier, so the block is
+built as one flat hard macro, ``bfjd``, in sky130hd with six SRAM macros. It
+serves 8 antennas and up to 8 users a timeslot.
+
+A slot is 864 chips at 1.28 Mcps, or 52,650 cycles of ``core_clk`` at 78 MHz.
+It holds DF1 (352 chips), the midamble (144), DF2 (352) and the guard period
+(16). The spreading factor is Q = 16, so a field carries 22 symbols a user. The
+channel window is W = 16 taps, and the composite response of a user (code
+convolved with channel) has 31 taps.
+
+The block works in four steps:
+
+1. The covariance unit accumulates each user's 8 x 8 spatial covariance from
+   the channel estimates.
+2. The power-iteration unit takes the principal eigenvector of the covariance,
+   renormalized in block floating point at each step, as the user's weights.
+3. The combiner forms 8 beams from the 8 antennas with the current weights.
+4. The joint detector solves the zero-forcing block linear equalizer over the
+   beams by block Cholesky from the leading block rows, then forward and back
+   substitution.
+
+Covariance, iteration and detection share ``LANES`` complex multiply-accumulate
+lanes under one sequencer. The combiner has its own lanes. ``LANES`` is 4
+(section 6 derives it and the user count it serves).
+
+2 Clocking and reset
+====================
+
+``core_clk`` (12.82 ns) and ``cfg_clk`` (25.64 ns) enter as ports. ``cfg_clk``
+is ``core_clk`` divided by two at the chip level, with rising edges aligned, so
+every path between them is timed as a synchronous path. The ``cfg_clk`` tree is
+balanced to the ``core_clk`` insertion delay. There is no asynchronous clock.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. Configuration registers take the synchronized
+cfg reset, so every change they make is timed against ``core_clk``. The core
+reads configuration only through shadow registers loaded at a slot start while
+``COMMIT`` is set. The outcome of each reset alone is given in the interface
+description, section 4.
+
+3 Number formats and arithmetic
+===============================
+
+This section is the bit-true definition of the block. The reference model and
+the RTL both follow it exactly.
+
+3.1 Notation
+------------
+
+Every value is a two's complement integer. A complex value has a real and an
+imaginary part of the same width, written (re, im). Products and sums are exact
+unless a rounding is written. A 40-bit accumulator wraps at 40 bits, which no
+stated format reaches.
+
+====================  ==================================================================
+Operator              Definition
+====================  ==================================================================
+``rnd(x, s)``         ``x`` for s = 0, else ``floor((x + 2^(s-1)) / 2^s)`` (round half up)
+``sat_n(x)``          ``x`` limited to [-(2^(n-1) - 1), 2^(n-1) - 1], for each part
+``conj(x)``           (re, -im)
+``x * j``             (-im, re)
+``bitlen(x)``         bits of the unsigned value x > 0 (``bitlen(1)`` = 1), 0 for x = 0
+====================  ==================================================================
+
+Rounding and saturation act on the real and imaginary parts separately.
+
+3.2 Inputs
+----------
+
+==========================  =========  ====================================================
+Value                       Format     Source
+==========================  =========  ====================================================
+Antenna chip x_a[c]         10-bit     ``ant_tdata``, antenna a, chip c of a field
+Channel estimate h_k[a][w]  12-bit     ``chest_tdata``, user k, antenna a, tap w
+Code chip s_k[q]            +1,+j,-1,-j  ``CODE_k``, q = 0 ... 15
+Shifts s_b, S_G             4, 5 bits  ``BEAM_SHIFT``, ``CHANNEL_SHIFT``
+==========================  =========  ====================================================
+
+3.3 Combiner
+------------
+
+For each chip c and beam b, with the current weights w_b[a] (10-bit):
+
+    y_b = sum over a of conj(w_b[a]) * x_a[c]                  (24-bit, exact)
+
+    Y_b[c] = sat_8(rnd(y_b, s_b))                              (8-bit)
+
+The rounding is round half up, followed by saturation to [-127, 127]. The
+combiner rounds in this one place only, with one rounder for I and one for Q.
+
+3.4 Covariance
+--------------
+
+For user k, with i, j = 0 ... 7, all 64 entries computed:
+
+    R[i][j] = sum over w = 0 ... 15 of h_k[i][w] * conj(h_k[j][w])   (exact)
+
+    R16[i][j] = sat_16(rnd(R[i][j], 12))
+
+3.5 Power iteration
+-------------------
+
+The start vector is the user's current weight vector, v[a] = w_k[a] * 2^6. Each
+of ``ITERATIONS`` steps is:
+
+    u[i] = sum over j of R16[i][j] * v[j]                      (40-bit accumulator)
+
+then the normalize, in one cycle:
+
+* If every part of every u[i] is zero, v = 2^14 (real) at antenna d and 0
+  elsewhere, where d is the antenna of the largest R16[d][d].re, the lowest such
+  index on a tie.
+* Otherwise let n be the smallest, over the 16 parts, of the number of leading
+  bits equal to the sign bit in the 40-bit word, minus one. Then
+  v[i] = floor(u[i] * 2^(n - 24)) for each part, which is bits [39:24] of u[i]
+  shifted left by n.
+
+The new weights are w_k[a] = sat_10(rnd(v[a], 6)).
+
+3.6 Effective channels
+----------------------
+
+With the current weights of every beam b (the weights that the combiner uses in
+the same slot) and t_b = max(0, S_G - s_b):
+
+    g[b][w] = sum over a of conj(w_b[a]) * h_k[a][w]           (exact)
+
+    G_k[b][w] = sat_8(rnd(g[b][w], t_b))
+
+Beam b's effective channel is scaled up by 2^(s_b) relative to a common scale,
+which matches the 2^(-s_b) of its chips, so every beam enters the matched
+filter at one scale.
+
+3.7 Composite response (code unit)
+----------------------------------
+
+For user k, beam b and n = 0 ... 30:
+
+    c_kb[n] = sum over q = 0 ... 15, 0 <= n - q <= 15, of s_k[q] * G_k[b][n - q]
+
+The result fits 12 bits (16 x 127). A code chip multiplies by sign and swap.
+
+3.8 Matched filter
+------------------
+
+For field f, user k, symbol m = 0 ... 21 and beam pair p = 0 ... 3, with
+n_max = min(30, 351 - 16m):
+
+    P[k][m][p] = sum over b in {2p, 2p+1}, n = 0 ... n_max, of conj(c_kb[n]) * Y_b[16m + n]
+
+    Z[k][m] = 0, then for p = 0, 1, 2, 3 in turn:  Z[k][m] = sat_16(Z[k][m] + rnd(P[k][m][p], 8))
+
+The last symbol uses only the 16 chips that the field holds.
+
+3.9 Gram blocks and block exponent
+----------------------------------
+
+With the slot's composite responses, for users k, l < K:
+
+    T0[k][l]  = sum over b, n = 0 ... 30 of conj(c_kb[n]) * c_lb[n]           (k <= l)
+
+    T0L[k][l] = sum over b, n = 0 ... 15 of conj(c_kb[n]) * c_lb[n]           (k <= l)
+
+    T1[k][l]  = sum over b, n = 0 ... 14 of conj(c_kb[n]) * c_lb[n + 16]      (all k, l)
+
+T0 is the diagonal block of the matched filter's Gram matrix, T1 the block
+below it (row block m+1, column block m), and T0L the diagonal block of the
+last symbol, which has only 16 chips. Only the upper half of T0 and T0L is
+computed. An entry below the diagonal is the conjugate of its mirror.
+
+The block exponent E is derived from the diagonal of T0 before any Gram entry
+is stored:
+
+    E = min(15, max(0, bitlen(max over k of T0[k][k].re) - 15))
+
+It spans 16 places and is held for the slot. Every stored Gram entry is
+sat_16(rnd(x, E)).
+
+3.10 Block Cholesky
+-------------------
+
+The Gram matrix of a field is block tridiagonal with T0 on the diagonal (T0L
+for the last block), T1 below it and T1^H above it. It is factored as L L^H,
+with lower-triangular diagonal blocks D and full sub-diagonal blocks B. Only
+three leading block rows are factored, and the third is reused for every later
+block, except the last diagonal block:
+
+=============  ====================  =================================
+Block row m    Diagonal block        Sub-diagonal block
+=============  ====================  =================================
+0              D0 from T0            none
+1              D1 from T0, B1        B1 from T1, D0
+2 ... 20       D2 from T0, B2        B2 from T1, D1
+21             DL from T0L, B2       B2
+=============  ====================  =================================
+
+Entries of D and B are 16-bit, scaled by 2^15, and a reciprocal pivot r is
+scaled by 2^11. A diagonal block D with
+sub-diagonal block B (none for D0) and Gram block M is computed column by
+column, j = 0 ... K-1:
+
+    d_j = M[j][j].re * 2^15 - sum over k < K of |B[j][k]|^2 - sum over k < j of |D[j][k]|^2
+
+    r_j = rsqrt(d_j)                                         (section 3.11)
+
+and for each row i > j:
+
+    num = M[i][j] * 2^15 - sum over k < K of B[i][k] * conj(B[j][k]) - sum over k < j of D[i][k] * conj(D[j][k])
+
+    D[i][j] = sat_16(rnd(sat_16(rnd(num, 15)) * r_j, 11))
+
+M[i][j] below the diagonal is conj(M[j][i]). Each sum is one 40-bit
+accumulation with no rounding inside it. The diagonal entries of D are not
+needed: the diagonal word holds r_j instead.
+
+A sub-diagonal block B from T1 and the diagonal block D above it is computed
+column by column, j = 0 ... K-1, every row i:
+
+    num = T1[i][j] * 2^15 - sum over k < j of B[i][k] * conj(D[j][k])
+
+    B[i][j] = sat_16(rnd(sat_16(rnd(num, 15)) * r_j, 11))
+
+The pivot path, from the accumulator that holds d_j to the first multiply by
+r_j, takes at most 8 cycles. The base design uses 7.
+
+3.11 Reciprocal square root
+---------------------------
+
+r = rsqrt(d) gives 2^26 / sqrt(d), limited to 32,767 so that it is a positive
+16-bit operand of a lane:
+
+1. If d <= 0, r = 0.
+2. Let q = ceil((bitlen(d) - 30) / 2), and m = floor(d * 4^(-q)), so that
+   2^28 <= m < 2^30.
+3. Seed: i = floor(m / 2^24) (16 ... 63), Y0 = SEED[i] =
+   round(2^14 / sqrt((i + 0.5) / 64)), rounded half up.
+4. Newton step, truncating each shift:
+   M16 = floor(m / 2^14), S = floor(Y0 * Y0 / 2^14),
+   P = floor(S * M16 / 2^16), Y1 = floor(Y0 * (3 * 2^14 - P) / 2^15).
+5. r = floor(Y1 / 2^(q + 3)) if q + 3 >= 0, else Y1 * 2^(-(q + 3)),
+   limited to 32,767.
+
+3.12 Substitution
+-----------------
+
+Let Z_m be the matched-filter values of symbol block m (16-bit, one per user),
+D_m and r_m the diagonal block of row m (D0, D1, D2 ... D2, DL) and B_m its
+sub-diagonal block (B1 for m = 1, B2 for m >= 2).
+
+Forward, m = 0 ... 21, i = 0 ... K-1:
+
+    num = Z_m[i] * 2^15 - sum over k of B_m[i][k] * y_(m-1)[k] - sum over k < i of D_m[i][k] * y_m[k]
+
+    y_m[i] = sat_16(rnd(sat_16(rnd(num, 15)) * r_m,i, 11))
+
+Back, m = 21 ... 0, i = K-1 ... 0:
+
+    num = y_m[i] * 2^15 - sum over k > i of conj(D_m[k][i]) * x_m[k] - sum over k of conj(B_(m+1)[k][i]) * x_(m+1)[k]
+
+    x_m[i] = sat_16(rnd(sat_16(rnd(num, 15)) * r_m,i, 11))
+
+The B terms are left out for m = 0 (forward) and m = 21 (back). The soft symbol
+of user i in symbol m is x_m[i], sent as 16-bit I and Q.
+
+3.13 Weights out
+----------------
+
+The weights of user k leave on ``wgt_`` as w_k[a] (10-bit I and Q) as soon as
+its power iteration ends.
+
+4 Flags
+=======
+
+``sym_tuser[9]`` is set on every symbol of a field when any of these holds:
+
+* the field belongs to the first slot served after a core reset or after
+  synchronization,
+* the slot's estimates were late (not every user served by cycle 27,000),
+* the field's matched filter started after its deadline (section 7).
+
+5 Memories
+==========
+
+Every macro is a sky130 OpenRAM 1rw1r macro used on port 0 only, with port 1
+tied inactive (``csb1`` high). Each sits behind a wrapper that owns the tie-offs,
+an input register for address, data and controls beside the macro, and the
+capture register for read data. Read data leaves the macro 0.4 to 0.5 ns after
+the falling edge (typical view), is captured at the next rising edge beside the
+macro, and crosses to the lanes in the following cycle. The table lists the
+macros.
+
+==========  ==================================  ===========================================
+Instance    Cell                                Contents
+==========  ==================================  ===========================================
+``u_cov``   sky130_sram_2kbyte_1rw1r_32x512_8   covariances, then effective channels
+``u_wgt``   sky130_sram_1kbyte_1rw1r_32x256_8   two weight sets, one user's estimates
+``u_df0``   sky130_sram_2kbyte_1rw1r_32x512_8   data field, physical words 0 ... 511
+``u_df1``   sky130_sram_2kbyte_1rw1r_32x512_8   data field, physical words 512 ... 1,023
+``u_df2``   sky130_sram_2kbyte_1rw1r_32x512_8   data field 1,024 ... 1,407, then spare words
+``u_chol``  sky130_sram_2kbyte_1rw1r_32x512_8   matched filter, Gram and Cholesky words
+==========  ==================================  ===========================================
+
+5.1 Word formats
+----------------
+
+The table gives the layout of a 32-bit word for each kind of value.
+
+======================  =========================================================
+Kind                    Layout
+======================  =========================================================
+16-bit complex          re at ``[15:0]``, im at ``[31:16]``
+10- and 12-bit complex  sign-extended to 16 bits, as above
+Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``; second re ``[23:16]``, im ``[31:24]``
+Reciprocal pivot        r at ``[15:0]``, zero above
+======================  =========================================================
+
+5.2 Word maps
+-------------
+
+``u_cov`` holds 64 words a user at 64k. During covariance and iteration word
+64k + 8i + j is R16[i][j]. Once the user's iteration ends, word 64k + 8b + w/2
+holds effective-channel taps w and w+1 (w even) of beam b.
+
+``u_wgt`` holds two weight sets and the estimates of the user being served:
+
+==========  ===========================================================
+Words       Contents
+==========  ===========================================================
+0 ... 63    weight set 0, word 8k + a is w_k[a]
+64 ... 127  weight set 1, word 64 + 8k + a
+128 ... 255 estimates of the user being served, word 128 + 8w + a is h[a][w]
+==========  ===========================================================
+
+Each user has its own set select bit. At the end of DF2 of a slot the select
+bit of every user whose weights were computed in that slot is toggled, so the
+new weights become current. The select bit of a user not served stays, so its
+current weights are kept.
+
+The data field uses 1,408 of the 1,536 words of ``u_df0`` to ``u_df2``. Chip c
+of beam pair p (beams 2p and 2p+1) has logical address L = 4c + p. L = 1,407
+always maps to physical word 1,407. Every other L maps to (L x S) mod 1,407,
+where S starts at 1 after a core reset and is multiplied by 4 (mod 1,407) for
+each new field. The matched filter reads a field beam pair by beam pair, so
+the k-th word it releases (k = 352p + c) is the physical word that the next
+field writes k-th. Physical words 1,408 to 1,535 are spare. Words 1,408 to
+1,443 hold T0L, then DL in place.
+
+``u_chol`` holds 512 words, counted here word by word:
+
+=============  =====  ==========================================================
+Words          Count  Contents
+=============  =====  ==========================================================
+0 ... 175      176    Z[k][m] of one field at 8m + k, overwritten by y in place
+176 ... 211    36     T0, upper half, row by row (k <= l)
+212 ... 275    64     T1, word 212 + 8k + l
+276 ... 311    36     D0, lower half row by row, r_j in the diagonal words
+312 ... 375    64     B1, word 312 + 8i + j
+376 ... 411    36     D1
+412 ... 475    64     B2
+476 ... 511    36     D2
+=============  =====  ==========================================================
+
+A half-stored block of K users uses the first K(K+1)/2 of its 36 words, in row
+order. The spare data-field words hold T0L (36 words, upper half) and then DL
+(36 words, lower half with r_j on the diagonal), written in place.
+
+6 Lanes, slot schedule and user count
+=====================================
+
+A lane is one complex multiply-accumulate: two 16-bit complex operands, either
+of them conjugated, the product added to or subtracted from one of two 40-bit
+accumulators, one product a cycle. Radix-4 Booth partial products of both
+products of each real output go into one carry-save tree. Each lane has a code
+unit that forms c_kb[n] one tap a cycle from 16 resident effective-channel taps
+(section 3.7). A shared code unit forms the row user's composite response for
+the Gram.
+
+The slot's tasks and their complex multiply-accumulates at 8 users are listed
+below. Times count from the first chip of DF1 (T) and are nominal: each task
+starts when its inputs and the lanes are free.
+
+=================  ======================================================  ==========
+Cycles from T      Task                                                    MACs
+=================  ======================================================  ==========
+-975 to 9,950      matched filter of the previous slot's DF2               42,688
+9,950 to 12,100    forward and back substitution of the previous DF2       about 4,400
+12,400 to 22,400   per user: estimates, covariance, iteration, channels   20,480
+22,400 to 33,350   matched filter of DF1                                   42,688
+33,350 to 43,000   Gram blocks and block Cholesky                          about 23,000
+43,000 to 45,150   forward and back substitution of DF1                    about 4,400
+=================  ======================================================  ==========
+
+With L lanes, the work of a slot at K users is about 20,000 K / L cycles of
+multiply-accumulates, plus the substitution loops and tap loads. The locked
+goal holds the busy cycles of the worst slot to 52,650. Four lanes serve 8
+users. Three lanes serve 6 users: at 8 users their slot would need about
+57,000 cycles. Five lanes also serve 8, the limit of the code set. ``LANES`` is
+4, and ``MAX_USERS`` is 6 for 3 lanes and 8 otherwise.
+
+7 Matched-filter order and deadlines
+====================================
+
+A field's matched filter reads the field beam pair by beam pair (p = 0 ... 3).
+Within a pair it works in groups of at most 8 symbols. For each group it
+finishes both beams and every user before it moves on, so every chip word of
+the group is read for the last time before the next group starts. Chips 0 to
+128(g+1) - 1 of a pair are released when group g ends. This keeps the reader
+ahead of the next field's writer, which reaches the pair's word k only at chip
+k / 4 of the new field.
+
+The matched filter of DF1 must start before the first chip of DF2, and that of
+DF2 before the first chip of the next DF1. A later start is counted in
+``LATE_FILTER`` and flags the field.
+
+8 Late changes
+==============
+
+Both functional changes are planned in the base design. The combiner rounds in
+one place (section 3.3), so the change to round half even touches only its two
+rounders. The block exponent E spans 16 places and is held for the slot
+(section 3.9), and the stage that loads the diagonal accumulator keeps at least
+3 ns of setup slack, so a noise-variance term aligned to E can be added there
+with one carry-save row and no new cycle.
