@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// sky130_fd_sc_hd__sdlclkp_4.v  Behavioural clock gate for unit benches
+// -----------------------------------------------------------------------------
+
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
