@@ -1,0 +1,211 @@
+.. -----------------------------------------------------------------------------
+.. model.rst              Reference model of bfjd and its outputs
+.. -----------------------------------------------------------------------------
+
+===========================
+Aytosa-BFJD reference model
+===========================
+
+1 Design
+========
+
+The reference model is written in Python 3.11 with NumPy. It follows the
+specification bit for bit and has two layers. ``model/bfjd_model.py`` holds
+one function for each step of the arithmetic (specification, section 3), the
+word formats and the word maps (section 5). ``model/bfjd_slot.py`` plays a
+sequence of slots as the ports see them and gives the expected weight
+packets, soft symbols, field bookkeeping and status counters. Unit benches
+call the first layer to make their vectors. The top-level cases in
+``tests/cases`` come from the second.
+
+A complex value is a NumPy int64 array whose last axis holds the real and
+imaginary parts. Every product in the specification fits 32 bits and every
+sum 40 bits, so int64 arithmetic is exact. Each accumulation passes through
+``wrap40``, which the stated formats never reach.
+
+2 Arithmetic functions
+======================
+
+The table lists the functions of ``bfjd_model.py`` with the part of the
+specification that each one follows.
+
+=============================  ============  ===================================================
+Function                       Section       Result
+=============================  ============  ===================================================
+``rnd``, ``sat``, ``conj``     3.1           round half up, symmetric saturation, conjugate
+``rnd_half_even``              8             rounding of the combiner after change 1
+``combiner``                   3.3           beam chips Y, 8-bit (``half_even`` selects change 1)
+``covariance``                 3.4           R16 of one user
+``normalize``, ``power_step``  3.5           one iteration step, with the all-zero restart
+``power_iteration``            3.5           new weights of one user, 10-bit
+``effective_channels``         3.6           G of one user on all 8 beams, 8-bit
+``composite``                  3.7           code unit output c[n], n = 0 to 30
+``matched_filter``             3.8           Z of a field, pair by pair with rounding per pair
+``gram``                       3.9           T0, T0L, T1 as stored, and E
+``SEED``, ``rsqrt``            3.11          seed table from its formula, reciprocal pivot
+``cholesky_blocks``            3.10          D0, B1, D1, B2, D2, DL with r on the diagonal
+``substitution``               3.12          y (forward) and x (back) of a field
+``pack16``, ``pack_two8``      5.1           32-bit words of each format, and their inverses
+``df_physical``, ``df_scale``  5.2           data-field address map and S of the n-th field
+``chol_words``                 5.2           ``u_chol`` and spare words of the Gram and factor
+=============================  ============  ===================================================
+
+3 Slot model
+============
+
+3.1 Scenario
+------------
+
+A scenario is a list of slots played from T_0, slot s starting at
+T_s = T_0 + 52,650 s. Each slot holds the configuration that is committed at
+its start, whether ``COMMIT`` is set, the estimates of all 8 users, the
+timing class of each user's estimates, the antenna chips of both fields, and
+optionally the cycle of a core reset within it. The estimate stream is built
+as the testbench offers it: the first K users of a slot in user order, from
+T_s - 4,000 when on time and from T_s + 28,000 when late, and not at all when
+missing. Beats queue behind any that the block has not taken.
+
+3.2 Slot rules
+--------------
+
+The model classes each slot at its start. A slot without ``COMMIT`` is idle.
+The first slot with ``COMMIT`` after a core reset or an idle slot
+synchronizes. It takes and discards every estimate offered before its cycle
+27,000. Every later slot is served, and the first served slot after a
+synchronization has both fields flagged.
+
+A served slot loads users 0 to K-1 in order. A beat of the other parity or of
+another user is discarded. A user is served when its beat with ``chest_tlast``
+is taken before cycle 27,000. The first user not served ends the loading, so
+it and every later user keep the weights and effective channels of the last
+slot that served them. The slot is then late, which flags both fields and
+counts in ``LATE_ESTIMATES``.
+
+For each served user, in order, the model computes R16, the new weights from
+the current ones, a weight packet, and the effective channels on all 8 beams
+with the current weights of every beam. Both fields are combined with the
+current weights and detected with the slot's composite responses, Gram and
+factor, so DF2 uses the context of its own slot. At the end of DF2 the new
+weights of the served users become current.
+
+A core reset restores unit beams, S = 1 for the next field written, clear
+counters and no effective channels, and the next slot synchronizes. The
+symbols of the slot in which the reset falls are lost. Its weight packets
+have already left.
+
+3.3 Relation to the ports
+-------------------------
+
+The table relates the results of ``bfjd_slot.run`` to the ports.
+
+==================  ======================  =================================================
+Result              Port                    Content
+==================  ======================  =================================================
+``weights``         ``wgt_``                one beat per antenna, served users in order, slot by slot
+``symbols``         ``sym_``                per field, symbol 21 down to 0, users 0 to K-1
+``fields``          none                    slot, field, slot class, S, flag and E of each field
+``status``          AXI4-Lite               ``SLOT_COUNT`` to ``DROPPED_WEIGHTS`` at the end
+``beams``           none (``u_df0`` to 2)   Y of every field written, before the address map
+``soft``            none                    x of every detected field, as 16-bit integers
+==================  ======================  =================================================
+
+Fields leave in slot order, DF1 before DF2. Outputs of a slot marked partial
+are left out, because the testbench stops before they are due. The model
+assumes that ``wgt_tready`` and ``sym_tready`` never hold back the block long
+enough to drop anything, and that every matched filter starts in time.
+
+3.4 Scenarios the model refuses
+-------------------------------
+
+Some outcomes depend on the timing of the RTL rather than on the
+specification. The model raises ``ScenarioError`` for an estimate offered
+between a served slot's start and its cycle 27,000, for an estimate offered
+within 1,000 cycles of the end of a synchronization, for a user set with
+fewer than 128 distinct estimates, for a core reset outside cycles 27,000 to
+43,000 of a slot, and for a served slot in which a user that has never been
+served since the core reset must be detected.
+
+4 Antenna chips
+===============
+
+The cases synthesize the received chips from the estimates. Each user sends
+QPSK symbols (real and imaginary parts of +1 or -1), spread by its code and
+convolved with its estimates on every antenna:
+
+    x_a[c] = 2^(-A) * sum over k of (h_k[a] * s_k * d_k)[c] + noise
+
+The estimates carry A = 6 more fractional bits than the chips. White noise
+of 0.5 LSB deviation per part is added, and the chips are rounded half up and
+limited to [-512, 511]. The midamble and estimation error are not modelled.
+With the default shifts the chips run at about 12 LSB rms, and about 0.5% of
+beam chips saturate once the weights have converged.
+
+5 Soft-symbol scale
+===================
+
+The soft symbols carry the transmitted symbols at a scale that follows from
+the formats. With every beam at one shift s_b, the combiner and the effective
+channels give beam chips
+
+    Y_b ≈ 2^(S_G - 2 s_b - A) * sum over k of (c_kb * d_k)
+
+where c_kb is the composite response of section 3.7. Let A_c be the matrix
+whose columns are these responses, user by user and symbol by symbol. The
+matched filter, with its shift S_Z = 8, gives Z ≈ 2^(S_G - 2 s_b - A - 8)
+A_c^H A_c d. The stored Gram is M = 2^(-E) A_c^H A_c, with its largest
+diagonal entry below 2^15.
+
+The factor holds Q1.15 values, D = 2^15 λ, and Q4.11 reciprocal pivots,
+r_j = 2^11 / λ_jj, where λ λ^H = M / 2^15. Forward substitution gives
+y = λ^(-1) Z and back substitution x = λ^(-H) y, so x = 2^15 M^(-1) Z and
+
+    x ≈ 2^(7 + E + S_G - 2 s_b - A) d
+
+With the default shifts (s_b = 8, S_G = 20) and A = 6 a unit symbol reads
+2^(E + 5), so 1,024 at E = 5, which the converged slots of the cases show.
+The detected symbols of the workload case differ from the sent ones by
+0.058 rms and 0.27 at most, in units of a symbol. The scale holds only while
+the beam chips and effective channels stay below saturation, and x must stay
+within 16 bits.
+
+6 Rules chosen where the specification is open
+==============================================
+
+The specification leaves the points below open. The model follows the rule
+given for each, which is the simplest one consistent with the specification.
+
+1. Deadline and the user in progress. A user whose estimates are complete
+   before cycle 27,000 is finished in full (weights, effective channels and
+   select bit), even if its iteration ends after the deadline. Stopping it at
+   once would leave R16 in the words of its effective channels.
+2. S in a synchronization slot. Every field whose beats the block accepts
+   takes the next S, the fields of a synchronization slot included. Idle
+   slots take none. The n-th field after a core reset uses S = 4^n mod 1,407.
+3. Effective channels never written. After a core reset ``u_cov`` holds no
+   effective channels. Late estimates in the first served slot would detect
+   with undefined words. The model refuses such a slot. A valid bit per user,
+   cleared by the core reset, with a user not yet valid detected as a zero
+   user, would close the hole.
+4. Unequal beam shifts. The matched filter sees every beam at one scale, but
+   the Gram weighs beam b by 4^(s_b). The equalizer is zero-forcing only when
+   every s_b is equal, and t_b = 0 for s_b > S_G breaks the common scale. The
+   model computes what section 3 states in either case.
+5. Discarded beats. A beat of the wrong parity or user is discarded whole,
+   and its ``chest_tlast`` ends nothing.
+6. Counters. ``SLOT_COUNT`` counts every slot start with ``COMMIT`` set,
+   synchronization slots included. A late slot sets the flag on both of its
+   fields.
+
+7 Self-checks
+=============
+
+``python3 -m pytest model`` runs the self-checks of both layers (pytest
+must be installed). Each check compares the model with floating point or with
+a rule that a wrong model breaks: the reciprocal square root against
+2^26 / sqrt(d) within 1 LSB plus 5 x 10^-4, the factor's L L^H against the
+Gram within 4 x 10^-3 of full scale, zero-forcing output against the sent
+symbols within 0.1 of a symbol for one user on a single path and for four
+users on three paths, and the data-field map as a permutation with the
+release and write orders agreeing over 6 consecutive fields. A parametrized
+negative test feeds every check a broken input and requires it to fail with
+its own message. The last run gave 40 passed.

@@ -1,0 +1,478 @@
+# -----------------------------------------------------------------------------
+# bfjd_slot.py           Port-level slot model of bfjd
+# -----------------------------------------------------------------------------
+
+"""Port-level model of bfjd, slot by slot (specification, sections 3 to 7;
+interface, sections 2 to 5).
+
+A scenario is a list of slots played at the chip rate from T_0. Each slot
+carries the configuration that software has committed at its start, the
+timing class of every user's estimates, the estimates and the antenna
+chips. The model gives the expected weight packets, soft symbols, field
+bookkeeping and status counters.
+"""
+
+from dataclasses import dataclass, field as dataclass_field
+
+import numpy as np
+
+import bfjd_model as bm
+
+# =============================================================================
+# Slot timing
+# =============================================================================
+
+SLOT_CYCLES = 52650
+SLOT_CHIPS = 864
+DF2_FIRST_CHIP = 496
+ESTIMATE_DEADLINE = 27000
+ON_TIME_OFFER = -4000
+LATE_OFFER = 28000
+MAX_USERS = 8
+USER_BEATS = bm.ANTENNAS * bm.TAPS
+
+ON_TIME = "on_time"
+LATE = "late"
+MISSING = "missing"
+
+SERVED = "R"
+SYNCHRONIZING = "S"
+IDLE = "I"
+
+STATUS_REGISTERS = {
+    "SLOT_COUNT": 0x104,
+    "LATE_ESTIMATES": 0x108,
+    "LATE_FILTER": 0x10C,
+    "DROPPED_SYMBOLS": 0x110,
+    "DROPPED_WEIGHTS": 0x114,
+}
+
+
+def chip_cycle(chip):
+    """Cycle of slot chip i (0 ... 863) from the slot start."""
+    return 975 * chip // 16
+
+
+class ScenarioError(Exception):
+    """A scenario whose outcome depends on the timing of the RTL."""
+
+
+# =============================================================================
+# Configuration registers
+# =============================================================================
+
+
+@dataclass
+class Config:
+    """Register values as software writes them (interface, section 3)."""
+
+    users: int = 8
+    iterations: int = 8
+    beam_shift: int = 0x88888888
+    channel_shift: int = 0x14
+    codes: list = dataclass_field(default_factory=lambda: [0] * 8)
+
+    def registers(self):
+        """The 16 words of a register set: USERS ... CODE_7, 4 zero words."""
+        return [self.users, self.iterations, self.beam_shift, self.channel_shift,
+                *self.codes, 0, 0, 0, 0]
+
+    @property
+    def served_users(self):
+        return min(MAX_USERS, max(1, self.users & 0xF))
+
+    @property
+    def iteration_count(self):
+        return max(1, self.iterations & 0xF)
+
+    @property
+    def beam_shifts(self):
+        return [(self.beam_shift >> (4 * b)) & 0xF for b in range(bm.BEAMS)]
+
+    @property
+    def shift_g(self):
+        return self.channel_shift & 0x1F
+
+    def code(self, user):
+        return bm.code_chips(self.codes[user])
+
+
+# =============================================================================
+# Scenario
+# =============================================================================
+
+
+@dataclass
+class Slot:
+    """One slot of a scenario.
+
+    commit: COMMIT as sampled at the slot start. timing: class of each
+    user's estimates (on time, late, missing). estimates: (8 users, 8
+    antennas, 16 taps, 2). chips: (2 fields, 352, 8 antennas, 2).
+    core_reset: cycle from the slot start at which a core reset hits, or
+    None. partial: the slot is played only until the previous slot's DF2
+    has left, so none of its outputs is expected.
+    """
+
+    config: Config
+    estimates: np.ndarray
+    chips: np.ndarray
+    commit: bool = True
+    timing: list = dataclass_field(default_factory=lambda: [ON_TIME] * 8)
+    core_reset: int = None
+    partial: bool = False
+
+
+@dataclass
+class EstimateBeat:
+    offer: int
+    slot: int
+    user: int
+    antenna: int
+    tap: int
+    value: tuple
+    last: bool
+
+
+@dataclass
+class FieldRecord:
+    slot: int
+    field: int
+    kind: str
+    scale: int
+    flagged: bool
+    exponent: int
+    detected: bool
+
+
+@dataclass
+class Result:
+    kinds: list = dataclass_field(default_factory=list)
+    weights: list = dataclass_field(default_factory=list)
+    symbols: list = dataclass_field(default_factory=list)
+    fields: list = dataclass_field(default_factory=list)
+    soft: dict = dataclass_field(default_factory=dict)
+    beams: dict = dataclass_field(default_factory=dict)
+    status: dict = dataclass_field(default_factory=dict)
+    late: dict = dataclass_field(default_factory=dict)
+
+
+# =============================================================================
+# Port words
+# =============================================================================
+
+
+def _bits(value, width):
+    return int(value) & ((1 << width) - 1)
+
+
+def ant_tdata(chips):
+    """160-bit ant_tdata of one chip: antenna a I at [20a+9:20a], Q above."""
+    word = 0
+    for a in range(bm.ANTENNAS):
+        word |= _bits(chips[a][0], 10) << (20 * a)
+        word |= _bits(chips[a][1], 10) << (20 * a + 10)
+    return word
+
+
+def ant_tuser(first, field, parity):
+    return int(first) | (field << 1) | ((parity & 1) << 2)
+
+
+def chest_word(beat):
+    """{tlast, tuser[10:0], tdata[23:0]} of one estimate beat."""
+    parity = beat.slot & 1
+    tuser = beat.antenna | (beat.tap << 3) | (beat.user << 7) | (parity << 10)
+    tdata = _bits(beat.value[0], 12) | (_bits(beat.value[1], 12) << 12)
+    return (int(beat.last) << 35) | (tuser << 24) | tdata
+
+
+def wgt_word(slot, user, antenna, weight):
+    """{slot[7:0], tlast, tuser[5:0], tdata[19:0]} of one weight beat."""
+    tdata = _bits(weight[0], 10) | (_bits(weight[1], 10) << 10)
+    tuser = antenna | (user << 3)
+    last = int(antenna == bm.ANTENNAS - 1)
+    return (_bits(slot, 8) << 27) | (last << 26) | (tuser << 20) | tdata
+
+
+def sym_word(slot, field, symbol, user, flagged, last, value):
+    """{slot[7:0], tlast, tuser[9:0], tdata[31:0]} of one soft symbol."""
+    tdata = _bits(value[0], 16) | (_bits(value[1], 16) << 16)
+    tuser = symbol | (user << 5) | (field << 8) | (int(flagged) << 9)
+    return (_bits(slot, 8) << 43) | (int(last) << 42) | (tuser << 32) | tdata
+
+
+# =============================================================================
+# Estimate stream
+# =============================================================================
+
+
+def estimate_order(slot_index, user):
+    """Send order of a user's 128 beats, as (antenna, tap), fixed per slot and user."""
+    rng = np.random.default_rng(1000 * slot_index + user)
+    pairs = [(a, w) for w in range(bm.TAPS) for a in range(bm.ANTENNAS)]
+    return [pairs[i] for i in rng.permutation(len(pairs))]
+
+
+def slot_beats(slots, slot_index):
+    """All 8 users' beats of a slot in file order."""
+    beats = []
+    estimates = slots[slot_index].estimates
+    for user in range(bm.USERS):
+        order = estimate_order(slot_index, user)
+        for position, (a, w) in enumerate(order):
+            value = (int(estimates[user, a, w, 0]), int(estimates[user, a, w, 1]))
+            beats.append(EstimateBeat(None, slot_index, user, a, w, value,
+                                      position == USER_BEATS - 1))
+    return beats
+
+
+def offered_queue(slots):
+    """Beats in the order the estimate source offers them, with offer cycles.
+
+    Each slot offers its first K users (K of the slot's configuration): on
+    time from T_s - 4,000, late from T_s + 28,000, missing never.
+    """
+    queue = []
+    for index, slot in enumerate(slots):
+        start = index * SLOT_CYCLES
+        beats = slot_beats(slots, index)
+        late = []
+        for user in range(slot.config.served_users):
+            timing = slot.timing[user]
+            chosen = beats[user * USER_BEATS:(user + 1) * USER_BEATS]
+            if timing == ON_TIME:
+                queue += [_offered(beat, start + ON_TIME_OFFER) for beat in chosen]
+            elif timing == LATE:
+                late += [_offered(beat, start + LATE_OFFER) for beat in chosen]
+        queue += late
+    return queue
+
+
+def _offered(beat, offer):
+    beat.offer = offer
+    return beat
+
+
+# =============================================================================
+# Block model
+# =============================================================================
+
+
+def unit_beams():
+    """Weights after a core reset: 256 + 0j on antenna k of beam k."""
+    weights = np.zeros((bm.BEAMS, bm.ANTENNAS, 2), dtype=np.int64)
+    for beam in range(bm.BEAMS):
+        weights[beam, beam, 0] = 256
+    return weights
+
+
+class Block:
+    """State of bfjd across slots, as seen from its ports."""
+
+    def __init__(self, slots):
+        self.slots = slots
+        self.queue = offered_queue(slots)
+        self.position = 0
+        self.result = Result()
+        self.reset()
+
+    def reset(self):
+        """Core reset: unit beams, S = 1, no effective channels, counters clear."""
+        self.weights = unit_beams()
+        self.channels = [None] * bm.USERS
+        self.fields_written = 0
+        self.synchronize = True
+        self.first_served = False
+        self.counters = {name: 0 for name in STATUS_REGISTERS}
+
+    # -------------------------------------------------------------------------
+    # Estimates
+    # -------------------------------------------------------------------------
+
+    def discard_until(self, cycle):
+        """Synchronization: take and discard every beat offered before cycle."""
+        while self.position < len(self.queue):
+            offer = self.queue[self.position].offer
+            if offer >= cycle + 1000:
+                return
+            if offer >= cycle - 1000:
+                raise ScenarioError(f"estimate offered at {offer}, next to the deadline")
+            self.position += 1
+
+    def load_users(self, slot_index, users):
+        """Estimates of the users served in a slot, in user order (2.2)."""
+        start = slot_index * SLOT_CYCLES
+        deadline = start + ESTIMATE_DEADLINE
+        parity = slot_index & 1
+        loaded = {}
+        for user in range(users):
+            values = {}
+            while True:
+                if self.position == len(self.queue):
+                    return loaded
+                beat = self.queue[self.position]
+                if beat.offer >= deadline:
+                    return loaded
+                if beat.offer > start:
+                    raise ScenarioError(f"estimate offered at {beat.offer}, inside the loading window")
+                self.position += 1
+                if (beat.slot & 1) != parity or beat.user != user:
+                    continue
+                values[(beat.antenna, beat.tap)] = beat.value
+                if beat.last:
+                    break
+            if len(values) != USER_BEATS:
+                raise ScenarioError(f"user {user} of slot {slot_index} sends {len(values)} estimates")
+            h = np.zeros((bm.ANTENNAS, bm.TAPS, 2), dtype=np.int64)
+            for (a, w), value in values.items():
+                h[a, w] = value
+            loaded[user] = h
+        return loaded
+
+    # -------------------------------------------------------------------------
+    # Slot
+    # -------------------------------------------------------------------------
+
+    def run(self):
+        for index, slot in enumerate(self.slots):
+            if not slot.commit:
+                kind = IDLE
+                self.synchronize = True
+                for field in range(2):
+                    self.result.fields.append(FieldRecord(index, field, kind, 0, False, 0, False))
+            elif self.synchronize:
+                kind = SYNCHRONIZING
+                self.counters["SLOT_COUNT"] += 1
+                self.discard_until(index * SLOT_CYCLES + ESTIMATE_DEADLINE)
+                self.write_fields(index, slot, kind)
+                self.synchronize = False
+                self.first_served = True
+            else:
+                kind = SERVED
+                self.counters["SLOT_COUNT"] += 1
+                self.serve(index, slot)
+                self.first_served = False
+            self.result.kinds.append(kind)
+            if slot.core_reset is not None:
+                if not ESTIMATE_DEADLINE < slot.core_reset < 43000:
+                    raise ScenarioError("core reset outside the window the model predicts")
+                self.result.symbols = [s for s in self.result.symbols if s[0] != index]
+                for record in self.result.fields:
+                    if record.slot == index:
+                        record.detected = False
+                self.reset()
+        self.result.status = dict(self.counters)
+        return self.result
+
+    def write_fields(self, index, slot, kind, detect=None):
+        """Combine both fields of a slot and take their data-field scales."""
+        shifts = slot.config.beam_shifts
+        for field in range(2):
+            beams = bm.combiner(slot.chips[field], self.weights, shifts)
+            scale = bm.df_scale(self.fields_written)
+            self.fields_written += 1
+            self.result.beams[(index, field)] = beams
+            record = FieldRecord(index, field, kind, scale, False, 0, False)
+            if detect is not None:
+                detect(field, beams, record)
+            self.result.fields.append(record)
+
+    def serve(self, index, slot):
+        """A served slot: users, weights, effective channels, detection."""
+        config = slot.config
+        users = config.served_users
+        loaded = self.load_users(index, users)
+        shifts = config.beam_shifts
+        new_weights = {}
+        for user in sorted(loaded):
+            h = loaded[user]
+            r16 = bm.covariance(h)
+            new_weights[user] = bm.power_iteration(r16, self.weights[user], config.iteration_count)
+            self.channels[user] = bm.effective_channels(h, self.weights, shifts, config.shift_g)
+            if not slot.partial:
+                for antenna in range(bm.ANTENNAS):
+                    self.result.weights.append(
+                        wgt_word(index, user, antenna, new_weights[user][antenna]))
+        late = len(loaded) < users
+        if late and not slot.partial:
+            self.counters["LATE_ESTIMATES"] += 1
+        for user in range(users):
+            if self.channels[user] is None:
+                raise ScenarioError(f"user {user} of slot {index} has no effective channels yet")
+        composites = np.stack([bm.composite(self.channels[user], config.code(user))
+                               for user in range(users)])
+        blocks = bm.gram(composites)
+        factor = bm.cholesky_blocks(blocks)
+        flagged = late or self.first_served
+
+        def detect(field, beams, record):
+            z, y, x = bm.detect_field(beams, composites, factor)
+            record.flagged = flagged
+            record.exponent = blocks["E"]
+            record.detected = not slot.partial
+            self.result.soft[(index, field)] = x
+            if slot.partial:
+                return
+            for symbol in range(bm.SYMBOLS - 1, -1, -1):
+                for user in range(users):
+                    last = symbol == 0 and user == users - 1
+                    self.result.symbols.append(
+                        (index, sym_word(index, field, symbol, user, flagged, last, x[user, symbol])))
+
+        self.write_fields(index, slot, SERVED, detect)
+        for user, weights in new_weights.items():
+            self.weights[user] = weights
+        self.result.late[index] = sorted(set(range(users)) - set(loaded))
+
+
+def run(slots):
+    """Expected port outputs of a scenario."""
+    result = Block(slots).run()
+    result.symbols = [word for _, word in result.symbols]
+    return result
+
+
+# =============================================================================
+# Chip synthesis
+# =============================================================================
+
+
+def spread_field(code, symbols):
+    """Spread chips of one user's 22 symbols, complex floating point."""
+    chips = np.array([1, 1j, -1, -1j])[np.asarray(code)]
+    d = bm.to_complex(symbols)
+    return (d[:, None] * chips[None, :]).reshape(-1)
+
+
+def synthesize_field(channels, codes, symbols, active, fraction, noise, rng):
+    """Antenna chips of one field, 10-bit, (352, 8, 2).
+
+    channels: the true channels in estimate units, (8 users, 8, 16, 2);
+    received chips are 2^-fraction times the spread symbols convolved with
+    them, plus white noise of the given deviation per part, rounded half up
+    and limited to [-512, 511].
+    """
+    total = np.zeros((bm.FIELD_CHIPS, bm.ANTENNAS), dtype=complex)
+    for user in range(len(channels)):
+        if not active[user]:
+            continue
+        spread = spread_field(codes[user], symbols[user])
+        h = bm.to_complex(channels[user])
+        for a in range(bm.ANTENNAS):
+            total[:, a] += np.convolve(spread, h[a])[:bm.FIELD_CHIPS]
+    total = total / 2 ** fraction
+    total += noise * (rng.standard_normal(total.shape) + 1j * rng.standard_normal(total.shape))
+    parts = np.stack([np.floor(total.real + 0.5), np.floor(total.imag + 0.5)], axis=-1)
+    return np.clip(parts, -512, 511).astype(np.int64)
+
+
+def symbol_scale(config, exponent, fraction):
+    """Soft-symbol units per unit transmitted symbol: 2^(7 + E + S_G - 2 s_b - A).
+
+    Holds when every beam has the same shift s_b.
+    """
+    shifts = set(config.beam_shifts)
+    if len(shifts) != 1:
+        return None
+    return 2.0 ** (7 + exponent + config.shift_g - 2 * shifts.pop() - fraction)

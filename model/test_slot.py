@@ -1,0 +1,217 @@
+# -----------------------------------------------------------------------------
+# test_slot.py           Self-checks of the slot model
+# -----------------------------------------------------------------------------
+
+import copy
+
+import numpy as np
+import pytest
+
+import bfjd_model as bm
+import bfjd_slot as bs
+
+FRACTION = 5
+
+# =============================================================================
+# Scenario
+# =============================================================================
+
+
+def estimates(rng, slot):
+    h = np.zeros((bm.USERS, bm.ANTENNAS, bm.TAPS), dtype=complex)
+    for user in range(bm.USERS):
+        angle = -1.0 + 0.25 * user
+        steering = np.exp(1j * np.pi * np.arange(bm.ANTENNAS) * np.sin(angle))
+        h[user, :, user % 4] = 200 * steering * np.exp(0.1j * slot)
+        h[user, :, 9] = 80 * steering * np.exp(1j * user)
+    return np.stack([np.round(h.real), np.round(h.imag)], axis=-1).astype(np.int64)
+
+
+def scenario(letters="SRRR", users=3, noise=0.0, seed=4):
+    rng = np.random.default_rng(seed)
+    codes = [bm.code_word([(q * (k + 1) + k) % 4 for q in range(16)]) for k in range(8)]
+    # unit beams first, then weights with about 8 times their gain
+    configs = [bs.Config(users=users, codes=codes, channel_shift=18),
+               bs.Config(users=users, codes=codes, beam_shift=0xAAAAAAAA, channel_shift=23)]
+    slots, sent = [], {}
+    for index, letter in enumerate(letters):
+        config = configs[0] if index < 2 else configs[1]
+        h = estimates(rng, index)
+        symbols = bm.cplx(2 * rng.integers(0, 2, (2, 8, 22)) - 1, 2 * rng.integers(0, 2, (2, 8, 22)) - 1)
+        active = [user < users for user in range(8)]
+        chips = np.stack([
+            bs.synthesize_field(h, [config.code(k) for k in range(8)], symbols[field], active,
+                                FRACTION, noise, rng) for field in range(2)])
+        slots.append(bs.Slot(config=config, estimates=h, chips=chips, commit=letter != "I"))
+        sent[index] = symbols
+    return slots, sent
+
+
+@pytest.fixture(scope="module")
+def clean():
+    slots, sent = scenario()
+    return slots, sent, bs.run(slots)
+
+
+@pytest.fixture(scope="module")
+def late():
+    slots, sent = scenario(letters="SRRR", users=4)
+    slots[2].timing = [bs.ON_TIME, bs.LATE, bs.MISSING, bs.MISSING] + [bs.ON_TIME] * 4
+    return slots, sent, bs.run(slots)
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+
+def decode_symbol(word):
+    return {"slot": word >> 43, "last": (word >> 42) & 1, "symbol": (word >> 32) & 31,
+            "user": (word >> 37) & 7, "field": (word >> 40) & 1, "flag": (word >> 41) & 1}
+
+
+def check_symbol_framing(words, users):
+    beats = [decode_symbol(word) for word in words]
+    per_field = users * bm.SYMBOLS
+    assert len(beats) % per_field == 0, "symbol count is not whole fields"
+    for start in range(0, len(beats), per_field):
+        field = beats[start:start + per_field]
+        order = [(beat["symbol"], beat["user"]) for beat in field]
+        expected = [(m, k) for m in range(bm.SYMBOLS - 1, -1, -1) for k in range(users)]
+        assert order == expected, f"symbol order of field at beat {start}"
+        assert [beat["last"] for beat in field] == [0] * (per_field - 1) + [1], "tlast position"
+        assert len({(beat["slot"], beat["field"], beat["flag"]) for beat in field}) == 1, "tuser within a field"
+
+
+def check_scales(records):
+    written = [record for record in records if record.kind != bs.IDLE]
+    for number, record in enumerate(written):
+        assert record.scale == bm.df_scale(number), f"field {number} has S = {record.scale}"
+
+
+def check_soft_symbols(result, slots, sent, tolerance=0.1):
+    checked = 0
+    for (index, field), x in result.soft.items():
+        record = next(r for r in result.fields if (r.slot, r.field) == (index, field))
+        users = slots[index].config.served_users
+        scale = bs.symbol_scale(slots[index].config, record.exponent, FRACTION)
+        error = np.abs(bm.to_complex(x) / scale - bm.to_complex(sent[index][field][:users])).max()
+        assert error < tolerance, f"slot {index} field {field}: soft symbols off by {error:.3f}"
+        checked += 1
+    assert checked > 0, "no field detected"
+
+
+# =============================================================================
+# Positive checks
+# =============================================================================
+
+
+def test_slot_kinds(clean):
+    _, _, result = clean
+    assert result.kinds == ["S", "R", "R", "R"]
+    assert [r.slot for r in result.fields if r.flagged] == [1, 1]
+
+
+def test_symbol_framing(clean):
+    _, _, result = clean
+    check_symbol_framing(result.symbols, 3)
+    assert len(result.symbols) == 3 * 2 * 3 * bm.SYMBOLS
+
+
+def test_weight_packets(clean):
+    _, _, result = clean
+    users = [(word >> 23) & 7 for word in result.weights[::8]]
+    assert users == [0, 1, 2] * 3
+    assert all(((word >> 26) & 1) == (i % 8 == 7) for i, word in enumerate(result.weights))
+
+
+def test_scales(clean):
+    _, _, result = clean
+    check_scales(result.fields)
+
+
+def test_soft_symbols_noiseless(clean):
+    slots, sent, result = clean
+    check_soft_symbols(result, slots, sent)
+
+
+def test_late_users_keep_channels(late):
+    slots, sent, result = late
+    assert result.late[2] == [1, 2, 3]
+    assert [r.slot for r in result.fields if r.flagged] == [1, 1, 2, 2]
+    assert [(word >> 27, (word >> 23) & 7) for word in result.weights[::8]] == \
+        [(1, 0), (1, 1), (1, 2), (1, 3), (2, 0), (3, 0), (3, 1), (3, 2), (3, 3)]
+    assert result.status["LATE_ESTIMATES"] == 1
+
+
+def test_late_symbols_use_old_channels(late):
+    slots, _, result = late
+    fresh = copy.deepcopy(slots)
+    fresh[2].timing = [bs.ON_TIME] * 8
+    assert not np.array_equal(bs.run(fresh).soft[(2, 0)], result.soft[(2, 0)])
+
+
+def test_zero_estimates_restart(clean):
+    slots, _, _ = clean
+    zero = copy.deepcopy(slots)
+    zero[1].estimates[1] = 0
+    result = bs.run(zero)
+    packet = result.weights[8:16]
+    assert [(word & 0x3FF, (word >> 10) & 0x3FF) for word in packet] == [(256, 0)] + [(0, 0)] * 7
+    assert not result.soft[(1, 0)][1].any()
+
+
+def test_idle_resynchronizes():
+    slots, _ = scenario(letters="SRIRR")
+    result = bs.run(slots)
+    assert result.kinds == ["S", "R", "I", "S", "R"]
+    check_scales(result.fields)
+    assert [r.slot for r in result.fields if r.flagged] == [1, 1, 4, 4]
+
+
+def test_core_reset_drops_slot():
+    slots, _ = scenario(letters="SRSR")
+    slots[1].core_reset = 35000
+    result = bs.run(slots)
+    assert result.kinds == ["S", "R", "S", "R"]
+    assert {decode_symbol(word)["slot"] for word in result.symbols} == {3}
+    assert [r.scale for r in result.fields if r.slot == 2] == [1, 4]
+
+
+def test_ambiguous_timing_refused():
+    slots, _ = scenario(letters="SRR")
+    slots[0].core_reset = 20000
+    with pytest.raises(bs.ScenarioError):
+        bs.run(slots)
+
+
+# =============================================================================
+# Negative checks
+# =============================================================================
+
+
+def swapped(words):
+    words = list(words)
+    words[3], words[4] = words[4], words[3]
+    return words
+
+
+def skipped(records):
+    records = copy.deepcopy(records)
+    records[3].scale = bm.df_scale(5)
+    return records
+
+
+NEGATIVE = {
+    "framing": (lambda run: check_symbol_framing(swapped(run[2].symbols), 3), "symbol order"),
+    "scales": (lambda run: check_scales(skipped(run[2].fields)), "S ="),
+    "soft_symbols": (lambda run: check_soft_symbols(
+        run[2], run[0], {k: bm.conj(v) for k, v in run[1].items()}), "soft symbols"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(NEGATIVE))
+def test_check_fails_on_broken_input(name, clean):
+    action, message = NEGATIVE[name]
+    with pytest.raises(AssertionError, match=message):
+        action(clean)
