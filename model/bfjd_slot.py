@@ -3,14 +3,7 @@
 # -----------------------------------------------------------------------------
 
 """Port-level model of bfjd, slot by slot (specification, sections 3 to 7;
-interface, sections 2 to 5).
-
-A scenario is a list of slots played at the chip rate from T_0. Each slot
-carries the configuration that software has committed at its start, the
-timing class of every user's estimates, the estimates and the antenna
-chips. The model gives the expected weight packets, soft symbols, field
-bookkeeping and status counters.
-"""
+interface, sections 2 to 5)."""
 
 from dataclasses import dataclass, field as dataclass_field
 
