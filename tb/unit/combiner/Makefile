@@ -26,7 +26,7 @@ lint:
 
 $(BUILD)/obj/Vtb_combiner: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Mdir $(BUILD)/obj --top-module tb_combiner $(RTL) $(BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Mdir $(BUILD)/obj --top-module tb_combiner waivers.vlt $(RTL) $(BENCH)
 
 clean:
 	rm -rf $(BUILD)

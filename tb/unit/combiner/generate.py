@@ -6,8 +6,11 @@
 import argparse
 import os
 import random
+import sys
 
-from reference import beam
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../model"))
+
+import bfjd_model as model  # noqa: E402
 
 CHIPS = 64
 ANTENNAS = 8
@@ -28,11 +31,6 @@ def chip_word(chip):
         word |= field(x_re, 10) << (20 * a)
         word |= field(x_im, 10) << (20 * a + 10)
     return word
-
-
-def pair_word(first, second):
-    return (field(first[0], 8) | (field(first[1], 8) << 8)
-            | (field(second[0], 8) << 16) | (field(second[1], 8) << 24))
 
 
 def random_part(rng, amplitude):
@@ -124,11 +122,11 @@ def main():
         beam_shift = sum(s << (4 * b) for b, s in enumerate(shifts))
         config_lines += ["%08x" % select, "%08x" % beam_shift]
         memory_lines += ["%08x" % word for word in memory]
-        for chip in chips:
+        beams = model.combiner(chips, weights, shifts)
+        for c, chip in enumerate(chips):
             chip_lines.append("%040x" % chip_word(chip))
-            values = [beam(weights[b], chip, shifts[b]) for b in range(BEAMS)]
             for p in range(4):
-                expect_lines.append("%08x" % pair_word(values[2 * p], values[2 * p + 1]))
+                expect_lines.append("%08x" % model.pack_two8(beams[c, 2 * p], beams[c, 2 * p + 1]))
 
     if args.corrupt:
         index = rng.randrange(len(expect_lines))

@@ -2,8 +2,6 @@
 // tb_combiner.sv          Testbench of ant_rx and combiner against the model
 // -----------------------------------------------------------------------------
 
-`timescale 1ns / 1ps
-
 module tb_combiner;
   import bfjd_pkg::*;
 

@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# Makefile                Data-field buffer unit testbench
+# -----------------------------------------------------------------------------
+
+ROOT    := $(abspath ../../..)
+BUILD   := $(ROOT)/build/unit/df_buffer
+RTL     := $(addprefix $(ROOT)/rtl/,bfjd_pkg.sv combiner_csa.sv combiner_tree.sv \
+             sram_512x32.sv df_buffer.sv)
+MODELS  := $(ROOT)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH   := tb_df_buffer.sv
+SEED    ?= 1
+LEAD    ?= 975
+
+.PHONY: run fail lint clean
+
+run: $(BUILD)/obj/Vtb_df_buffer
+	python3 generate.py --out $(BUILD)/good --seed $(SEED)
+	$(BUILD)/obj/Vtb_df_buffer +data=$(BUILD)/good +lead=$(LEAD)
+
+# the same bench with one expected word changed must fail
+fail: $(BUILD)/obj/Vtb_df_buffer
+	python3 generate.py --out $(BUILD)/bad --seed $(SEED) --corrupt
+	! $(BUILD)/obj/Vtb_df_buffer +data=$(BUILD)/bad +lead=$(LEAD)
+
+lint:
+	verilator --lint-only -Wall waivers.vlt $(RTL) $(MODELS) --top-module df_buffer
+
+$(BUILD)/obj/Vtb_df_buffer: $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Mdir $(BUILD)/obj --top-module tb_df_buffer waivers.vlt $(RTL) $(MODELS) $(BENCH)
+
+clean:
+	rm -rf $(BUILD)
