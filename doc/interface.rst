@@ -139,7 +139,7 @@ Offset   Name                Access  Reset         Fields
 0x004    ``USERS``           RW      0x00000008    ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
 0x008    ``ITERATIONS``      RW      0x00000008    ``[3:0]`` power-iteration steps. A write of 0 stores 1
 0x00C    ``BEAM_SHIFT``      RW      0x88888888    ``[4b+3:4b]`` combiner shift s_b of beam b
-0x010    ``CHANNEL_SHIFT``   RW      0x00000014    ``[4:0]`` effective-channel shift S_G
+0x010    ``CHANNEL_SHIFT``   RW      0x00000004    ``[4:0]`` effective-channel shift S_G
 0x020+4k ``CODE_k``          RW      0x00000000    ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
 0x100    ``STATUS``          RO      see fields    ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
 0x104    ``SLOT_COUNT``      RO      0x00000000    slots started while running (wraps)
@@ -175,9 +175,9 @@ Event                     Outcome
                           are low and ``ant_`` beats are ignored. Status registers read their reset
                           values. Configuration registers keep their contents.
 End of a core reset       The block writes unit beams (weight 256 + 0j on antenna k of beam k) into
-                          both weight sets. No port accepts a transfer until this is done (128 cycles).
-                          The block then synchronizes (section 5) and flags the symbols of its first
-                          processed slot.
+                          both weight sets and clears ``u_cov``. No port accepts a transfer until this
+                          is done (512 cycles). The data-field map restarts at S = 1. The block then
+                          synchronizes (section 5) and flags the symbols of its first served slot.
 ========================  ========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
@@ -202,7 +202,21 @@ serves a slot. It accepts and discards every estimate until cycle 27,000 of one
 complete slot, then serves the next slot. Estimates left over from before the
 idle period cannot then be taken for the current slot, whatever their parity.
 The first slot served after a core reset, and after synchronization, has its
-symbols flagged.
+symbols flagged. The fields of a synchronization slot are written to the
+data-field buffer and take their S, but are not detected. The fields of an idle
+slot are not written and take no S.
+
+At cycle 27,000 of a served slot the block stops pulling estimates. A user
+whose estimates were all taken before then is finished in full (weights,
+effective channels and set select bit). A user whose estimates were not
+complete keeps its weights and effective channels from the last slot that
+served it, or zero effective channels if no slot has served it since a core
+reset. A beat that is discarded (wrong parity or user) ends nothing, even with
+``chest_tlast`` set.
+
+``SLOT_COUNT`` counts every slot start at which ``COMMIT`` is set,
+synchronization slots included. A slot with late estimates flags both of its
+fields.
 
 6 Concurrent requests
 =====================

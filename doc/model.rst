@@ -144,35 +144,34 @@ beam chips saturate once the weights have converged.
 ===================
 
 The soft symbols carry the transmitted symbols at a scale that follows from
-the formats. With every beam at one shift s_b, the combiner and the effective
-channels give beam chips
+the formats. The combiner and the effective channels give beam chips
 
-    Y_b ≈ 2^(S_G - 2 s_b - A) * sum over k of (c_kb * d_k)
+    Y_b ≈ 2^(S_G - A) * sum over k of (c_kb * d_k)
 
 where c_kb is the composite response of section 3.7. Let A_c be the matrix
 whose columns are these responses, user by user and symbol by symbol. The
-matched filter, with its shift S_Z = 8, gives Z ≈ 2^(S_G - 2 s_b - A - 8)
-A_c^H A_c d. The stored Gram is M = 2^(-E) A_c^H A_c, with its largest
+matched filter, with its shift S_Z = 8, gives Z ≈ 2^(S_G - A - 8)
+A_c^H A_c d, in which beam b is weighted by 4^(-s_b) through c_kb. The stored Gram is M = 2^(-E) A_c^H A_c, with its largest
 diagonal entry below 2^15.
 
 The factor holds Q1.15 values, D = 2^15 λ, and Q4.11 reciprocal pivots,
 r_j = 2^11 / λ_jj, where λ λ^H = M / 2^15. Forward substitution gives
 y = λ^(-1) Z and back substitution x = λ^(-H) y, so x = 2^15 M^(-1) Z and
 
-    x ≈ 2^(7 + E + S_G - 2 s_b - A) d
+    x ≈ 2^(7 + E + S_G - A) d
 
-With the default shifts (s_b = 8, S_G = 20) and A = 6 a unit symbol reads
+whatever the beam shifts. With the default shifts (s_b = 8, S_G = 4) and A = 6 a unit symbol reads
 2^(E + 5), so 1,024 at E = 5, which the converged slots of the cases show.
 The detected symbols of the workload case differ from the sent ones by
 0.058 rms and 0.27 at most, in units of a symbol. The scale holds only while
 the beam chips and effective channels stay below saturation, and x must stay
 within 16 bits.
 
-6 Rules chosen where the specification is open
-==============================================
+6 Slot rules
+============
 
-The specification leaves the points below open. The model follows the rule
-given for each, which is the simplest one consistent with the specification.
+The model follows the rules below, which the interface description states in
+its sections 4 and 5.
 
 1. Deadline and the user in progress. A user whose estimates are complete
    before cycle 27,000 is finished in full (weights, effective channels and
@@ -181,15 +180,12 @@ given for each, which is the simplest one consistent with the specification.
 2. S in a synchronization slot. Every field whose beats the block accepts
    takes the next S, the fields of a synchronization slot included. Idle
    slots take none. The n-th field after a core reset uses S = 4^n mod 1,407.
-3. Effective channels never written. After a core reset ``u_cov`` holds no
-   effective channels. Late estimates in the first served slot would detect
-   with undefined words. The model refuses such a slot. A valid bit per user,
-   cleared by the core reset, with a user not yet valid detected as a zero
-   user, would close the hole.
-4. Unequal beam shifts. The matched filter sees every beam at one scale, but
-   the Gram weighs beam b by 4^(s_b). The equalizer is zero-forcing only when
-   every s_b is equal, and t_b = 0 for s_b > S_G breaks the common scale. The
-   model computes what section 3 states in either case.
+3. Effective channels after a core reset. The weight initialization also
+   clears ``u_cov``, so a user whose estimates are late in the first served
+   slot is detected with zero effective channels, and its symbols are zero.
+4. Beam shifts. The effective channel of beam b is shifted by S_G + s_b, the
+   same 2^(-s_b) as its chips, so the matched filter and the Gram both weight
+   beam b by 4^(-s_b) and the equalizer stays zero-forcing for unequal shifts.
 5. Discarded beats. A beat of the wrong parity or user is discarded whole,
    and its ``chest_tlast`` ends nothing.
 6. Counters. ``SLOT_COUNT`` counts every slot start with ``COMMIT`` set,

@@ -133,15 +133,15 @@ The new weights are w_k[a] = sat_10(rnd(v[a], 6)).
 ----------------------
 
 With the current weights of every beam b (the weights that the combiner uses in
-the same slot) and t_b = max(0, S_G - s_b):
+the same slot) and t_b = S_G + s_b:
 
     g[b][w] = sum over a of conj(w_b[a]) * h_k[a][w]           (exact)
 
     G_k[b][w] = sat_8(rnd(g[b][w], t_b))
 
-Beam b's effective channel is scaled up by 2^(s_b) relative to a common scale,
-which matches the 2^(-s_b) of its chips, so every beam enters the matched
-filter at one scale.
+Beam b's effective channel carries the same 2^(-s_b) as its chips, so the
+matched filter and the Gram weight beam b alike, by 4^(-s_b). The equalizer
+then stays exactly zero-forcing for any set of beam shifts.
 
 3.7 Composite response (code unit)
 ----------------------------------

@@ -213,8 +213,8 @@ def power_iteration(r16, current_weights, iterations):
 
 
 def channel_shift_of_beam(channel_shift, beam_shift):
-    """t_b = max(0, S_G - s_b) (3.6)."""
-    return max(0, int(channel_shift) - int(beam_shift))
+    """t_b = S_G + s_b (3.6)."""
+    return int(channel_shift) + int(beam_shift)
 
 
 def effective_channels(estimates, weights, beam_shifts, channel_shift):

@@ -62,7 +62,7 @@ class Config:
     users: int = 8
     iterations: int = 8
     beam_shift: int = 0x88888888
-    channel_shift: int = 0x14
+    channel_shift: int = 0x04
     codes: list = dataclass_field(default_factory=lambda: [0] * 8)
 
     def registers(self):
@@ -271,9 +271,9 @@ class Block:
         self.reset()
 
     def reset(self):
-        """Core reset: unit beams, S = 1, no effective channels, counters clear."""
+        """Core reset: unit beams, S = 1, effective channels cleared, counters clear."""
         self.weights = unit_beams()
-        self.channels = [None] * bm.USERS
+        self.channels = [np.zeros((bm.BEAMS, bm.TAPS, 2), dtype=np.int64) for _ in range(bm.USERS)]
         self.fields_written = 0
         self.synchronize = True
         self.first_served = False
@@ -390,9 +390,6 @@ class Block:
         late = len(loaded) < users
         if late and not slot.partial:
             self.counters["LATE_ESTIMATES"] += 1
-        for user in range(users):
-            if self.channels[user] is None:
-                raise ScenarioError(f"user {user} of slot {index} has no effective channels yet")
         composites = np.stack([bm.composite(self.channels[user], config.code(user))
                                for user in range(users)])
         blocks = bm.gram(composites)
@@ -461,11 +458,5 @@ def synthesize_field(channels, codes, symbols, active, fraction, noise, rng):
 
 
 def symbol_scale(config, exponent, fraction):
-    """Soft-symbol units per unit transmitted symbol: 2^(7 + E + S_G - 2 s_b - A).
-
-    Holds when every beam has the same shift s_b.
-    """
-    shifts = set(config.beam_shifts)
-    if len(shifts) != 1:
-        return None
-    return 2.0 ** (7 + exponent + config.shift_g - 2 * shifts.pop() - fraction)
+    """Soft-symbol units per unit transmitted symbol: 2^(7 + E + S_G - A)."""
+    return 2.0 ** (7 + exponent + config.shift_g - fraction)

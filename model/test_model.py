@@ -78,7 +78,7 @@ def detect_chain(estimates, codes, symbols, beam_shift, channel_shift, fraction=
     blocks = bm.gram(composites)
     factor = bm.cholesky_blocks(blocks)
     z, y, x = bm.detect_field(beams, composites, factor)
-    scale = 2.0 ** (7 + blocks["E"] + channel_shift - 2 * beam_shift - fraction)
+    scale = 2.0 ** (7 + blocks["E"] + channel_shift - fraction)
     return {"x": x, "scale": scale, "blocks": blocks, "factor": factor, "beams": beams}
 
 
@@ -229,7 +229,7 @@ def single_user():
     estimates = [single_path(rng, 5, 1000)]
     codes = [random_code(rng)]
     symbols = qpsk(rng, (1, bm.SYMBOLS))
-    result = detect_chain(estimates, codes, symbols, beam_shift=12, channel_shift=27)
+    result = detect_chain(estimates, codes, symbols, beam_shift=12, channel_shift=3)
     return result, symbols
 
 
@@ -239,7 +239,7 @@ def four_users():
     estimates = [multipath(rng, 700) for _ in range(4)]
     codes = [random_code(rng) for _ in range(4)]
     symbols = qpsk(rng, (4, bm.SYMBOLS))
-    result = detect_chain(estimates, codes, symbols, beam_shift=12, channel_shift=26)
+    result = detect_chain(estimates, codes, symbols, beam_shift=12, channel_shift=2)
     return result, symbols
 
 

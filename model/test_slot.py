@@ -31,8 +31,8 @@ def scenario(letters="SRRR", users=3, noise=0.0, seed=4):
     rng = np.random.default_rng(seed)
     codes = [bm.code_word([(q * (k + 1) + k) % 4 for q in range(16)]) for k in range(8)]
     # unit beams first, then weights with about 8 times their gain
-    configs = [bs.Config(users=users, codes=codes, channel_shift=18),
-               bs.Config(users=users, codes=codes, beam_shift=0xAAAAAAAA, channel_shift=23)]
+    configs = [bs.Config(users=users, codes=codes, channel_shift=2),
+               bs.Config(users=users, codes=codes, beam_shift=0xAAAAAAAA, channel_shift=3)]
     slots, sent = [], {}
     for index, letter in enumerate(letters):
         config = configs[0] if index < 2 else configs[1]

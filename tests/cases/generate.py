@@ -184,7 +184,7 @@ def build_cases():
     # cfg_reset
     rng = np.random.default_rng(106)
     first = default_config(rng, 6)
-    second = bs.Config(users=12, iterations=5, beam_shift=0x99999999, channel_shift=0x15,
+    second = bs.Config(users=12, iterations=5, beam_shift=0x99999999, channel_shift=0x03,
                        codes=code_set(rng, [0, 2, 4, 6, 8, 10, 12, 14]))
     case = Case("cfg_reset", "SRISRr", 6, [first, second])
     case.use_config(3, second)
