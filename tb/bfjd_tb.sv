@@ -1,0 +1,792 @@
+// -----------------------------------------------------------------------------
+// bfjd_tb.sv              Self-checking top-level testbench of bfjd
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module bfjd_tb;
+
+  import bench_pkg::*;
+
+    localparam int MAX_SLOTS = 8;
+
+  // ===========================================================================
+  // Clocks: cfg_clk toggles on every rising edge of core_clk
+  // ===========================================================================
+
+  real  period_ns;
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+
+  initial begin
+    period_ns = 12.82;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    cfg_clk  = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Rising edges of core_clk so far. Slot start T is the number of the edge
+  // at which the design takes the first chip of DF1.
+  longint cycle;
+  longint t0;
+  int     slot_now;
+
+  initial begin
+    cycle    = 0;
+    t0       = 64'h7fff_ffff_ffff;
+    slot_now = -1;
+  end
+
+  always @(posedge core_clk) begin
+    cycle              <= cycle + 1;
+    bench_pkg::cycle    = cycle + 1;
+    slot_now           <= (cycle + 1 >= t0) ? int'((cycle + 1 - t0) / longint'(SLOT_CYCLES)) : -1;
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic         ant_tvalid;
+  logic [159:0] ant_tdata;
+  logic [2:0]   ant_tuser;
+  logic         chest_tvalid;
+  logic         chest_tready;
+  logic [23:0]  chest_tdata;
+  logic [10:0]  chest_tuser;
+  logic         chest_tlast;
+  logic         wgt_tvalid;
+  logic         wgt_tready;
+  logic [19:0]  wgt_tdata;
+  logic [5:0]   wgt_tuser;
+  logic         wgt_tlast;
+  logic         sym_tvalid;
+  logic         sym_tready;
+  logic [31:0]  sym_tdata;
+  logic [9:0]   sym_tuser;
+  logic         sym_tlast;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic [16:0]  scan_out;
+
+  bfjd dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .ant_tvalid   (ant_tvalid),
+    .ant_tdata    (ant_tdata),
+    .ant_tuser    (ant_tuser),
+    .chest_tvalid (chest_tvalid),
+    .chest_tready (chest_tready),
+    .chest_tdata  (chest_tdata),
+    .chest_tuser  (chest_tuser),
+    .chest_tlast  (chest_tlast),
+    .wgt_tvalid   (wgt_tvalid),
+    .wgt_tready   (wgt_tready),
+    .wgt_tdata    (wgt_tdata),
+    .wgt_tuser    (wgt_tuser),
+    .wgt_tlast    (wgt_tlast),
+    .sym_tvalid   (sym_tvalid),
+    .sym_tready   (sym_tready),
+    .sym_tdata    (sym_tdata),
+    .sym_tuser    (sym_tuser),
+    .sym_tlast    (sym_tlast),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .scan_in      (17'd0),
+    .scan_out     (scan_out),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0)
+  );
+
+  // ===========================================================================
+  // Sources, master and checkers
+  // ===========================================================================
+
+  logic   armed;
+  int     ant_slots;
+  longint ant_sent;
+  longint chest_accepted;
+  longint wgt_beats;
+  longint sym_beats;
+  logic   allow_weight_drops;
+  logic   allow_symbol_drops;
+  int     weights_received;
+  int     weights_dropped;
+  int     symbols_received;
+  int     symbols_dropped;
+
+  initial begin
+    armed              = 1'b0;
+    ant_slots          = 0;
+    allow_weight_drops = 1'b0;
+    allow_symbol_drops = 1'b0;
+    wgt_tready         = 1'b1;
+    sym_tready         = 1'b1;
+    core_rst_n         = 1'b1;
+    cfg_rst_n          = 1'b1;
+  end
+
+  antenna_source #(.MAX_SLOTS(MAX_SLOTS)) u_ant (
+    .clk    (core_clk),
+    .cycle  (cycle),
+    .start  (t0),
+    .slots  (ant_slots),
+    .tvalid (ant_tvalid),
+    .tdata  (ant_tdata),
+    .tuser  (ant_tuser),
+    .sent   (ant_sent)
+  );
+
+  estimate_source #(.MAX_SLOTS(MAX_SLOTS)) u_chest (
+    .clk      (core_clk),
+    .tvalid   (chest_tvalid),
+    .tready   (chest_tready),
+    .tdata    (chest_tdata),
+    .tuser    (chest_tuser),
+    .tlast    (chest_tlast),
+    .accepted (chest_accepted)
+  );
+
+  axil_master u_axil (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .armed   (armed),
+    .awvalid (axil_awvalid),
+    .awready (axil_awready),
+    .awaddr  (axil_awaddr),
+    .wvalid  (axil_wvalid),
+    .wready  (axil_wready),
+    .wdata   (axil_wdata),
+    .wstrb   (axil_wstrb),
+    .bvalid  (axil_bvalid),
+    .bready  (axil_bready),
+    .bresp   (axil_bresp),
+    .arvalid (axil_arvalid),
+    .arready (axil_arready),
+    .araddr  (axil_araddr),
+    .rvalid  (axil_rvalid),
+    .rready  (axil_rready),
+    .rdata   (axil_rdata),
+    .rresp   (axil_rresp)
+  );
+
+  stream_monitor #(.WIDTH(27), .NAME("wgt")) u_wgt_monitor (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .armed   (armed),
+    .valid   (wgt_tvalid),
+    .ready   (wgt_tready),
+    .payload ({wgt_tlast, wgt_tuser, wgt_tdata}),
+    .beats   (wgt_beats)
+  );
+
+  stream_monitor #(.WIDTH(43), .NAME("sym")) u_sym_monitor (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .armed   (armed),
+    .valid   (sym_tvalid),
+    .ready   (sym_tready),
+    .payload ({sym_tlast, sym_tuser, sym_tdata}),
+    .beats   (sym_beats)
+  );
+
+  weight_scoreboard u_weights (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .armed       (armed),
+    .slot        (slot_now),
+    .allow_drops (allow_weight_drops),
+    .tvalid      (wgt_tvalid),
+    .tready      (wgt_tready),
+    .tdata       (wgt_tdata),
+    .tuser       (wgt_tuser),
+    .tlast       (wgt_tlast),
+    .received    (weights_received),
+    .dropped     (weights_dropped)
+  );
+
+  symbol_scoreboard u_symbols (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .armed       (armed),
+    .slot        (slot_now),
+    .allow_drops (allow_symbol_drops),
+    .tvalid      (sym_tvalid),
+    .tready      (sym_tready),
+    .tdata       (sym_tdata),
+    .tuser       (sym_tuser),
+    .tlast       (sym_tlast),
+    .received    (symbols_received),
+    .dropped     (symbols_dropped)
+  );
+
+  // ===========================================================================
+  // Core reset: no estimate is taken in reset or during weight initialization
+  // ===========================================================================
+
+  longint core_released;
+
+  initial core_released = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_released <= cycle + 1;
+    if (armed && chest_tready && (!core_rst_n || cycle + 1 - core_released <= longint'(INIT_CYCLES)))
+      fail($sformatf("chest: tready high %0d cycles after the core reset, before weight initialization ends",
+                     cycle + 1 - core_released));
+  end
+
+  // ===========================================================================
+  // Case data
+  // ===========================================================================
+
+  string       test;
+  string       case_dir;
+  logic [31:0] config_words [64];
+  logic [31:0] sizes [4];
+  int          served_last;
+  int          weight_lines;
+  int          symbol_lines;
+
+  function automatic logic [31:0] config_word(input int set, input int index);
+    return config_words[set * 16 + index];
+  endfunction
+
+  task automatic load_case();
+    for (int i = 0; i < 64; i++)
+      config_words[i] = '0;
+    for (int i = 0; i < 4; i++)
+      sizes[i] = '0;
+    $readmemh({case_dir, "/config.hex"}, config_words);
+    $readmemh({case_dir, "/sizes.hex"}, sizes);
+    if (sizes[0] == 0 || sizes[0] > MAX_SLOTS)
+      fail($sformatf("case %s: %0d slots in sizes.hex", case_dir, sizes[0]));
+    weight_lines = int'(sizes[1]);
+    symbol_lines = int'(sizes[2]);
+    u_ant.load({case_dir, "/chips.hex"});
+    u_chest.load({case_dir, "/estimates.hex"});
+    u_weights.load({case_dir, "/weights.hex"}, weight_lines);
+    u_symbols.load({case_dir, "/symbols.hex"}, symbol_lines);
+  endtask
+
+  // ===========================================================================
+  // Timing helpers
+  // ===========================================================================
+
+  function automatic longint slot_start(input int slot);
+    return t0 + longint'(slot) * SLOT_CYCLES;
+  endfunction
+
+  // returns in the low phase after rising edge number 'target', where
+  // inputs can be driven for the next edge
+  task automatic wait_cycle(input longint target);
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_slot(input int slot, input int offset);
+    wait_cycle(slot_start(slot) + longint'(offset));
+  endtask
+
+  // ===========================================================================
+  // Configuration
+  // ===========================================================================
+
+  task automatic write_config(input int set, input int first, input int last);
+    logic [11:0] addresses [12];
+    addresses[0] = REG_USERS;
+    addresses[1] = REG_ITERATIONS;
+    addresses[2] = REG_BEAM_SHIFT;
+    addresses[3] = REG_CHANNEL_SHIFT;
+    for (int k = 0; k < 8; k++)
+      addresses[4 + k] = REG_CODE + 12'(4 * k);
+    for (int i = first; i <= last; i++)
+      u_axil.write_ok(addresses[i], config_word(set, i));
+  endtask
+
+  function automatic logic [31:0] clamp_users(input logic [31:0] value);
+    if (value[3:0] == 0)
+      return 1;
+    if (value[3:0] > 8)
+      return 8;
+    return {28'd0, value[3:0]};
+  endfunction
+
+  task automatic check_config(input int set);
+    logic [31:0] iterations;
+    iterations = config_word(set, 1) & 32'hF;
+    if (iterations == 0)
+      iterations = 1;
+    u_axil.read_expect(REG_USERS, clamp_users(config_word(set, 0)), 32'hFFFF_FFFF, "USERS");
+    u_axil.read_expect(REG_ITERATIONS, iterations, 32'hFFFF_FFFF, "ITERATIONS");
+    u_axil.read_expect(REG_BEAM_SHIFT, config_word(set, 2), 32'hFFFF_FFFF, "BEAM_SHIFT");
+    u_axil.read_expect(REG_CHANNEL_SHIFT, config_word(set, 3) & 32'h1F, 32'hFFFF_FFFF, "CHANNEL_SHIFT");
+    for (int k = 0; k < 8; k++)
+      u_axil.read_expect(REG_CODE + 12'(4 * k), config_word(set, 4 + k), 32'hFFFF_FFFF,
+                         $sformatf("CODE_%0d", k));
+  endtask
+
+  function automatic int users_of(input int set);
+    return int'(clamp_users(config_word(set, 0)));
+  endfunction
+
+  // ===========================================================================
+  // Estimate plan: on-time users from T - 4,000, late ones from T + 28,000
+  // ===========================================================================
+
+  int est_on_time [MAX_SLOTS];
+  int est_late    [MAX_SLOTS];
+
+  task automatic offer_estimates(input int slots);
+    fork
+      for (int s = 0; s < slots; s++) begin
+        wait_slot(s, -4000);
+        u_chest.offer_users(s, 0, est_on_time[s]);
+      end
+      for (int s = 0; s < slots; s++) begin
+        if (est_late[s] > 0) begin
+          wait_slot(s, 28000);
+          u_chest.offer_users(s, est_on_time[s], est_late[s]);
+        end
+      end
+    join_none
+  endtask
+
+  // ===========================================================================
+  // Power-on
+  // ===========================================================================
+
+  task automatic power_on(input int set, input logic commit);
+    #1;
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (4) @(negedge core_clk);
+    armed = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    write_config(set, 0, 11);
+    if (commit)
+      u_axil.write_ok(REG_CONTROL, 32'd1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic start_slots(input longint first_slot_start, input int slots);
+    t0        = first_slot_start;
+    ant_slots = slots;
+    offer_estimates(slots);
+  endtask
+
+  // ===========================================================================
+  // End of run
+  // ===========================================================================
+
+  task automatic wait_outputs(input int last_slot);
+    longint limit;
+    limit = slot_start(last_slot + 1) + 30000;
+    while (cycle < limit && (u_weights.pending(last_slot) > 0 || u_symbols.pending(2 * last_slot + 1) > 0))
+      repeat (64) @(posedge core_clk);
+    u_weights.finish(last_slot);
+    u_symbols.finish(2 * last_slot + 1);
+    $display("run %s: %0d weight packets checked, %0d dropped; %0d symbols checked, %0d dropped",
+             test, weights_received, weights_dropped, symbols_received, symbols_dropped);
+  endtask
+
+  task automatic check_counters(input int late_estimates);
+    u_axil.read_expect(REG_LATE_ESTIMATES, late_estimates, 32'hFFFF_FFFF, "LATE_ESTIMATES");
+    u_axil.read_expect(REG_LATE_FILTER, 0, 32'hFFFF_FFFF, "LATE_FILTER");
+    u_axil.read_expect(REG_DROPPED_SYMBOLS, symbols_dropped, 32'hFFFF_FFFF, "DROPPED_SYMBOLS");
+    u_axil.read_expect(REG_DROPPED_WEIGHTS, weights_dropped, 32'hFFFF_FFFF, "DROPPED_WEIGHTS");
+  endtask
+
+  task automatic pass();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic plan_all(input int slots, input int users);
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      est_on_time[s] = (s < slots) ? users : 0;
+      est_late[s]    = 0;
+    end
+  endtask
+
+  task automatic read_status_bit(input int bit_index, input logic expected, input string name);
+    logic [31:0] value;
+    u_axil.read_value(REG_STATUS, value);
+    if (value[bit_index] != expected)
+      fail($sformatf("STATUS %s is %0d in slot %0d, expected %0d", name, value[bit_index], slot_now, expected));
+  endtask
+
+  // sustained slots at the full user count, and the throughput figures
+  task automatic run_workload();
+    logic [31:0] busy;
+    logic [31:0] users;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    start_slots(cycle + 2000, 5);
+    wait_slot(0, 100);
+    read_status_bit(1, 1'b1, "synchronizing");
+    wait_slot(1, 100);
+    read_status_bit(0, 1'b1, "running");
+    wait_outputs(3);
+    check_counters(0);
+    u_axil.read_value(REG_SLOT_BUSY_MAX, busy);
+    u_axil.read_value(REG_USERS, users);
+    if (busy[15:0] == 0)
+      fail("SLOT_BUSY_MAX reads zero after three served slots");
+    $display("FIGURE slot_cycles %0d", busy[15:0]);
+    $display("FIGURE users %0d", users);
+  endtask
+
+  // six consecutive fields with both ports throttled
+  task automatic run_fields();
+    int whole;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    start_slots(cycle + 2000, 5);
+    fork
+      forever begin
+        @(negedge core_clk);
+        sym_tready = ($urandom % 4) != 0;
+        wgt_tready = ($urandom % 4) != 0;
+      end
+    join_none
+    wait_outputs(3);
+    check_counters(0);
+    whole = u_symbols.fields_whole_at_ends();
+    $display("fields with the first and last symbol of every user checked: %0d", whole);
+    if (whole < 5)
+      fail($sformatf("only %0d fields had their first and last symbols checked", whole));
+  endtask
+
+  task automatic run_fullscale();
+    power_on(0, 1'b1);
+    plan_all(4, users_of(0));
+    start_slots(cycle + 2000, 4);
+    wait_outputs(2);
+    check_counters(0);
+  endtask
+
+  task automatic run_zero_user();
+    power_on(0, 1'b1);
+    plan_all(4, users_of(0));
+    start_slots(cycle + 2000, 4);
+    wait_outputs(2);
+    check_counters(0);
+  endtask
+
+  // slot 2: users 0 to 2 on time, 3 and 4 late, the rest never; its DF1
+  // symbols held back until after the next field's filter deadline
+  task automatic run_late();
+    int     start_count;
+    longint limit;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    est_on_time[2] = 3;
+    est_late[2]    = 2;
+    allow_symbol_drops = 1'b1;
+    start_slots(cycle + 2000, 5);
+    wait_slot(2, 40000);
+    start_count = symbols_received;
+    limit  = slot_start(3) - 5000;
+    while (symbols_received < start_count + 40 && cycle < limit)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    sym_tready = 1'b0;
+    wait_slot(3, 1000);
+    @(negedge core_clk);
+    sym_tready = 1'b1;
+    wait_outputs(3);
+    if (symbols_dropped == 0)
+      fail("no symbol was dropped while sym_tready was held low");
+    check_counters(1);
+  endtask
+
+  // cfg reset near the end of slot 1, set 1 written across T_2
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [31:0] status;
+    longint      accepted;
+    power_on(0, 1'b1);
+    plan_all(6, users_of(0));
+    for (int s = 3; s < 6; s++)
+      est_on_time[s] = users_of(1);
+    start_slots(cycle + 2000, 6);
+
+    // reset alone, then a write and a read in its first cycle
+    wait_slot(1, 52000);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (20) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    fork
+      u_axil.write_ok(REG_ITERATIONS, 32'd3);
+      u_axil.read_expect(REG_ITERATIONS, 32'd8, 32'hFFFF_FFFF, "ITERATIONS beside its write");
+    join
+    u_axil.read_expect(REG_ITERATIONS, 32'd3, 32'hFFFF_FFFF, "ITERATIONS");
+    u_axil.read_expect(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL after cfg reset");
+    u_axil.read_expect(REG_USERS, 32'd8, 32'hFFFF_FFFF, "USERS after cfg reset");
+    u_axil.read_expect(REG_BEAM_SHIFT, 32'h8888_8888, 32'hFFFF_FFFF, "BEAM_SHIFT after cfg reset");
+    u_axil.read_expect(REG_CHANNEL_SHIFT, 32'h14, 32'hFFFF_FFFF, "CHANNEL_SHIFT after cfg reset");
+    u_axil.read_expect(REG_CODE, 32'd0, 32'hFFFF_FFFF, "CODE_0 after cfg reset");
+
+    // clamps, then the first half of set 1 before T_2
+    u_axil.write_ok(REG_USERS, 32'd0);
+    u_axil.read_expect(REG_USERS, 32'd1, 32'hFFFF_FFFF, "USERS written 0");
+    u_axil.write_ok(REG_ITERATIONS, 32'd0);
+    u_axil.read_expect(REG_ITERATIONS, 32'd1, 32'hFFFF_FFFF, "ITERATIONS written 0");
+    write_config(1, 0, 1);
+    u_axil.read_expect(REG_USERS, clamp_users(config_word(1, 0)), 32'hFFFF_FFFF, "USERS above the clamp");
+    if (cycle >= slot_start(2))
+      fail("first half of set 1 not written before T_2");
+
+    // slot 2 is idle: no estimate is pulled
+    wait_slot(2, 100);
+    accepted = chest_accepted;
+    read_status_bit(0, 1'b0, "running");
+
+    // second half, byte strobes, unmapped and read-only addresses
+    value = config_word(1, 2);
+    u_axil.write(REG_BEAM_SHIFT, value, 4'b0011, resp);
+    u_axil.read_expect(REG_BEAM_SHIFT, {16'h8888, value[15:0]}, 32'hFFFF_FFFF,
+                       "BEAM_SHIFT after a low-half write");
+    u_axil.write(REG_BEAM_SHIFT, config_word(1, 2), 4'b1100, resp);
+    write_config(1, 3, 11);
+    u_axil.write(12'h0FC, 32'hFFFF_FFFF, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("write to unmapped 0x0FC answered %0d, expected SLVERR", resp));
+    u_axil.read(12'h0FC, value, resp);
+    if (resp != RESP_SLVERR || value != 0)
+      fail($sformatf("read of unmapped 0x0FC gave 0x%08h answer %0d, expected 0 and SLVERR", value, resp));
+    u_axil.read_value(REG_STATUS, status);
+    u_axil.write_ok(REG_STATUS, ~status);
+    u_axil.read_expect(REG_STATUS, status, 32'hFFFF_FFFF, "STATUS after a write");
+    check_config(1);
+    wait_slot(2, 20000);
+    u_axil.write_ok(REG_CONTROL, 32'd1);
+    wait_slot(3, 0);
+    if (chest_accepted != accepted)
+      fail($sformatf("%0d estimates taken in idle slot 2", chest_accepted - accepted));
+    wait_slot(3, 100);
+    read_status_bit(1, 1'b1, "synchronizing");
+    wait_slot(4, 100);
+    read_status_bit(0, 1'b1, "running");
+    wait_outputs(4);
+    check_counters(0);
+  endtask
+
+  // core reset during slot 1's Gram, released under chip 600 of the slot
+  task automatic run_core_reset();
+    logic [31:0] value;
+    longint      release_cycle;
+    int          users;
+    users = users_of(0);
+    power_on(0, 1'b1);
+    plan_all(5, users);
+    est_on_time[2] = 0;
+    start_slots(cycle + 2000, 5);
+    wait_slot(1, 30000);
+    u_axil.read_value(REG_SLOT_COUNT, value);
+    if (value == 0)
+      fail("SLOT_COUNT reads zero in the first served slot");
+
+    wait_slot(1, 35000);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    u_axil.read_expect(REG_STATUS, 32'h0000_0480, 32'h0000_0FF1, "STATUS in core reset");
+    u_axil.read_expect(REG_SLOT_COUNT, 0, 32'hFFFF_FFFF, "SLOT_COUNT in core reset");
+    u_axil.read_expect(REG_LATE_ESTIMATES, 0, 32'hFFFF_FFFF, "LATE_ESTIMATES in core reset");
+    u_axil.read_expect(REG_LATE_FILTER, 0, 32'hFFFF_FFFF, "LATE_FILTER in core reset");
+    u_axil.read_expect(REG_DROPPED_SYMBOLS, 0, 32'hFFFF_FFFF, "DROPPED_SYMBOLS in core reset");
+    u_axil.read_expect(REG_DROPPED_WEIGHTS, 0, 32'hFFFF_FFFF, "DROPPED_WEIGHTS in core reset");
+    u_axil.read_expect(REG_SLOT_BUSY, 0, 32'hFFFF_FFFF, "SLOT_BUSY in core reset");
+    u_axil.read_expect(REG_SLOT_BUSY_MAX, 0, 32'hFFFF_FFFF, "SLOT_BUSY_MAX in core reset");
+    u_axil.read_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF, "CONTROL in core reset");
+    check_config(0);
+
+    // first cycle after the reset: an estimate waiting and a chip beat due
+    release_cycle = slot_start(1) + (975 * 600) / 16;
+    wait_cycle(release_cycle - 2);
+    @(negedge core_clk);
+    u_chest.offer_users(2, 0, users);
+    wait_cycle(release_cycle - 1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_outputs(3);
+    check_counters(0);
+  endtask
+
+  // an access on every port in the first cycle after each reset ends
+  task automatic run_first_cycle();
+    int users;
+    users = users_of(0);
+    plan_all(3, users);
+    est_on_time[0] = 0;
+    #1;
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (4) @(negedge core_clk);
+    armed = 1'b1;
+    u_chest.offer_users(0, 0, users);
+    repeat (8) @(posedge core_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    fork
+      u_axil.write_ok(REG_ITERATIONS, 32'd3);
+      u_axil.read_expect(REG_ITERATIONS, 32'd8, 32'hFFFF_FFFF, "ITERATIONS beside its write");
+    join
+    u_axil.read_expect(REG_ITERATIONS, 32'd3, 32'hFFFF_FFFF, "ITERATIONS");
+    write_config(0, 0, 11);
+    u_axil.write_ok(REG_CONTROL, 32'd1);
+    @(negedge core_clk);
+    u_ant.stray(3'b001);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    start_slots(cycle + 600, 3);
+    wait_outputs(1);
+    check_counters(0);
+  endtask
+
+  // wgt_tready low from the fourth beat of slot 1's first packet to T_1 + 18,000
+  task automatic run_wgt_stall();
+    longint start_count;
+    power_on(0, 1'b1);
+    plan_all(4, users_of(0));
+    allow_weight_drops = 1'b1;
+    start_slots(cycle + 2000, 4);
+    wait_slot(1, 0);
+    start_count = wgt_beats;
+    while (wgt_beats < start_count + 3 && cycle < slot_start(1) + 27000)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    wgt_tready = 1'b0;
+    wait_slot(1, 18000);
+    @(negedge core_clk);
+    wgt_tready = 1'b1;
+    wait_outputs(2);
+    if (weights_dropped == 0)
+      fail("no weight vector was dropped while wgt_tready was held low");
+    check_counters(0);
+  endtask
+
+  // COMMIT clear for slots 1 and 2, set again for slot 3
+  task automatic run_idle_parity();
+    longint accepted;
+    power_on(0, 1'b1);
+    plan_all(6, users_of(0));
+    start_slots(cycle + 2000, 6);
+    wait_slot(0, 100);
+    read_status_bit(1, 1'b1, "synchronizing");
+    wait_slot(1, -3000);
+    u_axil.write_ok(REG_CONTROL, 32'd0);
+    wait_slot(1, 0);
+    accepted = chest_accepted;
+    wait_slot(1, 100);
+    read_status_bit(0, 1'b0, "running");
+    wait_slot(3, -3000);
+    if (chest_accepted != accepted)
+      fail($sformatf("%0d estimates taken in idle slots 1 and 2", chest_accepted - accepted));
+    u_axil.write_ok(REG_CONTROL, 32'd1);
+    wait_slot(3, 100);
+    read_status_bit(1, 1'b1, "synchronizing");
+    wait_slot(4, 100);
+    read_status_bit(0, 1'b1, "running");
+    wait_outputs(4);
+    check_counters(0);
+  endtask
+
+  initial begin
+    int max_errors;
+    test     = "workload";
+    case_dir = "";
+    void'($value$plusargs("test=%s", test));
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    case_dir = {case_dir, "/", test};
+    if ($value$plusargs("max_errors=%d", max_errors))
+      error_limit = max_errors;
+    load_case();
+    case (test)
+      "workload":    run_workload();
+      "fields":      run_fields();
+      "fullscale":   run_fullscale();
+      "zero_user":   run_zero_user();
+      "late":        run_late();
+      "cfg_reset":   run_cfg_reset();
+      "core_reset":  run_core_reset();
+      "first_cycle": run_first_cycle();
+      "wgt_stall":   run_wgt_stall();
+      "idle_parity": run_idle_parity();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    pass();
+  end
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+
+  initial begin
+    longint limit;
+    limit = 7 * longint'(SLOT_CYCLES);
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit));
+    pass();
+  end
+
+endmodule
