@@ -28,10 +28,10 @@ package bfjd_pkg;
   localparam int MEM_READ_LATENCY = 3;
 
   // code_n in cycle t, composite out of a code unit during t + CODE_LATENCY
-  localparam int CODE_LATENCY = 2;
+  localparam int CODE_LATENCY = 3;
 
   // operation in cycle t, its result (when last) during t + LANE_LATENCY
-  localparam int LANE_LATENCY = 7;
+  localparam int LANE_LATENCY = 6;
 
   // ===========================================================================
   // Lane operation, one per lane per cycle
