@@ -3,8 +3,8 @@
 # run.sh                  Build and run the detector unit benches
 # -----------------------------------------------------------------------------
 # Usage: run.sh [bench ...]   (default: every bench below)
-# LANE=rtl and PIVOT=rtl take the lane and pivot from rtl/ instead of the
-# behavioural stand-ins beside this script.
+# LANE=rtl takes the lane from rtl/ instead of the behavioural stand-in
+# beside this script.
 # Every run must pass, and each check of the runs marked below must fail once
 # when its expected value is corrupted.
 
@@ -26,11 +26,7 @@ if [ "${LANE:-standin}" = rtl ]; then
 else
   lane="$here/lane_standin.sv"
 fi
-if [ "${PIVOT:-standin}" = rtl ]; then
-  pivot="$rtl/pivot.sv"
-else
-  pivot="$here/pivot_standin.sv"
-fi
+pivot="$rtl/pivot_seed.sv $rtl/pivot.sv"
 
 declare -A sources
 sources[solve_tb]="$common $lane $rtl/pivot_multiplier.sv $rtl/task_solve.sv $rtl/sym_tx.sv $here/solve_tb.sv"
@@ -61,7 +57,7 @@ k8 +busy=60|0"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(solve_tb)
+  benches=(cholesky_tb solve_tb)
 fi
 
 status=0
