@@ -285,6 +285,7 @@ module bfjd_tb;
   string       case_dir;
   logic [31:0] config_words [64];
   logic [31:0] sizes [4];
+  logic [43:0] status_lines [16];
   int          served_last;
   int          weight_lines;
   int          symbol_lines;
@@ -298,7 +299,10 @@ module bfjd_tb;
       config_words[i] = '0;
     for (int i = 0; i < 4; i++)
       sizes[i] = '0;
+    for (int i = 0; i < 16; i++)
+      status_lines[i] = '1;
     $readmemh({case_dir, "/config.hex"}, config_words);
+    $readmemh({case_dir, "/status.hex"}, status_lines);
     $readmemh({case_dir, "/sizes.hex"}, sizes);
     if (sizes[0] == 0 || sizes[0] > MAX_SLOTS)
       fail($sformatf("case %s: %0d slots in sizes.hex", case_dir, sizes[0]));
@@ -321,6 +325,10 @@ module bfjd_tb;
   // returns in the low phase after rising edge number 'target', where
   // inputs can be driven for the next edge
   task automatic wait_cycle(input longint target);
+    // one long delay first, because waking on every edge costs more
+    // simulation time than the design does while it idles
+    if (cycle + 2 < target)
+      #(real'(target - cycle - 2) * period_ns);
     while (cycle < target)
       @(negedge core_clk);
   endtask
@@ -427,16 +435,20 @@ module bfjd_tb;
     longint limit;
     limit = slot_start(last_slot + 1) + 30000;
     while (cycle < limit && (u_weights.pending(last_slot) > 0 || u_symbols.pending(2 * last_slot + 1) > 0))
-      repeat (64) @(posedge core_clk);
+      wait_cycle(cycle + 256);
     u_weights.finish(last_slot);
     u_symbols.finish(2 * last_slot + 1);
     $display("run %s: %0d weight packets checked, %0d dropped; %0d symbols checked, %0d dropped",
              test, weights_received, weights_dropped, symbols_received, symbols_dropped);
   endtask
 
-  task automatic check_counters(input int late_estimates);
-    u_axil.read_expect(REG_LATE_ESTIMATES, late_estimates, 32'hFFFF_FFFF, "LATE_ESTIMATES");
-    u_axil.read_expect(REG_LATE_FILTER, 0, 32'hFFFF_FFFF, "LATE_FILTER");
+  // status.hex lists the counters that the model predicts; the drop counters
+  // are also held to the drops that the scoreboards counted
+  task automatic check_counters();
+    for (int i = 0; i < 16; i++)
+      if (status_lines[i] !== '1)
+        u_axil.read_expect(status_lines[i][43:32], status_lines[i][31:0], 32'hFFFF_FFFF,
+                           $sformatf("status register 0x%03h", status_lines[i][43:32]));
     u_axil.read_expect(REG_DROPPED_SYMBOLS, symbols_dropped, 32'hFFFF_FFFF, "DROPPED_SYMBOLS");
     u_axil.read_expect(REG_DROPPED_WEIGHTS, weights_dropped, 32'hFFFF_FFFF, "DROPPED_WEIGHTS");
   endtask
@@ -481,7 +493,7 @@ module bfjd_tb;
     wait_slot(1, 100);
     read_status_bit(0, 1'b1, "running");
     wait_outputs(3);
-    check_counters(0);
+    check_counters();
     u_axil.read_value(REG_SLOT_BUSY_MAX, busy);
     u_axil.read_value(REG_USERS, users);
     if (busy[15:0] == 0)
@@ -504,7 +516,7 @@ module bfjd_tb;
       end
     join_none
     wait_outputs(3);
-    check_counters(0);
+    check_counters();
     whole = u_symbols.fields_whole_at_ends();
     $display("fields with the first and last symbol of every user checked: %0d", whole);
     if (whole < 5)
@@ -516,7 +528,7 @@ module bfjd_tb;
     plan_all(4, users_of(0));
     start_slots(cycle + 2000, 4);
     wait_outputs(2);
-    check_counters(0);
+    check_counters();
   endtask
 
   task automatic run_zero_user();
@@ -524,7 +536,7 @@ module bfjd_tb;
     plan_all(4, users_of(0));
     start_slots(cycle + 2000, 4);
     wait_outputs(2);
-    check_counters(0);
+    check_counters();
   endtask
 
   // slot 2: users 0 to 2 on time, 3 and 4 late, the rest never; its DF1
@@ -551,7 +563,7 @@ module bfjd_tb;
     wait_outputs(3);
     if (symbols_dropped == 0)
       fail("no symbol was dropped while sym_tready was held low");
-    check_counters(1);
+    check_counters();
   endtask
 
   // cfg reset near the end of slot 1, set 1 written across T_2
@@ -625,7 +637,7 @@ module bfjd_tb;
     wait_slot(4, 100);
     read_status_bit(0, 1'b1, "running");
     wait_outputs(4);
-    check_counters(0);
+    check_counters();
   endtask
 
   // core reset during slot 1's Gram, released under chip 600 of the slot
@@ -667,7 +679,7 @@ module bfjd_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     wait_outputs(3);
-    check_counters(0);
+    check_counters();
   endtask
 
   // an access on every port in the first cycle after each reset ends
@@ -698,7 +710,7 @@ module bfjd_tb;
     core_rst_n = 1'b1;
     start_slots(cycle + 600, 3);
     wait_outputs(1);
-    check_counters(0);
+    check_counters();
   endtask
 
   // wgt_tready low from the fourth beat of slot 1's first packet to T_1 + 18,000
@@ -720,7 +732,7 @@ module bfjd_tb;
     wait_outputs(2);
     if (weights_dropped == 0)
       fail("no weight vector was dropped while wgt_tready was held low");
-    check_counters(0);
+    check_counters();
   endtask
 
   // COMMIT clear for slots 1 and 2, set again for slot 3
@@ -746,7 +758,7 @@ module bfjd_tb;
     wait_slot(4, 100);
     read_status_bit(0, 1'b1, "running");
     wait_outputs(4);
-    check_counters(0);
+    check_counters();
   endtask
 
   initial begin
@@ -784,7 +796,7 @@ module bfjd_tb;
     longint limit;
     limit = 7 * longint'(SLOT_CYCLES);
     void'($value$plusargs("watchdog=%d", limit));
-    wait (cycle >= limit);
+    wait_cycle(limit);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit));
     pass();
   end
