@@ -8,36 +8,26 @@ module beam_round (
   output logic signed [7:0]  result
 );
 
-  // For a shift s > 0 the value is first shifted by s - 1, so that the bit
-  // below the result is the half bit. Then q = value / 2^(s-1) and the result
-  // is floor((q + 1) / 2), which saturates above 127 for q >= 255 and below
-  // -127 for q <= -256. A shift of 0 saturates the value itself.
+  // One shifter gives the quotient and, below it, the half bit (zero for a
+  // shift of 0). The result is quotient + half, saturated to [-127, 127].
 
-  logic signed [23:0] half_scaled;
-  logic               low_half;
+  logic signed [24:0] shifted;
+  logic signed [23:0] quotient;
+  logic               half;
   logic               high;
   logic               low;
-  logic signed [8:0]  window;
   logic signed [7:0]  rounded;
 
-  // shift by s - 1, or by 0 with no half bit
-  always_comb begin
-    if (shift == 4'd0) begin
-      half_scaled = value;
-    end else begin
-      half_scaled = value >>> (shift - 4'd1);
-    end
-  end
-
-  assign low_half = (shift == 4'd0) ? 1'b0 : 1'b1;
+  assign shifted  = $signed({value, 1'b0}) >>> shift;
+  assign quotient = shifted[24:1];
+  assign half     = shifted[0];
 
   // saturation limits
-  assign high = low_half ? (half_scaled >= 24'sd255) : (half_scaled >= 24'sd127);
-  assign low  = low_half ? (half_scaled <= -24'sd256) : (half_scaled <= -24'sd127);
+  assign high = (quotient > 24'sd127) || ((quotient == 24'sd127) && half);
+  assign low  = (quotient < -24'sd128) || ((quotient == -24'sd128) && !half);
 
-  // round half up inside the 9-bit window
-  assign window  = half_scaled[8:0];
-  assign rounded = low_half ? 8'((10'(window) + 10'sd1) >>> 1) : 8'(window);
+  // round half up
+  assign rounded = quotient[7:0] + 8'(half);
 
   always_comb begin
     if (high) begin

@@ -29,7 +29,7 @@ module combiner
 );
 
   // sum of 2^10 4^i over the five Booth rows of all 16 products of an output,
-  // taken back once after the tree, modulo 2^24
+  // taken back once as a last row of the tree, modulo 2^24
   localparam logic [23:0] ROW_OFFSET = 24'(-(16 * 1024 * 341));
 
   // u_wgt read, then one transport register beside the combiner
@@ -193,22 +193,33 @@ module combiner
   end
 
   // ===========================================================================
-  // Stage 2: sixteen rows into one carry-save pair
+  // Stage 2: sixteen rows and the offset into one carry-save pair
   // ===========================================================================
 
+  logic [23:0] real_rows [2*ANTENNAS+1];
+  logic [23:0] imag_rows [2*ANTENNAS+1];
   logic [23:0] real_sum;
   logic [23:0] real_carry;
   logic [23:0] imag_sum;
   logic [23:0] imag_carry;
 
-  combiner_tree #(.ROWS(2*ANTENNAS), .WIDTH(24)) u_real_tree (
-    .rows  (stage1_real),
+  always_comb begin
+    for (int r = 0; r < 2 * ANTENNAS; r++) begin
+      real_rows[r] = stage1_real[r];
+      imag_rows[r] = stage1_imag[r];
+    end
+    real_rows[2*ANTENNAS] = ROW_OFFSET;
+    imag_rows[2*ANTENNAS] = ROW_OFFSET;
+  end
+
+  combiner_tree #(.ROWS(2*ANTENNAS+1), .WIDTH(24)) u_real_tree (
+    .rows  (real_rows),
     .sum   (real_sum),
     .carry (real_carry)
   );
 
-  combiner_tree #(.ROWS(2*ANTENNAS), .WIDTH(24)) u_imag_tree (
-    .rows  (stage1_imag),
+  combiner_tree #(.ROWS(2*ANTENNAS+1), .WIDTH(24)) u_imag_tree (
+    .rows  (imag_rows),
     .sum   (imag_sum),
     .carry (imag_carry)
   );
@@ -244,6 +255,7 @@ module combiner
 
   logic        stage3_valid;
   logic [2:0]  stage3_beam;
+  logic [3:0]  stage3_shift;
   logic [8:0]  stage3_chip;
   logic signed [23:0] beam_re;
   logic signed [23:0] beam_im;
@@ -257,32 +269,30 @@ module combiner
   end
 
   always_ff @(posedge clk) begin
-    stage3_beam <= stage2_beam;
-    stage3_chip <= stage2_chip;
-    beam_re     <= stage2_real_sum + stage2_real_carry + ROW_OFFSET;
-    beam_im     <= stage2_imag_sum + stage2_imag_carry + ROW_OFFSET;
+    stage3_beam  <= stage2_beam;
+    stage3_shift <= beam_shift[4*stage2_beam +: 4];
+    stage3_chip  <= stage2_chip;
+    beam_re      <= stage2_real_sum + stage2_real_carry;
+    beam_im      <= stage2_imag_sum + stage2_imag_carry;
   end
 
   // ===========================================================================
   // Stage 4: rounding and pair word
   // ===========================================================================
 
-  logic [3:0]        shift;
   logic signed [7:0] rounded_re;
   logic signed [7:0] rounded_im;
   logic [15:0]       even_beam;
 
-  assign shift = beam_shift[4*stage3_beam +: 4];
-
   beam_round u_round_re (
     .value  (beam_re),
-    .shift  (shift),
+    .shift  (stage3_shift),
     .result (rounded_re)
   );
 
   beam_round u_round_im (
     .value  (beam_im),
-    .shift  (shift),
+    .shift  (stage3_shift),
     .result (rounded_im)
   );
 

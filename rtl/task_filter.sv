@@ -37,9 +37,14 @@ module task_filter
 
   // A retired bank is reloaded only after the code unit has formed the
   // composite of its last operation. That operation reaches the lane
-  // DF_READ_LATENCY + 1 cycles after acceptance, and the first tap word is
-  // written MEM_READ_LATENCY + 4 cycles after the wait ends. One cycle spare.
-  localparam int FREE_DELAY = DF_READ_LATENCY + CODE_LATENCY - MEM_READ_LATENCY - 3;
+  // DF_READ_LATENCY + 1 cycles after acceptance, and the first word (the
+  // code) is written MEM_READ_LATENCY + 3 cycles after the wait ends.
+  localparam int FREE_DELAY = DF_READ_LATENCY + CODE_LATENCY - MEM_READ_LATENCY - 2;
+
+  // A tap word reaches the lane MEM_READ_LATENCY + 2 cycles after its read,
+  // an operation DF_READ_LATENCY + 2 cycles after the bank is seen ready at
+  // the earliest. One cycle spare.
+  localparam int READY_AHEAD = DF_READ_LATENCY - MEM_READ_LATENCY;
 
   localparam int LANE_BITS   = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int GROUP       = 8;
@@ -73,15 +78,32 @@ module task_filter
   logic [4:0] tap;
 
   logic [4:0] group_first;
-  logic [4:0] group_last;
+  logic [4:0] group_start;
+  logic [4:0] group_end;
+  logic [4:0] symbol_next;
   logic [4:0] tap_last;
   logic       last_pass;
   logic       next_same_taps;
   logic [1:0] next_pair;
   logic [2:0] next_batch;
 
+  // The last group takes the short last symbol second, so that every pass
+  // starts and ends on 31-tap symbols, long enough to reload a bank behind.
   assign group_first = 5'(GROUP) * 5'(group);
-  assign group_last  = (group == 2'(LAST_GROUP)) ? 5'(LAST_SYMBOL) : group_first + 5'(GROUP - 1);
+  assign group_start = group_first;
+  assign group_end   = (group == 2'(LAST_GROUP)) ? 5'(LAST_SYMBOL - 1) : group_first + 5'(GROUP - 1);
+
+  always_comb begin
+    if (group != 2'(LAST_GROUP)) begin
+      symbol_next = symbol + 5'd1;
+    end else if (symbol == group_first) begin
+      symbol_next = 5'(LAST_SYMBOL);
+    end else if (symbol == 5'(LAST_SYMBOL)) begin
+      symbol_next = group_first + 5'd1;
+    end else begin
+      symbol_next = symbol + 5'd1;
+    end
+  end
   assign tap_last    = (symbol == 5'(LAST_SYMBOL)) ? 5'(SHORT_TAP) : 5'(COMPOSITE - 1);
   assign last_pass   = (pair == 2'(LAST_PAIR)) && (group == 2'(LAST_GROUP)) && (batch == batches - 3'd1);
 
@@ -113,7 +135,8 @@ module task_filter
   logic [1:0] bank_pair    [2];
   logic [2:0] bank_batch   [2];
   logic       bank_retire  [2];
-  logic       load_finish  [2];
+  logic       load_early   [2];
+  logic       load_taken   [2];
 
   // ===========================================================================
   // Request register
@@ -166,7 +189,7 @@ module task_filter
       request.batch      <= batch[1:0];
       request.first_pair <= (pair == '0);
       request.lanes      <= batch_lanes;
-      request_retire     <= (symbol == group_last) && (tap == tap_last) && !last_pass && !next_same_taps;
+      request_retire     <= (symbol == group_end) && (tap == tap_last) && !last_pass && !next_same_taps;
       request_next_pair  <= next_pair;
       request_next_batch <= next_batch;
     end
@@ -199,14 +222,14 @@ module task_filter
       end else if (!beam) begin
         tap  <= '0;
         beam <= 1'b1;
-      end else if (symbol != group_last) begin
+      end else if (symbol != group_end) begin
         tap    <= '0;
         beam   <= 1'b0;
-        symbol <= symbol + 5'd1;
+        symbol <= symbol_next;
       end else begin
         tap    <= '0;
         beam   <= 1'b0;
-        symbol <= group_first;
+        symbol <= group_start;
         if (batch != batches - 3'd1) begin
           batch <= batch + 3'd1;
         end else begin
@@ -262,9 +285,11 @@ module task_filter
           if (bank_wait[x] != '0) begin
             bank_wait[x] <= bank_wait[x] - 4'd1;
           end
-          if (load_finish[x]) begin
-            bank_ready[x]   <= 1'b1;
+          if (load_taken[x]) begin
             bank_pending[x] <= 1'b0;
+          end
+          if (load_early[x]) begin
+            bank_ready[x] <= 1'b1;
           end
         end
       end
@@ -281,20 +306,22 @@ module task_filter
   logic [2:0] load_batch;
   logic [2:0] load_lane;
   logic [2:0] load_word;
-  logic       load_last_word;
-  logic       load_lane_valid;
+  logic [5:0] load_left;
   logic       load_start;
   logic       load_start_bank;
-  logic [3:0] load_user;
+  logic [2:0] start_batch;
+  logic [3:0] start_users;
+  logic [2:0] load_user;
 
   assign load_start_bank = !(bank_pending[0] && (bank_wait[0] == '0));
   assign load_start      = !load_active
                            && ((bank_pending[0] && (bank_wait[0] == '0))
                                || (bank_pending[1] && (bank_wait[1] == '0)));
-  assign load_user       = 4'(int'(load_batch) * LANES + int'(load_lane));
-  assign load_lane_valid = (int'(load_lane) < LANES) && (load_user < users);
-  assign load_last_word  = (load_word == 3'd7);
+  assign start_batch     = bank_batch[load_start_bank];
+  assign start_users     = users - 4'(int'(start_batch) * LANES);
+  assign load_user       = 3'(int'(load_batch) * LANES + int'(load_lane));
 
+  // the code words go first, then eight tap words for every lane of the batch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active <= 1'b0;
@@ -303,45 +330,48 @@ module task_filter
       load_batch  <= '0;
       load_lane   <= '0;
       load_word   <= '0;
+      load_left   <= '0;
     end else if (load_start) begin
       load_active <= 1'b1;
       load_bank   <= load_start_bank;
       load_pair   <= bank_pair[load_start_bank];
-      load_batch  <= bank_batch[load_start_bank];
+      load_batch  <= start_batch;
       load_lane   <= '0;
       load_word   <= '0;
+      load_left   <= (start_users > 4'(LANES)) ? 6'(8 * LANES) : {start_users[2:0], 3'b000};
     end else if (load_active) begin
-      if (!load_lane_valid) begin
-        load_active <= 1'b0;
-      end else begin
-        load_word <= load_word + 3'd1;
-        if (load_last_word) begin
-          load_lane <= load_lane + 3'd1;
-        end
+      load_word   <= load_word + 3'd1;
+      load_left   <= load_left - 6'd1;
+      load_active <= (load_left != 6'd1);
+      if (load_word == 3'd7) begin
+        load_lane <= load_lane + 3'd1;
       end
     end
   end
 
-  for (genvar x = 0; x < 2; x++) begin : g_load_finish
-    assign load_finish[x] = load_active && !load_lane_valid && (load_bank == 1'(x));
+  // A bank is ready READY_AHEAD reads before the end of its load: the tap
+  // words still to come reach the lane before the first operation can.
+  for (genvar x = 0; x < 2; x++) begin : g_load_early
+    assign load_early[x] = load_active && (load_left == 6'(READY_AHEAD)) && (load_bank == 1'(x));
+    assign load_taken[x] = load_start && (load_start_bank == 1'(x));
   end
 
   // u_cov word 64k + 8b + i holds taps 2i and 2i + 1 of user k on beam b
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cov_req <= '0;
-    end else if (load_active && load_lane_valid) begin
+    end else if (load_active) begin
       cov_req.en    <= 1'b1;
       cov_req.we    <= 1'b0;
       cov_req.wmask <= 4'h0;
-      cov_req.addr  <= {2'b00, load_user[2:0], load_pair, load_bank, load_word};
+      cov_req.addr  <= {2'b00, load_user, load_pair, load_bank, load_word};
       cov_req.wdata <= '0;
     end else begin
       cov_req <= '0;
     end
   end
 
-  // returning tap words, then the code words of every lane of the batch
+  // returning tap words, after the code words of every lane of the batch
   logic       fill_valid [MEM_READ_LATENCY+1];
   logic       fill_code  [MEM_READ_LATENCY+1];
   logic       fill_bank  [MEM_READ_LATENCY+1];
@@ -356,8 +386,8 @@ module task_filter
         fill_code[stage]  <= 1'b0;
       end
     end else begin
-      fill_valid[0] <= load_active;
-      fill_code[0]  <= load_active && !load_lane_valid;
+      fill_valid[0] <= load_start || load_active;
+      fill_code[0]  <= load_start;
       for (int stage = 1; stage <= MEM_READ_LATENCY; stage++) begin
         fill_valid[stage] <= fill_valid[stage-1];
         fill_code[stage]  <= fill_code[stage-1];
@@ -366,10 +396,10 @@ module task_filter
   end
 
   always_ff @(posedge clk) begin
-    fill_bank[0]  <= load_bank;
+    fill_bank[0]  <= load_start ? load_start_bank : load_bank;
     fill_lane[0]  <= load_lane;
     fill_word[0]  <= load_word;
-    fill_batch[0] <= load_batch;
+    fill_batch[0] <= load_start ? start_batch : load_batch;
     for (int stage = 1; stage <= MEM_READ_LATENCY; stage++) begin
       fill_bank[stage]  <= fill_bank[stage-1];
       fill_lane[stage]  <= fill_lane[stage-1];

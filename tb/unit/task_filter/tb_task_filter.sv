@@ -135,6 +135,22 @@ module tb_task_filter;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  bit     show_gaps = 1'b0;
+  longint gap_start = -1;
+
+  always @(posedge clk) begin
+    if (show_gaps && u_filter.busy) begin
+      if (!(df_read_valid && df_read_ready) && u_filter.issue_active) begin
+        if (gap_start < 0) gap_start = cycle;
+      end else if (gap_start >= 0) begin
+        $display("gap %0d cycles at %0d before pair %0d group %0d batch %0d symbol %0d beam %0d",
+                 cycle - gap_start, gap_start - started, u_filter.pair, u_filter.group,
+                 u_filter.batch, u_filter.symbol, u_filter.beam);
+        gap_start = -1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (df_read_valid && df_read_ready) requests++;
     if (lane_result[0].valid && u_filter.held != '0) begin
@@ -165,6 +181,7 @@ module tb_task_filter;
     if (!$value$plusargs("data=%s", data)) $fatal(1, "no +data=DIR");
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("lead=%d", lead));
+    show_gaps = $test$plusargs("gaps");
     begin
       int handle;
       handle = $fopen({data, "/sizes.txt"}, "r");
