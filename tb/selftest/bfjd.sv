@@ -322,6 +322,7 @@ module bfjd (
           running       <= 1'b0;
           synchronizing <= 1'b1;
           need_sync     <= 1'b0;
+          slot_count    <= slot_count + 1;
         end else begin
           running       <= 1'b1;
           synchronizing <= 1'b0;
