@@ -278,6 +278,18 @@ module bfjd_tb;
   end
 
   // ===========================================================================
+  // DF1 symbols of slot 2 so far, for the run that holds them back
+  // ===========================================================================
+
+  int slot2_df1_symbols;
+
+  initial slot2_df1_symbols = 0;
+
+  always @(posedge core_clk)
+    if (armed && sym_tvalid && sym_tready && !sym_tuser[8] && slot_now == 2)
+      slot2_df1_symbols <= slot2_df1_symbols + 1;
+
+  // ===========================================================================
   // Case data
   // ===========================================================================
 
@@ -542,7 +554,6 @@ module bfjd_tb;
   // slot 2: users 0 to 2 on time, 3 and 4 late, the rest never; its DF1
   // symbols held back until after the next field's filter deadline
   task automatic run_late();
-    int     start_count;
     longint limit;
     power_on(0, 1'b1);
     plan_all(5, users_of(0));
@@ -550,10 +561,8 @@ module bfjd_tb;
     est_late[2]    = 2;
     allow_symbol_drops = 1'b1;
     start_slots(cycle + 2000, 5);
-    wait_slot(2, 40000);
-    start_count = symbols_received;
-    limit  = slot_start(3) - 5000;
-    while (symbols_received < start_count + 40 && cycle < limit)
+    limit = slot_start(3) - 5000;
+    while (slot2_df1_symbols < 40 && cycle < limit)
       @(posedge core_clk);
     @(negedge core_clk);
     sym_tready = 1'b0;
@@ -629,7 +638,7 @@ module bfjd_tb;
     check_config(1);
     wait_slot(2, 20000);
     u_axil.write_ok(REG_CONTROL, 32'd1);
-    wait_slot(3, 0);
+    wait_slot(3, -100);
     if (chest_accepted != accepted)
       fail($sformatf("%0d estimates taken in idle slot 2", chest_accepted - accepted));
     wait_slot(3, 100);
