@@ -3,8 +3,6 @@
 # run.sh                  Build and run the detector unit benches
 # -----------------------------------------------------------------------------
 # Usage: run.sh [bench ...]   (default: every bench below)
-# LANE=rtl takes the lane from rtl/ instead of the behavioural stand-in
-# beside this script.
 # Every run must pass, and each check of the runs marked below must fail once
 # when its expected value is corrupted.
 
@@ -21,11 +19,7 @@ python3 "$here/make_cases.py" "$build/cases" > "$build/cases.log" 2>&1 || {
 
 rtl=$root/rtl
 common="$rtl/bfjd_pkg.sv $root/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $rtl/sram_512x32.sv $rtl/csa_tree.sv $rtl/carry_save_adder.sv $rtl/code_unit.sv $rtl/booth_encoder.sv $rtl/booth_product.sv"
-if [ "${LANE:-standin}" = rtl ]; then
-  lane="$rtl/lane.sv"
-else
-  lane="$here/lane_standin.sv"
-fi
+lane="$rtl/lane.sv"
 pivot="$rtl/pivot_seed.sv $rtl/pivot.sv"
 
 declare -A sources
@@ -57,7 +51,7 @@ k8 +busy=60|0"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(cholesky_tb solve_tb)
+  benches=(gram_tb cholesky_tb solve_tb)
 fi
 
 status=0
