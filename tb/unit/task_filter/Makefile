@@ -10,13 +10,15 @@ MODELS  := $(ROOT)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SEED    ?= 1
 LEAD    ?= 975
 
-# LANE=standin takes the behavioural lane of this folder, LANE=rtl the lane
-LANE    ?= standin
+# LANE=rtl takes the lane, LANE=standin the behavioural lane of this folder,
+# which also reports a bank written while an operation uses it
+LANE    ?= rtl
 ifeq ($(LANE),standin)
 LANE_FILES := lane_standin.sv
 LANE_DEFS  := +define+LANE_STANDIN
 else
-LANE_FILES := $(ROOT)/rtl/lane.sv $(ROOT)/rtl/code_unit.sv
+LANE_FILES := $(addprefix $(ROOT)/rtl/,booth_encoder.sv booth_product.sv carry_save_adder.sv \
+                csa_tree.sv code_unit.sv lane.sv)
 LANE_DEFS  :=
 endif
 
@@ -27,9 +29,11 @@ SIM     := $(BUILD)/$(LANE)/Vtb_task_filter
 run: $(SIM)
 	python3 generate.py --out $(BUILD)/k8 --seed $(SEED) --users 8
 	python3 generate.py --out $(BUILD)/k3 --seed $(SEED) --users 3
+	python3 generate.py --out $(BUILD)/k5 --seed $(SEED) --users 5
 	python3 generate.py --out $(BUILD)/full --seed $(SEED) --users 8 --scale full
 	$(SIM) +data=$(BUILD)/k8 +lead=$(LEAD)
 	$(SIM) +data=$(BUILD)/k3 +lead=$(LEAD)
+	$(SIM) +data=$(BUILD)/k5 +lead=$(LEAD)
 	$(SIM) +data=$(BUILD)/full +lead=$(LEAD)
 	$(SIM) +data=$(BUILD)/k8 +lead=$(LEAD) +stall=15
 	$(SIM) +data=$(BUILD)/k3 +lead=$(LEAD) +stall=15

@@ -5,7 +5,7 @@
 module tb_task_filter;
   import bfjd_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
