@@ -148,6 +148,24 @@ module tb_combiner;
     repeat (gap - 1) @(negedge clk);
   endtask
 
+  task automatic play_run(input int run);
+    for (int w = 0; w < 256; w++) begin
+      u_wgt.words[w] = memory_words[256 * run + w];
+    end
+    select     = config_words[2 * run][7:0];
+    beam_shift = config_words[2 * run + 1];
+    load = 1'b1;
+    @(negedge clk);
+    load = 1'b0;
+    @(negedge clk);
+    while (loading) @(negedge clk);
+    for (int c = 0; c < chips; c++) begin
+      beat(chip_words[run * chips + c], (c == 0) ? 3'b001 : 3'b000,
+           (c % 5 == 0) ? 8 : $urandom_range(8, 61));
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
   task automatic expect_count(input string what, input int seen, input int wanted);
     if (seen != wanted) begin
       errors++;
@@ -178,22 +196,7 @@ module tb_combiner;
 
     // runs against the model
     for (int run = 0; run < runs; run++) begin
-      for (int w = 0; w < 256; w++) begin
-        u_wgt.words[w] = memory_words[256 * run + w];
-      end
-      select     = config_words[2 * run][7:0];
-      beam_shift = config_words[2 * run + 1];
-      @(negedge clk);
-      load = 1'b1;
-      @(negedge clk);
-      load = 1'b0;
-      @(negedge clk);
-      while (loading) @(negedge clk);
-      for (int c = 0; c < chips; c++) begin
-        beat(chip_words[run * chips + c], (c == 0) ? 3'b001 : 3'b000,
-             (c % 5 == 0) ? 8 : $urandom_range(8, 61));
-      end
-      repeat (20) @(negedge clk);
+      play_run(run);
     end
     expect_count("data-field words", words_seen, 4 * runs * chips);
 
@@ -218,10 +221,32 @@ module tb_combiner;
     expect_count("slot starts", slot_starts, runs + 2);
     expect_count("DF2 starts", df2_starts, 1);
 
+    // reset in mid-field with words in flight, a stray beat in the first cycle
+    // after it, then run 0 again
+    beat(chip_words[0], 3'b001, 8);
+    repeat (5) beat(chip_words[1], 3'b000, 8);
+    beat(chip_words[2], 3'b000, 3);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    begin
+      automatic int accepted_before = chips_accepted;
+      ant_tvalid = 1'b1;
+      ant_tuser  = 3'b000;
+      @(negedge clk);
+      ant_tvalid = 1'b0;
+      repeat (10) @(negedge clk);
+      expect_count("chips after a reset in mid-field", chips_accepted, accepted_before);
+    end
+    words_seen = 0;
+    checking   = 1'b1;
+    play_run(0);
+    expect_count("data-field words after reset", words_seen, 4 * chips);
+
     if (errors != 0) begin
       $fatal(1, "FAIL combiner: %0d errors in %0d words", errors, words_seen);
     end
-    $display("PASS combiner: %0d words of %0d runs, framing checked", words_seen, runs);
+    $display("PASS combiner: %0d runs and one after a reset, framing checked", runs);
     $finish;
   end
 

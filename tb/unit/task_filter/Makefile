@@ -37,6 +37,7 @@ run: $(SIM)
 	$(SIM) +data=$(BUILD)/full +lead=$(LEAD)
 	$(SIM) +data=$(BUILD)/k8 +lead=$(LEAD) +stall=15
 	$(SIM) +data=$(BUILD)/k3 +lead=$(LEAD) +stall=15
+	$(SIM) +data=$(BUILD)/k8 +lead=$(LEAD) +reset_at=4321
 
 # the same bench with one expected word changed must fail
 fail: $(SIM)

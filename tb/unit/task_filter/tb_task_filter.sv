@@ -122,6 +122,7 @@ module tb_task_filter;
   int          users;
   int          stall_percent = 0;
   int          lead = 975;
+  int          reset_at = 0;
   logic [31:0] cov_words    [512];
   logic [31:0] chol_words   [512];
   logic [31:0] expect_words [176];
@@ -160,11 +161,11 @@ module tb_task_filter;
     if (stall_percent > 0) gate <= ($urandom_range(0, 99) >= stall_percent);
   end
 
-  task automatic write_field(input bit test_field, input int spacing_x10000);
+  task automatic write_field(input bit test_field, input int spacing_x10000, input int lag);
     automatic longint first = cycle;
     for (int c = 0; c < FIELD_CHIPS; c++) begin
       while (cycle < first + (longint'(c) * spacing_x10000) / 10000) @(negedge clk);
-      repeat (6) @(negedge clk);
+      repeat (lag) @(negedge clk);
       for (int p = 0; p < 4; p++) begin
         write_valid = 1'b1;
         write_chip  = 9'(c);
@@ -181,6 +182,7 @@ module tb_task_filter;
     if (!$value$plusargs("data=%s", data)) $fatal(1, "no +data=DIR");
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("lead=%d", lead));
+    void'($value$plusargs("reset_at=%d", reset_at));
     show_gaps = $test$plusargs("gaps");
     begin
       int handle;
@@ -210,10 +212,24 @@ module tb_task_filter;
     repeat (3) @(negedge clk);
 
     // two fields before the test field, so that its S is 16
-    write_field(1'b0, 80000);
-    write_field(1'b0, 80000);
-    write_field(1'b1, 80000);
+    write_field(1'b0, 80000, 6);
+    write_field(1'b0, 80000, 6);
+    write_field(1'b1, 80000, 6);
     repeat (20) @(negedge clk);
+
+    // a reset in mid-field restarts S at 1: the field is written again from
+    // the first cycle after the reset, and Z of every user is formed again
+    if (reset_at > 0) begin
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      repeat (reset_at) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      write_field(1'b1, 80000, 0);
+      repeat (20) @(negedge clk);
+    end
 
     // the next field starts lead cycles after the filter, at the chip rate
     start = 1'b1;
@@ -227,7 +243,7 @@ module tb_task_filter;
       end
       begin
         repeat (lead) @(negedge clk);
-        write_field(1'b0, 609375);
+        write_field(1'b0, 609375, 6);
       end
     join_any
     while (!done) @(negedge clk);
