@@ -63,6 +63,7 @@ module task_solve
 
   typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_PRELOAD,
     STATE_FORWARD,
     STATE_TURN,
     STATE_BACK,
@@ -72,6 +73,7 @@ module task_solve
   // read in flight, back with its word READ_DELAY cycles later
   typedef struct packed {
     logic       valid;
+    logic       preload;
     term_t      term;
     logic       final_term;
     logic       park;
@@ -157,6 +159,12 @@ module task_solve
   logic [4:0]   row;
   logic [2:0]   user;
   term_t        term;
+  term_t        term_now;
+  logic         skip_pivot;
+  logic [14:0]  cached_pivot [8];
+  logic [3:0]   preload_issued;
+  logic [3:0]   preload_arrived;
+  logic         preload_issue;
   logic [2:0]   k;
   logic [2:0]   slot;
   logic         has_sub;
@@ -184,6 +192,7 @@ module task_solve
   logic [31:0]  stream_operand;
 
   park_t        parks [2];
+  logic [1:0]   park_reserved;
   logic         park_select;
   logic         park_due;
   logic         park_fire;
@@ -258,8 +267,12 @@ module task_solve
     end
   end
 
+  // Rows 2 to 20 take their pivots from the copy of D2's, loaded first.
+  assign skip_pivot = (term == TERM_PIVOT) && (row != 5'd0) && (row != 5'd1) && (row != 5'(LAST_ROW));
+  assign term_now   = skip_pivot ? TERM_SCALE : term;
+
   always_comb begin
-    case (term)
+    case (term_now)
       TERM_PIVOT: address = diag_base + triangle(user) + 11'(user);
       TERM_SCALE: address = {3'd0, row, user};
       TERM_SUB:   address = back ? sub_base + {5'd0, k, user} : sub_base + {5'd0, user, k};
@@ -269,7 +282,7 @@ module task_solve
 
   // unknown whose value a term needs, counted in the order of solution
   always_comb begin
-    case ({back, term == TERM_SUB})
+    case ({back, term_now == TERM_SUB})
       2'b01:   dependency = 9'(unknown) - 9'(user) - 9'(users) + 9'(k);
       2'b00:   dependency = 9'(unknown) - 9'(user) + 9'(k);
       2'b11:   dependency = 9'(unknown) - 9'(users) + 9'(user) - 9'(k);
@@ -278,7 +291,7 @@ module task_solve
   end
 
   always_comb begin
-    case (term)
+    case (term_now)
       TERM_SCALE: is_final = !has_sub && !has_diag;
       TERM_SUB:   is_final = !has_diag && (k == sub_last);
       TERM_DIAG:  is_final = (k == diag_last);
@@ -288,18 +301,18 @@ module task_solve
 
   // The first value of a back block row goes where the row two above was
   // kept, so its last term parks until that row has left for sym_tx.
-  assign dependency_ready = (term == TERM_PIVOT) || (term == TERM_SCALE) || (dependency < 9'(solved));
+  assign dependency_ready = (term_now == TERM_PIVOT) || (term_now == TERM_SCALE) || (dependency < 9'(solved));
   assign row_guard        = back && ({1'b0, user} == users - 4'd1);
-  assign must_park        = is_final && (term != TERM_SCALE) && (!dependency_ready || (row_guard && handover[row[0]]));
+  assign must_park        = is_final && (term_now != TERM_SCALE) && (!dependency_ready || (row_guard && handover[row[0]]));
   assign slot_free        = (9'(unknown) < 9'(finals) + 9'(ACCS));
 
   always_comb begin
     issue = 1'b0;
     if (stream_on && !write_pending && !abort) begin
-      case (term)
+      case (term_now)
         TERM_PIVOT: issue = slot_free;
-        TERM_SCALE: issue = 1'b1;
-        default:    issue = must_park ? !parks[unknown[0]].valid : dependency_ready;
+        TERM_SCALE: issue = !skip_pivot || slot_free;
+        default:    issue = must_park ? !park_reserved[unknown[0]] : dependency_ready;
       endcase
     end
   end
@@ -325,7 +338,7 @@ module task_solve
       term    <= TERM_PIVOT;
       slot    <= '0;
     end else if (issue) begin
-      case (term)
+      case (term_now)
         TERM_PIVOT: begin
           term <= TERM_SCALE;
         end
@@ -377,15 +390,16 @@ module task_solve
         reads[i] <= '0;
       end
     end else begin
-      reads[0].valid       <= issue;
-      reads[0].term        <= term;
+      reads[0].valid       <= issue || preload_issue;
+      reads[0].preload     <= preload_issue;
+      reads[0].term        <= term_now;
       reads[0].final_term  <= is_final;
       reads[0].park        <= must_park;
       reads[0].guard       <= row_guard;
       reads[0].guard_row   <= row[0];
       reads[0].slot        <= slot;
-      reads[0].source_row  <= (term == TERM_SUB) ? !row[0] : row[0];
-      reads[0].source_user <= k;
+      reads[0].source_row  <= (term_now == TERM_SUB) ? !row[0] : row[0];
+      reads[0].source_user <= preload_issue ? preload_issued[2:0] : k;
       for (int i = 1; i < READ_DELAY; i++) begin
         reads[i] <= reads[i-1];
       end
@@ -403,14 +417,40 @@ module task_solve
       arrival_unknown <= '0;
     end else if (start || state == STATE_TURN) begin
       arrival_unknown <= '0;
-    end else if (arrival.valid && arrival.final_term) begin
+    end else if (arrival.valid && !arrival.preload && arrival.final_term) begin
       arrival_unknown <= arrival_unknown + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrival.valid && arrival.term == TERM_PIVOT) begin
+    if (arrival.valid && !arrival.preload && arrival.term == TERM_PIVOT) begin
       slot_pivot[arrival.slot] <= chol_rdata[14:0];
+    end
+    if (issue && skip_pivot) begin
+      slot_pivot[slot] <= cached_pivot[user];
+    end
+    if (arrival.valid && arrival.preload) begin
+      cached_pivot[arrival.source_user] <= chol_rdata[14:0];
+    end
+  end
+
+  // pivots of D2, one read a user before the forward pass
+  assign preload_issue = (state == STATE_PRELOAD) && (preload_issued != users);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_issued  <= '0;
+      preload_arrived <= '0;
+    end else if (start) begin
+      preload_issued  <= '0;
+      preload_arrived <= '0;
+    end else begin
+      if (preload_issue) begin
+        preload_issued <= preload_issued + 4'd1;
+      end
+      if (arrival.valid && arrival.preload) begin
+        preload_arrived <= preload_arrived + 4'd1;
+      end
     end
   end
 
@@ -433,6 +473,23 @@ module task_solve
     park_fire = park_due && chain_free;
     if (stream_fire && lane_of(arrival.slot) == park_lane) begin
       park_fire = 1'b0;
+    end
+  end
+
+  // A place is taken when its term is issued, so two terms in flight never
+  // meet in one place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_reserved <= '0;
+    end else if (start || state == STATE_TURN || abort) begin
+      park_reserved <= '0;
+    end else begin
+      if (park_fire) begin
+        park_reserved[park_select] <= 1'b0;
+      end
+      if (issue && must_park) begin
+        park_reserved[unknown[0]] <= 1'b1;
+      end
     end
   end
 
@@ -464,7 +521,7 @@ module task_solve
   // Lane operations
   // ===========================================================================
 
-  assign stream_fire = arrival.valid && (arrival.term != TERM_PIVOT) && !arrival.park;
+  assign stream_fire = arrival.valid && !arrival.preload && (arrival.term != TERM_PIVOT) && !arrival.park;
   assign chain_fire  = park_fire || (stream_fire && arrival.final_term);
   assign fire_slot   = park_fire ? parks[park_select].slot : arrival.slot;
 
@@ -645,6 +702,9 @@ module task_solve
       end else if (issue) begin
         chol_req.en   <= 1'b1;
         chol_req.addr <= address;
+      end else if (preload_issue) begin
+        chol_req.en   <= 1'b1;
+        chol_req.addr <= BASE_D2 + triangle(preload_issued[2:0]) + 11'(preload_issued);
       end
     end
   end
@@ -653,13 +713,20 @@ module task_solve
   // Block rows to sym_tx
   // ===========================================================================
 
+  // sym_tx takes the row straight from the solved values
+  assign row_load    = handover[handover_next] && row_ready && !abort;
+  assign row_symbol  = handover_row[handover_next];
+  assign row_last    = (handover_row[handover_next] == 5'd0);
+
+  for (genvar u = 0; u < 8; u++) begin : row_words
+    assign row_symbols[32*u +: 32] = values[handover_next][u];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handover      <= '0;
       handover_next <= 1'b0;
-      row_load      <= 1'b0;
     end else begin
-      row_load <= 1'b0;
       if (start || abort) begin
         handover      <= '0;
         handover_next <= 1'(LAST_ROW % 2);
@@ -667,10 +734,9 @@ module task_solve
         if (value_valid && back && solved_user == 3'd0) begin
           handover[solved_row[0]] <= 1'b1;
         end
-        if (handover[handover_next] && row_ready && !row_load) begin
+        if (row_load) begin
           handover[handover_next] <= 1'b0;
           handover_next           <= !handover_next;
-          row_load                <= 1'b1;
         end
       end
     end
@@ -679,13 +745,6 @@ module task_solve
   always_ff @(posedge clk) begin
     if (value_valid && back && solved_user == 3'd0) begin
       handover_row[solved_row[0]] <= solved_row;
-    end
-    if (handover[handover_next] && row_ready && !row_load) begin
-      row_symbol <= handover_row[handover_next];
-      row_last   <= (handover_row[handover_next] == 5'd0);
-      for (int u = 0; u < 8; u++) begin
-        row_symbols[32*u +: 32] <= values[handover_next][u];
-      end
     end
   end
 
@@ -721,13 +780,18 @@ module task_solve
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state        <= STATE_FORWARD;
+            state        <= STATE_PRELOAD;
             back         <= 1'b0;
             users        <= cfg.users;
             unknowns     <= 8'(cfg.users) * 8'(SYMBOLS);
             field_q      <= field;
             flag_q       <= flag;
             symbols_sent <= '0;
+          end
+        end
+        STATE_PRELOAD: begin
+          if (preload_arrived == users) begin
+            state <= STATE_FORWARD;
           end
         end
         STATE_FORWARD: begin
@@ -745,7 +809,7 @@ module task_solve
           end
         end
         default: begin
-          if (handover == 2'b00 && !row_load && tx_idle) begin
+          if (handover == 2'b00 && tx_idle) begin
             state <= STATE_IDLE;
             done  <= 1'b1;
           end

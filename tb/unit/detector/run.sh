@@ -33,6 +33,7 @@ runs[solve_tb]="k8 |1
 k1 |0
 k3 |0
 singular |0
+k5 |0
 k8 +ready=4|0
 k3 +ready=10|0
 k8 +hold=0 +abort=3000|1
@@ -42,11 +43,13 @@ runs[cholesky_tb]="k8 |1
 k1 |0
 k3 |0
 singular |0
+k5 |0
 k8 +busy=60|0"
 runs[gram_tb]="k8 |1
 k1 |0
 k3 |0
 singular |0
+k5 |0
 k8 +busy=60|0"
 
 benches=("$@")
