@@ -420,9 +420,13 @@ the group is read for the last time before the next group starts. Chips 0 to
 ahead of the next field's writer, which reaches the pair's word k only at chip
 k / 4 of the new field.
 
-The matched filter of DF1 must start before the first chip of DF2, and that of
-DF2 before the first chip of the next DF1. A later start is counted in
-``LATE_FILTER`` and flags the field.
+The first chip of the next field overwrites chips 0 to 3 of beam pair 0, which
+the filter reads for the last time about 560 cycles after its start at 8 users
+(650 cycles when the data-field port loses 15% of its cycles to the writer).
+The matched filter of DF1 must therefore start at least 650 cycles before the
+first chip of DF2, and that of DF2 at least 650 cycles before the first chip of
+the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
+The nominal starts leave about 7,800 and 975 cycles.
 
 8 Late changes
 ==============
