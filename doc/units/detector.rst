@@ -118,7 +118,7 @@ and the scratch words keep 32 bits of each part.
 
 During step s the taps of step s + 1 go into the other bank of every code
 unit. The bank is the parity of the beam. A word read from ``u_cov`` in step
-cycle t is loaded in cycle t + 4. The table gives the load slots.
+cycle t reaches its code unit in cycle t + 5. The table gives the load slots.
 
 ====================  ===============================  ======================================
 Step cycle t          ``u_cov`` word                   Destination
@@ -286,20 +286,20 @@ before the forward pass.
 Only one unknown is in the loop at a time. The multiply by the reciprocal
 pivot is done by the task's own two-stage Booth multiplier, not by a lane, to
 keep the loop short. The table gives the loop from the presentation of an
-unknown's last term.
+unknown's last term, with L = ``LANE_LATENCY``.
 
-============================  ================================================================
-Cycle                         Stage
-============================  ================================================================
-0                             last term presented (parked word, bypassed operand)
-``LANE_LATENCY``              lane result, sat_16(rnd(num, 15)) into a register
-+ 1                           Booth rows of the value times r, first part of the tree
-+ 2                           rest of the tree and carry-propagate add with the half of rnd(., 11)
-+ 3                           sat_16 gives the unknown, bypassed into the next last term
-+ 4                           next last term presented
-============================  ================================================================
+=======  ================================================================
+Cycle    Stage
+=======  ================================================================
+0        last term presented (parked word, bypassed operand)
+L        lane result, sat_16(rnd(num, 15)) into a register
+L + 1    Booth rows of the value times r, first part of the tree
+L + 2    rest of the tree and carry-propagate add with the half of rnd(., 11)
+L + 3    sat_16 gives the unknown, bypassed into the next last term
+L + 4    next last term presented
+=======  ================================================================
 
-The loop is ``LANE_LATENCY`` + 4 = 10 cycles an unknown. At K <= 5 the
+The loop is L + 4 = 10 cycles an unknown. At K <= 5 the
 substitution runs at 10.2 to 10.6 cycles an unknown. At K = 8 it is bound by
 the ``u_chol`` port: forward takes 1 + K + i reads and one write an unknown,
 back 1 + K + (K - 1 - i) reads, 13 accesses an unknown on average, and the
