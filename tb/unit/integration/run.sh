@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 # Usage: run.sh [bench ...]   (default: every bench below)
 # Each bench must pass as written and fail once with each check corrupted.
+# QUICK=1 leaves out the corrupted runs and says so.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -38,6 +39,10 @@ for bench in "${benches[@]}"; do
     continue
   fi
   checks=$(sed -n 's/^CHECKS \([0-9]*\)$/\1/p' "$out.log")
+  if [ "${QUICK:-0}" = "1" ]; then
+    echo "$bench: PASS, $checks checks, corrupted runs not made"
+    continue
+  fi
   missed=0
   for n in $(seq 1 "$checks"); do
     if ! "$out/V$bench" +corrupt="$n" 2>&1 | grep -q "BENCH FAIL"; then
