@@ -15,7 +15,7 @@ package bench_pkg;
   localparam int DF2_FIRST_CHIP = 496;
   localparam int SLOT_CHIPS     = 864;
   localparam int SYMBOLS        = 22;
-  localparam int INIT_CYCLES    = 128;
+  localparam int INIT_CYCLES    = 512;
 
   // ===========================================================================
   // Register map

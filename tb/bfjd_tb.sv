@@ -601,7 +601,7 @@ module bfjd_tb;
     u_axil.read_expect(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL after cfg reset");
     u_axil.read_expect(REG_USERS, 32'd8, 32'hFFFF_FFFF, "USERS after cfg reset");
     u_axil.read_expect(REG_BEAM_SHIFT, 32'h8888_8888, 32'hFFFF_FFFF, "BEAM_SHIFT after cfg reset");
-    u_axil.read_expect(REG_CHANNEL_SHIFT, 32'h14, 32'hFFFF_FFFF, "CHANNEL_SHIFT after cfg reset");
+    u_axil.read_expect(REG_CHANNEL_SHIFT, 32'h04, 32'hFFFF_FFFF, "CHANNEL_SHIFT after cfg reset");
     u_axil.read_expect(REG_CODE, 32'd0, 32'hFFFF_FFFF, "CODE_0 after cfg reset");
 
     // clamps, then the first half of set 1 before T_2

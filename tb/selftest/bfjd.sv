@@ -141,7 +141,7 @@ module bfjd (
       users         <= 8;
       iterations    <= 8;
       beam_shift    <= 32'h8888_8888;
-      channel_shift <= 32'h14;
+      channel_shift <= 32'h04;
       for (int k = 0; k < 8; k++)
         codes[k] <= 0;
       axil_awready <= 1'b0;
@@ -302,7 +302,7 @@ module bfjd (
         weight_next = weight_next + 1;
       while (symbol_next < symbol_count && item_slot(symbol_next) <= slot)
         symbol_next = symbol_next + 1;
-    end else if (init < 128) begin
+    end else if (init < 512) begin
       init <= init + 1;
       chest_tready <= (fault == "early_ready" && init == 100);
     end else begin
