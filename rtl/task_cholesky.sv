@@ -726,7 +726,7 @@ module task_cholesky
         STATE_COPY_IN: begin
           // spare reads, each word written to u_chol as it returns
           if (spare_req.en && spare_ready) begin
-            spare_req.en <= 1'b0;
+            spare_req <= '0;
           end
           if (!(spare_req.en && !spare_ready) && copy_issued != copy_count) begin
             spare_req.en   <= 1'b1;
@@ -746,8 +746,8 @@ module task_cholesky
             copy_issued <= copy_issued + 6'd1;
           end
           if (spare_req.en && spare_ready) begin
-            spare_req.en    <= 1'b0;
-            copy_done       <= copy_done + 6'd1;
+            spare_req <= '0;
+            copy_done <= copy_done + 6'd1;
           end
           if (!(spare_req.en && !spare_ready) && copy_fill != 3'd0) begin
             spare_req.en    <= 1'b1;

@@ -345,19 +345,21 @@ module task_gram
     end else begin
       for (int l = 0; l < LANES; l++) begin
         logic [3:0] column;
-        column = 4'(l) + (op_now.group ? 4'(LANES) : 4'd0);
-        lane_op[l]           <= '0;
-        lane_op[l].valid     <= op_now.valid && (column < users) && (op_now.t1 || column >= {1'b0, op_now.row});
-        lane_op[l].first     <= op_now.first;
-        lane_op[l].last      <= op_now.last;
-        lane_op[l].acc       <= op_now.t1;
-        lane_op[l].conj_a    <= 1'b1;
-        lane_op[l].b_code    <= 1'b1;
-        lane_op[l].code_bank <= op_now.bank;
-        lane_op[l].code_n    <= op_now.t1 ? op_now.n + 5'd16 : op_now.n;
-        lane_op[l].a_re      <= {{4{row_re[11]}}, row_re};
-        lane_op[l].a_im      <= {{4{row_im[11]}}, row_im};
-        lane_op[l].tag       <= {4'd0, op_now.last_beam, op_now.first_beam, op_now.kind};
+        column     = 4'(l) + (op_now.group ? 4'(LANES) : 4'd0);
+        lane_op[l] <= '0;
+        if (op_now.valid && (column < users) && (op_now.t1 || column >= {1'b0, op_now.row})) begin
+          lane_op[l].valid     <= 1'b1;
+          lane_op[l].first     <= op_now.first;
+          lane_op[l].last      <= op_now.last;
+          lane_op[l].acc       <= op_now.t1;
+          lane_op[l].conj_a    <= 1'b1;
+          lane_op[l].b_code    <= 1'b1;
+          lane_op[l].code_bank <= op_now.bank;
+          lane_op[l].code_n    <= op_now.t1 ? op_now.n + 5'd16 : op_now.n;
+          lane_op[l].a_re      <= {{4{row_re[11]}}, row_re};
+          lane_op[l].a_im      <= {{4{row_im[11]}}, row_im};
+          lane_op[l].tag       <= {4'd0, op_now.last_beam, op_now.first_beam, op_now.kind};
+        end
       end
     end
   end
@@ -724,13 +726,14 @@ module task_gram
     end
   end
 
-  // a spare request stays until it is taken
+  // A spare request stays until it is taken, and the port is all zero
+  // between requests, because the requests of two tasks are merged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_req <= '0;
     end else begin
       if (spare_req.en && spare_ready) begin
-        spare_req.en <= 1'b0;
+        spare_req <= '0;
       end
       if (!(spare_req.en && !spare_ready)) begin
         if (write_spare) begin

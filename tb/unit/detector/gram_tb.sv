@@ -177,6 +177,19 @@ module gram_tb;
     repeat (20) @(posedge clk);
     $display("FIGURE gram_cycles %0d", cycles);
 
+    check_begin("idle outputs all zero");
+    repeat (4) begin
+      for (int l = 0; l < LANES; l++) begin
+        check_equal($sformatf("lane %0d op", l), 64'(|ops[l]), 64'd0);
+        check_equal($sformatf("lane %0d taps", l), 64'(|taps[l]), 64'd0);
+      end
+      check_equal("cov_req", 64'(|cov_req), 64'd0);
+      check_equal("chol_req", 64'(|chol_req), 64'd0);
+      check_equal("spare_req", 64'(|spare_req), 64'd0);
+      @(posedge clk);
+    end
+    check_end();
+
     check_begin("done reported");
     check_equal("done", 64'(done_seen), 64'd1);
     check_end();

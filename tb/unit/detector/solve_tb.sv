@@ -245,6 +245,17 @@ module solve_tb;
     $display("FIGURE cycles_per_unknown %0.2f", real'(cycles) / real'(2 * 22 * users));
 
     // checks
+    check_begin("idle outputs all zero");
+    repeat (4) begin
+      for (int l = 0; l < LANES; l++) begin
+        check_equal($sformatf("lane %0d op", l), 64'(|ops[l]), 64'd0);
+      end
+      check_equal("chol_req", 64'(|chol_req), 64'd0);
+      check_equal("busy", 64'(busy), 64'd0);
+      @(posedge clk);
+    end
+    check_end();
+
     check_begin("done reported");
     check_equal("done", 64'(done_seen), 64'd1);
     check_end();
