@@ -196,7 +196,7 @@ module axil_regs
       users_q         <= 4'd8;
       iterations_q    <= 4'd8;
       beam_shift_q    <= 32'h8888_8888;
-      channel_shift_q <= 5'd20;
+      channel_shift_q <= 5'd4;
       codes_q         <= '0;
     end else if (write_fire) begin
       if (write_index == IDX_CONTROL && axil_wstrb[0]) begin

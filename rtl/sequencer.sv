@@ -30,7 +30,6 @@ module sequencer
   input  logic         combiner_loading,
 
   // Slot state
-  output logic         ports_ready,
   output logic         slot_parity,
   output logic         estimates_discard,
   output logic [7:0]   weight_select,
@@ -45,7 +44,6 @@ module sequencer
 
   // Matched filter
   output logic         filter_start,
-  output logic         filter_field,
   input  logic         filter_busy,
   input  logic         filter_done,
 
@@ -92,6 +90,9 @@ module sequencer
   input  mem_req_t     cholesky_chol_req,
   input  mem_req_t     solve_chol_req,
   output mem_req_t     chol_req,
+  input  mem_req_t     gram_spare_req,
+  input  mem_req_t     cholesky_spare_req,
+  output mem_req_t     spare_req,
 
   // Clock gate enables
   output logic         lanes_enable,
@@ -114,9 +115,15 @@ module sequencer
 
   localparam logic [3:0]  MAX_USERS      = (LANES == 3) ? 4'd6 : 4'd8;
   localparam logic [15:0] DEADLINE       = 16'(EST_DEADLINE);
-  localparam int          FIELD_DRAIN    = 64;
+  localparam int          FIELD_DRAIN    = 32;
   localparam int          LANE_DRAIN     = LANE_LATENCY + 3;
   localparam int          COMBINER_CHIP  = 48;
+
+  // Latest filter starts: 650 cycles before the nominal first chip of the
+  // next field (chip 496 of the slot for DF2, the next slot for DF1)
+  localparam int          FILTER_LEAD    = 650;
+  localparam logic [15:0] FILTER1_LATEST = 16'((975 * 496) / 16 - FILTER_LEAD);
+  localparam logic [15:0] FILTER2_LATEST = 16'(SLOT_CYCLES - FILTER_LEAD);
 
   typedef enum logic [1:0] {
     MODE_NONE,
@@ -148,36 +155,46 @@ module sequencer
   logic       filter_go_field;
   logic [1:0] field_late;
   logic       detector_flag;
+  logic [7:0] user_mask;
 
   assign max_users = MAX_USERS;
 
   // ===========================================================================
-  // Weight initialization after reset
+  // Memory initialization after reset
   // ===========================================================================
 
   logic       init_active;
-  logic [6:0] init_word;
-  mem_req_t   init_req;
+  logic       ports_ready;
+  logic [8:0] init_word;
+  mem_req_t   init_wgt_req;
+  mem_req_t   init_cov_req;
 
-  // Word 8k + a of each set holds user k's weight on antenna a: 256 + 0j
-  // where a = k, zero elsewhere.
+  // u_cov is cleared and u_wgt words 0 to 127 get unit beams: word 8k + a
+  // of each set holds 256 + 0j where a = k, zero elsewhere.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_active <= 1'b1;
-      init_word   <= '0;
-      init_req    <= '0;
+      init_active  <= 1'b1;
+      init_word    <= '0;
+      init_wgt_req <= '0;
+      init_cov_req <= '0;
     end else if (init_active) begin
-      init_req.en    <= 1'b1;
-      init_req.we    <= 1'b1;
-      init_req.wmask <= 4'hF;
-      init_req.addr  <= {4'd0, init_word};
-      init_req.wdata <= (init_word[5:3] == init_word[2:0]) ? 32'h0000_0100 : 32'h0000_0000;
-      init_word      <= init_word + 7'd1;
-      if (init_word == 7'd127) begin
+      init_cov_req.en    <= 1'b1;
+      init_cov_req.we    <= 1'b1;
+      init_cov_req.wmask <= 4'hF;
+      init_cov_req.addr  <= {2'd0, init_word};
+      init_cov_req.wdata <= '0;
+      init_wgt_req.en    <= (init_word[8:7] == 2'd0);
+      init_wgt_req.we    <= (init_word[8:7] == 2'd0);
+      init_wgt_req.wmask <= {4{init_word[8:7] == 2'd0}};
+      init_wgt_req.addr  <= {2'd0, init_word};
+      init_wgt_req.wdata <= (init_word[8:7] == 2'd0 && init_word[5:3] == init_word[2:0]) ? 32'h0000_0100 : 32'h0000_0000;
+      init_word          <= init_word + 9'd1;
+      if (init_word == 9'd511) begin
         init_active <= 1'b0;
       end
     end else begin
-      init_req <= '0;
+      init_wgt_req <= '0;
+      init_cov_req <= '0;
     end
   end
 
@@ -379,14 +396,30 @@ module sequencer
     end
   end
 
-  assign filter_late = field_overrun[filter_go_field];
+  // Late once the next field has begun, or past the latest start in the slot
+  always_comb begin
+    filter_late = field_overrun[filter_go_field];
+    if (!filter_go_field && slot_timer > FILTER1_LATEST) begin
+      filter_late = 1'b1;
+    end
+    if (filter_go_field && slot_timer > FILTER2_LATEST) begin
+      filter_late = 1'b1;
+    end
+  end
+
+  // Late: a user of the slot left without new weights
+  always_comb begin
+    for (int k = 0; k < USERS; k++) begin
+      user_mask[k] = (4'(k) < slot_cfg.users);
+    end
+  end
 
   always_comb begin
     late_now = 1'b0;
     if (stage == STAGE_WAIT_SLOT && user_pending && !slot_first && slot_timer >= DEADLINE) begin
       late_now = 1'b1;
     end
-    if (stage == STAGE_USER && deadline && !user_done) begin
+    if (stage == STAGE_USER && user_done && (user_updated & user_mask) != user_mask) begin
       late_now = 1'b1;
     end
   end
@@ -423,7 +456,6 @@ module sequencer
       user_start     <= 1'b0;
       user_abort     <= 1'b0;
       filter_start   <= 1'b0;
-      filter_field   <= 1'b0;
       gram_start     <= 1'b0;
       cholesky_start <= 1'b0;
       solve_start    <= 1'b0;
@@ -469,7 +501,6 @@ module sequencer
         STAGE_WAIT_DF1: begin
           if (filter_go) begin
             filter_start     <= 1'b1;
-            filter_field     <= 1'b0;
             field_late[0]    <= filter_late;
             detector_cfg     <= slot_cfg;
             detector_flag    <= slot_flag;
@@ -510,7 +541,6 @@ module sequencer
         STAGE_WAIT_DF2: begin
           if (filter_go) begin
             filter_start  <= 1'b1;
-            filter_field  <= 1'b1;
             field_late[1] <= filter_late;
             stage         <= STAGE_FILTER2;
           end else if (slot_first && !field_active && !field_pending[1]) begin
@@ -585,9 +615,10 @@ module sequencer
     end
   end
 
-  assign wgt_req  = init_req | user_wgt_req | combiner_wgt_req;
-  assign cov_req  = user_cov_req | filter_cov_req | gram_cov_req;
-  assign chol_req = filter_chol_req | gram_chol_req | cholesky_chol_req | solve_chol_req;
+  assign wgt_req   = init_wgt_req | user_wgt_req | combiner_wgt_req;
+  assign cov_req   = init_cov_req | user_cov_req | filter_cov_req | gram_cov_req;
+  assign chol_req  = filter_chol_req | gram_chol_req | cholesky_chol_req | solve_chol_req;
+  assign spare_req = gram_spare_req | cholesky_spare_req;
 
   // ===========================================================================
   // Clock gate enables

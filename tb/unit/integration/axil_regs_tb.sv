@@ -150,7 +150,7 @@ module axil_regs_tb;
     read(12'h004, 32'h0000_0008, OKAY);
     read(12'h008, 32'h0000_0008, OKAY);
     read(12'h00C, 32'h8888_8888, OKAY);
-    read(12'h010, 32'h0000_0014, OKAY);
+    read(12'h010, 32'h0000_0004, OKAY);
     for (int k = 0; k < 8; k++) begin
       read(12'(32 + 4 * k), 32'h0000_0000, OKAY);
     end
@@ -158,7 +158,7 @@ module axil_regs_tb;
     check("users default", 64'(cfg.users), 64'(4'd8));
     check("iterations default", 64'(cfg.iterations), 64'(4'd8));
     check("beam shift default", 64'(cfg.beam_shift), 64'(32'h8888_8888));
-    check("channel shift default", 64'(cfg.channel_shift), 64'(5'd20));
+    check("channel shift default", 64'(cfg.channel_shift), 64'(5'd4));
     check("codes default", 64'(cfg.codes[63:0]), 64'(0));
   endtask
 

@@ -44,7 +44,6 @@ module sequencer_tb;
   logic         chip_enable;
   logic         combiner_loading;
 
-  logic         ports_ready;
   logic         slot_parity;
   logic         estimates_discard;
   logic [7:0]   weight_select;
@@ -56,7 +55,6 @@ module sequencer_tb;
   logic         user_done;
   logic [7:0]   user_updated;
   logic         filter_start;
-  logic         filter_field;
   logic         filter_busy;
   logic         filter_done;
   logic         gram_start;
@@ -96,6 +94,9 @@ module sequencer_tb;
   mem_req_t     cholesky_chol_req;
   mem_req_t     solve_chol_req;
   mem_req_t     chol_req;
+  mem_req_t     gram_spare_req;
+  mem_req_t     cholesky_spare_req;
+  mem_req_t     spare_req;
 
   logic         lanes_enable;
   logic         combiner_enable;
@@ -112,6 +113,11 @@ module sequencer_tb;
   logic [15:0]  dropped_weights;
   logic [15:0]  slot_busy;
   logic [15:0]  slot_busy_max;
+  logic         ports_ready;
+  logic         filter_field;
+
+  assign ports_ready  = dut.ports_ready;
+  assign filter_field = (dut.stage == dut.STAGE_FILTER2);
 
   sequencer #(
     .LANES (LANES)
@@ -131,7 +137,6 @@ module sequencer_tb;
     .field_end         (field_end),
     .chip_enable       (chip_enable),
     .combiner_loading  (combiner_loading),
-    .ports_ready       (ports_ready),
     .slot_parity       (slot_parity),
     .estimates_discard (estimates_discard),
     .weight_select     (weight_select),
@@ -142,7 +147,6 @@ module sequencer_tb;
     .user_done         (user_done),
     .user_updated      (user_updated),
     .filter_start      (filter_start),
-    .filter_field      (filter_field),
     .filter_busy       (filter_busy),
     .filter_done       (filter_done),
     .gram_start        (gram_start),
@@ -180,6 +184,9 @@ module sequencer_tb;
     .cholesky_chol_req (cholesky_chol_req),
     .solve_chol_req    (solve_chol_req),
     .chol_req          (chol_req),
+    .gram_spare_req    (gram_spare_req),
+    .cholesky_spare_req(cholesky_spare_req),
+    .spare_req         (spare_req),
     .lanes_enable      (lanes_enable),
     .combiner_enable   (combiner_enable),
     .gram_enable       (gram_enable),
@@ -206,6 +213,7 @@ module sequencer_tb;
   int         cholesky_time;
   int         solve_time;
   logic [8:0] solve_drop;
+  int         abort_delay;
   int         user_starts;
   int         filter_starts;
   int         gram_starts;
@@ -214,27 +222,27 @@ module sequencer_tb;
   logic [8:0] unused_drop [4];
 
   task_stub u_user (
-    .clk (clk), .rst_n (rst_n), .start (user_start), .abort (user_abort), .duration (user_time),
+    .clk (clk), .rst_n (rst_n), .start (user_start), .abort (user_abort), .duration (user_time), .abort_delay (abort_delay),
     .drop_count (9'd0), .busy (user_busy), .done (user_done), .dropped (unused_drop[0]), .starts (user_starts)
   );
 
   task_stub u_filter (
-    .clk (clk), .rst_n (rst_n), .start (filter_start), .abort (1'b0), .duration (filter_time),
+    .clk (clk), .rst_n (rst_n), .start (filter_start), .abort (1'b0), .duration (filter_time), .abort_delay (0),
     .drop_count (9'd0), .busy (filter_busy), .done (filter_done), .dropped (unused_drop[1]), .starts (filter_starts)
   );
 
   task_stub u_gram (
-    .clk (clk), .rst_n (rst_n), .start (gram_start), .abort (1'b0), .duration (gram_time),
+    .clk (clk), .rst_n (rst_n), .start (gram_start), .abort (1'b0), .duration (gram_time), .abort_delay (0),
     .drop_count (9'd0), .busy (gram_busy), .done (gram_done), .dropped (unused_drop[2]), .starts (gram_starts)
   );
 
   task_stub u_cholesky (
-    .clk (clk), .rst_n (rst_n), .start (cholesky_start), .abort (1'b0), .duration (cholesky_time),
+    .clk (clk), .rst_n (rst_n), .start (cholesky_start), .abort (1'b0), .duration (cholesky_time), .abort_delay (0),
     .drop_count (9'd0), .busy (cholesky_busy), .done (cholesky_done), .dropped (unused_drop[3]), .starts (cholesky_starts)
   );
 
   task_stub u_solve (
-    .clk (clk), .rst_n (rst_n), .start (solve_start), .abort (solve_abort), .duration (solve_time),
+    .clk (clk), .rst_n (rst_n), .start (solve_start), .abort (solve_abort), .duration (solve_time), .abort_delay (0),
     .drop_count (solve_drop), .busy (solve_busy), .done (solve_done), .dropped (symbols_dropped), .starts (solve_starts)
   );
 
@@ -338,6 +346,8 @@ module sequencer_tb;
   int order_errors;
   int init_writes;
   int init_errors;
+  int clear_writes;
+  int clear_errors;
   logic filter_field_seen;
   logic solve_field_seen;
   logic solve_flag_seen;
@@ -439,7 +449,13 @@ module sequencer_tb;
         busy_cycles <= busy_cycles + 1;
       end
 
-      // Weight initialization
+      // Memory initialization
+      if (cov_req.en && cov_req.we && clear_writes < 512) begin
+        clear_writes <= clear_writes + 1;
+        if (cov_req.addr != 11'(clear_writes) || cov_req.wmask != 4'hF || cov_req.wdata != 32'h0) begin
+          clear_errors <= clear_errors + 1;
+        end
+      end
       if (wgt_req.en && wgt_req.we && init_writes < 128) begin
         init_writes <= init_writes + 1;
         if (wgt_req.addr != 11'(init_writes) || wgt_req.wmask != 4'hF ||
@@ -505,6 +521,8 @@ module sequencer_tb;
     busy_max        = 0;
     init_writes     = 0;
     init_errors     = 0;
+    clear_writes    = 0;
+    clear_errors    = 0;
   endtask
 
   // ===========================================================================
@@ -531,6 +549,8 @@ module sequencer_tb;
       gram_chol_req     = mem_req_t'({$urandom, $urandom});
       cholesky_chol_req = mem_req_t'({$urandom, $urandom});
       solve_chol_req    = mem_req_t'({$urandom, $urandom});
+      gram_spare_req    = mem_req_t'({$urandom, $urandom});
+      cholesky_spare_req = mem_req_t'({$urandom, $urandom});
       #1;
       for (int i = 0; i < LANES; i++) begin
         lane_op_t  ops;
@@ -543,6 +563,7 @@ module sequencer_tb;
       end
       check("cov merge", 64'(cov_req), 64'(user_cov_req | filter_cov_req | gram_cov_req));
       check("chol merge", 64'(chol_req), 64'(filter_chol_req | gram_chol_req | cholesky_chol_req | solve_chol_req));
+      check("spare merge", 64'(spare_req), 64'(gram_spare_req | cholesky_spare_req));
     end
     for (int i = 0; i < LANES; i++) begin
       user_ops[i]     = '0;
@@ -561,9 +582,11 @@ module sequencer_tb;
     gram_chol_req     = '0;
     cholesky_chol_req = '0;
     solve_chol_req    = '0;
+    gram_spare_req    = '0;
+    cholesky_spare_req = '0;
     combiner_wgt_req  = mem_req_t'({$urandom, $urandom});
     #1;
-    check("wgt merge", 64'(wgt_req), 64'(combiner_wgt_req | dut.init_req));
+    check("wgt merge", 64'(wgt_req), 64'(combiner_wgt_req | dut.init_wgt_req));
     combiner_wgt_req = '0;
   endtask
 
@@ -579,7 +602,7 @@ module sequencer_tb;
     wait (filter_starts > 0 && filter_start_cycle > marker && filter_field_seen == 1'b0);
     step();
     check({name, " filter 1 after drain and user"}, 64'(filter_start_cycle),
-          64'((field_end_cycle[0] + 66 > user_done_cycle + 2) ? field_end_cycle[0] + 66 : user_done_cycle + 2));
+          64'((field_end_cycle[0] + 34 > user_done_cycle + 2) ? field_end_cycle[0] + 34 : user_done_cycle + 2));
     check({name, " detector context at filter 1"}, 64'(detector_at_filter.users), 64'(slot_at_filter.users));
     check({name, " detector codes at filter 1"}, detector_cfg.codes[63:0], slot_at_filter.codes[63:0]);
 
@@ -603,9 +626,10 @@ module sequencer_tb;
     commit            = 1'b0;
     cfg               = make_cfg(4'd5, 4'd8, 32'h8888_8888);
     combiner_loading  = 1'b0;
-    user_updated      = 8'h0F;
+    user_updated      = 8'hFF;
     weights_dropped   = 1'b0;
     solve_drop        = 9'd0;
+    abort_delay       = 0;
     gate_errors       = 0;
     order_errors      = 0;
     set_times(10000, 11000, 8000, 1500, 2000);
@@ -631,7 +655,7 @@ module sequencer_tb;
     begin
       int open_cycles;
       open_cycles = 0;
-      for (int n = 1; n < 127; n++) begin
+      for (int n = 1; n < 511; n++) begin
         if (ports_ready || chip_enable || estimates_discard) begin
           open_cycles++;
         end
@@ -645,6 +669,8 @@ module sequencer_tb;
     step();
     check("initialization writes", 64'(init_writes), 64'(128));
     check("initialization values", 64'(init_errors), 64'(0));
+    check("u_cov cleared", 64'(clear_writes), 64'(512));
+    check("u_cov clear values", 64'(clear_errors), 64'(0));
     step();
     check("weight file load after initialization", 64'(loads), 64'(1));
     check("lone first chip ignored", 64'({running, markers, slot_count}), 64'(0));
@@ -697,18 +723,18 @@ module sequencer_tb;
     check("slot 1 parity", 64'(slot_parity), 64'(1'b1));
     check("slot 1 counted", 64'({running, synchronizing, slot_count}), 64'({1'b1, 1'b0, 32'd2}));
     check("slot 1 busy of slot 0", 64'(slot_busy), 64'(0));
-    cfg = make_cfg(4'd0, 4'd1, 32'h1111_1111);
+    cfg = make_cfg(4'd6, 4'd1, 32'h1111_1111);
     check_served_chain(1, "slot 1", 1'b1);
 
     // Weights switch after DF2 has been combined, and the filter follows
     wait (filter_start_cycle > solve_start_cycle);
-    check("slot 1 weight select", 64'(weight_select), 64'(8'h0F));
+    check("slot 1 weight select", 64'(weight_select), 64'(8'hFF));
     check("slot 1 weight file reload", 64'(load_cycle - field_end_cycle[1]), 64'(filter_start_cycle - field_end_cycle[1] - 1));
     check("slot 1 loads", 64'(loads), 64'(2));
     step();
     check("slot 1 filter 2 field", 64'(filter_field_seen), 64'(1'b1));
-    check("slot 1 filter 2 after drain", 64'(filter_start_cycle - field_end_cycle[1] >= 64 &&
-                                             filter_start_cycle - field_end_cycle[1] <= 66), 64'(1));
+    check("slot 1 filter 2 after drain", 64'(filter_start_cycle - field_end_cycle[1] >= 32 &&
+                                             filter_start_cycle - field_end_cycle[1] <= 34), 64'(1));
     check("slot 1 solve done before filter 2", 64'(solve_done_cycle < filter_start_cycle), 64'(1));
     check("slot 1 filter 2 before slot 2", 64'(filter_start_cycle < slot_marker(2)), 64'(1));
     check("slot 1 DF1 flag held to its end", 64'(solve_flag_end), 64'(1'b1));
@@ -721,7 +747,7 @@ module sequencer_tb;
     user_updated = 8'h03;
     solve_drop   = 9'd100;
     wait_until(slot_marker(2) + 3);
-    check("slot 2 shadow users from zero", 64'(slot_cfg.users), 64'(4'd1));
+    check("slot 2 shadow users", 64'(slot_cfg.users), 64'(4'd6));
     check("slot 2 detector keeps slot 1", 64'(detector_cfg.users), 64'(4'd8));
     check("slot 2 no user before DF2 solve", 64'(user_starts), 64'(1));
     check("slot 2 busy of slot 1", 64'(slot_busy), 64'(busy_slot));
@@ -738,16 +764,16 @@ module sequencer_tb;
     check("slot 2 abort at the deadline", 64'(user_abort_cycle - slot_marker(2)), 64'(27001));
     check("slot 2 late estimates", 64'(late_estimates), 64'(1));
     check("slot 2 filter after abort", 64'(filter_start_cycle - user_done_cycle), 64'(2));
-    check("slot 2 detector context", 64'(detector_cfg.users), 64'(4'd1));
+    check("slot 2 detector context", 64'(detector_cfg.users), 64'(4'd6));
     wait (solve_starts == 3);
     step();
     check("slot 2 solve flag late estimates", 64'(solve_flag), 64'(1'b1));
     wait (solve_done_cycle > solve_start_cycle);
-    check("slot 2 solve aborted when DF2 is ready", 64'(solve_abort_cycle - field_end_cycle[1] >= 64 &&
-                                                       solve_abort_cycle - field_end_cycle[1] <= 66), 64'(1));
+    check("slot 2 solve aborted when DF2 is ready", 64'(solve_abort_cycle - field_end_cycle[1] >= 32 &&
+                                                       solve_abort_cycle - field_end_cycle[1] <= 34), 64'(1));
     step();
     check("slot 2 dropped symbols", 64'(dropped_symbols), 64'(100));
-    check("slot 2 weight select", 64'(weight_select), 64'(8'h0C));
+    check("slot 2 weight select", 64'(weight_select), 64'(8'hFC));
     solve_drop = 9'd0;
     set_times(10000, 11000, 8000, 1500, 2000);
     commit = 1'b0;
@@ -766,12 +792,13 @@ module sequencer_tb;
       wait (solve_starts == 4);
       step();
       check("slot 2 DF2 solved in idle slot", 64'(solve_field_seen), 64'(1'b1));
-      check("slot 2 detector context kept", 64'(detector_cfg.users), 64'(4'd1));
+      check("slot 2 detector context kept", 64'(detector_cfg.users), 64'(4'd6));
       wait_until(slot_marker(4) - 10);
       check("slot 3 no chips", 64'(accepted - accepted_before), 64'(0));
       check("slot 3 no user", 64'(user_starts), 64'(2));
     end
     commit = 1'b1;
+    cfg    = make_cfg(4'd0, 4'd8, 32'h8888_8888);
 
     // -------------------------------------------------------------------------
     // Slot 4: synchronization after idle; slot 5 first served
@@ -780,9 +807,18 @@ module sequencer_tb;
     wait_until(slot_marker(4) + 2);
     check("slot 4 synchronizes", 64'({running, synchronizing, estimates_discard}), 64'(3'b111));
     check("slot 4 counted", 64'(slot_count), 64'(4));
+    // Slot 5: one user, clamped from zero, aborted with its estimates complete
+    set_times(0, 11000, 8000, 1500, 2000);
+    user_updated = 8'h01;
     wait_until(slot_marker(5) + 3);
     check("slot 5 served", 64'({running, synchronizing, user_starts}), 64'({1'b1, 1'b0, 32'd3}));
+    check("slot 5 users clamped from zero", 64'(slot_cfg.users), 64'(4'd1));
+    cfg = make_cfg(4'd8, 4'd8, 32'h8888_8888);
     check_served_chain(5, "slot 5", 1'b1);
+    check("slot 5 aborted user not late", 64'(late_estimates), 64'(1));
+    check("slot 5 filter on time", 64'(late_filter), 64'(0));
+    set_times(10000, 11000, 8000, 1500, 2000);
+    user_updated = 8'hFF;
 
     // -------------------------------------------------------------------------
     // Slot 6: Cholesky overruns, so DF2's filter starts late
@@ -802,12 +838,22 @@ module sequencer_tb;
     step();
     check("slot 6 DF2 flagged late", 64'(solve_flag), 64'(1'b1));
     solve_drop = 9'd0;
-    set_times(10000, 11000, 8000, 1500, 2000);
+
+    // Slot 7: the user task ends 3,000 cycles after its abort, so the DF1
+    // filter misses its latest start while DF2 has not begun
+    set_times(0, 11000, 8000, 1500, 2000);
+    abort_delay = 3000;
     wait (user_starts == 5);
     step();
     check("slot 7 user after slot 6 solve", 64'(user_start_cycle - solve_done_cycle), 64'(2));
     check("slot 7 user in time", 64'(user_start_cycle - slot_marker(7) < 27000), 64'(1));
     check("slot 7 counted", 64'(slot_count), 64'(7));
+    wait (filter_starts == 9);
+    step();
+    check("slot 7 filter 1 start", 64'(filter_start_cycle - slot_marker(7)), 64'(30004));
+    check("slot 7 late filter by the slot timer", 64'(late_filter), 64'(2));
+    check("slot 7 not late estimates", 64'(late_estimates), 64'(1));
+    abort_delay = 0;
     check("busy maximum", 64'(slot_busy_max), 64'(busy_max));
     check("no tasks overlap", 64'(order_errors), 64'(0));
     check("gates open while busy", 64'(gate_errors), 64'(0));
@@ -836,8 +882,9 @@ module sequencer_tb;
     reset_monitors();
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (130) step();
+    repeat (514) step();
     check("initialization after core reset", 64'({init_writes, init_errors}), 64'({32'd128, 32'd0}));
+    check("u_cov cleared after core reset", 64'({clear_writes, clear_errors}), 64'({32'd512, 32'd0}));
     slots_played = 9;
     wait_until(slot_marker(8) + 3);
     check("slot 8 synchronizes after reset", 64'({running, synchronizing, estimates_discard}), 64'(3'b111));

@@ -3,13 +3,14 @@
 // -----------------------------------------------------------------------------
 
 // A duration of zero runs until abort. An abort ends the task at the next
-// edge and reports drop_count once.
+// edge and reports drop_count once, or abort_delay cycles later.
 module task_stub (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start,
   input  logic       abort,
   input  int         duration,
+  input  int         abort_delay,
   input  logic [8:0] drop_count,
   output logic       busy,
   output logic       done,
@@ -33,10 +34,12 @@ module task_stub (
         busy      <= 1'b1;
         remaining <= duration;
         starts    <= starts + 1;
-      end else if (busy && abort) begin
+      end else if (busy && abort && abort_delay == 0) begin
         busy    <= 1'b0;
         done    <= 1'b1;
         dropped <= drop_count;
+      end else if (busy && abort) begin
+        remaining <= abort_delay;
       end else if (busy && remaining == 1) begin
         busy <= 1'b0;
         done <= 1'b1;
