@@ -81,7 +81,9 @@ module task_user
     logic             a_stream;
     logic             b_stream;
     logic             b_v;
+    logic             b_fresh;
     logic             vload;
+    logic [2:0]       va;
     logic [2:0]       vj;
     logic [7:0]       tag;
   } step_t;
@@ -91,7 +93,6 @@ module task_user
     S_LOAD,
     S_COV_WAIT,
     S_COV,
-    S_COV_DRAIN,
     S_FILL,
     S_ITER,
     S_EFF,
@@ -101,43 +102,53 @@ module task_user
   typedef enum logic [2:0] {
     G_IDLE,
     G_COV,
-    G_VLOAD,
     G_FILL,
     G_ELOAD,
     G_EFF
   } gen_t;
 
-  state_t      state;
-  gen_t        gen;
-  logic        active;
-  logic        closing;
-  logic        drained;
-  logic [3:0]  users;
-  logic [3:0]  steps;
-  logic [2:0]  user_load;
-  logic [2:0]  user_work;
-  logic [3:0]  steps_started;
-  logic [3:0]  steps_done;
-  logic        weights_done;
-  logic        norm_valid;
-  logic        more_steps;
-  logic        final_step;
-  logic        w_active;
-  logic [2:0]  w_antenna;
-  logic        st_active;
-  logic [EW-1:0] st_count;
-  logic        pipe_busy;
-  logic        results_busy;
-  logic [5:0]  outstanding;
+  state_t                state;
+  gen_t                  gen;
+  logic                  active;
+  logic                  closing;
+  logic                  drained;
+  logic [3:0]            users;
+  logic [3:0]            steps;
+  logic [2:0]            user_load;
+  logic [2:0]            user_work;
+  logic [3:0]            steps_started;
+  logic [3:0]            steps_done;
+  logic                  weights_done;
+  logic                  fire;
+  logic                  norm_valid;
+  logic [127:0]          norm_re;
+  logic [127:0]          norm_im;
+  logic [2:0]            zero_index;
+  logic [8*ACC_BITS-1:0] u_re;
+  logic [8*ACC_BITS-1:0] u_im;
+  logic                  more_steps;
+  logic                  final_step;
+  logic                  w_active;
+  logic [2:0]            w_antenna;
+  logic                  st_active;
+  logic [EW-1:0]         st_count;
+  logic                  pipe_busy;
+  logic                  results_busy;
+  logic [5:0]            outstanding;
+  logic [63:0]           written;
+  logic                  write_next;
 
   assign active     = state != S_IDLE;
   assign busy       = state != S_IDLE;
   assign users      = (cfg.users > 4'd8) ? 4'd8 : cfg.users;
   assign steps      = (cfg.iterations == 4'd0) ? 4'd1 : cfg.iterations;
-  assign more_steps = active && norm_valid && steps_done + 4'd1 < steps;
-  assign final_step = active && norm_valid && steps_done + 4'd1 == steps;
   assign drained    = outstanding == '0 && !results_busy && !pipe_busy
                       && gen == G_IDLE && !st_active;
+
+  // normalize answers in the cycle after fire, so the next step starts from
+  // fire and its first operation takes v[0] straight from normalize
+  assign more_steps = active && fire && steps_done + 4'd1 < steps;
+  assign final_step = active && norm_valid && steps_done + 4'd1 == steps;
 
   // ===========================================================================
   // Operand sequence
@@ -152,9 +163,13 @@ module task_user
   logic [GW-1:0] g_group;
   logic [LW-1:0] g_lane;
   logic          g_stall;
+  logic          g_lead;
+  logic [3:0]    g_va;
+  logic          g_blocked;
   logic          g_read_wgt;
   logic          g_read_cov;
   logic [7:0]    g_address;
+  logic [7:0]    g_wgt_address;
   step_t         g_step;
   logic [3:0]    g_lane_row;
   logic [3:0]    g_lane_index [LANES];
@@ -189,27 +204,26 @@ module task_user
         g_step.tag        = {KIND_COV, g_base, g_row};
       end
 
-      // start vector from the current weights
-      G_VLOAD: begin
-        g_read_wgt   = 1'b1;
-        g_address    = {1'b0, sel[user_work], user_work, g_word};
-        g_step.vload = 1'b1;
-        g_step.vj    = g_word;
-      end
-
-      // first step, reading R16 into the banks as it goes
+      // First step, reading R16 into the banks as it goes. The start vector
+      // w_k * 2^6 comes from u_wgt alongside, v[0] one step ahead.
       G_FILL: begin
-        g_read_cov             = g_lane_row < 4'd8;
-        g_address              = {2'd0, g_lane_row[2:0], g_word};
-        g_step.from_cov        = 1'b1;
-        g_step.load[g_lane]    = 1'b1;
-        g_step.op[g_lane]      = g_lane_row < 4'd8;
-        g_step.a_stream        = 1'b1;
-        g_step.b_v             = 1'b1;
-        g_step.vj              = g_word;
-        g_step.first           = g_word == 3'd0;
-        g_step.last            = g_word == 3'd7;
-        g_step.tag             = {KIND_ITER, 4'd0, 2'(g_group)};
+        g_read_wgt   = g_va < 4'd8;
+        g_step.vload = g_va < 4'd8;
+        g_step.va    = g_va[2:0];
+        if (!g_lead) begin
+          g_read_cov          = g_lane_row < 4'd8;
+          g_address           = {2'd0, g_lane_row[2:0], g_word};
+          g_step.read         = g_lane_row < 4'd8;
+          g_step.from_cov     = 1'b1;
+          g_step.load[g_lane] = 1'b1;
+          g_step.op[g_lane]   = g_lane_row < 4'd8;
+          g_step.a_stream     = 1'b1;
+          g_step.b_v          = 1'b1;
+          g_step.vj           = g_word;
+          g_step.first        = g_word == 3'd0;
+          g_step.last         = g_word == 3'd7;
+          g_step.tag          = {KIND_ITER, 4'd0, 2'(g_group)};
+        end
       end
 
       // current weights of every beam into the banks
@@ -237,16 +251,25 @@ module task_user
       default: begin
       end
     endcase
-    g_step.read  = g_read_wgt || g_read_cov;
-    g_step.valid = gen != G_IDLE;
+    if (gen != G_FILL) begin
+      g_step.read = g_read_wgt;
+    end
+    g_step.valid  = gen != G_IDLE;
+    g_wgt_address = (gen == G_FILL) ? {1'b0, sel[user_work], user_work, g_va[2:0]} : g_address;
   end
 
-  // The weight writer owns the u_wgt port while it runs.
-  assign g_stall = w_active && (gen == G_ELOAD || gen == G_EFF);
+  // The weight writer owns the u_wgt port while it runs. A filling read
+  // waits for its R16 word to be written and leaves the u_cov port to the
+  // result writer.
+  assign g_blocked = write_next || (g_lane_row < 4'd8 && !written[{g_lane_row[2:0], g_word}]);
+  assign g_stall   = (w_active && (gen == G_ELOAD || gen == G_EFF))
+                     || (gen == G_FILL && !g_lead && g_blocked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gen     <= G_IDLE;
+      g_lead  <= 1'b0;
+      g_va    <= 4'd8;
       g_base  <= '0;
       g_row   <= '0;
       g_tap   <= '0;
@@ -260,14 +283,11 @@ module task_user
       g_base <= '0;
       g_row  <= '0;
       g_tap  <= '0;
-    end else if (state == S_COV_DRAIN && drained) begin
-      gen     <= G_FILL;
-      g_word  <= '0;
-      g_group <= '0;
-      g_lane  <= '0;
-    end else if (state == S_ITER && gen == G_IDLE && !st_active && !more_steps
-                 && steps_started == steps) begin
+    end else if (state == S_ITER && gen == G_IDLE && !more_steps && steps_started == steps
+                 && (!st_active || st_count == EW'(DEPTH - 2 - MEM_READ_LATENCY))) begin
       gen     <= G_ELOAD;
+      g_lead  <= 1'b0;
+      g_va    <= 4'd8;
       g_word  <= '0;
       g_group <= '0;
       g_lane  <= '0;
@@ -282,29 +302,32 @@ module task_user
               g_base <= g_base + 3'(LANES);
               g_row  <= g_base + 3'(LANES);
             end else begin
-              gen    <= G_VLOAD;
-              g_word <= '0;
+              gen     <= G_FILL;
+              g_lead  <= 1'b1;
+              g_va    <= '0;
+              g_word  <= '0;
+              g_group <= '0;
+              g_lane  <= '0;
             end
           end
         end
 
-        G_VLOAD: begin
-          g_word <= g_word + 3'd1;
-          if (g_word == 3'd7) begin
-            gen <= G_IDLE;
-          end
-        end
-
         G_FILL, G_ELOAD: begin
-          g_lane <= (g_lane == LW'(LANES - 1)) ? '0 : g_lane + LW'(1);
-          if (g_lane == LW'(LANES - 1)) begin
-            g_word <= g_word + 3'd1;
-            if (g_word == 3'd7) begin
-              g_group <= g_group + GW'(1);
-              if (g_group == GW'(GROUPS - 1)) begin
-                gen     <= (gen == G_ELOAD) ? G_EFF : G_IDLE;
-                g_group <= '0;
-                g_tap   <= '0;
+          if (g_va < 4'd8) begin
+            g_va <= g_va + 4'd1;
+          end
+          g_lead <= 1'b0;
+          if (!g_lead) begin
+            g_lane <= (g_lane == LW'(LANES - 1)) ? '0 : g_lane + LW'(1);
+            if (g_lane == LW'(LANES - 1)) begin
+              g_word <= g_word + 3'd1;
+              if (g_word == 3'd7) begin
+                g_group <= g_group + GW'(1);
+                if (g_group == GW'(GROUPS - 1)) begin
+                  gen     <= (gen == G_ELOAD) ? G_EFF : G_IDLE;
+                  g_group <= '0;
+                  g_tap   <= '0;
+                end
               end
             end
           end
@@ -342,6 +365,7 @@ module task_user
   /* verilator lint_on UNUSEDSIGNAL */
   step_t       st_step;
   logic [31:0] stream;
+  logic [19:0] vword;
   logic [EW-1:0] st_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,6 +389,9 @@ module task_user
     if (step[MEM_READ_LATENCY].read) begin
       stream <= step[MEM_READ_LATENCY].from_cov ? cov_rdata : wgt_rdata;
     end
+    if (step[MEM_READ_LATENCY].vload) begin
+      vword <= {wgt_rdata[25:16], wgt_rdata[9:0]};
+    end
   end
 
   // Later steps of the iteration read nothing and enter at the lanes, as soon
@@ -379,8 +406,9 @@ module task_user
         st_step.op[l]     = 4'(l) + 4'(LANES) * 4'(st_index[EW-1:3]) < 4'd8;
         st_step.rotate[l] = 1'b1;
       end
-      st_step.b_v   = 1'b1;
-      st_step.vj    = st_index[2:0];
+      st_step.b_v     = 1'b1;
+      st_step.b_fresh = more_steps;
+      st_step.vj      = st_index[2:0];
       st_step.first = st_index[2:0] == 3'd0;
       st_step.last  = st_index[2:0] == 3'd7;
       st_step.tag   = {KIND_ITER, 4'd0, 2'(st_index[EW-1:3])};
@@ -440,7 +468,8 @@ module task_user
     );
 
     assign a_word[l] = step_op.a_stream ? stream : head[l];
-    assign b_word[l] = step_op.b_v ? v[step_op.vj]
+    assign b_word[l] = step_op.b_fresh ? {norm_im[15:0], norm_re[15:0]}
+                     : step_op.b_v ? v[step_op.vj]
                      : (step_op.b_stream || step_op.load[l]) ? stream : head[l];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -497,13 +526,6 @@ module task_user
   // Iteration vector
   // ===========================================================================
 
-  logic [8*ACC_BITS-1:0] u_re;
-  logic [8*ACC_BITS-1:0] u_im;
-  logic [127:0]          norm_re;
-  logic [127:0]          norm_im;
-  logic                  fire;
-  logic [2:0]            zero_index;
-
   // The iteration keeps no exponent, so the shift goes unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]            norm_shift;
@@ -525,7 +547,7 @@ module task_user
   // v = w * 2^6 at the start, then the normalized step
   always_ff @(posedge clk) begin
     if (active && step_op.vload) begin
-      v[step_op.vj] <= {stream[25:16], 6'd0, stream[9:0], 6'd0};
+      v[step_op.va] <= {vword[19:10], 6'd0, vword[9:0], 6'd0};
     end
     if (active && norm_valid) begin
       for (int a = 0; a < 8; a++) begin
@@ -557,6 +579,8 @@ module task_user
     .u_re          (u_re),
     .u_im          (u_im),
     .zero_index    (zero_index),
+    .written       (written),
+    .write_next    (write_next),
     .cov_req       (result_req)
   );
 
@@ -628,7 +652,7 @@ module task_user
                      addr: {3'd0, 1'b0, !sel[user_work], user_work, w_antenna},
                      wdata: {{6{w_im[9]}}, w_im, {6{w_re[9]}}, w_re}};
       end else if (g_read_wgt && !g_stall) begin
-        wgt_req <= '{en: 1'b1, we: 1'b0, wmask: 4'h0, addr: {3'd0, g_address}, wdata: '0};
+        wgt_req <= '{en: 1'b1, we: 1'b0, wmask: 4'h0, addr: {3'd0, g_wgt_address}, wdata: '0};
       end else if (state == S_LOAD && est_valid) begin
         wgt_req <= '{en: 1'b1, we: 1'b1, wmask: 4'hF,
                      addr: {3'd0, 1'b1, est_index},
@@ -637,7 +661,7 @@ module task_user
         wgt_req <= '0;
       end
 
-      if (g_read_cov) begin
+      if (g_read_cov && !g_stall) begin
         read_req <= '{en: 1'b1, we: 1'b0, wmask: 4'h0,
                       addr: {2'd0, user_work, g_address[5:0]}, wdata: '0};
       end else begin
@@ -716,23 +740,17 @@ module task_user
 
         S_COV_WAIT: begin
           if (drained) begin
-            state        <= S_COV;
-            user_work    <= user_load;
-            weights_done <= 1'b0;
+            state         <= S_COV;
+            user_work     <= user_load;
+            weights_done  <= 1'b0;
+            steps_started <= 4'd1;
+            steps_done    <= '0;
           end
         end
 
         S_COV: begin
-          if (gen == G_IDLE) begin
-            state <= S_COV_DRAIN;
-          end
-        end
-
-        S_COV_DRAIN: begin
-          if (drained) begin
-            state         <= S_FILL;
-            steps_started <= 4'd1;
-            steps_done    <= '0;
+          if (gen != G_COV) begin
+            state <= S_FILL;
           end
         end
 

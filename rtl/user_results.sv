@@ -20,6 +20,8 @@ module user_results
   output logic [8*ACC_BITS-1:0]      u_re,
   output logic [8*ACC_BITS-1:0]      u_im,
   output logic [2:0]                 zero_index,
+  output logic [63:0]                written,
+  output logic                       write_next,
   output mem_req_t                   cov_req
 );
 
@@ -343,6 +345,19 @@ module user_results
   always_ff @(posedge clk) begin
     if (s3_valid && !s3_cov && !s3_tap[0]) begin
       even_tap[s3_row] <= {s3_im[7:0], s3_re[7:0]};
+    end
+  end
+
+  assign write_next = enable && s3_write;
+
+  // R16 words already requested, so that they may be read back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else if (search_start) begin
+      written <= '0;
+    end else if (enable && s3_valid && s3_cov) begin
+      written[s3_address[5:0]] <= 1'b1;
     end
   end
 

@@ -105,8 +105,8 @@ Phase      Work                                                              Por
 =========  ===============================================================  ===========
 Load       kept estimates written to ``u_wgt`` 128 + 8w + a                  ``u_wgt``
 COV        R[i][j] for i <= j, written with their mirrors to ``u_cov``       ``u_wgt``
-VLOAD      v = w_k * 2^6 from the current set                                ``u_wgt``
-FILL       first iteration step, reading R16 into the banks                  ``u_cov``
+FILL       first iteration step, reading R16 into the banks, and             ``u_cov``,
+           v = w_k * 2^6 from the current set alongside                      ``u_wgt``
 STEP       later iteration steps from the banks                              none
 Weights    sat_10(rnd(v, 6)) to the next set and to ``wgt_tx``               ``u_wgt``
 ELOAD      current weights of every beam into the banks                      ``u_wgt``
@@ -115,11 +115,14 @@ EFF        effective channels of all 8 beams                                 ``u
 
 The covariance uses R[j][i] = conj(R[i][j]), which holds exactly before the
 rounding, so 36 lane results give all 64 words. Each result is rounded
-twice, as R16[i][j] and as the rounding of its conjugate. Writes to
-``u_cov`` and reads of R16 never meet, because FILL starts only after the
-last covariance word has been requested. ELOAD starts behind the last
-iteration step, and the weight writes take the ``u_wgt`` port for 8 cycles
-in its middle, which holds ELOAD.
+twice, as R16[i][j] and as the rounding of its conjugate. FILL follows COV
+at once, while the last covariance words are still being written. The writer
+keeps a record of the 64 R16 words it has requested, and a FILL read waits
+until its word is in the record and leaves the ``u_cov`` port to the writer
+in any cycle that the writer uses it. FILL reads v[0] one cycle ahead of its
+first step, and v[1] to v[7] alongside its next steps. ELOAD starts while
+the last iteration step is still in the lanes, and the weight writes take the
+``u_wgt`` port for 8 cycles in its middle, which holds ELOAD.
 
 3.2 Timing of an operand step
 -----------------------------
@@ -130,25 +133,26 @@ in the macro's capture register in t + 3, in the task's transport register
 in t + 4, and the lane operation built from it leaves its register in t + 5.
 The step travels with the read through a delay line of the same length. A
 STEP step reads nothing, so it enters at the last stage of the line in the
-cycle that ``normalize`` hands over v, and its first operation leaves one
-cycle later.
+cycle that ``normalize`` takes the last row of u. Its first operation takes
+v[0] straight from the output of ``normalize`` in the next cycle, which
+relies on the one-cycle latency of ``normalize``, and the later ones take v
+from the task's register.
 
 3.3 Cycle counts
 ----------------
 
 The counts below were measured by the unit bench with the project's lane and
-normalize, ``ITERATIONS`` = 8 and four lanes. A user takes about 586 + 25
+normalize, ``ITERATIONS`` = 8 and four lanes. A user takes about 574 + 24
 ``ITERATIONS`` cycles from the start of COV to its last EFF read.
 
 =========  ======  ==================================================================
 Phase      Cycles  What bounds it
 =========  ======  ==================================================================
-COV        201     192 reads of ``u_wgt`` (rows 0 to 7, then 4 to 7), VLOAD behind it
-drain      15      last covariance results and their writes
-FILL       65      64 reads of ``u_cov``
-STEP       180     7 steps of 16 operations, each waiting 9 cycles for v
+COV        193     192 reads of ``u_wgt`` (rows 0 to 7, then 4 to 7)
+FILL       75      64 reads of ``u_cov``, the lead cycle and about 10 cycles of writes
+STEP       168     7 steps of 16 operations, each waiting 8 cycles for v
 ELOAD+EFF  328     64 weight reads, 8 cycles of weight writes, 256 operations
-user       789
+user       764
 =========  ======  ==================================================================
 
 The table gives the totals of 8 users for three lane counts. Busy cycles
@@ -157,9 +161,9 @@ include the loads at one estimate a cycle.
 ======  ========  ===============  ============
 Lanes   Per user  8 users, tasks   8 users, busy
 ======  ========  ===============  ============
-3       1,032     8,274            9,752
-4       789       6,332            7,810
-5       801       6,427            7,905
+3       1,004     8,050            9,510
+4       764       6,132            7,592
+5       774       6,211            7,671
 ======  ========  ===============  ============
 
 4 Operand schedule
@@ -178,9 +182,9 @@ COV      pass p (rows from 4p), row    ``u_wgt`` 128 + 8w + j         i = 4p + l
          j = 4p .. 7, tap w            (h[j][w])                      conjugated; B = stream when i = j, else      rotates when i < j, over 16 words
                                                                       head (h[i][w]); first at w = 0, last at
                                                                       w = 15, giving R[i][j]
-VLOAD    antenna a                     ``u_wgt`` 64 sel[k] + 8k + a   none; v[a] = w_k[a] * 2^6                    holds
 FILL     m, column j, lane l           ``u_cov`` 64k + 8(l + 4m) + j  lane l only: A = stream (R16[l + 4m][j]),     lane l loads the stream
-                                                                      B = v[j]; first at j = 0, last at j = 7
+                                       and, in its first 8 cycles,    B = v[j]; first at j = 0, last at j = 7.
+                                       ``u_wgt`` 64 sel[k] + 8k + a   v[a] = w_k[a] * 2^6
 STEP     m, column j                   none                           A = head (R16[l + 4m][j]), B = v[j]; first   rotates
                                                                       at j = 0, last at j = 7, giving u[l + 4m]
 ELOAD    m, antenna a, lane l          ``u_wgt`` 64 sel[b] + 8b + a,  none                                         lane l loads the stream
@@ -235,7 +239,7 @@ estimate of user k was kept, user k is finished in full, weights and
 effective channels, because its effective-channel words already hold R16.
 No further user is loaded. The task reports ``done`` after the last write has
 been requested, so ``done`` can follow ``abort`` by up to one user's time
-(about 800 cycles at four lanes).
+(about 770 cycles at four lanes).
 A user that was given up keeps its weights and effective channels.
 
 7 Estimate port

@@ -73,7 +73,7 @@ for check in estimate r16 weight channel wgt_image cov_image packet updated drop
   fi
 done
 
-for check in idle port slot abort ready timeout; do
+for check in idle port slot readback abort ready timeout; do
   case $check in
     abort) base=abort ;;
     *) base=random8 ;;

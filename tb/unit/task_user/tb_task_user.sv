@@ -14,7 +14,7 @@ module tb_task_user #(
   localparam int S_LOAD     = 1;
   localparam int S_COV_WAIT = 2;
   localparam int S_COV      = 3;
-  localparam int S_EFF      = 7;
+  localparam int S_EFF      = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -210,6 +210,13 @@ module tb_task_user #(
   // Write checks
   // ===========================================================================
 
+  // an iteration result landing in a lane's result slot
+  logic [LANES-1:0] iter_lands;
+
+  for (genvar x = 0; x < LANES; x++) begin : g_lands
+    assign iter_lands[x] = dut.u_results.g_hold[x].take_iter;
+  end
+
   int   cov_writes [512];
   int   wgt_writes [128];
   int   est_writes [8];
@@ -235,6 +242,14 @@ module tb_task_user #(
         fail("channel", $sformatf("u_cov %0d written a third time", address));
       end
       cov_writes[address]++;
+    end
+
+    // R16 is read back after it was written and before the channels replace it
+    if (rst_n && cov_req.en && !cov_req.we) begin
+      if ((cov_writes[int'(cov_req.addr)] != 1) != wrong("readback")) begin
+        fail("readback", $sformatf("u_cov %0d read after %0d writes", int'(cov_req.addr),
+                                   cov_writes[int'(cov_req.addr)]));
+      end
     end
 
     if (rst_n && wgt_req.en && wgt_req.we) begin
@@ -285,7 +300,8 @@ module tb_task_user #(
 
     // a result slot is never overwritten before the writer took it
     for (int l = 0; l < LANES; l++) begin
-      if (dut.u_results.is_write[l] && (dut.u_results.pending[l] || wrong("slot"))
+      if ((dut.u_results.is_write[l] || iter_lands[l])
+          && (dut.u_results.pending[l] || wrong("slot"))
           && !(dut.u_results.pick_valid && int'(dut.u_results.pick) == l && dut.u_results.pick_done)) begin
         fail("slot", $sformatf("result of lane %0d lost", l));
       end
