@@ -24,7 +24,8 @@ read from the macro is broadcast to all lanes. With ``SLOTS`` =
 ceil(8 / ``LANES``) the bank holds ``DEPTH`` = max(16, 8 ``SLOTS``) words,
 16 at four lanes. A bank holds one row of estimates during the covariance,
 ``SLOTS`` rows of R16 during the iteration and the current weights of
-``SLOTS`` beams during the effective channels.
+``SLOTS`` beams during the effective channels. ``LANES`` may be 2 to 8, and
+the unit bench runs 3, 4 and 5.
 
 The module files are ``task_user.sv`` (sequence, operand steps, lane
 operations, iteration vector and weights out), ``user_bank.sv`` (one bank),
@@ -127,8 +128,8 @@ the last iteration step is still in the lanes, and the weight writes take the
 3.2 Timing of an operand step
 -----------------------------
 
-Each cycle the task forms one operand step: at most one memory read and
-what every lane and bank does with the word. A read requested in cycle t is
+Each cycle the task forms one operand step: at most one read of each macro
+and what every lane and bank does with the word. A read requested in cycle t is
 in the macro's capture register in t + 3, in the task's transport register
 in t + 4, and the lane operation built from it leaves its register in t + 5.
 The step travels with the read through a delay line of the same length. A
