@@ -218,6 +218,7 @@ module task_gram
   logic [10:0]  fix_source;
   logic [10:0]  fix_target;
 
+  logic         results_on;
   logic         any_t1;
   logic         any_full;
   logic [39:0]  diagonal_value;
@@ -466,9 +467,13 @@ module task_gram
   // The full sum runs over all beams in acc 0 and leaves twice a beam: after
   // n = 15 (P_b) and after n = 30 (F_b). T0L is the sum of P_b less the sum
   // of F_b for b < 7, kept here per lane.
+  // Results of other tasks reach every task, so results count only while
+  // the passes run.
+  assign results_on = (state == STATE_PASSES) || (state == STATE_DRAIN);
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_LOW) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_LOW) begin
         if (lane_result[l].tag[2]) begin
           low_sum[l] <= {lane_result[l].im[31:0], lane_result[l].re[31:0]};
         end else begin
@@ -476,14 +481,14 @@ module task_gram
           low_sum[l][63:32] <= low_sum[l][63:32] + lane_result[l].im[31:0];
         end
       end
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && !lane_result[l].tag[3]) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && !lane_result[l].tag[3]) begin
         low_sum[l][31:0]  <= low_sum[l][31:0] - lane_result[l].re[31:0];
         low_sum[l][63:32] <= low_sum[l][63:32] - lane_result[l].im[31:0];
       end
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && lane_result[l].tag[3]) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && lane_result[l].tag[3]) begin
         full_out[l] <= {lane_result[l].im[31:0], lane_result[l].re[31:0]};
       end
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_T1) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_T1) begin
         t1_out[l] <= {lane_result[l].im[31:0], lane_result[l].re[31:0]};
       end
     end
@@ -494,10 +499,10 @@ module task_gram
     any_full       = 1'b0;
     diagonal_value = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_T1) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_T1) begin
         any_t1 = 1'b1;
       end
-      if (lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && lane_result[l].tag[3]) begin
+      if (results_on && lane_result[l].valid && lane_result[l].tag[1:0] == KIND_FULL && lane_result[l].tag[3]) begin
         any_full = 1'b1;
         if (4'(l) + (result_cursor.group ? 4'(LANES) : 4'd0) == {1'b0, result_cursor.row}) begin
           diagonal_value = lane_result[l].re;

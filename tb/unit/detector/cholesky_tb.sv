@@ -23,6 +23,8 @@ module cholesky_tb;
   // ===========================================================================
 
   lane_op_t     ops     [LANES];
+  lane_op_t     foreign [LANES];
+  lane_op_t     merged  [LANES];
   lane_result_t results [LANES];
   mem_req_t     chol_req;
   logic [31:0]  chol_rdata;
@@ -36,11 +38,14 @@ module cholesky_tb;
   logic         done;
   int           busy_percent;
 
+  // another task's operations, merged with an OR as the sequencer does
   for (genvar l = 0; l < LANES; l++) begin : lanes
+    assign merged[l] = ops[l] | foreign[l];
+
     lane u_lane (
       .clk    (clk),
       .rst_n  (rst_n),
-      .op     (ops[l]),
+      .op     (merged[l]),
       .taps   ('0),
       .result (results[l])
     );
@@ -153,9 +158,39 @@ module cholesky_tb;
     $readmemh({case_dir, "/spare_in.hex"}, u_spare.words);
   endtask
 
+  task automatic send_foreign();
+    for (int t = 0; t < 256; t += 7) begin
+      for (int l = 0; l < LANES; l++) begin
+        foreign[l]       <= '0;
+        foreign[l].valid <= 1'b1;
+        foreign[l].first <= 1'b1;
+        foreign[l].last  <= 1'b1;
+        foreign[l].acc   <= t[0];
+        foreign[l].a_re  <= 16'h7FFF;
+        foreign[l].b_re  <= 16'h7FFF;
+        foreign[l].tag   <= 8'(t);
+      end
+      @(posedge clk);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      foreign[l] <= '0;
+    end
+  endtask
+
+  int idle_requests = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !busy && chol_req.en) begin
+      idle_requests++;
+    end
+  end
+
   initial begin
     int shortest;
     int longest;
+    for (int l = 0; l < LANES; l++) begin
+      foreign[l] = '0;
+    end
     start = 1'b0;
     cfg   = '0;
     for (int j = 0; j < 8; j++) begin
@@ -193,6 +228,13 @@ module cholesky_tb;
     end
     $display("FIGURE cholesky_cycles %0d", cycles);
     $display("FIGURE pivot_path_cycles %0d to %0d over %0d columns", shortest, longest, pivot_paths.size());
+
+    check_begin("results of other tasks ignored");
+    send_foreign();
+    repeat (100) @(posedge clk);
+    check_equal("requests while idle", 64'(idle_requests), 64'd0);
+    check_equal("busy", 64'(busy), 64'd0);
+    check_end();
 
     check_begin("idle outputs all zero");
     repeat (4) begin

@@ -21,6 +21,8 @@ module gram_tb;
   // ===========================================================================
 
   lane_op_t     ops     [LANES];
+  lane_op_t     foreign [LANES];
+  lane_op_t     merged  [LANES];
   lane_result_t results [LANES];
   tap_load_t    taps    [LANES];
   mem_req_t     cov_req;
@@ -38,11 +40,14 @@ module gram_tb;
   logic [3:0]   exponent;
   int           busy_percent;
 
+  // another task's operations, merged with an OR as the sequencer does
   for (genvar l = 0; l < LANES; l++) begin : lanes
+    assign merged[l] = ops[l] | foreign[l];
+
     lane u_lane (
       .clk    (clk),
       .rst_n  (rst_n),
-      .op     (ops[l]),
+      .op     (merged[l]),
       .taps   (taps[l]),
       .result (results[l])
     );
@@ -149,9 +154,40 @@ module gram_tb;
     end
   endtask
 
+  // results of every tag on every lane and accumulator while the task is idle
+  task automatic send_foreign();
+    for (int t = 0; t < 16; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        foreign[l]       <= '0;
+        foreign[l].valid <= 1'b1;
+        foreign[l].first <= 1'b1;
+        foreign[l].last  <= 1'b1;
+        foreign[l].acc   <= t[0];
+        foreign[l].a_re  <= 16'h7FFF;
+        foreign[l].b_re  <= 16'h7FFF;
+        foreign[l].tag   <= 8'(t);
+      end
+      @(posedge clk);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      foreign[l] <= '0;
+    end
+  endtask
+
+  int          writes_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !busy && (chol_req.en || spare_req.en || cov_req.en)) begin
+      writes_seen++;
+    end
+  end
+
   initial begin
     start = 1'b0;
     cfg   = '0;
+    for (int l = 0; l < LANES; l++) begin
+      foreign[l] = '0;
+    end
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("BENCH FAIL no +case");
       $finish;
@@ -176,6 +212,14 @@ module gram_tb;
     done_seen = done;
     repeat (20) @(posedge clk);
     $display("FIGURE gram_cycles %0d", cycles);
+
+    check_begin("results of other tasks ignored");
+    send_foreign();
+    repeat (100) @(posedge clk);
+    check_equal("E held", 64'(exponent), 64'(expected_exponent));
+    check_equal("requests while idle", 64'(writes_seen), 64'd0);
+    check_equal("busy", 64'(busy), 64'd0);
+    check_end();
 
     check_begin("idle outputs all zero");
     repeat (4) begin
