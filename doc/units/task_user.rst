@@ -24,8 +24,10 @@ read from the macro is broadcast to all lanes. With ``SLOTS`` =
 ceil(8 / ``LANES``) the bank holds ``DEPTH`` = max(16, 8 ``SLOTS``) words,
 16 at four lanes. A bank holds one row of estimates during the covariance,
 ``SLOTS`` rows of R16 during the iteration and the current weights of
-``SLOTS`` beams during the effective channels. ``LANES`` may be 2 to 8, and
-the unit bench runs 3, 4 and 5.
+``SLOTS`` beams during the effective channels. ``LANES`` may be 2 to 7, and
+the unit bench passes at each of them. At 8 lanes a bank holds one row of R16
+in 16 words, so an iteration step ends before its bank has turned, and the
+bench fails there.
 
 The module files are ``task_user.sv`` (sequence, operand steps, lane
 operations, iteration vector and weights out), ``user_bank.sv`` (one bank),
