@@ -373,6 +373,29 @@ module bfjd
     );
   end
 
+  // Results reach only the task that holds the lanes, so no idle task
+  // takes another task's result for its own
+  lane_result_t user_results     [LANES];
+  lane_result_t filter_results   [LANES];
+  lane_result_t gram_results     [LANES];
+  lane_result_t cholesky_results [LANES];
+  lane_result_t solve_results    [LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      user_results[i]           = lane_results[i];
+      user_results[i].valid     = lane_results[i].valid && user_busy;
+      filter_results[i]         = lane_results[i];
+      filter_results[i].valid   = lane_results[i].valid && filter_busy;
+      gram_results[i]           = lane_results[i];
+      gram_results[i].valid     = lane_results[i].valid && gram_busy;
+      cholesky_results[i]       = lane_results[i];
+      cholesky_results[i].valid = lane_results[i].valid && cholesky_busy;
+      solve_results[i]          = lane_results[i];
+      solve_results[i].valid    = lane_results[i].valid && solve_busy;
+    end
+  end
+
   // ===========================================================================
   // Antenna chips, combiner and data field
   // ===========================================================================
@@ -498,7 +521,7 @@ module bfjd
     .slot_parity  (slot_parity),
     .updated      (user_updated),
     .lane_op      (user_ops),
-    .lane_result  (lane_results),
+    .lane_result  (user_results),
     .cov_req      (user_cov_req),
     .cov_rdata    (cov_rdata),
     .wgt_req      (user_wgt_req),
@@ -547,7 +570,7 @@ module bfjd
     .cfg             (detector_cfg),
     .lane_op         (filter_ops),
     .lane_taps       (filter_taps),
-    .lane_result     (lane_results),
+    .lane_result     (filter_results),
     .cov_req         (filter_cov_req),
     .cov_rdata       (cov_rdata),
     .chol_req        (filter_chol_req),
@@ -578,7 +601,7 @@ module bfjd
     .done         (gram_done),
     .exponent     (exponent),
     .lane_op      (gram_ops),
-    .lane_result  (lane_results),
+    .lane_result  (gram_results),
     .lane_taps    (gram_taps),
     .cov_req      (gram_cov_req),
     .cov_rdata    (cov_rdata),
@@ -600,7 +623,7 @@ module bfjd
     .busy         (cholesky_busy),
     .done         (cholesky_done),
     .lane_op      (cholesky_ops),
-    .lane_result  (lane_results),
+    .lane_result  (cholesky_results),
     .chol_req     (cholesky_chol_req),
     .chol_rdata   (chol_rdata),
     .spare_req    (cholesky_spare_req),
@@ -635,7 +658,7 @@ module bfjd
     .done        (solve_done),
     .dropped     (symbols_dropped),
     .lane_op     (solve_ops),
-    .lane_result (lane_results),
+    .lane_result (solve_results),
     .chol_req    (solve_chol_req),
     .chol_rdata  (chol_rdata),
     .row_load    (row_load),
