@@ -149,8 +149,8 @@ module bfjd_tb;
   longint chest_accepted;
   longint wgt_beats;
   longint sym_beats;
-  logic   allow_weight_drops;
-  logic   allow_symbol_drops;
+  int     weight_drop_slot;
+  int     symbol_drop_field;
   int     weights_received;
   int     weights_dropped;
   int     symbols_received;
@@ -159,8 +159,8 @@ module bfjd_tb;
   initial begin
     armed              = 1'b0;
     ant_slots          = 0;
-    allow_weight_drops = 1'b0;
-    allow_symbol_drops = 1'b0;
+    weight_drop_slot   = -1;
+    symbol_drop_field  = -1;
     wgt_tready         = 1'b1;
     sym_tready         = 1'b1;
     core_rst_n         = 1'b1;
@@ -236,7 +236,7 @@ module bfjd_tb;
     .rst_n       (core_rst_n),
     .armed       (armed),
     .slot        (slot_now),
-    .allow_drops (allow_weight_drops),
+    .drop_slot   (weight_drop_slot),
     .tvalid      (wgt_tvalid),
     .tready      (wgt_tready),
     .tdata       (wgt_tdata),
@@ -251,7 +251,7 @@ module bfjd_tb;
     .rst_n       (core_rst_n),
     .armed       (armed),
     .slot        (slot_now),
-    .allow_drops (allow_symbol_drops),
+    .drop_field  (symbol_drop_field),
     .tvalid      (sym_tvalid),
     .tready      (sym_tready),
     .tdata       (sym_tdata),
@@ -278,16 +278,16 @@ module bfjd_tb;
   end
 
   // ===========================================================================
-  // DF1 symbols of slot 2 so far, for the run that holds them back
+  // DF1 symbols of slot 3 so far, for the run that holds them back
   // ===========================================================================
 
-  int slot2_df1_symbols;
+  int held_df1_symbols;
 
-  initial slot2_df1_symbols = 0;
+  initial held_df1_symbols = 0;
 
   always @(posedge core_clk)
-    if (armed && sym_tvalid && sym_tready && !sym_tuser[8] && slot_now == 2)
-      slot2_df1_symbols <= slot2_df1_symbols + 1;
+    if (armed && sym_tvalid && sym_tready && !sym_tuser[8] && slot_now == 3)
+      held_df1_symbols <= held_df1_symbols + 1;
 
   // ===========================================================================
   // Case data
@@ -436,6 +436,8 @@ module bfjd_tb;
   task automatic start_slots(input longint first_slot_start, input int slots);
     t0        = first_slot_start;
     ant_slots = slots;
+    if ($test$plusargs("verbose"))
+      $display("slot 0 starts at cycle %0d, slots every %0d cycles", t0, SLOT_CYCLES);
     offer_estimates(slots);
   endtask
 
@@ -551,25 +553,28 @@ module bfjd_tb;
     check_counters();
   endtask
 
-  // slot 2: users 0 to 2 on time, 3 and 4 late, the rest never; its DF1
-  // symbols held back until after the next field's filter deadline
+  // slot 2: users 0 to 2 on time, 3 and 4 late, the rest never; the DF1
+  // symbols of slot 3 held back from the 41st until after the next field's
+  // filter deadline
   task automatic run_late();
     longint limit;
     power_on(0, 1'b1);
     plan_all(5, users_of(0));
     est_on_time[2] = 3;
     est_late[2]    = 2;
-    allow_symbol_drops = 1'b1;
+    symbol_drop_field = 2 * 3;
     start_slots(cycle + 2000, 5);
-    limit = slot_start(3) - 5000;
-    while (slot2_df1_symbols < 40 && cycle < limit)
+    limit = slot_start(4) - 700;
+    wait_slot(3, 0);
+    while (held_df1_symbols < 40 && cycle < limit)
       @(posedge core_clk);
     @(negedge core_clk);
     sym_tready = 1'b0;
-    wait_slot(3, 1000);
-    @(negedge core_clk);
+    wait_slot(4, 1000);
     sym_tready = 1'b1;
     wait_outputs(3);
+    if (held_df1_symbols != 40)
+      fail($sformatf("%0d symbols of slot 3 DF1 left before sym_tready fell, expected 40", held_df1_symbols));
     if (symbols_dropped == 0)
       fail("no symbol was dropped while sym_tready was held low");
     check_counters();
@@ -722,12 +727,12 @@ module bfjd_tb;
     check_counters();
   endtask
 
-  // wgt_tready low from the fourth beat of slot 1's first packet to T_1 + 18,000
+  // wgt_tready low for 3,000 cycles from the fourth beat of slot 1's first packet
   task automatic run_wgt_stall();
     longint start_count;
     power_on(0, 1'b1);
     plan_all(4, users_of(0));
-    allow_weight_drops = 1'b1;
+    weight_drop_slot = 1;
     start_slots(cycle + 2000, 4);
     wait_slot(1, 0);
     start_count = wgt_beats;
@@ -735,8 +740,7 @@ module bfjd_tb;
       @(posedge core_clk);
     @(negedge core_clk);
     wgt_tready = 1'b0;
-    wait_slot(1, 18000);
-    @(negedge core_clk);
+    wait_cycle(cycle + 3000);
     wgt_tready = 1'b1;
     wait_outputs(2);
     if (weights_dropped == 0)

@@ -11,7 +11,7 @@ module symbol_scoreboard #(
   input  logic        rst_n,
   input  logic        armed,
   input  int          slot,
-  input  logic        allow_drops,
+  input  int          drop_field,
   input  logic        tvalid,
   input  logic        tready,
   input  logic [31:0] tdata,
@@ -28,12 +28,14 @@ module symbol_scoreboard #(
   logic        seen     [MAX_SYMBOLS];
   int          lines;
   int          next;
+  logic        verbose;
 
   initial begin
     lines    = 0;
     next     = 0;
     received = 0;
     dropped  = 0;
+    verbose  = $test$plusargs("verbose");
     for (int i = 0; i < MAX_SYMBOLS; i++) begin
       expected[i] = '0;
       seen[i]     = 1'b0;
@@ -57,9 +59,9 @@ module symbol_scoreboard #(
   endfunction
 
   // ===========================================================================
-  // Each symbol is the next expected one. With drops allowed, the tail of an
-  // abandoned field may be missing, and the symbol is then the first of a
-  // later field. A symbol leaves in its own slot (DF1) or the next (DF2), or
+  // Each symbol is the next expected one. The tail of the field that the
+  // run holds back (drop_field, 2 slot + field) may be missing, and the
+  // symbol is then the first of a later field. A symbol leaves in its own slot (DF1) or the next (DF2), or
   // one slot later when it was held back across a slot start.
   // ===========================================================================
 
@@ -81,7 +83,7 @@ module symbol_scoreboard #(
       found = -1;
       if (next < lines && same_symbol(next, tuser))
         found = next;
-      else if (allow_drops)
+      else if (drop_field >= 0)
         for (int j = next + 1; j < lines && found < 0; j++)
           if (field_of(j) != field_of(j - 1) && same_symbol(j, tuser) && slot_plausible(j, tuser[8]))
             found = j;
@@ -93,7 +95,11 @@ module symbol_scoreboard #(
           fail($sformatf("symbols: got %s after the last expected symbol", describe(got)));
         next++;
       end else begin
-        dropped += found - next;
+        for (int j = next; j < found; j++) begin
+          if (field_of(j) != drop_field)
+            fail($sformatf("symbols: %s never left, %s came next", describe(expected[j]), describe(expected[found])));
+          dropped++;
+        end
         next = found;
         got = {expected[next][50:43], tlast, tuser, tdata};
         if (got != expected[next])
@@ -101,6 +107,8 @@ module symbol_scoreboard #(
         else if (!slot_plausible(next, tuser[8]))
           fail($sformatf("symbols: %s left in slot %0d", describe(got), slot));
         seen[next] = 1'b1;
+        if (verbose && (next == 0 || field_of(next) != field_of(next - 1) || tlast))
+          $display("cycle %0d: %s %s", bench_pkg::cycle, tlast ? "last" : "first", describe(got));
         next++;
       end
     end
@@ -122,7 +130,7 @@ module symbol_scoreboard #(
   function automatic void finish(input int last_field);
     for (int i = next; i < lines; i++) begin
       if (field_of(i) <= last_field) begin
-        if (!allow_drops)
+        if (field_of(i) != drop_field)
           fail($sformatf("symbols: %s never left", describe(expected[i])));
         dropped++;
         next = i + 1;

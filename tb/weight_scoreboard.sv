@@ -11,7 +11,7 @@ module weight_scoreboard #(
   input  logic        rst_n,
   input  logic        armed,
   input  int          slot,
-  input  logic        allow_drops,
+  input  int          drop_slot,
   input  logic        tvalid,
   input  logic        tready,
   input  logic [19:0] tdata,
@@ -30,6 +30,7 @@ module weight_scoreboard #(
   int          beat;
   int          packet;
   logic        consumed [MAX_PACKETS];
+  logic        verbose;
 
   initial begin
     lines    = 0;
@@ -42,6 +43,7 @@ module weight_scoreboard #(
       expected[i] = '0;
     for (int i = 0; i < MAX_PACKETS; i++)
       consumed[i] = 1'b0;
+    verbose = $test$plusargs("verbose");
   end
 
   task automatic load(input string path, input int count);
@@ -80,13 +82,15 @@ module weight_scoreboard #(
       return;
     end
     for (int p = next; p < found; p++) begin
-      if (!allow_drops)
+      if (packet_slot(p) != drop_slot)
         fail($sformatf("weights: packet of slot %0d user %0d missing, user %0d came first",
                        packet_slot(p), packet_user(p), user));
       dropped++;
     end
     packet = found;
     next   = found + 1;
+    if (verbose)
+      $display("cycle %0d: weights of slot %0d user %0d start", bench_pkg::cycle, slot, user);
   endfunction
 
   always @(posedge clk) begin
@@ -123,7 +127,7 @@ module weight_scoreboard #(
   function automatic void finish(input int last_slot);
     for (int p = next; p < lines / 8; p++) begin
       if (packet_slot(p) <= last_slot) begin
-        if (!allow_drops)
+        if (packet_slot(p) != drop_slot)
           fail($sformatf("weights: packet of slot %0d user %0d never left", packet_slot(p), packet_user(p)));
         dropped++;
         next = p + 1;
