@@ -512,6 +512,12 @@ module bfjd_tb;
     u_axil.read_value(REG_USERS, users);
     if (busy[15:0] == 0)
       fail("SLOT_BUSY_MAX reads zero after three served slots");
+    for (int f = 0; f < 2 * 4; f++)
+      if (u_symbols.first_cycle[f] >= 0)
+        $display("slot %0d DF%0d: symbols leave from T + %0d to T + %0d, %0d cycles", f / 2, f % 2 + 1,
+                 u_symbols.first_cycle[f] - slot_start(f / 2 + f % 2),
+                 u_symbols.last_cycle[f] - slot_start(f / 2 + f % 2),
+                 u_symbols.last_cycle[f] - u_symbols.first_cycle[f] + 1);
     $display("FIGURE slot_cycles %0d", busy[15:0]);
     $display("FIGURE users %0d", users);
   endtask

@@ -26,6 +26,8 @@ module symbol_scoreboard #(
   // {slot[7:0], tlast, tuser[9:0], tdata[31:0]}
   logic [50:0] expected [MAX_SYMBOLS];
   logic        seen     [MAX_SYMBOLS];
+  longint      first_cycle [64];
+  longint      last_cycle  [64];
   int          lines;
   int          next;
   logic        verbose;
@@ -39,6 +41,10 @@ module symbol_scoreboard #(
     for (int i = 0; i < MAX_SYMBOLS; i++) begin
       expected[i] = '0;
       seen[i]     = 1'b0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      first_cycle[i] = -1;
+      last_cycle[i]  = -1;
     end
   end
 
@@ -107,6 +113,11 @@ module symbol_scoreboard #(
         else if (!slot_plausible(next, tuser[8]))
           fail($sformatf("symbols: %s left in slot %0d", describe(got), slot));
         seen[next] = 1'b1;
+        if (field_of(next) < 64) begin
+          if (first_cycle[field_of(next)] < 0)
+            first_cycle[field_of(next)] = bench_pkg::cycle;
+          last_cycle[field_of(next)] = bench_pkg::cycle;
+        end
         if (verbose && (next == 0 || field_of(next) != field_of(next - 1) || tlast))
           $display("cycle %0d: %s %s", bench_pkg::cycle, tlast ? "last" : "first", describe(got));
         next++;
