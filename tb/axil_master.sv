@@ -31,7 +31,13 @@ module axil_master (
 
   localparam int TIMEOUT = 64;
 
+  // edges from the start of the last write or read to its acceptance
+  int write_wait;
+  int read_wait;
+
   initial begin
+    write_wait = 0;
+    read_wait  = 0;
     awvalid = 1'b0;
     awaddr  = '0;
     wvalid  = 1'b0;
@@ -78,6 +84,7 @@ module axil_master (
       if (waited > TIMEOUT)
         fail($sformatf("axil: write to 0x%03h not accepted in %0d cycles", addr, TIMEOUT));
     end while (!(awready && wready));
+    write_wait = waited;
     @(negedge clk);
     awvalid = 1'b0;
     wvalid  = 1'b0;
@@ -106,6 +113,7 @@ module axil_master (
       if (waited > TIMEOUT)
         fail($sformatf("axil: read of 0x%03h not accepted in %0d cycles", addr, TIMEOUT));
     end while (!arready);
+    read_wait = waited;
     @(negedge clk);
     arvalid = 1'b0;
     rready  = 1'b1;

@@ -441,6 +441,15 @@ module bfjd_tb;
     offer_estimates(slots);
   endtask
 
+  // Two edges of the reset synchronizer and the usual two of a handshake
+  task automatic check_first_access();
+    $display("first-cycle write accepted at cfg_clk edge %0d and read at edge %0d after the cfg reset",
+             u_axil.write_wait, u_axil.read_wait);
+    if (u_axil.write_wait > 4 || u_axil.read_wait > 4)
+      fail($sformatf("first-cycle access after the cfg reset accepted at edge %0d (write) and %0d (read), expected by 4",
+                     u_axil.write_wait, u_axil.read_wait));
+  endtask
+
   // ===========================================================================
   // End of run
   // ===========================================================================
@@ -608,6 +617,7 @@ module bfjd_tb;
       u_axil.write_ok(REG_ITERATIONS, 32'd3);
       u_axil.read_expect(REG_ITERATIONS, 32'd8, 32'hFFFF_FFFF, "ITERATIONS beside its write");
     join
+    check_first_access();
     u_axil.read_expect(REG_ITERATIONS, 32'd3, 32'hFFFF_FFFF, "ITERATIONS");
     u_axil.read_expect(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL after cfg reset");
     u_axil.read_expect(REG_USERS, 32'd8, 32'hFFFF_FFFF, "USERS after cfg reset");
@@ -721,6 +731,7 @@ module bfjd_tb;
       u_axil.write_ok(REG_ITERATIONS, 32'd3);
       u_axil.read_expect(REG_ITERATIONS, 32'd8, 32'hFFFF_FFFF, "ITERATIONS beside its write");
     join
+    check_first_access();
     u_axil.read_expect(REG_ITERATIONS, 32'd3, 32'hFFFF_FFFF, "ITERATIONS");
     write_config(0, 0, 11);
     u_axil.write_ok(REG_CONTROL, 32'd1);

@@ -10,7 +10,7 @@
 // exists. +corrupt=N flips one bit of the N-th symbol it sends, and
 // +standin_cases=DIR lets it replay other files than the bench expects.
 // +fault=NAME plants one port fault: missing_packet, withdraw, early_ready,
-// late_response or count.
+// late_response, slow_start or count.
 module bfjd (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -59,21 +59,23 @@ module bfjd (
 
   assign scan_out = '0;
 
+  string fault;
+
   // ===========================================================================
   // Reset synchronizers
   // ===========================================================================
 
-  logic [1:0] cfg_sync;
+  logic [3:0] cfg_sync;
   logic       late_b;
   logic [1:0] core_sync;
-  wire        cfg_ok  = cfg_sync[1];
+  wire        cfg_ok  = (fault == "slow_start") ? cfg_sync[3] : cfg_sync[1];
   wire        core_ok = core_sync[1];
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n)
     if (!cfg_rst_n)
       cfg_sync <= '0;
     else
-      cfg_sync <= {cfg_sync[0], 1'b1};
+      cfg_sync <= {cfg_sync[2:0], 1'b1};
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)
@@ -206,7 +208,6 @@ module bfjd (
   int          weight_count;
   int          symbol_count;
   int          corrupt;
-  string       fault;
 
   initial begin
     string directory;
