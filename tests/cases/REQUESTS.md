@@ -46,3 +46,21 @@ estimates. Estimates of all 8 users are wanted for every slot, whatever K is.
 
 "In part" means that the testbench stops after the symbols of the last listed
 served slot's DF2 have left; the chips of the partial slot are still wanted.
+
+## Second round: corner values for coverage
+
+A line-coverage build of the bench (all runs but `late`) leaves these
+arithmetic corners of the design unreached, so a mutant in them would
+survive. Each can go into an existing case, since the testbench reads
+whatever the files hold; the run stays as it is.
+
+| case | wanted in the files | corner reached |
+|---|---|---|
+| fullscale | in slot 2, estimates at or near full scale (±2047) for at least two users, so that some G_k[b][w] saturate at ±127 and some Z[k][m] saturate at ±32,767 | effective-channel and matched-filter saturation |
+| zero_user | in slot 2, one user whose new weight saturates at 511 or -511 (v of 32,736 or more before the rounding to 10 bits) | weight saturation |
+| zero_user | in slot 2, one pivot d_j between 1 and 3, so that r is limited to 32,767 | reciprocal limit |
+| late | in slot 3, one beat of user 1 tagged with user 6 and `chest_tlast` set, in the middle of user 1's set (it is discarded and ends nothing) | wrong-user discard |
+
+The testbench also moved the held-back field of `late` from slot 2 DF1 to slot
+3 DF1, because slot 2 DF1 starts late whatever the consumer does.
+`DROPPED_SYMBOLS` stays out of `status.hex` as before.
