@@ -59,7 +59,7 @@ whatever the files hold; the run stays as it is.
 | fullscale | in slot 2, estimates at or near full scale (±2047) for at least two users, so that some G_k[b][w] saturate at ±127 and some Z[k][m] saturate at ±32,767 | effective-channel and matched-filter saturation |
 | zero_user | in slot 2, one user whose new weight saturates at 511 or -511 (v of 32,736 or more before the rounding to 10 bits) | weight saturation |
 | zero_user | in slot 2, one pivot d_j between 1 and 3, so that r is limited to 32,767 | reciprocal limit |
-| late | in slot 3, one beat of user 1 tagged with user 6 and `chest_tlast` set, in the middle of user 1's set (it is discarded and ends nothing) | wrong-user discard |
+| late | in slot 2, the last beat of user 2's set (the one with `chest_tlast`) tagged with user 6: it is discarded and ends nothing, so user 2 is never complete and slot 2 serves users 0 and 1 only | wrong-user discard |
 
 The testbench also moved the held-back field of `late` from slot 2 DF1 to slot
 3 DF1, because slot 2 DF1 starts late whatever the consumer does.
