@@ -124,6 +124,7 @@ module sequencer
   localparam int          FILTER_LEAD    = 650;
   localparam logic [15:0] FILTER1_LATEST = 16'((975 * 496) / 16 - FILTER_LEAD);
   localparam logic [15:0] FILTER2_LATEST = 16'(SLOT_CYCLES - FILTER_LEAD);
+  localparam logic [15:0] SOLVE1_LATEST  = FILTER2_LATEST - 16'd8;
 
   typedef enum logic [1:0] {
     MODE_NONE,
@@ -381,8 +382,18 @@ module sequencer
   // Task order
   // ===========================================================================
 
-  // The next field's filter must start: the solve in progress is abandoned
-  assign solve_abort_due = (stage == STAGE_SOLVE1 && field_ready[1]) || (stage == STAGE_SOLVE2 && field_ready[0]);
+  // The next field's filter must start: the solve in progress is abandoned.
+  // DF1 is solved until just before DF2's latest filter start. DF2 is solved
+  // until DF1 is ready, because the per-user task runs between them.
+  always_comb begin
+    solve_abort_due = 1'b0;
+    if (stage == STAGE_SOLVE1 && field_ready[1] && (field_overrun[1] || slot_timer >= SOLVE1_LATEST)) begin
+      solve_abort_due = 1'b1;
+    end
+    if (stage == STAGE_SOLVE2 && field_ready[0]) begin
+      solve_abort_due = 1'b1;
+    end
+  end
 
   always_comb begin
     filter_go       = 1'b0;

@@ -769,9 +769,9 @@ module sequencer_tb;
     step();
     check("slot 2 solve flag late estimates", 64'(solve_flag), 64'(1'b1));
     wait (solve_done_cycle > solve_start_cycle);
-    check("slot 2 solve aborted when DF2 is ready", 64'(solve_abort_cycle - field_end_cycle[1] >= 32 &&
-                                                       solve_abort_cycle - field_end_cycle[1] <= 34), 64'(1));
-    step();
+    check("slot 2 solve aborted before the latest filter start", 64'(solve_abort_cycle - slot_marker(2)), 64'(51993));
+    repeat (3) step();
+    check("slot 2 filter 2 on time", 64'({late_filter, 16'(filter_start_cycle - slot_marker(2))}), 64'({16'd0, 16'd51996}));
     check("slot 2 dropped symbols", 64'(dropped_symbols), 64'(100));
     check("slot 2 weight select", 64'(weight_select), 64'(8'hFC));
     solve_drop = 9'd0;
