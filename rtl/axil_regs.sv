@@ -8,7 +8,9 @@ module axil_regs
   parameter int LANES = 4
 ) (
   input  logic         clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // AXI4-Lite slave
   input  logic         axil_awvalid,
@@ -190,7 +192,10 @@ module axil_regs
   // Configuration registers
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The core reads these registers on core_clk, so they take the reset on a
+  // clock edge: an asynchronous clear could change them inside the setup
+  // window of a core register.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_q       <= 1'b0;
       users_q         <= 4'd8;
