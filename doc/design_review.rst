@@ -70,7 +70,7 @@ The table lists every finding with its fix and its cover.
    * - L3
      - high
      - Missing estimates hang the per-user task, late ones pair with the wrong slot, and a stalled symbol consumer stops the lanes
-     - Deadline at cycle 27,000, old effective channels used and the slot flagged, slot parity on both streams, held-back symbols dropped and counted
+     - Deadline at cycle 26,000, old effective channels used and the slot flagged, slot parity on both streams, held-back symbols dropped and counted
      - bench run ``late``
      - not run yet
    * - L4
@@ -130,7 +130,7 @@ The table lists every finding with its fix and its cover.
    * - R4
      - medium
      - One parity bit lets stale estimates pass after an idle period of an even number of slots
-     - After a reset or an idle slot the block discards estimates until cycle 27,000 of a complete slot
+     - After a reset or an idle slot the block discards estimates until cycle 26,000 of a complete slot
      - bench run ``idle_parity``
      - not run yet
    * - R5

@@ -198,7 +198,7 @@ and symbols of the previous DF2) still finishes with the detector's own copy of
 the configuration.
 
 After a core reset and after any idle slot the block synchronizes before it
-serves a slot. It accepts and discards every estimate until cycle 27,000 of one
+serves a slot. It accepts and discards every estimate until cycle 26,000 of one
 complete slot, then serves the next slot. Estimates left over from before the
 idle period cannot then be taken for the current slot, whatever their parity.
 The first slot served after a core reset, and after synchronization, has its
@@ -206,7 +206,7 @@ symbols flagged. The fields of a synchronization slot are written to the
 data-field buffer and take their S, but are not detected. The fields of an idle
 slot are not written and take no S.
 
-At cycle 27,000 of a served slot the block stops pulling estimates. A user
+At cycle 26,000 of a served slot the block stops pulling estimates. A user
 whose estimates were all taken before then is finished in full (weights,
 effective channels and set select bit). A user whose estimates were not
 complete keeps its weights and effective channels from the last slot that
@@ -234,7 +234,7 @@ running
 Combiner write and matched-filter read,    Both are served in the same slot order. The write waits in a
 same data-field macro                      4-word queue and takes the port when the queue is full
 Estimate of the wrong slot parity          Accepted and discarded
-Estimates incomplete at cycle 27,000       The users not yet served keep their weights and effective channels
+Estimates incomplete at cycle 26,000       The users not yet served keep their weights and effective channels
                                            from the last slot that served them. The slot is flagged and
                                            counted in ``LATE_ESTIMATES``
 New weight vector while ``wgt_`` busy      The new vector is dropped and counted

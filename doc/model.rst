@@ -71,12 +71,12 @@ missing. Beats queue behind any that the block has not taken.
 The model classes each slot at its start. A slot without ``COMMIT`` is idle.
 The first slot with ``COMMIT`` after a core reset or an idle slot
 synchronizes. It takes and discards every estimate offered before its cycle
-27,000. Every later slot is served, and the first served slot after a
+26,000. Every later slot is served, and the first served slot after a
 synchronization has both fields flagged.
 
 A served slot loads users 0 to K-1 in order. A beat of the other parity or of
 another user is discarded. A user is served when its beat with ``chest_tlast``
-is taken before cycle 27,000. The first user not served ends the loading, so
+is taken before cycle 26,000. The first user not served ends the loading, so
 it and every later user keep the weights and effective channels of the last
 slot that served them. The slot is then late, which flags both fields and
 counts in ``LATE_ESTIMATES``.
@@ -119,9 +119,9 @@ enough to drop anything, and that every matched filter starts in time.
 
 Some outcomes depend on the timing of the RTL rather than on the
 specification. The model raises ``ScenarioError`` for an estimate offered
-between a served slot's start and its cycle 27,000, for an estimate offered
+between a served slot's start and its cycle 26,000, for an estimate offered
 within 1,000 cycles of the end of a synchronization, for a user set with
-fewer than 128 distinct estimates, for a core reset outside cycles 27,000 to
+fewer than 128 distinct estimates, for a core reset outside cycles 26,000 to
 43,000 of a slot, and for a served slot in which a user that has never been
 served since the core reset must be detected.
 
@@ -174,7 +174,7 @@ The model follows the rules below, which the interface description states in
 its sections 4 and 5.
 
 1. Deadline and the user in progress. A user whose estimates are complete
-   before cycle 27,000 is finished in full (weights, effective channels and
+   before cycle 26,000 is finished in full (weights, effective channels and
    select bit), even if its iteration ends after the deadline. Stopping it at
    once would leave R16 in the words of its effective channels.
 2. S in a synchronization slot. Every field whose beats the block accepts

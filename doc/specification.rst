@@ -287,7 +287,7 @@ its power iteration ends.
 
 * the field belongs to the first slot served after a core reset or after
   synchronization,
-* the slot's estimates were late (not every user served by cycle 27,000),
+* the slot's estimates were late (not every user served by cycle 26,000),
 * the field's matched filter started after its deadline (section 7).
 
 5 Memories
@@ -427,6 +427,12 @@ The matched filter of DF1 must therefore start at least 650 cycles before the
 first chip of DF2, and that of DF2 at least 650 cycles before the first chip of
 the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
 The nominal starts leave about 7,800 and 975 cycles.
+
+Estimates are due by cycle 26,000 of their slot. From that cycle the DF1
+chain of a late slot, with its measured lengths at 8 users (filter 10,900,
+Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near 51,300,
+ahead of the latest start of DF2's filter at 52,000. The plan's 27,000 left
+that chain 300 cycles short.
 
 8 Late changes
 ==============

@@ -16,7 +16,7 @@ package bfjd_pkg;
   localparam int SYMBOLS       = 22;
   localparam int FIELD_CHIPS   = 352;
   localparam int SLOT_CYCLES   = 52650;
-  localparam int EST_DEADLINE  = 27000;
+  localparam int EST_DEADLINE  = 26000;
   localparam int DF_WORDS      = 1408;
   localparam int ACC_BITS      = 40;
 
