@@ -340,14 +340,14 @@ module bfjd (
       if (ant_tvalid && ant_tuser[1:0] == 2'b01)
         chest_tready <= 1'b0;
       else if (slot >= 0 && synchronizing)
-        chest_tready <= (now - slot_starts[slot] < 27000);
+        chest_tready <= (now - slot_starts[slot] < 26000);
       else if (slot >= 0 && running)
-        chest_tready <= (now - slot_starts[slot] >= 12400) && (now - slot_starts[slot] < 27000)
+        chest_tready <= (now - slot_starts[slot] >= 12400) && (now - slot_starts[slot] < 26000)
                         && (taken + ((chest_tvalid && chest_tready && chest_tuser[10] == slot[0]) ? 1 : 0)
                             < users_now * 128);
       else
         chest_tready <= 1'b0;
-      if (slot >= 0 && running && !late_counted && now - slot_starts[slot] == 27000) begin
+      if (slot >= 0 && running && !late_counted && now - slot_starts[slot] == 26000) begin
         late_counted <= 1'b1;
         if (taken < users_now * 128)
           late_estimates <= late_estimates + 1;
