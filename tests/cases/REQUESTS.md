@@ -49,7 +49,7 @@ served slot's DF2 have left; the chips of the partial slot are still wanted.
 
 ## Second round: corner values for coverage
 
-A line-coverage build of the bench (all runs but `late`) leaves these
+The coverage check of sign-off (98.6% of lines, 96.9% of branches) leaves these
 arithmetic corners of the design unreached, so a mutant in them would
 survive. Each can go into an existing case, since the testbench reads
 whatever the files hold; the run stays as it is.
@@ -59,6 +59,8 @@ whatever the files hold; the run stays as it is.
 | fullscale | in slot 2, estimates at or near full scale (±2047) for at least two users, so that some G_k[b][w] saturate at ±127 and some Z[k][m] saturate at ±32,767 | effective-channel and matched-filter saturation |
 | zero_user | in slot 2, one user whose new weight saturates at 511 or -511 (v of 32,736 or more before the rounding to 10 bits) | weight saturation |
 | zero_user | in slot 2, one pivot d_j between 1 and 3, so that r is limited to 32,767 | reciprocal limit |
+| fields | in slot 3, every user's estimates small enough that the block exponent E is 0 (max T0[k][k].re below 2^15) | lower limit of E |
+| fullscale | with the full-scale estimates above, E limited to 15 if the model reaches it | upper limit of E, Gram and Cholesky saturation |
 | late | in slot 2, the last beat of user 2's set (the one with `chest_tlast`) tagged with user 6: it is discarded and ends nothing, so user 2 is never complete and slot 2 serves users 0 and 1 only | wrong-user discard |
 
 The testbench also moved the held-back field of `late` from slot 2 DF1 to slot
