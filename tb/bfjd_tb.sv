@@ -8,7 +8,7 @@ module bfjd_tb;
 
   import bench_pkg::*;
 
-    localparam int MAX_SLOTS = 8;
+  localparam int MAX_SLOTS = 8;
 
   // ===========================================================================
   // Clocks: cfg_clk toggles on every rising edge of core_clk
@@ -298,7 +298,6 @@ module bfjd_tb;
   logic [31:0] config_words [64];
   logic [31:0] sizes [4];
   logic [43:0] status_lines [16];
-  int          served_last;
   int          weight_lines;
   int          symbol_lines;
 
@@ -318,6 +317,8 @@ module bfjd_tb;
     $readmemh({case_dir, "/sizes.hex"}, sizes);
     if (sizes[0] == 0 || sizes[0] > MAX_SLOTS)
       fail($sformatf("case %s: %0d slots in sizes.hex", case_dir, sizes[0]));
+    if (status_lines[0] === '1)
+      fail($sformatf("case %s: no counters in status.hex", case_dir));
     weight_lines = int'(sizes[1]);
     symbol_lines = int'(sizes[2]);
     u_ant.load({case_dir, "/chips.hex"});

@@ -95,6 +95,7 @@ def write_case(folder, name, rng):
         "weights.hex": weights,
         "symbols.hex": symbols,
         "sizes.hex": ["%08x" % slots, "%08x" % len(weights), "%08x" % len(symbols)],
+        "status.hex": ["10c00000000"],
     }
     for file_name, lines in files.items():
         with open(os.path.join(folder, file_name), "w") as handle:
