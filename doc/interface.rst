@@ -14,53 +14,53 @@ Every stream port is AXI4-Stream on ``core_clk``. The AXI4-Lite slave is on
 a flop. Signed fields are two's complement. The table lists every port of the
 top module ``bfjd``.
 
-=====================  =====  =====  ==========================================================
-Port                   Dir    Width  Content
-=====================  =====  =====  ==========================================================
-``core_clk``           in     1      Core clock, 78 MHz
-``core_rst_n``         in     1      Core reset, active low, asynchronous assertion
-``cfg_clk``            in     1      Configuration clock, ``core_clk`` divided by 2, rising edges aligned
-``cfg_rst_n``          in     1      Configuration reset, active low, asynchronous assertion
-``ant_tvalid``         in     1      Antenna chip valid
-``ant_tdata``          in     160    Antenna ``a`` (0 to 7): I at ``[20a+9:20a]``, Q at ``[20a+19:20a+10]``
-``ant_tuser``          in     3      ``[0]`` first chip of a field, ``[1]`` field (0 = DF1, 1 = DF2), ``[2]`` slot parity
-``chest_tvalid``       in     1      Channel estimate valid
-``chest_tready``       out    1      Channel estimate accepted
-``chest_tdata``        in     24     I at ``[11:0]``, Q at ``[23:12]``
-``chest_tuser``        in     11     ``[2:0]`` antenna, ``[6:3]`` tap, ``[9:7]`` user, ``[10]`` slot parity
-``chest_tlast``        in     1      Last estimate of a user
-``wgt_tvalid``         out    1      Weight valid
-``wgt_tready``         in     1      Weight accepted by the downlink beamformer
-``wgt_tdata``          out    20     I at ``[9:0]``, Q at ``[19:10]``
-``wgt_tuser``          out    6      ``[2:0]`` antenna, ``[5:3]`` user
-``wgt_tlast``          out    1      Antenna 7 of a user's weight vector
-``sym_tvalid``         out    1      Soft symbol valid
-``sym_tready``         in     1      Soft symbol accepted
-``sym_tdata``          out    32     I at ``[15:0]``, Q at ``[31:16]``
-``sym_tuser``          out    10     ``[4:0]`` symbol, ``[7:5]`` user, ``[8]`` field, ``[9]`` flag
-``sym_tlast``          out    1      Last symbol of a field
-``axil_awvalid``       in     1      Write address valid
-``axil_awready``       out    1      Write address ready
-``axil_awaddr``        in     12     Write byte address
-``axil_wvalid``        in     1      Write data valid
-``axil_wready``        out    1      Write data ready
-``axil_wdata``         in     32     Write data
-``axil_wstrb``         in     4      Write byte strobes
-``axil_bvalid``        out    1      Write response valid
-``axil_bready``        in     1      Write response ready
-``axil_bresp``         out    2      Write response
-``axil_arvalid``       in     1      Read address valid
-``axil_arready``       out    1      Read address ready
-``axil_araddr``        in     12     Read byte address
-``axil_rvalid``        out    1      Read data valid
-``axil_rready``        in     1      Read data ready
-``axil_rdata``         out    32     Read data
-``axil_rresp``         out    2      Read response
-``scan_in``            in     17     Scan chain inputs, chain 16 on ``cfg_clk``
-``scan_out``           out    17     Scan chain outputs
-``scan_en``            in     1      Scan shift enable
-``test_mode``          in     1      Test mode: resets bypassed to their ports, clock gates open
-=====================  =====  =====  ==========================================================
+================  ===  =====  ====================================================================================
+Port              Dir  Width  Content
+================  ===  =====  ====================================================================================
+``core_clk``      in   1      Core clock, 78 MHz
+``core_rst_n``    in   1      Core reset, active low, asynchronous assertion
+``cfg_clk``       in   1      Configuration clock, ``core_clk`` divided by 2, rising edges aligned
+``cfg_rst_n``     in   1      Configuration reset, active low, asynchronous assertion
+``ant_tvalid``    in   1      Antenna chip valid
+``ant_tdata``     in   160    Antenna ``a`` (0 to 7): I at ``[20a+9:20a]``, Q at ``[20a+19:20a+10]``
+``ant_tuser``     in   3      ``[0]`` first chip of a field, ``[1]`` field (0 = DF1, 1 = DF2), ``[2]`` slot parity
+``chest_tvalid``  in   1      Channel estimate valid
+``chest_tready``  out  1      Channel estimate accepted
+``chest_tdata``   in   24     I at ``[11:0]``, Q at ``[23:12]``
+``chest_tuser``   in   11     ``[2:0]`` antenna, ``[6:3]`` tap, ``[9:7]`` user, ``[10]`` slot parity
+``chest_tlast``   in   1      Last estimate of a user
+``wgt_tvalid``    out  1      Weight valid
+``wgt_tready``    in   1      Weight accepted by the downlink beamformer
+``wgt_tdata``     out  20     I at ``[9:0]``, Q at ``[19:10]``
+``wgt_tuser``     out  6      ``[2:0]`` antenna, ``[5:3]`` user
+``wgt_tlast``     out  1      Antenna 7 of a user's weight vector
+``sym_tvalid``    out  1      Soft symbol valid
+``sym_tready``    in   1      Soft symbol accepted
+``sym_tdata``     out  32     I at ``[15:0]``, Q at ``[31:16]``
+``sym_tuser``     out  10     ``[4:0]`` symbol, ``[7:5]`` user, ``[8]`` field, ``[9]`` flag
+``sym_tlast``     out  1      Last symbol of a field
+``axil_awvalid``  in   1      Write address valid
+``axil_awready``  out  1      Write address ready
+``axil_awaddr``   in   12     Write byte address
+``axil_wvalid``   in   1      Write data valid
+``axil_wready``   out  1      Write data ready
+``axil_wdata``    in   32     Write data
+``axil_wstrb``    in   4      Write byte strobes
+``axil_bvalid``   out  1      Write response valid
+``axil_bready``   in   1      Write response ready
+``axil_bresp``    out  2      Write response
+``axil_arvalid``  in   1      Read address valid
+``axil_arready``  out  1      Read address ready
+``axil_araddr``   in   12     Read byte address
+``axil_rvalid``   out  1      Read data valid
+``axil_rready``   in   1      Read data ready
+``axil_rdata``    out  32     Read data
+``axil_rresp``    out  2      Read response
+``scan_in``       in   17     Scan chain inputs, chain 16 on ``cfg_clk``
+``scan_out``      out  17     Scan chain outputs
+``scan_en``       in   1      Scan shift enable
+``test_mode``     in   1      Test mode: resets bypassed to their ports, clock gates open
+================  ===  =====  ====================================================================================
 
 The scan ports are declared in the RTL. Their outputs are driven low until scan
 stitching connects the chains after placement. ``scan_en`` and ``test_mode``
@@ -132,24 +132,24 @@ The configuration registers are on ``cfg_clk`` and are read by the core only at
 a slot start, and only while ``COMMIT`` is set. The status registers are kept by
 the core and sampled on ``cfg_clk`` at a read. The table lists every register.
 
-=======  ==================  ======  ============  =========================================================
-Offset   Name                Access  Reset         Fields
-=======  ==================  ======  ============  =========================================================
-0x000    ``CONTROL``         RW      0x00000000    ``[0]`` COMMIT: configuration valid, the core runs slots
-0x004    ``USERS``           RW      0x00000008    ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
-0x008    ``ITERATIONS``      RW      0x00000008    ``[3:0]`` power-iteration steps. A write of 0 stores 1
-0x00C    ``BEAM_SHIFT``      RW      0x88888888    ``[4b+3:4b]`` combiner shift s_b of beam b
-0x010    ``CHANNEL_SHIFT``   RW      0x00000004    ``[4:0]`` effective-channel shift S_G
-0x020+4k ``CODE_k``          RW      0x00000000    ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
-0x100    ``STATUS``          RO      see fields    ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
-0x104    ``SLOT_COUNT``      RO      0x00000000    slots started while running (wraps)
-0x108    ``LATE_ESTIMATES``  RO      0x00000000    ``[15:0]`` slots whose estimates were late (saturates)
-0x10C    ``LATE_FILTER``     RO      0x00000000    ``[15:0]`` fields whose matched filter started late (saturates)
-0x110    ``DROPPED_SYMBOLS`` RO      0x00000000    ``[15:0]`` symbols dropped (saturates)
-0x114    ``DROPPED_WEIGHTS`` RO      0x00000000    ``[15:0]`` weight vectors dropped (saturates)
-0x118    ``SLOT_BUSY``       RO      0x00000000    ``[15:0]`` lane-busy cycles of the last finished slot
-0x11C    ``SLOT_BUSY_MAX``   RO      0x00000000    ``[15:0]`` largest ``SLOT_BUSY`` since reset
-=======  ==================  ======  ============  =========================================================
+========  ===================  ======  =============  =====================================================================================
+Offset    Name                 Access  Reset          Fields
+========  ===================  ======  =============  =====================================================================================
+0x000     ``CONTROL``          RW      0x00000000     ``[0]`` COMMIT: configuration valid, the core runs slots
+0x004     ``USERS``            RW      ``MAX_USERS``  ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
+0x008     ``ITERATIONS``       RW      0x00000008     ``[3:0]`` power-iteration steps. A write of 0 stores 1
+0x00C     ``BEAM_SHIFT``       RW      0x88888888     ``[4b+3:4b]`` combiner shift s_b of beam b
+0x010     ``CHANNEL_SHIFT``    RW      0x00000004     ``[4:0]`` effective-channel shift S_G
+0x020+4k  ``CODE_k``           RW      0x00000000     ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
+0x100     ``STATUS``           RO      see fields     ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
+0x104     ``SLOT_COUNT``       RO      0x00000000     slots started while running (wraps)
+0x108     ``LATE_ESTIMATES``   RO      0x00000000     ``[15:0]`` slots whose estimates were late (saturates)
+0x10C     ``LATE_FILTER``      RO      0x00000000     ``[15:0]`` fields whose matched filter started late (saturates)
+0x110     ``DROPPED_SYMBOLS``  RO      0x00000000     ``[15:0]`` symbols dropped (saturates)
+0x114     ``DROPPED_WEIGHTS``  RO      0x00000000     ``[15:0]`` weight vectors dropped (saturates)
+0x118     ``SLOT_BUSY``        RO      0x00000000     ``[15:0]`` lane-busy cycles of the last finished slot
+0x11C     ``SLOT_BUSY_MAX``    RO      0x00000000     ``[15:0]`` largest ``SLOT_BUSY`` since reset
+========  ===================  ======  =============  =====================================================================================
 
 ``MAX_USERS`` is the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
 and 5 lanes (specification, section 6). Software writes every configuration

@@ -32,8 +32,8 @@ The block works in four steps:
    substitution.
 
 Covariance, iteration and detection share ``LANES`` complex multiply-accumulate
-lanes under one sequencer. The combiner has its own lanes. ``LANES`` is 4
-(section 6 derives it and the user count it serves).
+lanes under one sequencer. The combiner has its own lanes. ``LANES`` is 3,
+which serves 6 users (section 6 derives it).
 
 2 Clocking and reset
 ====================
@@ -64,29 +64,29 @@ imaginary part of the same width, written (re, im). Products and sums are exact
 unless a rounding is written. A 40-bit accumulator wraps at 40 bits, which no
 stated format reaches.
 
-====================  ==================================================================
-Operator              Definition
-====================  ==================================================================
-``rnd(x, s)``         ``x`` for s = 0, else ``floor((x + 2^(s-1)) / 2^s)`` (round half up)
-``sat_n(x)``          ``x`` limited to [-(2^(n-1) - 1), 2^(n-1) - 1], for each part
-``conj(x)``           (re, -im)
-``x * j``             (-im, re)
-``bitlen(x)``         bits of the unsigned value x > 0 (``bitlen(1)`` = 1), 0 for x = 0
-====================  ==================================================================
+=============  ====================================================================
+Operator       Definition
+=============  ====================================================================
+``rnd(x, s)``  ``x`` for s = 0, else ``floor((x + 2^(s-1)) / 2^s)`` (round half up)
+``sat_n(x)``   ``x`` limited to [-(2^(n-1) - 1), 2^(n-1) - 1], for each part
+``conj(x)``    (re, -im)
+``x * j``      (-im, re)
+``bitlen(x)``  bits of the unsigned value x > 0 (``bitlen(1)`` = 1), 0 for x = 0
+=============  ====================================================================
 
 Rounding and saturation act on the real and imaginary parts separately.
 
 3.2 Inputs
 ----------
 
-==========================  =========  ====================================================
-Value                       Format     Source
-==========================  =========  ====================================================
-Antenna chip x_a[c]         10-bit     ``ant_tdata``, antenna a, chip c of a field
-Channel estimate h_k[a][w]  12-bit     ``chest_tdata``, user k, antenna a, tap w
+==========================  ===========  ===========================================
+Value                       Format       Source
+==========================  ===========  ===========================================
+Antenna chip x_a[c]         10-bit       ``ant_tdata``, antenna a, chip c of a field
+Channel estimate h_k[a][w]  12-bit       ``chest_tdata``, user k, antenna a, tap w
 Code chip s_k[q]            +1,+j,-1,-j  ``CODE_k``, q = 0 ... 15
-Shifts s_b, S_G             4, 5 bits  ``BEAM_SHIFT``, ``CHANNEL_SHIFT``
-==========================  =========  ====================================================
+Shifts s_b, S_G             4, 5 bits    ``BEAM_SHIFT``, ``CHANNEL_SHIFT``
+==========================  ===========  ===========================================
 
 3.3 Combiner
 ------------
@@ -197,21 +197,21 @@ with lower-triangular diagonal blocks D and full sub-diagonal blocks B. Only
 three leading block rows are factored, and the third is reused for every later
 block, except the last diagonal block:
 
-=============  ====================  =================================
-Block row m    Diagonal block        Sub-diagonal block
-=============  ====================  =================================
-0              D0 from T0            none
-1              D1 from T0, B1        B1 from T1, D0
-2 ... 20       D2 from T0, B2        B2 from T1, D1
-21             DL from T0L, B2       B2
-=============  ====================  =================================
+===========  ===============  ==================
+Block row m  Diagonal block   Sub-diagonal block
+===========  ===============  ==================
+0            D0 from T0       none
+1            D1 from T0, B1   B1 from T1, D0
+2 ... 20     D2 from T0, B2   B2 from T1, D1
+21           DL from T0L, B2  B2
+===========  ===============  ==================
 
 Entries of D and B are 16-bit, scaled by 2^15, and a reciprocal pivot r is
 scaled by 2^11. A diagonal block D with
 sub-diagonal block B (none for D0) and Gram block M is computed column by
 column, j = 0 ... K-1:
 
-    d_j = M[j][j].re * 2^15 - sum over k < K of |B[j][k]|^2 - sum over k < j of |D[j][k]|^2
+    d_j = M[j][j].re * 2^15 - sum over k < K of abs(B[j][k])^2 - sum over k < j of abs(D[j][k])^2
 
     r_j = rsqrt(d_j)                                         (section 3.11)
 
@@ -301,30 +301,30 @@ the falling edge (typical view), is captured at the next rising edge beside the
 macro, and crosses to the lanes in the following cycle. The table lists the
 macros.
 
-==========  ==================================  ===========================================
-Instance    Cell                                Contents
-==========  ==================================  ===========================================
-``u_cov``   sky130_sram_2kbyte_1rw1r_32x512_8   covariances, then effective channels
-``u_wgt``   sky130_sram_1kbyte_1rw1r_32x256_8   two weight sets, one user's estimates
-``u_df0``   sky130_sram_2kbyte_1rw1r_32x512_8   data field, physical words 0 ... 511
-``u_df1``   sky130_sram_2kbyte_1rw1r_32x512_8   data field, physical words 512 ... 1,023
-``u_df2``   sky130_sram_2kbyte_1rw1r_32x512_8   data field 1,024 ... 1,407, then spare words
-``u_chol``  sky130_sram_2kbyte_1rw1r_32x512_8   matched filter, Gram and Cholesky words
-==========  ==================================  ===========================================
+==========  =================================  ============================================
+Instance    Cell                               Contents
+==========  =================================  ============================================
+``u_cov``   sky130_sram_2kbyte_1rw1r_32x512_8  covariances, then effective channels
+``u_wgt``   sky130_sram_1kbyte_1rw1r_32x256_8  two weight sets, one user's estimates
+``u_df0``   sky130_sram_2kbyte_1rw1r_32x512_8  data field, physical words 0 ... 511
+``u_df1``   sky130_sram_2kbyte_1rw1r_32x512_8  data field, physical words 512 ... 1,023
+``u_df2``   sky130_sram_2kbyte_1rw1r_32x512_8  data field 1,024 ... 1,407, then spare words
+``u_chol``  sky130_sram_2kbyte_1rw1r_32x512_8  matched filter, Gram and Cholesky words
+==========  =================================  ============================================
 
 5.1 Word formats
 ----------------
 
 The table gives the layout of a 32-bit word for each kind of value.
 
-======================  =========================================================
+======================  ==============================================================================
 Kind                    Layout
-======================  =========================================================
+======================  ==============================================================================
 16-bit complex          re at ``[15:0]``, im at ``[31:16]``
 10- and 12-bit complex  sign-extended to 16 bits, as above
 Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``; second re ``[23:16]``, im ``[31:24]``
 Reciprocal pivot        r at ``[15:0]``, zero above
-======================  =========================================================
+======================  ==============================================================================
 
 5.2 Word maps
 -------------
@@ -335,13 +335,13 @@ holds effective-channel taps w and w+1 (w even) of beam b.
 
 ``u_wgt`` holds two weight sets and the estimates of the user being served:
 
-==========  ===========================================================
-Words       Contents
-==========  ===========================================================
-0 ... 63    weight set 0, word 8k + a is w_k[a]
-64 ... 127  weight set 1, word 64 + 8k + a
-128 ... 255 estimates of the user being served, word 128 + 8w + a is h[a][w]
-==========  ===========================================================
+===========  ================================================================
+Words        Contents
+===========  ================================================================
+0 ... 63     weight set 0, word 8k + a is w_k[a]
+64 ... 127   weight set 1, word 64 + 8k + a
+128 ... 255  estimates of the user being served, word 128 + 8w + a is h[a][w]
+===========  ================================================================
 
 Each user has its own set select bit. At the end of DF2 of a slot the select
 bit of every user whose weights were computed in that slot is toggled, so the
@@ -359,18 +359,18 @@ field writes k-th. Physical words 1,408 to 1,535 are spare. Words 1,408 to
 
 ``u_chol`` holds 512 words, counted here word by word:
 
-=============  =====  ==========================================================
-Words          Count  Contents
-=============  =====  ==========================================================
-0 ... 175      176    Z[k][m] of one field at 8m + k, overwritten by y in place
-176 ... 211    36     T0, upper half, row by row (k <= l)
-212 ... 275    64     T1, word 212 + 8k + l
-276 ... 311    36     D0, lower half row by row, r_j in the diagonal words
-312 ... 375    64     B1, word 312 + 8i + j
-376 ... 411    36     D1
-412 ... 475    64     B2
-476 ... 511    36     D2
-=============  =====  ==========================================================
+===========  =====  =========================================================
+Words        Count  Contents
+===========  =====  =========================================================
+0 ... 175    176    Z[k][m] of one field at 8m + k, overwritten by y in place
+176 ... 211  36     T0, upper half, row by row (k <= l)
+212 ... 275  64     T1, word 212 + 8k + l
+276 ... 311  36     D0, lower half row by row, r_j in the diagonal words
+312 ... 375  64     B1, word 312 + 8i + j
+376 ... 411  36     D1
+412 ... 475  64     B2
+476 ... 511  36     D2
+===========  =====  =========================================================
 
 A half-stored block of K users uses the first K(K+1)/2 of its 36 words, in row
 order. The spare data-field words hold T0L (36 words, upper half) and then DL
@@ -391,23 +391,43 @@ The slot's tasks and their complex multiply-accumulates at 8 users are listed
 below. Times count from the first chip of DF1 (T) and are nominal: each task
 starts when its inputs and the lanes are free.
 
-=================  ======================================================  ==========
-Cycles from T      Task                                                    MACs
-=================  ======================================================  ==========
--975 to 9,950      matched filter of the previous slot's DF2               42,688
-9,950 to 12,100    forward and back substitution of the previous DF2       about 4,400
-12,400 to 22,400   per user: estimates, covariance, iteration, channels   20,480
-22,400 to 33,350   matched filter of DF1                                   42,688
-33,350 to 43,000   Gram blocks and block Cholesky                          about 23,000
-43,000 to 45,150   forward and back substitution of DF1                    about 4,400
-=================  ======================================================  ==========
+================  ====================================================  ============
+Cycles from T     Task                                                  MACs
+================  ====================================================  ============
+-975 to 9,950     matched filter of the previous slot's DF2             42,688
+9,950 to 12,100   forward and back substitution of the previous DF2     about 4,400
+12,400 to 22,400  per user: estimates, covariance, iteration, channels  20,480
+22,400 to 33,350  matched filter of DF1                                 42,688
+33,350 to 43,000  Gram blocks and block Cholesky                        about 23,000
+43,000 to 45,150  forward and back substitution of DF1                  about 4,400
+================  ====================================================  ============
 
-With L lanes, the work of a slot at K users is about 20,000 K / L cycles of
-multiply-accumulates, plus the substitution loops and tap loads. The locked
-goal holds the busy cycles of the worst slot to 52,650. Four lanes serve 8
-users. Three lanes serve 6 users: at 8 users their slot would need about
-57,000 cycles. Five lanes also serve 8, the limit of the code set. ``LANES`` is
-4, and ``MAX_USERS`` is 6 for 3 lanes and 8 otherwise.
+With L lanes, the matched filters, the Gram and the per-user task take about
+20,000 K / L cycles of multiply-accumulates a slot, plus the substitution loops
+and tap loads. The workload run measured 47,971 busy cycles in the worst slot
+at 8 users on 4 lanes, and the locked goal holds it to 52,650. Three lanes give
+the same number of passes to 6 users as four lanes give to 8, so 3 lanes serve
+6 users in about the same time. At 8 users 3 lanes would need about 61,000
+cycles. Five lanes serve 8, the limit of the code set.
+
+``LANES`` was set from the first synthesis of the whole block, by the cell
+count nearest the plan's 40,000. The table gives the counts of the three
+choices, from one synthesis each at the slow corner with every register kept
+(``make synth``, before scan and layout).
+
+=====  =====  =======  =================  ==========
+Lanes  Users  Cells    Of them registers  Area (mm2)
+=====  =====  =======  =================  ==========
+3      6      93,451   21,666             0.945
+4      8      103,631  23,892             1.051
+5      8      118,630  26,884             1.202
+=====  =====  =======  =================  ==========
+
+Every choice is far above 40,000 cells, because the combiner (about 15,000
+cells), the detector tasks (about 25,000) and the per-user task (about 14,000)
+do not scale with the lanes, and one lane with its code unit is about 7,500.
+``LANES`` is 3, the nearest, and ``MAX_USERS`` is 6. The area given excludes
+the macros (1.661 mm2).
 
 7 Matched-filter order and deadlines
 ====================================

@@ -198,7 +198,7 @@ module axil_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_q       <= 1'b0;
-      users_q         <= 4'd8;
+      users_q         <= max_users;
       iterations_q    <= 4'd8;
       beam_shift_q    <= 32'h8888_8888;
       channel_shift_q <= 5'd4;

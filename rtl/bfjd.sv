@@ -5,7 +5,7 @@
 module bfjd
   import bfjd_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -21,6 +21,10 @@ package bench_pkg;
   // Register map
   // ===========================================================================
 
+  // lanes of the design and the users they serve (STATUS[11:4])
+  localparam int LANES     = 3;
+  localparam int MAX_USERS = 6;
+
   localparam logic [11:0] REG_CONTROL         = 12'h000;
   localparam logic [11:0] REG_USERS           = 12'h004;
   localparam logic [11:0] REG_ITERATIONS      = 12'h008;

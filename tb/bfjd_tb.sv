@@ -369,8 +369,8 @@ module bfjd_tb;
   function automatic logic [31:0] clamp_users(input logic [31:0] value);
     if (value[3:0] == 0)
       return 1;
-    if (value[3:0] > 8)
-      return 8;
+    if (value[3:0] > MAX_USERS)
+      return MAX_USERS;
     return {28'd0, value[3:0]};
   endfunction
 
@@ -583,8 +583,7 @@ module bfjd_tb;
     limit = slot_start(4) - 700;
     wait_slot(3, 0);
     while (held_df1_symbols < 40 && cycle < limit)
-      @(posedge core_clk);
-    @(negedge core_clk);
+      @(negedge core_clk);
     sym_tready = 1'b0;
     wait_slot(4, 1000);
     sym_tready = 1'b1;
@@ -621,7 +620,7 @@ module bfjd_tb;
     check_first_access();
     u_axil.read_expect(REG_ITERATIONS, 32'd3, 32'hFFFF_FFFF, "ITERATIONS");
     u_axil.read_expect(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL after cfg reset");
-    u_axil.read_expect(REG_USERS, 32'd8, 32'hFFFF_FFFF, "USERS after cfg reset");
+    u_axil.read_expect(REG_USERS, 32'(MAX_USERS), 32'hFFFF_FFFF, "USERS after cfg reset");
     u_axil.read_expect(REG_BEAM_SHIFT, 32'h8888_8888, 32'hFFFF_FFFF, "BEAM_SHIFT after cfg reset");
     u_axil.read_expect(REG_CHANNEL_SHIFT, 32'h04, 32'hFFFF_FFFF, "CHANNEL_SHIFT after cfg reset");
     u_axil.read_expect(REG_CODE, 32'd0, 32'hFFFF_FFFF, "CODE_0 after cfg reset");
@@ -690,7 +689,7 @@ module bfjd_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (2) @(posedge cfg_clk);
-    u_axil.read_expect(REG_STATUS, 32'h0000_0480, 32'h0000_0FF1, "STATUS in core reset");
+    u_axil.read_expect(REG_STATUS, {20'd0, 4'(LANES), 4'(MAX_USERS), 4'd0}, 32'h0000_0FF1, "STATUS in core reset");
     u_axil.read_expect(REG_SLOT_COUNT, 0, 32'hFFFF_FFFF, "SLOT_COUNT in core reset");
     u_axil.read_expect(REG_LATE_ESTIMATES, 0, 32'hFFFF_FFFF, "LATE_ESTIMATES in core reset");
     u_axil.read_expect(REG_LATE_FILTER, 0, 32'hFFFF_FFFF, "LATE_FILTER in core reset");
