@@ -105,7 +105,8 @@ class Slot:
     antennas, 16 taps, 2). chips: (2 fields, 352, 8 antennas, 2).
     core_reset: cycle from the slot start at which a core reset hits, or
     None. partial: the slot is played only until the previous slot's DF2
-    has left, so none of its outputs is expected.
+    has left, so none of its outputs is expected. retag: beats sent with
+    another user in chest_tuser, {(user, position in send order): user sent}.
     """
 
     config: Config
@@ -115,6 +116,7 @@ class Slot:
     timing: list = dataclass_field(default_factory=lambda: [ON_TIME] * 8)
     core_reset: int = None
     partial: bool = False
+    retag: dict = dataclass_field(default_factory=dict)
 
 
 @dataclass
@@ -212,11 +214,13 @@ def slot_beats(slots, slot_index):
     """All 8 users' beats of a slot in file order."""
     beats = []
     estimates = slots[slot_index].estimates
+    retag = slots[slot_index].retag
     for user in range(bm.USERS):
         order = estimate_order(slot_index, user)
         for position, (a, w) in enumerate(order):
             value = (int(estimates[user, a, w, 0]), int(estimates[user, a, w, 1]))
-            beats.append(EstimateBeat(None, slot_index, user, a, w, value,
+            sent = retag.get((user, position), user)
+            beats.append(EstimateBeat(None, slot_index, sent, a, w, value,
                                       position == USER_BEATS - 1))
     return beats
 

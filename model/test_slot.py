@@ -151,6 +151,17 @@ def test_late_symbols_use_old_channels(late):
     assert not np.array_equal(bs.run(fresh).soft[(2, 0)], result.soft[(2, 0)])
 
 
+def test_wrong_user_last_beat_ends_nothing(clean):
+    slots, _, _ = clean
+    retagged = copy.deepcopy(slots)
+    retagged[2].retag = {(1, bs.USER_BEATS - 1): 6}
+    result = bs.run(retagged)
+    assert result.late[2] == [1, 2]
+    assert [(word >> 27, (word >> 23) & 7) for word in result.weights[::8]] == \
+        [(1, 0), (1, 1), (1, 2), (2, 0), (3, 0), (3, 1), (3, 2)]
+    assert result.status["LATE_ESTIMATES"] == 1
+
+
 def test_zero_estimates_restart(clean):
     slots, _, _ = clean
     zero = copy.deepcopy(slots)

@@ -91,6 +91,17 @@ def full_scale_chips(rng):
     return values.astype(np.int64)
 
 
+def full_scale_estimates(rng):
+    """Estimates of 2047 or -2047 in every part of one user."""
+    values = np.where(rng.integers(0, 2, (bm.ANTENNAS, bm.TAPS, 2)) == 1, 2047, -2047)
+    return values.astype(np.int64)
+
+
+def scaled(estimates, factor):
+    """Estimates times factor, rounded half up and kept to 12 bits."""
+    return np.clip(np.floor(estimates * factor + 0.5), -2047, 2047).astype(np.int64)
+
+
 # =============================================================================
 # Cases
 # =============================================================================
@@ -155,29 +166,46 @@ def build_cases():
     case.synthesize()
     cases.append(case)
 
-    # fields
+    # fields: slot 3 at an eighth of the estimates keeps every T0[k][k] below
+    # 2^15, so E is 0
     rng = np.random.default_rng(102)
     case = Case("fields", "SRRRr", 2, [default_config(rng, 5, iterations=6)])
+    case.slots[3].estimates = scaled(case.slots[3].estimates, 1 / 8)
     case.synthesize()
     cases.append(case)
 
-    # fullscale
+    # fullscale: random full-scale chips in slot 1. In slot 2 user 0 has 2047
+    # on every estimate and a code of +1 chips, which drives E to 15, and user
+    # 1 full scale with mixed signs. The chips of slot 2 come from these
+    # channels and clip, so the matched filter and substitution saturate.
     rng = np.random.default_rng(103)
-    case = Case("fullscale", "SRRr", 3, [default_config(rng, 8)])
-    case.synthesize(full_scale={1, 2})
+    config = default_config(rng, 8)
+    config.codes[0] = 0
+    case = Case("fullscale", "SRRr", 3, [config])
+    case.slots[2].estimates[0] = 2047
+    case.slots[2].estimates[1] = full_scale_estimates(case.rng)
+    case.synthesize(full_scale={1})
     cases.append(case)
 
-    # zero_user
+    # zero_user: user 2 silent in slot 1 restarts at 256 on antenna 0. In slot
+    # 2 it reaches antenna 0 alone with R16[0][0] = 16,381, just below 2^14, so
+    # v stays near 2^15 and the weight reaches 511. User 0 at a sixteenth of
+    # its estimates has pivots d below 2^22, where r is limited to 32,767.
     rng = np.random.default_rng(104)
     case = Case("zero_user", "SRRr", 4, [default_config(rng, 4)])
     case.slots[1].estimates[2] = 0
+    case.slots[2].estimates[2] = 0
+    case.slots[2].estimates[2, 0] = 1448
+    case.slots[2].estimates[0] = scaled(case.slots[2].estimates[0], 1 / 16)
     case.synthesize(silent={(1, 2)})
     cases.append(case)
 
-    # late
+    # late: the last beat of user 2 in slot 2 carries user 6, so it is
+    # discarded, user 2 never completes and slot 2 serves users 0 and 1
     rng = np.random.default_rng(105)
     case = Case("late", "SRRRr", 5, [default_config(rng, 8)], unpredictable={"DROPPED_SYMBOLS"})
     case.slots[2].timing = [bs.ON_TIME] * 3 + [bs.LATE] * 2 + [bs.MISSING] * 3
+    case.slots[2].retag = {(2, bs.USER_BEATS - 1): 6}
     case.synthesize()
     cases.append(case)
 
@@ -198,9 +226,12 @@ def build_cases():
     case.synthesize()
     cases.append(case)
 
-    # first_cycle
+    # first_cycle: two users fill part of one lane batch, so the matched filter
+    # loads the taps of both beams of its first pass back to back, and user 1,
+    # the last lane loaded, needs a path on the last tap word (taps 12 to 15)
     rng = np.random.default_rng(108)
-    case = Case("first_cycle", "SRr", 8, [default_config(rng, 8)])
+    case = Case("first_cycle", "SRr", 8, [default_config(rng, 2)])
+    assert any(path[0] >= bm.TAPS - 4 for path in case.channels.paths[1])
     case.synthesize()
     cases.append(case)
 

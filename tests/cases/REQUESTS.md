@@ -40,7 +40,7 @@ estimates. Estimates of all 8 users are wanted for every slot, whatever K is.
 | late | 8 | S R R R, slot 4 in part | slot 2: users 0 to 2 on time, users 3 and 4 late, users 5 to 7 never sent; slot 3: all on time (slot 2's late beats queue ahead and carry the wrong parity). The slot-2 DF1 symbols are held back by `sym_tready` and may be dropped, which the testbench allows for |
 | cfg_reset | set 0: 6, set 1: 12 written (8 after the clamp) | S R I S R, slot 5 in part | cfg reset at T_1 + 52,000: slot 1 DF2 is still detected with set 0 during slot 2; slot 2 is idle; set 1 is written across T_2 (USERS and ITERATIONS before it, the rest after it) and COMMIT is set before T_3, so slot 3 synchronizes and slot 4 serves set 1. Set 1 differs from set 0 in every register |
 | core_reset | 8 | S R, core reset at T_1 + 35,000; then S R, slot 4 in part | slot 1 gives its weights but no symbols (reset during its Gram and Cholesky); slot 2 synchronizes from unit beams and S = 1; slot 3 is served and flagged |
-| first_cycle | 8 | S R, slot 2 in part | a lone DF1 first-chip beat (tuser 0b001) in the first cycle after the core reset, which must be ignored; T_0 is 600 cycles after the core reset ends |
+| first_cycle | 2 | S R, slot 2 in part | a lone DF1 first-chip beat (tuser 0b001) in the first cycle after the core reset, which must be ignored; T_0 is 600 cycles after the core reset ends; user 1 with a path on taps 12 to 15 (third round) |
 | wgt_stall | 8 | S R R, slot 3 in part | `wgt_tready` low across several users of slot 1; the expected files list every packet, the testbench allows the dropped ones |
 | idle_parity | 8 | S I I S R, slot 5 in part | estimates offered for every slot and pulled by none of the idle ones; slot 4's estimates differ from slot 2's, which have the same parity |
 
@@ -66,3 +66,19 @@ whatever the files hold; the run stays as it is.
 The testbench also moved the held-back field of `late` from slot 2 DF1 to slot
 3 DF1, because slot 2 DF1 starts late whatever the consumer does.
 `DROPPED_SYMBOLS` stays out of `status.hex` as before.
+
+Every row of this round is in the files. Three differ from the request:
+`zero_user` reaches the reciprocal limit through pivots d below 2^22 (every
+such d gives r = 32,767), `fullscale` reaches E = 15 through a user with
+2047 on every estimate and a code of +1 chips, and the chips of `fullscale`
+slot 2 come from its channels instead of random signs, because only chips
+that match a user's composite response saturate the matched filter. No case
+saturates a Cholesky row: with a Gram matrix of real composite responses the
+Cauchy-Schwarz bound keeps every entry below the limit, so that corner stays
+open.
+
+## Third round: mutants
+
+| case | wanted in the files | reached |
+|---|---|---|
+| first_cycle | USERS 2, user 1 with a path on taps 12 to 15 | the matched filter's first pass loads the taps of beams 0 and 1 back to back with user 1 (lane 1) last, so a tap word put into the wrong bank changes user 1's symbols |
