@@ -127,6 +127,66 @@ module axil_master (
   endtask
 
   // ===========================================================================
+  // Held read: rready low for 'hold' cycles while a second address waits
+  // ===========================================================================
+
+  // The data of the first read must stay valid and unchanged, and the second
+  // address must not be taken while that data waits.
+  task automatic read_held(input logic [11:0] first, input logic [11:0] second, input int hold,
+                           output logic [31:0] first_data, output logic [31:0] second_data);
+    int waited;
+    low_phase();
+    arvalid = 1'b1;
+    araddr  = first;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > TIMEOUT)
+        fail($sformatf("axil: read of 0x%03h not accepted in %0d cycles", first, TIMEOUT));
+    end while (!arready);
+    @(negedge clk);
+    araddr = second;
+    @(posedge clk);
+    if (!rvalid)
+      fail($sformatf("axil: no read data in the cycle after the read of 0x%03h", first));
+    first_data = rdata;
+    for (int i = 0; i <= hold; i++) begin
+      if (arready)
+        fail($sformatf("axil: read of 0x%03h accepted while the data of 0x%03h waits", second, first));
+      if (!rvalid || rdata !== first_data)
+        fail($sformatf("axil: data of 0x%03h not held while rready is low (valid %0d, 0x%08h, was 0x%08h)",
+                       first, rvalid, rdata, first_data));
+      if (i < hold)
+        @(posedge clk);
+    end
+    @(negedge clk);
+    rready = 1'b1;
+    @(posedge clk);
+    if (!rvalid || rdata !== first_data)
+      fail($sformatf("axil: data of 0x%03h lost when rready rose (valid %0d, 0x%08h, was 0x%08h)",
+                     first, rvalid, rdata, first_data));
+    @(negedge clk);
+    rready = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > TIMEOUT)
+        fail($sformatf("axil: read of 0x%03h not accepted in %0d cycles", second, TIMEOUT));
+    end while (!arready);
+    @(negedge clk);
+    arvalid = 1'b0;
+    rready  = 1'b1;
+    @(posedge clk);
+    if (!rvalid)
+      fail($sformatf("axil: no read data in the cycle after the read of 0x%03h", second));
+    second_data = rdata;
+    @(negedge clk);
+    rready = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Checked forms
   // ===========================================================================
 

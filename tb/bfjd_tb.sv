@@ -625,6 +625,12 @@ module bfjd_tb;
     u_axil.read_expect(REG_CHANNEL_SHIFT, 32'h04, 32'hFFFF_FFFF, "CHANNEL_SHIFT after cfg reset");
     u_axil.read_expect(REG_CODE, 32'd0, 32'hFFFF_FFFF, "CODE_0 after cfg reset");
 
+    // read data held by rready while the next address waits
+    u_axil.read_held(REG_ITERATIONS, REG_BEAM_SHIFT, 5, value, status);
+    if (value != 32'd3 || status != 32'h8888_8888)
+      fail($sformatf("held reads of ITERATIONS and BEAM_SHIFT gave 0x%08h and 0x%08h, expected 0x3 and 0x88888888",
+                     value, status));
+
     // clamps, then the first half of set 1 before T_2
     u_axil.write_ok(REG_USERS, 32'd0);
     u_axil.read_expect(REG_USERS, 32'd1, 32'hFFFF_FFFF, "USERS written 0");

@@ -117,7 +117,7 @@ module bfjd (
       12'h008: return iterations;
       12'h00C: return beam_shift;
       12'h010: return channel_shift;
-      12'h100: return {20'd0, 4'd4, 4'd8, 2'd0, synchronizing, running};
+      12'h100: return {20'd0, 4'(bench_pkg::LANES), 4'(bench_pkg::MAX_USERS), 2'd0, synchronizing, running};
       12'h104: return slot_count;
       12'h108: return {16'd0, late_estimates};
       12'h10C: return 32'd0;
@@ -140,7 +140,7 @@ module bfjd (
     logic [3:0]  n;
     if (!cfg_ok) begin
       control       <= 0;
-      users         <= 8;
+      users         <= bench_pkg::MAX_USERS;
       iterations    <= 8;
       beam_shift    <= 32'h8888_8888;
       channel_shift <= 32'h04;
@@ -185,7 +185,7 @@ module bfjd (
           12'h000: control <= value & 1;
           12'h004: begin
             n = value[3:0];
-            users <= (n == 0) ? 1 : (n > 8) ? 8 : {28'd0, n};
+            users <= (n == 0) ? 1 : (n > bench_pkg::MAX_USERS) ? bench_pkg::MAX_USERS : {28'd0, n};
           end
           12'h008: iterations <= (value[3:0] == 0) ? 1 : {28'd0, value[3:0]};
           12'h00C: beam_shift <= value;

@@ -20,15 +20,19 @@ CASES = {
     "late":        ([8], "SRRRr", {"late_slot": 2, "on_time": 3}),
     "cfg_reset":   ([6, 12], "SRISRr", {"set_from": 3, "reset_slot": 1}),
     "core_reset":  ([8], "SRSRr", {"core_reset_slot": 1}),
-    "first_cycle": ([8], "SRr", {}),
+    "first_cycle": ([2], "SRr", {}),
     "wgt_stall":   ([8], "SRRr", {}),
     "idle_parity": ([8], "SIISRr", {}),
 }
 
 
+# the user count that 3 lanes serve
+MAX_USERS = 6
+
+
 def clamp(users):
     users &= 15
-    return 1 if users == 0 else min(users, 8)
+    return 1 if users == 0 else min(users, MAX_USERS)
 
 
 def config_sets(user_counts, rng):
