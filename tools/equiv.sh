@@ -3,7 +3,8 @@
 # equiv.sh                Equivalence of a layout netlist with the RTL
 # ------------------------------------------------------------------------------
 # Arguments: netlist, work folder, stages folder of the synthesis.
-# Environment: DESIGN_TOP, RTL_FILES, SLOW_LIB, MACRO_LIBS, THREADS.
+# Environment: DESIGN_TOP, RTL_FILES, SLOW_LIB, MACRO_LIBS, CLOCK_PORTS,
+# RESET_PORTS (active low), THREADS.
 set -euo pipefail
 
 netlist=$1
@@ -42,6 +43,17 @@ PYTHON
 # Job
 # ==============================================================================
 
+# An x of the RTL (an index past an array's end, say) lets the netlist take
+# any value there, as synthesis did.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+    grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings" || true
+fi
+
+clocks=$(printf "'%s', " $CLOCK_PORTS)
+resets=$(printf "%s: 0, " $RESET_PORTS)
+
 # The synthesis stages lead the proof from the RTL's words to the gates; they
 # are read only from below the work folder.
 rm -rf "$work/in/stages"
@@ -54,16 +66,18 @@ input_paths:
 verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
 liberty_files: [${libs%, }]
-clock: ['core_clk', 'cfg_clk']
+clock: [${clocks%, }]
 mode: replace
+reset: {${resets%, }}
+reset_cycles: 4
 control_rule: off
 coarse_cells: true
-golden_x: free
+golden_x: $golden_x
 constants: {scan_en: 0}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: ${THREADS:-8}
-budget_wall_s: 1200
+budget_wall_s: 900
 hints: ['in/stages']
 YAML
 
