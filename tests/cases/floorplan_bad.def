@@ -1,3 +1,7 @@
+# ------------------------------------------------------------------------------
+# floorplan_bad.def       Layout that breaks the floorplan targets
+# ------------------------------------------------------------------------------
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,166 @@
+# ------------------------------------------------------------------------------
+# Makefile                Build, layout and checks of bfjd
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN     := bfjd
+BUILD_DIR  ?= build/$(DESIGN)
+THREADS    ?= 8
+RTL_FILES  ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+NETLIST    ?= $(BUILD_DIR)/synth/$(DESIGN).v
+DESIGN_KEY  = $(if $(wildcard design.json),$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))'))
+CLOCK_PORTS = $(call DESIGN_KEY,c["port"] for c in d["clocks"])
+RESET_PORTS = $(call DESIGN_KEY,[d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])])
+
+PDK_LIBS   := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB   := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(SRAMS:%=$(BUILD_DIR)/views/%.lef)
+MACRO_LIBS := $(SRAMS:%=$(BUILD_DIR)/views/%.lib)
+
+SDC_FILES  := $(wildcard constraints/*.sdc)
+SETTINGS   := flow/settings/design.tcl flow/checks.tcl
+
+export BUILD_DIR THREADS
+
+.PHONY: synth floorplan pdn scan place ci-flow equiv early check-floorplan \
+        check-floorplan-bad picture ci FORCE
+.DELETE_ON_ERROR:
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage's stamp holds the hashes of its inputs and the tools' versions, and
+# is rewritten only when they change, so make redoes a stage on new content.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==============================================================================
+# SRAM views
+# ==============================================================================
+
+# Run-time copies: every input pin gets a gate area for the antenna check, and
+# the Liberty loses the 0.04 ns slew limit that no cell meets.
+$(BUILD_DIR)/views/%.lef: $(PDK_LIBS)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+$(BUILD_DIR)/views/%.lib: $(PDK_LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+synth: $(NETLIST)
+
+$(BUILD_DIR)/synth/inputs.sha: $(RTL_FILES) $(wildcard design.json) tools/synth.tcl $(SDC_FILES) \
+                               $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(stamp)
+
+$(NETLIST): $(BUILD_DIR)/synth/inputs.sha
+	SYNTH_DIR=$(@D) DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FUNC=constraints/func.sdc \
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(MACRO_LEFS)" $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tail -4 $(@D)/synth.log
+
+# ==============================================================================
+# Layout stages, each from the checkpoint before it
+# ==============================================================================
+
+# Arguments: stage script, stage folder, starting point
+define layout_stage
+	STAGE_DIR=$(@D) START_DB=$(3) NETLIST=$(NETLIST) $(PNR) $(PNR_LOG) $(2)/run.log $(1) \
+	    > /dev/null 2>&1 || { tail -20 $(2)/run.log; exit 1; }
+endef
+
+floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).odb
+pdn:       $(BUILD_DIR)/pdn/$(DESIGN).odb
+scan:      $(BUILD_DIR)/scan/$(DESIGN).odb
+place:     $(BUILD_DIR)/place/$(DESIGN).odb
+
+$(BUILD_DIR)/floorplan/inputs.sha: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl \
+                                   $(SETTINGS) $(SDC_FILES) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha
+	$(call layout_stage,flow/floorplan.tcl,$(@D),-)
+	@cat $(@D)/floorplan.rpt
+
+$(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/$(DESIGN).odb flow/power_grid.tcl \
+                             flow/settings/power_grid.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/pdn/$(DESIGN).odb: $(BUILD_DIR)/pdn/inputs.sha
+	$(call layout_stage,flow/power_grid.tcl,$(@D),$(BUILD_DIR)/floorplan/$(DESIGN).odb)
+
+$(BUILD_DIR)/scan/inputs.sha: $(BUILD_DIR)/pdn/$(DESIGN).odb flow/scan_swap.tcl \
+                              flow/settings/scan.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/scan/inputs.sha
+	$(call layout_stage,flow/scan_swap.tcl,$(@D),$(BUILD_DIR)/pdn/$(DESIGN).odb)
+	@cat $(@D)/scan_swap.rpt
+
+$(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/settings/scan.tcl \
+                               flow/settings/place.tcl $(SETTINGS) $(SDC_FILES) $(MACRO_LIBS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha
+	$(call layout_stage,flow/place.tcl,$(@D),$(BUILD_DIR)/scan/$(DESIGN).odb)
+	@echo "placed: wns $$(cat $(@D)/wns.rpt) tns $$(cat $(@D)/tns.rpt) hold $$(cat $(@D)/hold.rpt)"
+
+ci-flow: place
+
+# ==============================================================================
+# Checks of the placed design
+# ==============================================================================
+
+equiv: $(BUILD_DIR)/equiv/pass
+
+$(BUILD_DIR)/equiv/inputs.sha: $(BUILD_DIR)/place/$(DESIGN).odb $(RTL_FILES) $(MACRO_LIBS) $(EQUIV) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/equiv/pass: $(BUILD_DIR)/equiv/inputs.sha
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	CLOCK_PORTS="$(CLOCK_PORTS)" RESET_PORTS="$(RESET_PORTS)" \
+	    $(EQUIV) $(BUILD_DIR)/place/$(DESIGN).v $(@D) $(BUILD_DIR)/synth/stages
+	@touch $@
+
+early: $(BUILD_DIR)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
+
+check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- \
+	    $(BUILD_DIR)/floorplan/$(DESIGN).def $(BUILD_DIR)/place/$(DESIGN).def $(BUILD_DIR)/place/scan_chains.txt
+
+# The deliberately bad layout must be refused.
+check-floorplan-bad: $(MACRO_LEFS)
+	! python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- \
+	    tests/cases/floorplan_bad.def tests/cases/floorplan_bad.def tests/cases/floorplan_bad_chains.txt
+
+picture: $(BUILD_DIR)/place/$(DESIGN).odb
+	DEF=$(BUILD_DIR)/place/$(DESIGN).def PICTURE=runs/placed.png WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+FORCE:

@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# picture.tcl             Layout picture of a checkpoint's DEF
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings design.tcl]
+
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS { read_lef $lef }
+read_def $::env(DEF)
+
+gui::set_heatmap Placement GridX 25
+gui::set_heatmap Placement GridY 25
+
+# Cells are too small to draw at this scale, so their density is shown, and
+# the supply straps and pin shapes are left out.
+save_image -width $::env(WIDTH) \
+    -display_option {{Heat Maps/Placement Density} true} \
+    -display_option {{Shape Types/Pins} false} \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    $::env(PICTURE)
