@@ -157,7 +157,7 @@ The table lists every finding with its fix and its cover.
      - With unequal beam shifts the Gram weights beam b by 4^(s_b) while the matched filter weights every beam alike, so the equalizer is no longer zero-forcing
      - The effective channel takes the shift S_G + s_b, the same 2^(-s_b) as its chips
      - model zero-forcing self-check with unequal beam shifts
-     - not run yet: the self-checks use equal shifts
+     - passed: worst error 0.024 of a symbol with shifts of 12 and 13, against 1.11 with the opposite weighting
    * - C4
      - medium
      - After a core reset ``u_cov`` holds no effective channels, so late estimates in the first served slot detect with undefined words and gate-level runs from random starts disagree

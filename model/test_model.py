@@ -69,7 +69,7 @@ def detect_chain(estimates, codes, symbols, beam_shift, channel_shift, fraction=
     weights = unit_beams()
     for k, h in enumerate(estimates):
         weights[k] = bm.power_iteration(bm.covariance(h), weights[k], 8)
-    shifts = [beam_shift] * bm.BEAMS
+    shifts = list(beam_shift) if np.ndim(beam_shift) else [beam_shift] * bm.BEAMS
     chips = field_chips(estimates, codes, symbols, fraction)
     beams = bm.combiner(chips, weights, shifts)
     composites = np.stack([
@@ -243,6 +243,17 @@ def four_users():
     return result, symbols
 
 
+@pytest.fixture(scope="module")
+def four_users_unequal_shifts():
+    rng = np.random.default_rng(3)
+    estimates = [multipath(rng, 700) for _ in range(4)]
+    codes = [random_code(rng) for _ in range(4)]
+    symbols = qpsk(rng, (4, bm.SYMBOLS))
+    shifts = [12, 13, 12, 13, 12, 13, 13, 12]
+    result = detect_chain(estimates, codes, symbols, beam_shift=shifts, channel_shift=2)
+    return result, symbols
+
+
 # =============================================================================
 # Positive checks
 # =============================================================================
@@ -298,6 +309,11 @@ def test_df_map():
 
 def test_df_scale_cycle():
     assert bm.df_scale(33) == 1 and all(bm.df_scale(n) != 1 for n in range(1, 33))
+
+
+def test_zero_forcing_unequal_shifts(four_users_unequal_shifts):
+    result, symbols = four_users_unequal_shifts
+    check_zero_forcing(result["x"], result["scale"], symbols, tolerance=0.1)
 
 
 def test_chol_map(four_users):
