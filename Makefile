@@ -156,7 +156,9 @@ picture: $(BUILD_DIR)/place/$(DESIGN).odb
 # ==============================================================================
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD_DIR)/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early

@@ -103,8 +103,7 @@
   "flow": {
     "config": "flow/settings/design.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

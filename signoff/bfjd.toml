@@ -27,13 +27,21 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The layout is made with run-time copies of the LEFs that give every input
+# pin a gate area, so that the antenna check sees the macros' inputs.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/bfjd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/bfjd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "the macros' typical view limits address and mask slew to 0.04 ns, which no cell of the kit drives"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -44,3 +52,41 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Ports that the specification gives no budget
+# ------------------------------------------------------------------------------
+
+# Clocks and resets come from the chip's clock generator and reset logic.
+[[timing.port]]
+name   = "*_clk"
+modes  = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name   = "*_rst_n"
+modes  = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Scan ports are held in functional operation.
+[[timing.port]]
+name    = "scan_*"
+modes   = ["func"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# Functional ports are held while the chains shift.
+[[timing.port]]
+name    = "*"
+modes   = ["shift"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word selects nothing"
