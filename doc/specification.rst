@@ -454,8 +454,89 @@ Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near 51,300,
 ahead of the latest start of DF2's filter at 52,000. The plan's 27,000 left
 that chain 300 cycles short.
 
-8 Late changes
-==============
+8 Floorplan
+===========
+
+The core is sized from the synthesized netlist at a starting utilization of
+45%, counted as standard cells and macros over the core area, and at 3.5:1
+with the long axis east-west. The table derives the outline from run 05 (the
+run record in ``runs/``).
+
+==================  =======================================================
+Item                Value
+==================  =======================================================
+Standard-cell area  991,745 um2 (93,650 cells)
+Macro area          1,613,405 um2 (five 683.1 x 416.54, one 479.78 x 397.5)
+Core area at 45%    5,789,000 um2
+Core at 3.5:1       4,501.6 x 1,259.4 um (3.57:1, 46.0% start)
+Die                 4,521.8 x 1,282.2 um
+==================  =======================================================
+
+The core height is rounded down so that the macros' top edges sit 0.64 um above
+a multiple of 6.9 um, a position at which the macro pins route cleanly. The
+cell area is about twice the plan's 0.55 mm2, so the core is 400 um wider and
+90 um taller than the plan's 4,100 x 1,170 um.
+
+The six macros stand in one row along the north core edge. From west to east
+they are ``u_df0``, ``u_df1``, ``u_df2``, ``u_wgt``, ``u_cov`` and ``u_chol``,
+3,895 um of macro width. Port 0 faces south into the logic band. The macros
+are paired in mirrored orientation (MY, R0), so the port-0 pins of each pair
+share one gap of 45 um. The other two gaps carry only port-1 tie-offs and are
+15 um wide, with a placement blockage because rows under 20 um get no taps.
+The extra core width is split between the two ends of the row, about 220 um
+each, and is open to cells. A margin of 12 um north of the macros carries the
+routes to the port-1 pins on their north edges.
+
+Pins follow the data flow and the neighbours. The ``ant_`` pins are on the
+west edge. The ``chest_`` pins are on the north edge, over the gap between
+``u_df2`` and ``u_wgt``. The ``wgt_`` pins are on the south edge under
+``u_wgt``, with ``core_clk`` and ``core_rst_n`` at the south centre. The
+``sym_``, ``axil_`` and ``scan_`` pins, ``cfg_clk``, ``cfg_rst_n`` and
+``test_mode`` are on the east edge. Signals use met1 to met4 only.
+
+9 Power grid
+============
+
+The grid has met1 rails (0.48 um), met4 straps over the band (1.6 um at a
+pitch of 27.6 um) and horizontal met5 straps across the whole block (3.2 um at
+a pitch of 27.6 um for each net, VDD and VSS 13.8 um apart). The met5 straps
+continue the chip's met5 grid, which is assumed to have those widths and
+positions, and they are the block's supply pins. The SRAM rings lie inside the
+macros' met3 and met4 obstruction, so they are reached only by via4 from the
+met5 straps above them. Sign-off's power sources sit at the two ends of each
+met5 strap, where the chip grid continues. The static IR-drop limit is 3% per
+rail, counting 5 mW for each 512x32 macro and 3 mW for the 256x32 one. In the
+chip the block's drop adds to the drop of the chip grid, so the chip's budget
+must leave the block its 3%.
+
+10 Test
+=======
+
+Every flop is a scan flop. There are 16 chains on ``core_clk`` (1,332 or
+1,333 flops each) and one on ``cfg_clk`` (344 flops), stitched by location
+after the first global placement and shifted at 20 MHz in ``shift`` mode. No
+chain ends on the first stage of a reset synchronizer. Clock gates are
+sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper, with the
+test enable driven by ``scan_en`` or ``test_mode``. The lanes, the combiner
+and its weight file, the Gram, Cholesky and substitution tasks are gated.
+
+11 Timing budget
+================
+
+At the slow corner a stage has 12.82 ns less 0.38 ns of uncertainty, the 5%
+derate, the scan multiplexer and the flop overheads, about 10.8 ns with no
+skew. Skew takes up to 0.7 ns between registers across the band, so a local
+stage has about 10.5 ns and one that crosses the band about 10 ns. A full
+adder takes about 1.2 ns, so about 7 adder levels and their wiring fit in a
+stage. The SRAM read data leaves the macro 0.4 to 0.5 ns after the falling
+edge (typical view, derated by 10%), is captured beside the macro at the next
+rising edge, and crosses the band in the following cycle. The normalize
+(one cycle) and the pivot loop (7 of 8 cycles) are the two paths whose cycle
+count is fixed. The port registers of each clock are balanced to within
+0.35 ns of their mean arrival at every corner.
+
+12 Late changes
+===============
 
 Both functional changes are planned in the base design. The combiner rounds in
 one place (section 3.3), so the change to round half even touches only its two
