@@ -116,12 +116,15 @@ a field's symbols within its substitution window.
 -------------
 
 The slave takes one write and one read at a time. ``axil_awready`` and
-``axil_wready`` are asserted together, for one cycle, once both valid signals
-are high and no write response is pending. The response follows in the next
-cycle. A read address is accepted when no read data is pending, and the data
-follows in the next cycle. A read and a write of the same register in the same
-cycle are independent: the read returns the value before the write. Byte
-strobes apply to every writable register. An unmapped address answers SLVERR
+``axil_wready`` come from one flop. They are asserted together, for one
+cycle, after a clock edge that sees both valid signals high and no write
+response pending, so a write is accepted at the second edge at which both
+valid signals are high. The response follows in the next cycle.
+``axil_arready`` is high whenever no read data is pending, so a read address
+is accepted at the first edge at which it is valid, and the data follows in
+the next cycle. When a read and a write of the same register are accepted at
+the same edge, the read returns the value before the write. Byte strobes
+apply to every writable register. An unmapped address answers SLVERR
 (``2'b10``) and reads as zero. Read-only registers ignore writes and answer
 OKAY.
 
@@ -152,9 +155,10 @@ Offset    Name                 Access  Reset          Fields
 ========  ===================  ======  =============  =====================================================================================
 
 ``MAX_USERS`` is the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
-and 5 lanes (specification, section 6). Software writes every configuration
-register first and ``COMMIT`` last. To change a running configuration it
-clears ``COMMIT``, writes the registers, and sets ``COMMIT`` again. Counter
+and 5 lanes (specification, section 6). The design has ``LANES`` = 3, so
+``MAX_USERS`` is 6. Software writes every configuration register first and
+``COMMIT`` last. To change a running configuration it clears ``COMMIT``,
+writes the registers, and sets ``COMMIT`` again. Counter
 registers are 16 bits wide and read zero above bit 15.
 
 4 Resets
@@ -162,7 +166,8 @@ registers are 16 bits wide and read zero above bit 15.
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer on its own clock. In test mode (``test_mode`` = 1) each
-synchronized reset is bypassed to its port.
+synchronized reset is bypassed to its port. The table gives the outcome of
+each reset.
 
 ========================  ========================================================================
 Event                     Outcome
@@ -181,11 +186,18 @@ End of a core reset       The block writes unit beams (weight 256 + 0j on antenn
 ========================  ========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
-ready signals are low during a cfg reset. An access in the first cycle after a
-reset ends is served normally: on AXI4-Lite it is accepted in that cycle, on
-``chest_`` it waits for ``chest_tready``, and an ``ant_`` beat in the first
-cycle after a core reset is ignored because the weight initialization is still
-running.
+ready signals are low while ``cfg_rst_n`` is low. After it rises, the
+synchronizer releases the slave at the second ``cfg_clk`` edge. A write and a
+read presented in the first cycle after ``cfg_rst_n`` rises are then both
+accepted by the fourth edge. At the third edge the slave raises
+``axil_arready`` and, having seen both write valid signals, ``axil_awready``
+and ``axil_wready``. At the fourth edge it accepts the read and the write
+(section 2.5), and the read returns the value before the write.
+
+After a core reset, an estimate offered in the first cycle waits for
+``chest_tready``, which rises once the weight initialization is done. An
+``ant_`` beat in that cycle is ignored, because the weight initialization is
+still running.
 
 5 Running, idling and synchronization
 ======================================
