@@ -12,7 +12,8 @@ Aytosa-BFJD specification
 Aytosa-BFJD is the uplink smart-antenna beamformer and joint detector of one
 TD-SCDMA carrier. The chip holds three copies, one per carrier, so the block is
 built as one flat hard macro, ``bfjd``, in sky130hd with six SRAM macros. It
-serves 8 antennas and up to 8 users a timeslot.
+serves 8 antennas and up to 6 users a timeslot. Its formats and word maps hold
+8 users, the size of the code set.
 
 A slot is 864 chips at 1.28 Mcps, or 52,650 cycles of ``core_clk`` at 78 MHz.
 It holds DF1 (352 chips), the midamble (144), DF2 (352) and the guard period
@@ -62,7 +63,7 @@ the RTL both follow it exactly.
 Every value is a two's complement integer. A complex value has a real and an
 imaginary part of the same width, written (re, im). Products and sums are exact
 unless a rounding is written. A 40-bit accumulator wraps at 40 bits, which no
-stated format reaches.
+stated format reaches. The table defines the operators.
 
 =============  ====================================================================
 Operator       Definition
@@ -78,6 +79,8 @@ Rounding and saturation act on the real and imaginary parts separately.
 
 3.2 Inputs
 ----------
+
+The table gives the format and source of each input value.
 
 ==========================  ===========  ===========================================
 Value                       Format       Source
@@ -405,7 +408,8 @@ Cycles from T     Task                                                  MACs
 With L lanes, the matched filters, the Gram and the per-user task take about
 20,000 K / L cycles of multiply-accumulates a slot, plus the substitution loops
 and tap loads. The workload run measured 47,971 busy cycles in the worst slot
-at 8 users on 4 lanes, and the locked goal holds it to 52,650. Three lanes give
+at 8 users on 4 lanes, and 40,443 at 6 users on 3 lanes. The locked goal holds
+it to 52,650. Three lanes give
 the same number of passes to 6 users as four lanes give to 8, so 3 lanes serve
 6 users in about the same time. At 8 users 3 lanes would need about 61,000
 cycles. Five lanes serve 8, the limit of the code set.
@@ -442,25 +446,26 @@ k / 4 of the new field.
 
 The first chip of the next field overwrites chips 0 to 3 of beam pair 0, which
 the filter reads for the last time about 560 cycles after its start at 8 users
-(650 cycles when the data-field port loses 15% of its cycles to the writer).
+on 4 lanes (650 cycles when the data-field port loses 15% of its cycles to the
+writer).
 The matched filter of DF1 must therefore start at least 650 cycles before the
 first chip of DF2, and that of DF2 at least 650 cycles before the first chip of
 the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
 The nominal starts leave about 7,800 and 975 cycles.
 
 Estimates are due by cycle 26,000 of their slot. From that cycle the DF1
-chain of a late slot, with its measured lengths at 8 users (filter 10,900,
-Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near 51,300,
-ahead of the latest start of DF2's filter at 52,000. The plan's 27,000 left
-that chain 300 cycles short.
+chain of a late slot, with its lengths measured at 8 users on 4 lanes (filter
+10,900, Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near
+51,300, ahead of the latest start of DF2's filter at 52,000. A deadline at
+cycle 27,000 would leave that chain 300 cycles short.
 
 8 Floorplan
 ===========
 
 The core is sized from the synthesized netlist at a starting utilization of
 45%, counted as standard cells and macros over the core area, and at 3.5:1
-with the long axis east-west. The table derives the outline from run 05 (the
-run record in ``runs/``).
+with the long axis east-west. The table derives the outline from the placed
+run with three lanes (run record "Run 05: placed layout with three lanes").
 
 ==================  =======================================================
 Item                Value
