@@ -33,8 +33,8 @@ specification that each one follows.
 Function                       Section       Result
 =============================  ============  ===================================================
 ``rnd``, ``sat``, ``conj``     3.1           round half up, symmetric saturation, conjugate
-``rnd_half_even``              8             rounding of the combiner after change 1
-``combiner``                   3.3           beam chips Y, 8-bit (``half_even`` selects change 1)
+``rnd_half_even``              12            rounding of the combiner after the first late change
+``combiner``                   3.3           beam chips Y, 8-bit (``half_even`` selects that change)
 ``covariance``                 3.4           R16 of one user
 ``normalize``, ``power_step``  3.5           one iteration step, with the all-zero restart
 ``power_iteration``            3.5           new weights of one user, 10-bit
@@ -151,8 +151,8 @@ the formats. The combiner and the effective channels give beam chips
 where c_kb is the composite response of section 3.7. Let A_c be the matrix
 whose columns are these responses, user by user and symbol by symbol. The
 matched filter, with its shift S_Z = 8, gives Z ≈ 2^(S_G - A - 8)
-A_c^H A_c d, in which beam b is weighted by 4^(-s_b) through c_kb. The stored Gram is M = 2^(-E) A_c^H A_c, with its largest
-diagonal entry below 2^15.
+A_c^H A_c d, in which beam b is weighted by 4^(-s_b) through c_kb. The stored
+Gram is M = 2^(-E) A_c^H A_c, with its largest diagonal entry below 2^15.
 
 The factor holds Q1.15 values, D = 2^15 λ, and Q4.11 reciprocal pivots,
 r_j = 2^11 / λ_jj, where λ λ^H = M / 2^15. Forward substitution gives
@@ -160,8 +160,9 @@ y = λ^(-1) Z and back substitution x = λ^(-H) y, so x = 2^15 M^(-1) Z and
 
     x ≈ 2^(7 + E + S_G - A) d
 
-whatever the beam shifts. With the default shifts (s_b = 8, S_G = 4) and A = 6 a unit symbol reads
-2^(E + 5), so 1,024 at E = 5, which the converged slots of the cases show.
+whatever the beam shifts. With the default shifts (s_b = 8, S_G = 4) and A = 6
+a unit symbol reads 2^(E + 5), so 1,024 at E = 5, which the converged slots of
+the cases show.
 The detected symbols of the workload case differ from the sent ones by
 0.058 rms and 0.27 at most, in units of a symbol. The scale holds only while
 the beam chips and effective channels stay below saturation, and x must stay
@@ -204,4 +205,4 @@ symbols within 0.1 of a symbol for one user on a single path and for four
 users on three paths, and the data-field map as a permutation with the
 release and write orders agreeing over 6 consecutive fields. A parametrized
 negative test feeds every check a broken input and requires it to fail with
-its own message. The last run gave 40 passed.
+its own message. The last run gave 42 passed.
