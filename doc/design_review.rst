@@ -12,10 +12,11 @@ Aytosa-BFJD design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
-plan later added cases R1 to R5, and the first runs of the design added C1 to
-C4, which changed the plan and were reviewed the same way. The plan and the specification carry every fix
-below. The last column gives the test or run that covers each finding, and the
-status column says whether it has passed, and in which run.
+plan added cases R1 to R5, and the first runs of the design added C1 to C4,
+which changed the plan and were reviewed the same way. The plan and the
+specification carry every fix below. The covering column gives the test or
+run that covers each finding, and the status column says whether it has
+passed, and in which run.
 
 2 Findings
 ==========
@@ -36,7 +37,7 @@ The table lists every finding with its fix and its cover.
      - high
      - No memory holds the 31-tap composite responses that the matched filter and the Gram need, and ``u_cov`` gives two taps a cycle where four lanes need four
      - A code unit in each lane forms them one tap a cycle from 16 resident effective-channel taps. The lanes take four users of one beam and share one chip word
-     - bench run ``workload`` (model comparison at 8 users), lane operand tables in the unit documents
+     - bench run ``workload`` (model comparison at the full user count), lane operand tables in the unit documents
      - passed: bench ``workload`` at 6 users on 3 lanes (commit 5ab9435)
    * - O2, L1
      - high
@@ -55,7 +56,7 @@ The table lists every finding with its fix and its cover.
      - Substitution at 9 to 11 cycles an unknown misses a 2,450-cycle window
      - Substitution is bound by its loop. The B part of each block row runs on all lanes, and the windows follow the measured loop
      - ``FIGURE slot_cycles`` of run ``workload``
-     - passed: ``slot_cycles`` 40,443 of 52,650 (commit acc3f98)
+     - passed: ``slot_cycles`` 40,443 of 52,650 at 6 users on 3 lanes (commit acc3f98)
    * - O5
      - medium
      - Four leading block rows need 612 words of ``u_chol``
