@@ -19,18 +19,19 @@ Z of every user and symbol.
 
 The arithmetic is that of the specification, sections 3.3, 3.7 and 3.8, and
 the word maps are those of section 5.2. Every stage is sized for about seven
-full-adder levels at the slow corner. A standalone synthesis at
-ss, 100 C, 1.60 V built for speed puts the longest stage of each unit at the
-periods below, which are estimates from the cell library and a wire model.
+full-adder levels at the slow corner. A standalone synthesis at ss, 100 C,
+1.60 V built for speed puts the longest stage of each unit at the periods
+below, which are estimates from the cell library and a wire model.
+``task_filter`` was synthesized at four lanes, its default.
 
-==============  =========  ==========  ======================================
-Unit            Registers  Cells       Longest stage (estimate)
-==============  =========  ==========  ======================================
-``ant_rx``      349        560         2.3 ns, chip counter
-``combiner``    2,362      15,000      5.0 ns, Booth rows and antenna tree
-``df_buffer``   922        2,600       4.0 ns, first stage of the read map
-``task_filter`` 1,087      3,900       3.2 ns, Z update
-==============  =========  ==========  ======================================
+===============  =========  ======  =====================================
+Unit             Registers  Cells   Longest stage (estimate)
+===============  =========  ======  =====================================
+``ant_rx``       349        560     2.3 ns, chip counter
+``combiner``     2,362      15,000  5.0 ns, Booth rows and antenna tree
+``df_buffer``    922        2,600   4.0 ns, first stage of the read map
+``task_filter``  1,087      3,900   3.2 ns, Z update
+===============  =========  ======  =====================================
 
 2 Antenna port (``ant_rx``)
 ===========================
@@ -74,16 +75,16 @@ Coarse-Grain Reconfigurable Multiply-Accumulate Unit for Data Intensive
 Applications*: the rows of each antenna are reduced first, then the sixteen
 pairs. The table gives the work of each stage.
 
-=======  ===========================================================  ================
-Stage    Work                                                         Full-adder levels
-=======  ===========================================================  ================
-select   weights of the next beam from the file (8 to 1 multiplexer)  about 2
-1        Booth digits of the chip, rows of ``conj(w) x``, per antenna  about 7
-         12 rows to one carry-save pair (21 bits)
-2        16 pairs and the row offset, 17 rows to one pair (24 bits)   6
-3        carry-propagate add, y_b (24 bits); shift s_b selected       about 4
-4        ``beam_round``, then the pair word                           about 5
-=======  ===========================================================  ================
+======  ============================================================  =================
+Stage   Work                                                          Full-adder levels
+======  ============================================================  =================
+select  weights of the next beam from the file (8 to 1 multiplexer)   about 2
+1       Booth digits of the chip, rows of ``conj(w) x``, per antenna  about 7
+        12 rows to one carry-save pair (21 bits)
+2       16 pairs and the row offset, 17 rows to one pair (24 bits)    6
+3       carry-propagate add into y_b (24 bits), shift s_b selected    about 4
+4       ``beam_round``, then the pair word                            about 5
+======  ============================================================  =================
 
 The chip parts are recoded in radix 4, five digits each. The imaginary output
 takes ``-wi xr`` by inverting the sign of the digits of ``xr``. Each partial
@@ -214,14 +215,14 @@ t + 14      P[k][m][p] (last operation)     lane result, LANE_LATENCY after the 
 
 The other operands come from the lane-side macros. The table lists them.
 
-=================================  ==============================================  ===================
-Operand                            Source                                          When
-=================================  ==============================================  ===================
-code word of user k                ``cfg.codes`` (``CODE_k``), lane taps index 8   first cycle of a load
-taps 2i and 2i+1 of user k, beam b ``u_cov`` word 64k + 8b + i, lane taps index i  one word a cycle
-old Z[k][m] (pairs 1 to 3)         ``u_chol`` word 8m + k                          after each symbol
-new Z[k][m]                        ``u_chol`` word 8m + k                          after the reads
-=================================  ==============================================  ===================
+==================================  ==============================================  =====================
+Operand                             Source                                          When
+==================================  ==============================================  =====================
+code word of user k                 ``cfg.codes`` (``CODE_k``), lane taps index 8   first cycle of a load
+taps 2i and 2i+1 of user k, beam b  ``u_cov`` word 64k + 8b + i, lane taps index i  one word a cycle
+old Z[k][m] (pairs 1 to 3)          ``u_chol`` word 8m + k                          after each symbol
+new Z[k][m]                         ``u_chol`` word 8m + k                          after the reads
+==================================  ==============================================  =====================
 
 A result is kept as floor(P / 2^8) limited to 18 bits with its rounding bit,
 which leaves sat16(Z + rnd(P, 8)) unchanged. For pair 0 the words are written
@@ -233,10 +234,11 @@ update takes at most 2 ``LANES`` + 5 cycles.
 5.3 Cycle count
 ---------------
 
-Per field, K users on L lanes need 8 x K_L x 667 operations, where K_L is K
-rounded up to a multiple of L, in as many cycles. At K = 8 and 4 lanes that
-is 10,672 cycles. The unit testbench measures the start-to-done time of a
-field below, with the next field written behind the reader.
+Per field, K users on L lanes need 8 x 667 x K_L / L lane operations, one a
+cycle, where K_L is K rounded up to a multiple of L. At K = 8 on 4 lanes, and
+at K = 6 on the design's 3 lanes, that is 10,672 cycles. The unit testbench
+measures the start-to-done time of a field below, with the next field written
+behind the reader. The table gives its figures.
 
 =====  =====  ==========  ============================================
 K      Lanes  Cycles      Made of
@@ -247,20 +249,23 @@ K      Lanes  Cycles      Made of
 8      5      11,038      loads of 40 words wait longer
 =====  =====  ==========  ============================================
 
-Ready lost at random in 15% of the cycles gives 12,642 cycles at K = 8. Two
-fields at K = 8 take about 21,800 of the slot's 52,650 cycles.
+Ready lost at random in 15% of the cycles gives 12,642 cycles at K = 8 on 4
+lanes. Two fields at K = 8 on 4 lanes take about 21,800 of the slot's 52,650
+cycles.
 
 5.4 Lead over the next field
 ----------------------------
 
-The next field's writer reaches the first released words at once: its chip 0
-overwrites chips 0 to 3 of pair 0. Those chips are last read by the last
-batch's first symbol of the first pass group, about 560 cycles after the
-start at K = 8. The matched filter of a field must therefore start at least
-600 cycles before the first chip of the next field (570 measured without
-ready loss, 650 with 15%). The slot schedule starts the filter of DF2 975
-cycles ahead. Beyond the first group the reader gains on the writer, which
-writes a word every 15.2 cycles against the reader's 7.75.
+The next field's writer reaches the first released words at once, because
+its chip 0 overwrites chips 0 to 3 of pair 0. Those chips are last read by the
+last batch's first symbol of the first pass group. The unit testbench, at
+K = 8 on 4 lanes, measures that read 570 cycles after the start without ready
+loss and 650 cycles after it with ready lost in 15% of the cycles. The
+matched filter of a field must therefore start at least 650 cycles before the
+first chip of the next field (specification, section 7). The slot schedule
+starts the filter of DF2 975 cycles ahead. Beyond the first group the reader
+gains on the writer, which writes a word every 15.2 cycles against the
+reader's 7.75.
 
 6 Verification
 ==============
