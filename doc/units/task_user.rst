@@ -22,7 +22,7 @@ one word a cycle, so each lane has its own operand bank, a shift register of
 ``DEPTH`` 32-bit words whose head is the lane's held operand, while the word
 read from the macro is broadcast to all lanes. With ``SLOTS`` =
 ceil(8 / ``LANES``) the bank holds ``DEPTH`` = max(16, 8 ``SLOTS``) words,
-16 at four lanes. A bank holds one row of estimates during the covariance,
+24 at the design's three lanes and 16 at four. A bank holds one row of estimates during the covariance,
 ``SLOTS`` rows of R16 during the iteration and the current weights of
 ``SLOTS`` beams during the effective channels. ``LANES`` may be 2 to 7, and
 the unit bench passes at each of them. At 8 lanes a bank holds one row of R16
@@ -175,8 +175,11 @@ Lanes   Per user  8 users, tasks   8 users, busy
 The table gives, for each phase, the order of the steps, the word read, and
 for each lane l the operands A and B, the accumulation and the bank action.
 A lane always uses accumulator 0. "Stream" is the word in the transport
-register and "head" the word at the head of lane l's bank. With four lanes,
-m runs over 0 and 1 and lane l serves row or beam l + 4m.
+register and "head" the word at the head of lane l's bank. The table is
+written for four lanes, where m runs over 0 and 1 and lane l serves row or
+beam l + 4m. With L lanes every 4 in it becomes L and m runs up to
+ceil(8 / L) - 1, so at the design's three lanes lane l serves l + 3m for m = 0
+to 2.
 
 =======  ============================  =============================  ===========================================  ====================================
 Phase    Order (outer to inner)        Read                           Lane l, when its row or beam is below 8      Bank l
@@ -199,9 +202,10 @@ EFF      tap w, m, antenna a           ``u_wgt`` 128 + 8w + a         A = head (
 
 At four lanes an estimate word is read once in COV (twice for antennas 4 to
 7) and twice in EFF, a weight word once in ELOAD and an R16 word once in
-FILL. A lane whose row or
-beam is 8 or more does nothing, but its bank still moves, so every bank stays
-in step.
+FILL. At three lanes COV reads the words of antennas 0 to 2 once, 3 to 5
+twice and 6 and 7 three times, and EFF reads every estimate word three times.
+A lane whose row or beam is 8 or more does nothing, but its bank still moves,
+so every bank stays in step.
 
 5 Results
 =========
@@ -242,8 +246,8 @@ estimate of user k was kept, user k is finished in full, weights and
 effective channels, because its effective-channel words already hold R16.
 No further user is loaded. The task reports ``done`` after the last write has
 been requested, so ``done`` can follow ``abort`` by up to one user's time
-(about 770 cycles at four lanes).
-A user that was given up keeps its weights and effective channels.
+(about 1,000 cycles at three lanes and 770 at four, section 3.3). A user that
+was given up keeps its weights and effective channels.
 
 7 Estimate port
 ===============
