@@ -31,7 +31,7 @@ Gram and Cholesky       9,804        target 12,000
 ======================  ===========  ====================================================
 
 A standalone synthesis of each unit at ss, 100 C, 1.60 V, with 2 ns on every
-port, gives the figures below. They are estimates from the cell library and
+port and the tasks at four lanes, gives the figures below. They are estimates from the cell library and
 a wire model. The longest stage is from a build for speed. The row code unit
 of ``task_gram`` (3,278 cells) and the pivot unit of ``task_cholesky``
 (1,659 cells) are counted in their tasks.
@@ -66,14 +66,16 @@ l' = k in group g, therefore go first. Their sums are written unrounded into
 scratch words (section 6), E is formed from their diagonals, and the other
 passes store rounded words at once. A fix-up at the end rounds the scratch
 words into place, so no term is formed twice. The table gives the pass order
-at K = 8.
+at K = 6 on the design's three lanes and at K = 8 on four lanes.
 
-=======  ====================================  ==================
-Passes   (k, g)                                Storage
-=======  ====================================  ==================
-0 to 7   (0, 0) ... (3, 0), (4, 1) ... (7, 1)  scratch, unrounded
-8 to 15  (0, 1) ... (3, 1), (4, 0) ... (7, 0)  rounded with E
-=======  ====================================  ==================
+=====  =====  ========  ====================================  ==================
+Lanes  K      Passes    (k, g)                                Storage
+=====  =====  ========  ====================================  ==================
+3      6      0 to 5    (0, 0) ... (2, 0), (3, 1) ... (5, 1)  scratch, unrounded
+3      6      6 to 11   (0, 1) ... (2, 1), (3, 0) ... (5, 0)  rounded with E
+4      8      0 to 7    (0, 0) ... (3, 0), (4, 1) ... (7, 1)  scratch, unrounded
+4      8      8 to 15   (0, 1) ... (3, 1), (4, 0) ... (7, 0)  rounded with E
+=====  =====  ========  ====================================  ==================
 
 The order assumes at most two column groups, which the user clamp keeps
 (K <= 2 ``LANES``).
@@ -95,8 +97,9 @@ Step cycle s  Row unit n  A (broadcast, ``conj_a``)       B (``b_code``, lane co
 31 to 45      s - 15      conj(c_kb[n]), row code unit    c_l'b[n]                        0 (T0)
 ============  ==========  ==============================  ==============================  ===========
 
-The first operation of each accumulator is marked first in beam 0. Four
-operations are marked last. Their results are tagged as in the next table.
+The first operation of each accumulator is marked first in beam 0. Two
+operations of every step are marked last, and a third in beam 7. Their
+results are tagged as in the next table.
 
 ===============  =============  ==========================================
 Operation        Beams          Result
@@ -130,9 +133,9 @@ Step cycle t          ``u_cov`` word                   Destination
 ====================  ===============================  ======================================
 
 With a 46-cycle step the last read of the old bank by a lane's code unit is
-in cycle 5 of the step, and the first load into that bank is in cycle 7. The
-last lane word is loaded in cycle 44, before the next step's first read in
-cycle 52. Lanes whose column user is not served get no load.
+in cycle 5 of the step, and the first load into that bank is in cycle 7. At
+four lanes the last lane word is loaded in cycle 44, before the next step's
+first read in cycle 52, and at three lanes in cycle 36. Lanes whose column user is not served get no load.
 
 2.4 Results and writes
 ----------------------
@@ -299,12 +302,14 @@ L + 3    sat_16 gives the unknown, bypassed into the next last term
 L + 4    next last term presented
 =======  ================================================================
 
-The loop is L + 4 = 10 cycles an unknown. At K <= 5 the
-substitution runs at 10.2 to 10.6 cycles an unknown. At K = 8 it is bound by
-the ``u_chol`` port: forward takes 1 + K + i reads and one write an unknown,
-back 1 + K + (K - 1 - i) reads, 13 accesses an unknown on average, and the
-bench measures 13.05. A register copy of D2 (28 words) would bring K = 8 to
-the loop's 10 cycles at the cost of about 900 flops.
+The loop is L + 4 = 10 cycles an unknown. At K <= 5 the substitution runs at
+10.2 to 10.6 cycles an unknown. At K = 8 it is bound by the ``u_chol`` port.
+Forward substitution takes 1 + K + i reads and one write an unknown, and back
+substitution 1 + K + (K - 1 - i) reads, which is 13 accesses an unknown on
+average at K = 8, and the bench measures 13.05 at four lanes. At K = 6, the
+design's user count, the same count gives 10 accesses, the length of the
+loop. A register copy of D2 (28 words) would bring K = 8 to the loop's 10
+cycles at the cost of about 900 flops.
 
 4.3 Symbols and abort
 ---------------------
@@ -409,7 +414,7 @@ Case                      Content
 ``k5``                    5 users, a second column group with one user
 ``singular``              4 users, users 0 and 1 identical, user 2 silent: r = 32,767 and r = 0
 ``+busy=60``              spare port held off in 60% of cycles (Gram and Cholesky)
-``+ready=4``               ``sym_tready`` high in 4% of cycles
+``+ready=4``              ``sym_tready`` high in 4% of cycles
 ``+hold=0 +abort=3000``   ``sym_tready`` low from the start, abort: 22 K - 1 dropped
 mid-field abort           ``sym_tready`` low from cycle 2,000, abort at 3,500
 ========================  =================================================================
