@@ -50,7 +50,7 @@ The table lists every finding with its fix and its cover.
      - Gaps of 12 um leave no room for port-1 pins and get no taps
      - Port-0 gaps of about 45 um, tie gaps and ends of about 15 um with placement blockage, 10 um margin north of the macros
      - floorplan check in CI, routed layout with no open on a macro pin
-     - floorplan check in CI; routed layout not run yet
+     - floorplan check in CI passed, routed layout not run yet
    * - O4
      - medium
      - Substitution at 9 to 11 cycles an unknown misses a 2,450-cycle window
@@ -68,7 +68,7 @@ The table lists every finding with its fix and its cover.
      - Random power-up contents of ``u_wgt`` decide the first slot, and zero is a fixed point of the iteration
      - A core reset writes unit beams into both weight sets. An all-zero vector restarts from the unit vector of the largest diagonal entry
      - bench runs ``core_reset`` and ``zero_user``, gate-level runs from random starts
-     - passed: bench ``core_reset`` and ``zero_user``; gate-level runs not run yet
+     - passed: bench ``core_reset`` and ``zero_user``. Gate-level runs not run yet
    * - L3
      - high
      - Missing estimates hang the per-user task, late ones pair with the wrong slot, and a stalled symbol consumer stops the lanes
@@ -104,7 +104,7 @@ The table lists every finding with its fix and its cover.
      - The pivot far from the lanes puts wire into the 8-cycle loop
      - Pivot at the east end of the lane block, 7 of 8 cycles used including wire
      - pivot latency assertion in the detector unit bench, placed timing
-     - passed: 7 cycles on every column in the detector unit bench; placed timing not read yet
+     - passed: 7 cycles on every column in the detector unit bench. Placed timing not read yet
    * - B5
      - medium
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
@@ -164,7 +164,7 @@ The table lists every finding with its fix and its cover.
      - After a core reset ``u_cov`` holds no effective channels, so late estimates in the first served slot detect with undefined words and gate-level runs from random starts disagree
      - The weight initialization also clears ``u_cov`` (512 cycles)
      - bench run ``core_reset``, gate-level runs from random starts
-     - passed: bench ``core_reset``; gate-level runs not run yet
+     - passed: bench ``core_reset``. Gate-level runs not run yet
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

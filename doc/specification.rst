@@ -325,7 +325,7 @@ Kind                    Layout
 ======================  ==============================================================================
 16-bit complex          re at ``[15:0]``, im at ``[31:16]``
 10- and 12-bit complex  sign-extended to 16 bits, as above
-Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``; second re ``[23:16]``, im ``[31:24]``
+Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``, second re ``[23:16]``, im ``[31:24]``
 Reciprocal pivot        r at ``[15:0]``, zero above
 ======================  ==============================================================================
 

@@ -270,8 +270,9 @@ The table gives the terms of one unknown in stream order.
 ==========  ==================================  ==================================  ======================
 Term        Forward word (operand A)            Back word (A, with ``conj_a``)      Operand B
 ==========  ==================================  ==================================  ======================
-pivot       diagonal word i of D_m (rows 0, 1,  the same                            none, into the slot's
-            21; rows 2 to 20 from the D2 copy)                                      pivot register
+pivot       diagonal word i of D_m (rows 0, 1   the same                            none, into the slot's
+            and 21), or of the D2 copy (rows                                        pivot register
+            2 to 20)
 scale       Z_m[i], ``scale_a``, first          y_m[i], ``scale_a``, first          none
 B terms     B_m[i][k], k = 0 ... K-1            B_(m+1)[k][i], k = K-1 ... 0        y_(m-1)[k] or x_(m+1)[k]
 D terms     D_m[i][k], k = 0 ... i-1            D_m[k][i], k = K-1 ... i+1          y_m[k] or x_m[k]

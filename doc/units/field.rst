@@ -278,14 +278,14 @@ checks.
 =================  =============================================================================
 Testbench          Checks
 =================  =============================================================================
-``combiner``       8,704 pair words of 34 runs through ``ant_rx``: every shift on every beam,
-                   ties at every shift, full-scale chips and weights (2^22 at s = 15); field
-                   framing, stray beats, ``enable`` low, markers
+``combiner``       8,704 pair words of 34 runs through ``ant_rx`` with every shift on every
+                   beam, ties at every shift, full-scale chips and weights (2^22 at s = 15).
+                   Field framing, stray beats, ``enable`` low and markers
 ``df_buffer``      8 fields at the chip rate with a reader in the matched filter's order and
-                   spare traffic: map of every write, data and latency of every read, no word
-                   overwritten before its last read, read count of every word; then a field
+                   spare traffic. Map of every write, data and latency of every read, no word
+                   overwritten before its last read, read count of every word. Then a field
                    with chips 8 cycles apart against constant reads
 ``task_filter``    Z of K = 8, 3, 5 and saturating inputs against the model, the next field
-                   written 975 cycles behind, and ready lost at random; on the lane, or on a
-                   behavioural lane that also reports a bank written while in use
+                   written 975 cycles behind, and ready lost at random. Run on the lane, or on
+                   a behavioural lane that also reports a bank written while in use
 =================  =============================================================================

@@ -185,18 +185,18 @@ to 2.
 Phase    Order (outer to inner)        Read                           Lane l, when its row or beam is below 8      Bank l
 =======  ============================  =============================  ===========================================  ====================================
 COV      pass p (rows from 4p), row    ``u_wgt`` 128 + 8w + j         i = 4p + l <= j: A = stream (h[j][w]),       loads the stream when i = j (row i),
-         j = 4p .. 7, tap w            (h[j][w])                      conjugated; B = stream when i = j, else      rotates when i < j, over 16 words
-                                                                      head (h[i][w]); first at w = 0, last at
+         j = 4p .. 7, tap w            (h[j][w])                      conjugated. B = stream when i = j, else      rotates when i < j, over 16 words
+                                                                      head (h[i][w]). First at w = 0, last at
                                                                       w = 15, giving R[i][j]
 FILL     m, column j, lane l           ``u_cov`` 64k + 8(l + 4m) + j  lane l only: A = stream (R16[l + 4m][j]),     lane l loads the stream
-                                       and, in its first 8 cycles,    B = v[j]; first at j = 0, last at j = 7.
+                                       and, in its first 8 cycles,    B = v[j]. First at j = 0, last at j = 7.
                                        ``u_wgt`` 64 sel[k] + 8k + a   v[a] = w_k[a] * 2^6
-STEP     m, column j                   none                           A = head (R16[l + 4m][j]), B = v[j]; first   rotates
+STEP     m, column j                   none                           A = head (R16[l + 4m][j]), B = v[j]. First   rotates
                                                                       at j = 0, last at j = 7, giving u[l + 4m]
 ELOAD    m, antenna a, lane l          ``u_wgt`` 64 sel[b] + 8b + a,  none                                         lane l loads the stream
                                        b = l + 4m
-EFF      tap w, m, antenna a           ``u_wgt`` 128 + 8w + a         A = head (w_b[a], b = l + 4m), conjugated;   rotates
-                                       (h[a][w])                      B = stream; first at a = 0, last at a = 7,
+EFF      tap w, m, antenna a           ``u_wgt`` 128 + 8w + a         A = head (w_b[a], b = l + 4m), conjugated.   rotates
+                                       (h[a][w])                      B = stream. First at a = 0, last at a = 7,
                                                                       giving g[b][w]
 =======  ============================  =============================  ===========================================  ====================================
 
