@@ -2,7 +2,7 @@
 # place.tcl               Placement settings of bfjd
 # ------------------------------------------------------------------------------
 
-set PLACE_DENSITY          0.55
+set PLACE_DENSITY          0.40
 set SETUP_SLACK_MARGIN     0.0
 
 # Buffer of the input ports that buffer_ports passes over
