@@ -96,7 +96,7 @@ reset, during weight initialization, and while no user is being loaded.
 
 After the power iteration of a user, its 8 weights leave as one packet, antenna
 0 first, ``wgt_tlast`` on antenna 7. The packet is held in an 8-entry buffer.
-``wgt_`` never stalls the block: if the buffer still holds an unsent packet
+``wgt_`` never stalls the block. If the buffer still holds an unsent packet
 when the next user's vector is ready, the new vector is dropped whole and
 counted in ``DROPPED_WEIGHTS``. A packet in progress is never cut.
 
@@ -204,7 +204,7 @@ still running.
 
 At each slot start the core samples ``COMMIT``. If it is set, the shadow
 registers load the configuration and the slot runs. If it is clear, the core
-idles for that slot: it pulls no estimates, sends no weights and starts no
+idles for that slot. It pulls no estimates, sends no weights and starts no
 field. Work that belongs to an earlier slot (the matched filter, substitution
 and symbols of the previous DF2) still finishes with the detector's own copy of
 the configuration.

@@ -226,7 +226,7 @@ and for each row i > j:
 
 M[i][j] below the diagonal is conj(M[j][i]). Each sum is one 40-bit
 accumulation with no rounding inside it. The diagonal entries of D are not
-needed: the diagonal word holds r_j instead.
+needed, so the diagonal word holds r_j instead.
 
 A sub-diagonal block B from T1 and the diagonal block D above it is computed
 column by column, j = 0 ... K-1, every row i:
@@ -391,8 +391,8 @@ unit that forms c_kb[n] one tap a cycle from 16 resident effective-channel taps
 the Gram.
 
 The slot's tasks and their complex multiply-accumulates at 8 users are listed
-below. Times count from the first chip of DF1 (T) and are nominal: each task
-starts when its inputs and the lanes are free.
+below. Times count from the first chip of DF1 (T) and are nominal, because
+each task starts when its inputs and the lanes are free.
 
 ================  ====================================================  ============
 Cycles from T     Task                                                  MACs

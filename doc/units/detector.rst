@@ -27,7 +27,7 @@ Task                    Cycles       Bound by
 ``task_gram``           6,511        16 passes of 8 beams at 46 cycles, then the fix-up
 ``task_cholesky``       3,293        the ``u_chol`` port, one operand word a cycle
 Gram and Cholesky       9,804        target 12,000
-``task_solve``          4,595        the ``u_chol`` port: 13.05 cycles an unknown
+``task_solve``          4,595        the ``u_chol`` port, 13.05 cycles an unknown
 ======================  ===========  ====================================================
 
 A standalone synthesis of each unit at ss, 100 C, 1.60 V, with 2 ns on every
@@ -54,7 +54,7 @@ Unit               Registers  Cells   Longest stage (estimate)
 A pass takes one row user k and one column group g of ``LANES`` users, and
 runs over the eight beams in steps of 46 cycles. Lane l holds column user
 l' = ``LANES`` g + l. Each step forms every term of T0[k][l'], T0L[k][l'] and
-T1[k][l'] of its beam from one tap load: the row code unit gives
+T1[k][l'] of its beam from one tap load. The row code unit gives
 conj(c_kb[n]) to every lane, and each lane's own code unit gives c_l'b[n] or
 c_l'b[n+16]. T0 runs over all beams in accumulator 0 and T1 in accumulator
 1. Terms of T0 below the diagonal (l' < k) are left out, and a pass whose
@@ -322,7 +322,7 @@ last term waits until the row has been taken. ``sym_tready`` held low thus
 holds the substitution within two block rows.
 
 ``done`` is given when every symbol of the field has left. An ``abort`` in
-any cycle while busy ends the task in that cycle: ``done`` is given with
+any cycle while busy ends the task in that cycle, and ``done`` is given with
 ``dropped`` = 22 K less the symbols handed to ``sym_tx`` plus those it still
 holds, and ``sym_tx`` discards what it holds. A beat already presented on
 ``sym_`` stays until it is taken, as the stream protocol requires, and is not

@@ -179,7 +179,7 @@ is known only after its address is mapped.
 
 The filter works beam pair by beam pair. Within a pair it takes the symbols in
 groups of 8, 8 and 6, and within a group the users in batches of ``LANES``,
-lane i taking user ``LANES u + i``. A pass is one batch over one group: for
+lane i taking user ``LANES u + i``. A pass is one batch over one group. For
 each symbol m it runs beam 2p (n = 0 to 30) and then beam 2p+1, and every
 lane accumulates both into one accumulator. So P[k][m][p] leaves the lane
 complete with the last operation of beam 2p+1. The last group takes its short
