@@ -74,7 +74,7 @@ Port               Dir    Width  Content
 ------------
 
 ``chest_rx`` sits at the ``chest_`` pins and is driven by ``task_user`` and
-the sequencer.
+the sequencer. The table lists its ports.
 
 =================  =====  =====  ===========================================================
 Port               Dir    Width  Content
