@@ -41,8 +41,10 @@ operations, iteration vector and weights out), ``user_bank.sv`` (one bank),
 2.1 task_user
 -------------
 
-The common task ports follow the unit contracts. The table lists the ports
-that are particular to this task.
+Like every task, ``task_user`` has the ports ``clk``, ``rst_n``, ``start``,
+``busy``, ``done``, ``cfg``, ``lane_op`` and ``lane_result``, and the read
+data of each macro it requests. The table lists the ports that are particular
+to this task.
 
 =================  =====  =====  ===========================================================
 Port               Dir    Width  Content
