@@ -158,8 +158,8 @@ Offset    Name                 Access  Reset          Fields
 and 5 lanes (specification, section 6). The design has ``LANES`` = 3, so
 ``MAX_USERS`` is 6. Software writes every configuration register first and
 ``COMMIT`` last. To change a running configuration it clears ``COMMIT``,
-writes the registers, and sets ``COMMIT`` again. Counter
-registers are 16 bits wide and read zero above bit 15.
+writes the registers, and sets ``COMMIT`` again. Counter registers are 16 bits
+wide and read zero above bit 15.
 
 4 Resets
 ========

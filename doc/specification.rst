@@ -325,7 +325,7 @@ Kind                    Layout
 ======================  ==============================================================================
 16-bit complex          re at ``[15:0]``, im at ``[31:16]``
 10- and 12-bit complex  sign-extended to 16 bits, as above
-Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``, second re ``[23:16]``, im ``[31:24]``
+Two 8-bit complex       first value re ``[7:0]``, im ``[15:8]``, and second re ``[23:16]``, im ``[31:24]``
 Reciprocal pivot        r at ``[15:0]``, zero above
 ======================  ==============================================================================
 
@@ -409,10 +409,10 @@ With L lanes, the matched filters, the Gram and the per-user task take about
 20,000 K / L cycles of multiply-accumulates a slot, plus the substitution loops
 and tap loads. The workload run measured 47,971 busy cycles in the worst slot
 at 8 users on 4 lanes, and 40,443 at 6 users on 3 lanes. The locked goal holds
-it to 52,650. Three lanes give
-the same number of passes to 6 users as four lanes give to 8, so 3 lanes serve
-6 users in about the same time. At 8 users 3 lanes would need about 61,000
-cycles. Five lanes serve 8, the limit of the code set.
+it to 52,650. Three lanes give the same number of passes to 6 users as four
+lanes give to 8, so 3 lanes serve 6 users in about the same time. At 8 users 3
+lanes would need about 61,000 cycles. Five lanes serve 8, the limit of the code
+set.
 
 ``LANES`` was set from the first synthesis of the whole block, by the cell
 count nearest the plan's 40,000. The table gives the counts of the three
@@ -447,10 +447,9 @@ k / 4 of the new field.
 The first chip of the next field overwrites chips 0 to 3 of beam pair 0, which
 the filter reads for the last time about 560 cycles after its start at 8 users
 on 4 lanes (650 cycles when the data-field port loses 15% of its cycles to the
-writer).
-The matched filter of DF1 must therefore start at least 650 cycles before the
-first chip of DF2, and that of DF2 at least 650 cycles before the first chip of
-the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
+writer). The matched filter of DF1 must therefore start at least 650 cycles
+before the first chip of DF2, and that of DF2 at least 650 cycles before the
+first chip of the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
 The nominal starts leave about 7,800 and 975 cycles.
 
 Estimates are due by cycle 26,000 of their slot. From that cycle the DF1
