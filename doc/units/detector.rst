@@ -144,8 +144,9 @@ The finals of a pass leave the lanes together, so each lane holds T1 and T0
 of its pass until the writer has taken them. The writer takes T1 of every
 lane, then T0L, then T0, one word a cycle (two for a scratch value). A
 rounded word is sat_16(rnd(x, E)) of each part. T0 and T1 go to ``u_chol``,
-T0L to the spare port, which may hold the writer off. The writer finishes
-some 40 cycles after the finals, well before the next pass's first P_0.
+T0L to the spare port, which may hold the writer off. At four lanes the
+writer finishes some 40 cycles after the finals, well before the next pass's
+first P_0.
 
 E is formed in the cycle after the last early pass's F_7 from the largest
 T0[k][k].re, and it is held on ``exponent`` until the next start. The fix-up
@@ -403,8 +404,9 @@ reads, at any latency.
 ``tb/unit/detector/run.sh`` writes the cases from the reference model
 (``model/bfjd_model.py``) with ``make_cases.py`` and runs the three benches on
 ``rtl/lane.sv``, the real code unit and pivot, the SRAM wrapper and its model,
-and a spare-port model that can hold the port off. Every word that a task
-writes is compared with the model. The table lists the runs.
+and a spare-port model that can hold the port off. The benches run at four
+lanes. Every word that a task writes is compared with the model. The table
+lists the runs.
 
 ========================  =================================================================
 Case                      Content

@@ -272,8 +272,8 @@ reader's 7.75.
 
 Each unit has a testbench under ``tb/unit`` that takes its expected values
 from the reference model (``model/bfjd_model.py``) and has a ``fail`` target
-that changes one expected value and must fail. The table lists what each one
-checks.
+that changes one expected value and must fail. The ``task_filter`` bench runs
+at four lanes. The table lists what each one checks.
 
 =================  =============================================================================
 Testbench          Checks
