@@ -166,3 +166,97 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 FORCE:
+
+# ==============================================================================
+# Clock tree, routing and the final layout
+# ==============================================================================
+
+.PHONY: cts grt route final signoff
+
+CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+LATE_FLOW  := $(SETTINGS) flow/timing_reports.tcl flow/settings/cts.tcl $(SDC_FILES) $(MACRO_LIBS)
+
+cts:   $(BUILD_DIR)/cts/$(DESIGN).odb
+grt:   $(BUILD_DIR)/grt/$(DESIGN).odb
+route: $(BUILD_DIR)/route/$(DESIGN).odb
+final: $(BUILD_DIR)/final/$(DESIGN).gds
+
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl flow/settings/place.tcl \
+                             $(LATE_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha
+	$(call layout_stage,flow/cts.tcl,$(@D),$(BUILD_DIR)/place/$(DESIGN).odb)
+	@cat $(@D)/slack.rpt $(@D)/clock_arrivals.rpt
+
+$(BUILD_DIR)/grt/inputs.sha: $(BUILD_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/settings/route.tcl \
+                             $(LATE_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/grt/$(DESIGN).odb: $(BUILD_DIR)/grt/inputs.sha
+	$(call layout_stage,flow/global_route.tcl,$(@D),$(BUILD_DIR)/cts/$(DESIGN).odb)
+	@cat $(@D)/slack.rpt $(@D)/clock_arrivals.rpt
+
+$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/grt/$(DESIGN).odb flow/route.tcl flow/settings/route.tcl \
+                               $(LATE_FLOW) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha
+	$(call layout_stage,flow/route.tcl,$(@D),$(BUILD_DIR)/grt/$(DESIGN).odb)
+	@cat $(@D)/slack.rpt
+
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/route/$(DESIGN).odb flow/finish.tcl flow/settings/finish.tcl \
+                               flow/settings/power_grid.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/final/inputs.sha
+	$(call layout_stage,flow/finish.tcl,$(@D),$(BUILD_DIR)/route/$(DESIGN).odb)
+
+# The GDS is streamed from the final DEF with the kit's and the macros' cell
+# layouts, and the port pins get drawn metal.
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py \
+	    -rd def=$(BUILD_DIR)/final/$(DESIGN).def -rd out=$@ -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+
+# Sign-off of the whole block, from a clean build
+signoff:
+	rm -rf $(BUILD_DIR) build/signoff
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff
+
+# ==============================================================================
+# Scan shift and four-state simulations
+# ==============================================================================
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+SIM_THREADS ?= 2
+TYPICAL_LIB := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+MODEL_ARGS  := $(SRAMS:%=--model models/%.v)
+SCAN_ARGS    = --netlist $(BUILD_DIR)/place/$(DESIGN).v --chains $(BUILD_DIR)/place/scan_chains.txt \
+               --liberty $(TYPICAL_LIB) $(MODEL_ARGS)
+
+scan-shift: $(BUILD_DIR)/place/$(DESIGN).odb
+	python3 scripts/scan_shift.py $(SCAN_ARGS) --work $(BUILD_DIR)/scan_shift \
+	    --run "$(call SIM_RUN,$(BUILD_DIR)/scan_shift/files.f,scan_shift_tb,1)"
+
+# A copy of the placed netlist with two links of one chain exchanged must fail.
+scan-shift-bad: $(BUILD_DIR)/place/$(DESIGN).odb
+	! python3 scripts/scan_shift.py $(SCAN_ARGS) --work $(BUILD_DIR)/scan_shift_bad \
+	    --swap-links tests/cases/scan_links_swapped.txt \
+	    --run "$(call SIM_RUN,$(BUILD_DIR)/scan_shift_bad/files.f,scan_shift_tb,1)"
+
+four-state:
+	python3 scripts/four_state.py --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(BUILD_DIR)/four_state \
+	    --run "$(call SIM_RUN,$(BUILD_DIR)/four_state/files.f,four_state_tb,1)"
+
+# The AXI4-Lite slave with its write response left without reset must fail.
+four-state-bad:
+	! python3 scripts/four_state.py --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(BUILD_DIR)/four_state_bad \
+	    --replace tests/cases/four_state_bad/axil_regs.sv \
+	    --run "$(call SIM_RUN,$(BUILD_DIR)/four_state_bad/files.f,four_state_tb,1)"
