@@ -35,3 +35,11 @@ EQUIV          = tools/equiv.sh
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; \
                    eqcheck --version 2>&1 | head -1; poppy --version 2>&1 | head -1)
+
+# ==============================================================================
+# Testbench runs
+# ==============================================================================
+
+# Arguments: file list, top module, seed. Runs in four states and exits
+# non-zero on an error; SIM_THREADS caps its threads.
+SIM_RUN        = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
