@@ -94,11 +94,19 @@ module sym_tx (
     end
   end
 
+  // tlast is a control output, so it resets with tvalid and is never unknown.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_tlast <= 1'b0;
+    end else if (advance) begin
+      sym_tlast <= last && final_user;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       sym_tdata <= symbols[user];
       sym_tuser <= {flag, field, user, symbol};
-      sym_tlast <= last && final_user;
     end
   end
 

@@ -101,11 +101,19 @@ module wgt_tx (
     end
   end
 
+  // tlast is a control output, so it resets with tvalid and is never unknown.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wgt_tlast <= 1'b0;
+    end else if (advance) begin
+      wgt_tlast <= next_beat[2:0] == 3'd7;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       wgt_tdata <= buffer[next_beat[2:0]];
       wgt_tuser <= {user_q, next_beat[2:0]};
-      wgt_tlast <= next_beat[2:0] == 3'd7;
     end
   end
 
