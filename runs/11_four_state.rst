@@ -74,7 +74,20 @@ branch of an ``if`` on an unknown condition, and the next ``axil_bready``
 clears the register. Such optimism can hide an unknown that a netlist would
 show.
 
-3 Not checked
+3 After the fix
+===============
+
+Commit f78239a gives ``wgt_tlast`` and ``sym_tlast`` the reset of their
+``tvalid``. The same run then passes, with every control output known in all
+3,992 samples::
+
+    wgt_tlast unknown in 0 of 3992 samples
+    sym_tlast unknown in 0 of 3992 samples
+    FOUR STATE PASS
+
+All ten runs of the top-level testbench still pass on that commit.
+
+4 Not checked
 =============
 
 Data outputs (``tdata``, ``tuser``, ``axil_rdata``) were not judged, and no
