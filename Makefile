@@ -164,6 +164,10 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-bad
+	$(MAKE) four-state
+	$(MAKE) four-state-bad
 
 FORCE:
 
