@@ -4,3 +4,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 03,place,1.351,0.000,0.350,,,2981737,103631,03_early_constraints.rst
 04,place,1.765,0.000,0.337,,,,103989,04_equivalence.rst
 05,place,0.778,0.000,0.296,,,2840748,93650,05_placed_three_lanes.rst
+06,cts,1.042,0.000,0.100,,,2881654,93650,06_clock_tree.rst
+07,grt,0.348,0.000,0.121,12661,,,93650,07_global_route_overflow.rst
+08,grt,0.715,0.000,0.115,3331,,,93650,07_global_route_overflow.rst
+09,grt,0.995,0.000,0.116,1667,,2914009,93650,09_placement_density.rst
+10,grt,1.108,0.000,0.108,1468,,2923850,93650,09_placement_density.rst
+11,route,1.138,0.000,0.081,0,0,,93650,11_routed.rst
