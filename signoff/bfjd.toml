@@ -40,7 +40,7 @@ lef   = "build/bfjd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
-name   = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the macros' typical view limits address and mask slew to 0.04 ns, which no cell of the kit drives"
 
 # ------------------------------------------------------------------------------
