@@ -2,9 +2,9 @@
 .. 06_clock_tree.rst      First clock trees and repair at two corners
 .. -----------------------------------------------------------------------------
 
-====================================================
+===================================================
 Run 06: first clock trees and repair at two corners
-====================================================
+===================================================
 
 This run takes the placed layout of run 05 (placement density 0.55) through
 ``flow/cts.tcl``. The trees are built with clock buffers only and a skew bound

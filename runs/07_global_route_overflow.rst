@@ -2,9 +2,9 @@
 .. 07_global_route_overflow.rst  Overflow of the first global routes
 .. -----------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 07: overflow of the first global routes
-=========================================
+===========================================
 
 Runs 07 and 08 route the clock tree layout of run 06 globally on met1 to met4.
 Run 07 held back 60, 45, 20 and 15% of the tracks of met1 to met4 for the

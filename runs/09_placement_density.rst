@@ -2,9 +2,9 @@
 .. 09_placement_density.rst  Placement density for global routing
 .. -----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run 09: placement density for global routing
-===========================================
+============================================
 
 The placed layout (``runs/placed.png`` of run 05) left large parts of the band
 empty while the lane block under ``u_df2`` and ``u_wgt`` was packed to the

@@ -2,9 +2,9 @@
 .. 11_routed.rst          First routed layout and its sign-off subset
 .. -----------------------------------------------------------------------------
 
-===========================================
+===============================================
 Run 11: first routed layout and sign-off subset
-===========================================
+===============================================
 
 This run routes the global routes of run 10 (placement density 0.40) in
 detail on met1 to met4, places fill and streams the GDS. The router ended with

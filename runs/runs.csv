@@ -9,4 +9,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 08,grt,0.715,0.000,0.115,3331,,,93650,07_global_route_overflow.rst
 09,grt,0.995,0.000,0.116,1667,,2914009,93650,09_placement_density.rst
 10,grt,1.108,0.000,0.108,1468,,2923850,93650,09_placement_density.rst
-11,route,1.138,0.000,0.081,0,0,,93650,11_routed.rst
+11,route,1.138,0.000,0.081,1468,0,,93650,11_routed.rst
+12,route,1.053,0.000,0.096,4131,0,2935266,93540,12_rebuilt_by_make.rst
