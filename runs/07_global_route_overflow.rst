@@ -35,17 +35,17 @@ lanes are packed, and the next step spreads the cells (run 09).
 
 The table compares the two runs.
 
-========================  ==========  ==========
-Figure                    Run 07      Run 08
-========================  ==========  ==========
-Reserve met1 to met4 (%)  60/45/20/15 45/35/10/10
-Overflow (tracks)         13,060      4,148
-After repair (tracks)     12,661      3,331
-Tightest area             100%        111%
-Setup WNS after repair    +0.348 ns   +0.715 ns
-Hold WNS at ff            +0.121 ns   +0.115 ns
-core_clk spread at ss     0.67 ns     0.57 ns
-========================  ==========  ==========
+========================  ===========  ===========
+Figure                    Run 07       Run 08
+========================  ===========  ===========
+Reserve met1 to met4 (%)  60/45/20/15  45/35/10/10
+Overflow (tracks)         13,060       4,148
+After repair (tracks)     12,661       3,331
+Tightest area             100%         111%
+Setup WNS after repair    +0.348 ns    +0.715 ns
+Hold WNS at ff            +0.121 ns    +0.115 ns
+core_clk spread at ss     0.67 ns      0.57 ns
+========================  ===========  ===========
 
 In run 07 the core_clk tree also came out 0.63 ns slower on global routes than
 on placement estimates, and its registers spread over 0.67 ns at ss, against
