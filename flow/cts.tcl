@@ -61,8 +61,12 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ==============================================================================
 
+# A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a
+# site free on each side in every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Clock nets get no non-default rule, which repair after the tree and global
+# routing have both been seen to stop on.
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
     -max_skew $CTS_MAX_SKEW -apply_ndr none
 
