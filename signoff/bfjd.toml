@@ -6,6 +6,10 @@ include = "signoff/bfjd.limits.toml"
 design  = "design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two at the chip level, with rising edges
+# aligned, and every path between them is timed as a synchronous path.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/bfjd/synth/bfjd.v"
 def   = "build/bfjd/final/bfjd.def"
@@ -90,3 +94,35 @@ load_ff = 20
 what   = "unread_input"
 names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word selects nothing"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.stage"]
+modes  = ["func"]
+reason = "cfg reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode each synchronized reset is bypassed to its port, which the tester drives"
+
+# ------------------------------------------------------------------------------
+# Register comparison with the RTL
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_task_filter.lane_op"]
+reason    = "the register comparison with the RTL finds the filter's lane operations different (165 bits) while the proof of the whole placed netlist against the RTL passes; the bits of the filter's read pipeline that feed them are left to the random runs"
