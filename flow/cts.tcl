@@ -68,7 +68,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Clock nets get no non-default rule, which repair after the tree and global
 # routing have both been seen to stop on.
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
-    -max_skew $CTS_MAX_SKEW -apply_ndr none
+    -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW -apply_ndr none
 
 # ==============================================================================
 # cfg_clk insertion delay

@@ -20,6 +20,10 @@ set CTS_BUFFERS            {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 
 set CTS_ROOT_BUFFER        sky130_fd_sc_hd__clkbuf_16
 set CTS_MAX_SKEW           0.30
 
+# Register clock pins at ss, for at most 150 ps at the typical corner once the
+# leaf nets in the crowded lane block are routed
+set CTS_MAX_SLEW           0.12
+
 # Delay buffers ahead of the cfg_clk tree, until it is within the tolerance
 # of core_clk's insertion delay
 set CFG_DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
