@@ -45,8 +45,8 @@ Design area (um2)                   2,901,688   2,935,266
 Sign-off's subset on this layout passed placement, grid, antenna, macros, slack
 (45 items) and routing, with 109,773 placed cells, 1,255,186 um2 of cells
 (51.8%), 6.87 m of wire and no router violation. Electrical failed to run on
-the old SRAM pin names, as in run 11. The configuration names them as the flat
-layout does since, and the check runs again in run 13.
+the old SRAM pin names, as in run 11. Once the configuration named them as the
+flat layout does, it passed 19 of 19 on this layout (run 13).
 
 The tree's skew grows from 0.14 to about 0.46 ns at ss between placement
 estimates and routed wires, and the port registers move to 0.25 ns from their
