@@ -17,7 +17,7 @@ and failed clock pin slew at the typical corner::
 The tree builder had aimed its leaves at 163 ps at ss, the libraries' own
 pace, which leaves little for the detours that the leaf nets take in the
 crowded region of the per-user task (runs 07 to 10). The tree now aims at
-120 ps at ss. It took 2,850 buffers for core_clk in place of about 1,700, and
+120 ps at ss. It took 2,850 buffers for core_clk in place of 1,713, and
 the whole build from the clock tree to GDS ran again by make.
 
 The table compares the two layouts by sign-off's figures.
@@ -38,8 +38,8 @@ Clocks check                        14 of 16    16 of 16
 
 Setup slack fell by 0.47 ns, and the worst path is now a lane's partial
 product into its term register (``g_lane[0].u_lane.re_partial_q[2]`` to
-``term_re[31]``). The deeper leaves take rows in the lane block, so its logic
-lies a little further apart. Global routing read 3,902 tracks over the reserve,
+``term_re[31]``). Whether the extra leaf buffers spread the lane's logic was
+not read. Global routing read 3,902 tracks over the reserve,
 all with free tracks, and the detailed router again ended with no violation.
 
 The flow's own figures after extraction were setup +0.436 ns at ss with no
