@@ -9,7 +9,7 @@ Run 09: placement density for global routing
 The placed layout (``runs/placed.png`` of run 05) left large parts of the band
 empty while the lane block under ``u_df2`` and ``u_wgt`` was packed to the
 placer's density target of 0.55. Cells take about 30% of the band, so runs 09
-and 10 lowered the target to 0.45 and then 0.40 and took each layout through
+and 12 lowered the target to 0.45 and then 0.40 and took each layout through
 placement, clock tree and global routing with the reserve of run 08.
 
 .. image:: 09_placed_density_045.png
@@ -38,7 +38,7 @@ core_clk spread at ss      0.57 ns     0.41 ns     0.53 ns
 Area (um2)                 not kept    2,914,009   2,923,850
 =========================  ==========  ==========  ==========
 
-Run 10 (0.40) went on to detailed routing, since it had no overflow over the
+Run 12 (0.40) went on to detailed routing, since it had no overflow over the
 tracks and timing met with margin. Repair on the global routes added 4,033
 hold buffers, most of them on scan paths between neighbouring flops, and
 antenna repair 76 diodes. The 1,468 tracks over the reserve stayed in the

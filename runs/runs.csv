@@ -8,7 +8,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 07,grt,0.348,0.000,0.121,12661,,,93650,07_global_route_overflow.rst
 08,grt,0.715,0.000,0.115,3331,,,93650,07_global_route_overflow.rst
 09,grt,0.995,0.000,0.116,1667,,2914009,93650,09_placement_density.rst
-10,grt,1.108,0.000,0.108,1468,,2923850,93650,09_placement_density.rst
-11,route,1.138,0.000,0.081,1468,0,,93650,11_routed.rst
-12,route,1.053,0.000,0.096,4131,0,2935266,93540,12_rebuilt_by_make.rst
-13,route,0.579,0.000,0.098,3902,0,2965527,93540,13_clock_slew.rst
+12,grt,1.108,0.000,0.108,1468,,2923850,93650,09_placement_density.rst
+13,route,1.138,0.000,0.081,1468,0,,93650,13_routed.rst
+14,route,1.053,0.000,0.096,4131,0,2935266,93540,14_rebuilt_by_make.rst
+15,route,0.579,0.000,0.098,3902,0,2965527,93540,15_clock_slew.rst

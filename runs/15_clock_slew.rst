@@ -1,13 +1,13 @@
 .. -----------------------------------------------------------------------------
-.. 13_clock_slew.rst      Clock pin slew at the typical corner
+.. 15_clock_slew.rst      Clock pin slew at the typical corner
 .. -----------------------------------------------------------------------------
 
 ============================================
-Run 13: clock pin slew at the typical corner
+Run 15: clock pin slew at the typical corner
 ============================================
 
 Sign-off's clocks, sdc, constrained and exceptions checks ran on the layout of
-run 12, and electrical ran again once the configuration named the SRAM pins as
+run 14, and electrical ran again once the configuration named the SRAM pins as
 the flat layout does. Electrical (19 items), sdc (23), constrained (19) and
 exceptions (3) passed. Clocks passed the trees and every port register window
 and failed clock pin slew at the typical corner::
@@ -16,14 +16,14 @@ and failed clock pin slew at the typical corner::
 
 The tree builder had aimed its leaves at 163 ps at ss, the libraries' own
 pace, which leaves little for the detours that the leaf nets take in the
-crowded region of the per-user task (runs 07 to 10). The tree now aims at
+crowded region of the per-user task (runs 07 to 09 and 12). The tree now aims at
 120 ps at ss. It took 2,850 buffers for core_clk in place of 1,713, and
 the whole build from the clock tree to GDS ran again by make.
 
 The table compares the two layouts by sign-off's figures.
 
 ==================================  ==========  ==========
-Figure                              Run 12      Run 13
+Figure                              Run 14      Run 15
 ==================================  ==========  ==========
 Clock pin slew at tt (ps)           164.95      144.86
 Pins over 150 ps                    48          0

@@ -1,12 +1,12 @@
 .. -----------------------------------------------------------------------------
-.. 11_routed.rst          First routed layout and its sign-off subset
+.. 13_routed.rst          First routed layout and its sign-off subset
 .. -----------------------------------------------------------------------------
 
 ===============================================
-Run 11: first routed layout and sign-off subset
+Run 13: first routed layout and sign-off subset
 ===============================================
 
-This run routes the global routes of run 10 (placement density 0.40) in
+This run routes the global routes of run 12 (placement density 0.40) in
 detail on met1 to met4, places fill and streams the GDS. The router ended with
 no violation after six passes, 20 s of wall time at 8 threads. Its antenna
 step then added 1,204 jumpers and 87 diodes, and ``check_antennas`` found
@@ -17,7 +17,7 @@ nothing::
     Total number of vias = 1020352.
     [INFO ANT-0002] Found 0 net violations.
 
-The first timing report after extraction showed the slack of run 10 again,
+The first timing report after extraction showed the slack of run 12 again,
 because extracted parasitics reach the timer only through a SPEF file. The
 stage now writes ``bfjd.spef`` and reads it back before it reports.
 

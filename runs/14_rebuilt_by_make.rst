@@ -1,9 +1,9 @@
 .. -----------------------------------------------------------------------------
-.. 12_rebuilt_by_make.rst  Clean rebuild of the routed layout by make
+.. 14_rebuilt_by_make.rst  Clean rebuild of the routed layout by make
 .. -----------------------------------------------------------------------------
 
 =====================================
-Run 12: routed layout rebuilt by make
+Run 14: routed layout rebuilt by make
 =====================================
 
 This run rebuilds the block with ``make final`` from synthesis to GDS, with the
@@ -11,9 +11,9 @@ RTL in which ``wgt_tlast`` and ``sym_tlast`` reset with their ``tvalid``. The
 new flow SDC changes the synthesis stamp, so every stage ran again. Synthesis
 gave 93,540 cells. The whole build took about 12 minutes at 5 threads.
 
-.. image:: 12_routed.png
+.. image:: 14_routed.png
 
-The netlist differs from that of run 11 by the RTL change alone, but the tree
+The netlist differs from that of run 13 by the RTL change alone, but the tree
 came out five levels deeper (19) and global routing less even. Overflow over
 the reserve was 4,131 tracks after repair, again with free tracks on every
 edge, and the tightest area read 111% of what the detailed router can fill::
@@ -45,8 +45,8 @@ Design area (um2)                   2,901,688   2,935,266
 Sign-off's subset on this layout passed placement, grid, antenna, macros, slack
 (45 items) and routing, with 109,773 placed cells, 1,255,186 um2 of cells
 (51.8%), 6.87 m of wire and no router violation. Electrical failed to run on
-the old SRAM pin names, as in run 11. Once the configuration named them as the
-flat layout does, it passed 19 of 19 on this layout (run 13).
+the old SRAM pin names, as in run 13. Once the configuration named them as the
+flat layout does, it passed 19 of 19 on this layout (run 15).
 
 The tree's skew grows from 0.14 to about 0.46 ns at ss between placement
 estimates and routed wires, and the port registers move to 0.25 ns from their
