@@ -46,5 +46,10 @@ The flow's own figures after extraction were setup +0.436 ns at ss with no
 negative slack, hold +0.100 ns at ff, registers of core_clk between 4.72 and
 5.09 ns at ss and port registers within 0.073 ns of their mean.
 
+Placement, macros, grid, routing and antenna passed again on this layout, so
+with slack, electrical and clocks every check of the layout subset passes. The
+layout has 110,595 placed cells, 1,285,389 um2 of cells (52.3%), 6.88 m of
+wire and no router violation.
+
 Not run on this layout: drc, lvs, power, ir and the rest of the whole
 sign-off. SRAM paths rest on the typical view and are estimates.
