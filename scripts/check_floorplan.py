@@ -331,7 +331,7 @@ def check_layers(problems, layout, settings):
 
 DRIVER_PINS = ("X", "Y", "Q", "Q_N")
 BUFFERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
-INVERTERS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)")
+INVERTERS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)")
 
 
 def passes(layout, owner):
@@ -339,10 +339,11 @@ def passes(layout, owner):
     if owner == "PIN":
         return None
     master = layout["components"][owner]["master"]
-    if BUFFERS.match(master):
-        return ("X", False)
+    # bufinv also starts with buf, so inverters are matched first
     if INVERTERS.match(master):
         return ("Y", True)
+    if BUFFERS.match(master):
+        return ("X", False)
     return None
 
 
