@@ -70,10 +70,12 @@ the matched filter's lane operations::
     note: 153 registers of the RTL have no partner: filter_ops[0] ...
     note: 153 registers of the final netlist have no partner: u_task_filter.lane_op[0] ...
 
-The RTL as read names these flops after the top's net ``filter_ops``, while the
-netlist keeps ``u_task_filter.lane_op``. The proof of the placed netlist
-against the RTL (``make equiv``) passes. The registers are listed under
-``[[retimed]]`` by their RTL name, and the check has not yet passed with it.
+The proof of the placed netlist against the RTL (``make equiv``) passes, so
+the difference lies in how the comparison pairs these registers. Listed under
+``[[retimed]]`` as ``u_task_filter.lane_op``, the check moved the failure to
+the filter's read pipeline and reported the RTL's flops under the top's net
+name ``filter_ops`` with no partner. Listed as ``filter_ops``, it failed as
+before. The entry was taken out again, and the cause is open.
 
 DRC found 6 markers of npc.2 beside tie cells, the trap that the closing notes
 describe for ``conb_1``. The clock-tree stage now pads the tie cells before

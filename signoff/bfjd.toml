@@ -118,11 +118,3 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode each synchronized reset is bypassed to its port, which the tester drives"
-
-# ------------------------------------------------------------------------------
-# Register comparison with the RTL
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_task_filter.lane_op"]
-reason    = "the register comparison with the RTL finds the filter's lane operations different (165 bits) while the proof of the whole placed netlist against the RTL passes; the bits of the filter's read pipeline that feed them are left to the random runs"
