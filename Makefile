@@ -27,7 +27,7 @@ SETTINGS   := flow/settings/design.tcl flow/checks.tcl
 export BUILD_DIR THREADS
 
 .PHONY: synth floorplan pdn scan place ci-flow equiv early check-floorplan \
-        check-floorplan-bad picture ci FORCE
+        check-floorplan-bad power-sources power-sources-bad picture ci FORCE
 .DELETE_ON_ERROR:
 
 # ==============================================================================
@@ -147,6 +147,19 @@ check-floorplan-bad: $(MACRO_LEFS)
 	! python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- \
 	    tests/cases/floorplan_bad.def tests/cases/floorplan_bad.def tests/cases/floorplan_bad_chains.txt
 
+# Sign-off's power sources sit at both ends of each met5 strap of the grid.
+power-sources: $(BUILD_DIR)/pdn/$(DESIGN).odb
+	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(DESIGN).def signoff/$(DESIGN).sources.toml
+
+# A source file whose last strap has moved must be refused.
+power-sources-bad: $(BUILD_DIR)/pdn/$(DESIGN).odb
+	! python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(DESIGN).def tests/cases/sources_bad.toml
+
+# Written again only when the grid changes, then committed.
+power-sources-write: $(BUILD_DIR)/pdn/$(DESIGN).odb
+	python3 scripts/power_sources.py \
+	    $(BUILD_DIR)/pdn/$(DESIGN).def signoff/$(DESIGN).sources.toml
+
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def PICTURE=runs/placed.png WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
@@ -164,6 +177,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) power-sources
+	$(MAKE) power-sources-bad
+	$(MAKE) clock-skew-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
@@ -175,7 +191,7 @@ FORCE:
 # Clock tree, routing and the final layout
 # ==============================================================================
 
-.PHONY: cts grt route final signoff
+.PHONY: cts grt route final signoff clock-skew clock-skew-bad
 
 CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
@@ -227,11 +243,22 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb flow/stream_g
 	    > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@tail -1 $(@D)/stream.log
 
+# Register clock skew of core_clk against 0.7 ns at both corners
+clock-skew: $(BUILD_DIR)/route/$(DESIGN).odb
+	python3 scripts/clock_skew.py $(BUILD_DIR)/route/clock_arrivals.rpt --clock core_clk --limit-ns 0.7
+
+# A report whose earliest register arrives 0.4 ns sooner must fail.
+clock-skew-bad:
+	! python3 scripts/clock_skew.py tests/cases/clock_arrivals_bad.rpt --clock core_clk --limit-ns 0.7
+
 # Sign-off of the whole block, from a clean build
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff
+	$(MAKE) power-sources
+	$(MAKE) clock-skew
+	$(MAKE) clock-skew-bad
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff $(RECORD)
 
 # ==============================================================================
 # Scan shift and four-state simulations
