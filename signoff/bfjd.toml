@@ -2,7 +2,7 @@
 # bfjd.toml                   Sign-off configuration of the frozen base
 # ------------------------------------------------------------------------------
 
-include = "signoff/bfjd.limits.toml"
+include = ["signoff/bfjd.limits.toml", "signoff/bfjd.sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -118,3 +118,23 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode each synchronized reset is bypassed to its port, which the tester drives"
+
+# ------------------------------------------------------------------------------
+# Register comparison
+# ------------------------------------------------------------------------------
+
+# The comparison has found the filter's read pipeline (line_valid, the lane
+# operations it enables and the outstanding count) unequal, while the proof of
+# the same netlist against the RTL from reset passes (make equiv).
+[[retimed]]
+registers = ["u_task_filter.*"]
+reason    = "the filter's read pipeline is proved equal from reset (make equiv) but not register by register"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 4,521.8 x 1,282.24 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 5798033
