@@ -180,6 +180,7 @@ ci:
 	$(MAKE) power-sources
 	$(MAKE) power-sources-bad
 	$(MAKE) clock-skew-bad
+	$(MAKE) diagonal-slack-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
@@ -191,7 +192,7 @@ FORCE:
 # Clock tree, routing and the final layout
 # ==============================================================================
 
-.PHONY: cts grt route final signoff clock-skew clock-skew-bad
+.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad
 
 CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
@@ -251,6 +252,18 @@ clock-skew: $(BUILD_DIR)/route/$(DESIGN).odb
 clock-skew-bad:
 	! python3 scripts/clock_skew.py tests/cases/clock_arrivals_bad.rpt --clock core_clk --limit-ns 0.7
 
+# The stage that loads the diagonal accumulator keeps 3 ns of setup slack at ss.
+diagonal-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/diagonal_slack.tcl
+	@mkdir -p $(BUILD_DIR)/diagonal
+	STAGE_DIR=$(BUILD_DIR)/diagonal START_DB=$(BUILD_DIR)/route/$(DESIGN).odb SPEF=$(BUILD_DIR)/route/$(DESIGN).spef \
+	    $(PNR) $(PNR_LOG) $(BUILD_DIR)/diagonal/run.log flow/diagonal_slack.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/diagonal/run.log; exit 1; }
+	python3 scripts/diagonal_slack.py $(BUILD_DIR)/diagonal/diagonal_load.rpt --min-ns 3.0
+
+# A report of 2.95 ns must fail.
+diagonal-slack-bad:
+	! python3 scripts/diagonal_slack.py tests/cases/diagonal_load_bad.rpt --min-ns 3.0
+
 # Sign-off of the whole block, from a clean build
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff
@@ -258,6 +271,8 @@ signoff:
 	$(MAKE) power-sources
 	$(MAKE) clock-skew
 	$(MAKE) clock-skew-bad
+	$(MAKE) diagonal-slack
+	$(MAKE) diagonal-slack-bad
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff $(RECORD)
 
 # ==============================================================================
