@@ -244,6 +244,42 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb flow/stream_g
 	    > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@tail -1 $(@D)/stream.log
 
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+.PHONY: views views-commit
+
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+VIEW_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES      := func shift
+COMMITTED_VIEWS := $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+
+define view_session
+	STAGE_DIR=$(HANDOFF_DIR) START_DB=$(BUILD_DIR)/final/$(DESIGN).odb SPEF=$(HANDOFF_DIR)/$(DESIGN).spef $(2) \
+	    $(PNR) $(PNR_LOG) $(HANDOFF_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1).log; exit 1; }
+endef
+
+# The abstract, parasitics, one timing model a corner and the constraints of
+# each mode, each from a session of its own, with the final netlist and GDS.
+views: $(BUILD_DIR)/final/$(DESIGN).gds flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call view_session,lef,VIEW=lef)
+	$(call view_session,spef,VIEW=spef)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,lib_$(corner),VIEW=lib CORNER=$(corner))
+	)
+	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),VIEW=sdc MODE=$(mode))
+	)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).gds $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# The abstract, models and constraints are committed in views/, and sign-off
+# compares them with the ones just built.
+views-commit: views
+	mkdir -p views
+	cp $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/%) views/
+
 # Register clock skew of core_clk against 0.7 ns at both corners
 clock-skew: $(BUILD_DIR)/route/$(DESIGN).odb
 	python3 scripts/clock_skew.py $(BUILD_DIR)/route/clock_arrivals.rpt --clock core_clk --limit-ns 0.7
@@ -273,6 +309,7 @@ signoff:
 	$(MAKE) clock-skew-bad
 	$(MAKE) diagonal-slack
 	$(MAKE) diagonal-slack-bad
+	$(MAKE) views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff $(RECORD)
 
 # ==============================================================================

@@ -6,7 +6,11 @@
 # Ports
 # ==============================================================================
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# Timing models for the chip are written without drivers, since their tables
+# take the input slew.
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
