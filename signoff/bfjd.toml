@@ -138,3 +138,19 @@ reason    = "the filter's read pipeline is proved equal from reset (make equiv) 
 [[goal]]
 figure = "die_area_um2"
 max    = 5798033
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/bfjd.lef"
+built     = "build/bfjd/handoff/bfjd.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/bfjd/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/bfjd/handoff/*.sdc"
