@@ -12,7 +12,7 @@ Aytosa-BFJD design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
-plan added cases R1 to R5, and the first runs of the design added C1 to C4,
+plan added cases R1 to R5, and the first runs of the design added C1 to C5,
 which changed the plan and were reviewed the same way. The plan and the
 specification carry every fix below. The covering column gives the test or
 run that covers each finding, and the status column says whether it has
@@ -164,7 +164,13 @@ The table lists every finding with its fix and its cover.
      - After a core reset ``u_cov`` holds no effective channels, so late estimates in the first served slot detect with undefined words and gate-level runs from random starts disagree
      - The weight initialization also clears ``u_cov`` (512 cycles)
      - bench run ``core_reset``, gate-level runs from random starts
-     - passed: bench ``core_reset``. Gate-level runs not run yet
+     - passed: bench ``core_reset``, gate-level runs of the synthesized and final netlists from random starts (runs 16 and 17)
+   * - C5
+     - low
+     - The plan registers every input in its first flop. A stream master must hold VALID until the handshake, so its READY input steers its output registers in the same cycle, and the AXI4-Lite slave decodes the address of a transfer in the cycle of its handshake
+     - ``wgt_tready``, ``sym_tready`` and the AXI4-Lite inputs pass handshake and decode logic before their first flop. Every other input is registered first and every output leaves a flop. The port budgets are unchanged
+     - sign-off timing of the port budgets at every corner
+     - passed: slack check of run 17
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

@@ -10,8 +10,10 @@ Aytosa-BFJD interface
 =======
 
 Every stream port is AXI4-Stream on ``core_clk``. The AXI4-Lite slave is on
-``cfg_clk``. Each input is registered in its first flop and each output leaves
-a flop. Signed fields are two's complement. The table lists every port of the
+``cfg_clk``. Each output leaves a flop. Each input is registered in its first
+flop, except ``wgt_tready``, ``sym_tready`` and the AXI4-Lite inputs, which
+steer the handshake or decode the address in the cycle of the transfer. Signed
+fields are two's complement. The table lists every port of the
 top module ``bfjd``.
 
 ================  ===  =====  ====================================================================================
