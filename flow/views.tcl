@@ -24,6 +24,29 @@ set view $::env(VIEW)
 # other occupied layer over the die.
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$DESIGN_NAME.lef
+
+    # Met5 holds only the supply straps, which are pins, and the chip's met5
+    # grid continues over them, so met5 is taken out of the blockage.
+    set file [open $out_dir/$DESIGN_NAME.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set in_obs 0
+    set skip 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skip [expr {$layer eq "met5"}]
+        }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skip 0
+        }
+        if {!$skip} { lappend kept $line }
+    }
+    set file [open $out_dir/$DESIGN_NAME.lef w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
     exit
 }
 
