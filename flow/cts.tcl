@@ -61,9 +61,10 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ==============================================================================
 
-# A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a
-# site free on each side in every legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Padding against npc.2 notches between abutting cells
+foreach {master sites} $PLACEMENT_PADDING {
+    set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]
+}
 
 # Clock nets get no non-default rule, which repair after the tree and global
 # routing have both been seen to stop on.

@@ -45,7 +45,9 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {master sites} $PLACEMENT_PADDING {
+    set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]
+}
 
 global_route -congestion_iterations $CONGESTION_ITERATIONS \
     -congestion_report_file $out_dir/congestion.rpt -verbose

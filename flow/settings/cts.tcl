@@ -39,3 +39,15 @@ set PORT_SKEW_LIMIT        0.35
 
 set SETUP_SLACK_MARGIN     0.0
 set HOLD_SLACK_MARGIN      0.10
+
+# ==============================================================================
+# Placement padding
+# ==============================================================================
+
+# Sites kept free left and right of a cell in every legalization from the tree
+# on. Abutting pairs whose npc shapes leave a notch under 0.27 um (rule npc.2)
+# all have conb_1 on one side or and2_0 on the right.
+set PLACEMENT_PADDING {
+    sky130_fd_sc_hd__conb_1 {1 1}
+    sky130_fd_sc_hd__and2_0 {1 0}
+}
