@@ -463,18 +463,22 @@ cycle 27,000 would leave that chain 300 cycles short.
 
 The core is sized from the synthesized netlist at a starting utilization of
 45%, counted as standard cells and macros over the core area, and at 3.5:1
-with the long axis east-west. The table derives the outline from the placed
-run with three lanes (run record "Run 05: placed layout with three lanes").
+with the long axis east-west. The table derives the outline from the
+synthesis of the frozen RTL (``make synth`` and the floorplan report of
+``make floorplan``).
 
 ==================  =======================================================
 Item                Value
 ==================  =======================================================
-Standard-cell area  991,745 um2 (93,650 cells)
+Standard-cell area  991,811 um2 (93,534 cells, 21,666 of them registers)
 Macro area          1,613,405 um2 (five 683.1 x 416.54, one 479.78 x 397.5)
-Core area at 45%    5,789,000 um2
-Core at 3.5:1       4,501.6 x 1,259.4 um (3.57:1, 46.0% start)
-Die                 4,521.8 x 1,282.2 um
+Core area at 45%    5,789,369 um2, 4,501.4 x 1,286.1 um at 3.5:1
+Core                4,501.56 x 1,259.36 um (3.57:1, 46.0% at the start)
+Die                 4,521.80 x 1,282.24 um, 5,798,033 um2
 ==================  =======================================================
+
+The RTL is frozen at commit f78239a. The die area of 5,798,033 um2 is fixed
+with it and held as a sign-off goal on ``die_area_um2``.
 
 The core height is rounded down so that the macros' top edges sit 0.64 um above
 a multiple of 6.9 um, a position at which the macro pins route cleanly. The

@@ -1,0 +1,132 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst        Chip integration notes of the bfjd macro
+.. -----------------------------------------------------------------------------
+
+==============================
+Aytosa-BFJD integration notes
+==============================
+
+1 Macro
+=======
+
+``bfjd`` is delivered as one hard macro in sky130hd. The chip places three
+copies, one per carrier, each with its own clocks, resets and AXI4-Lite slave.
+The die is 4,521.80 x 1,282.24 um (5.798 mm2) with its origin at the lower
+left corner. The six SRAM macros stand in a row along the north edge, and the
+logic fills the band below them.
+
+The block uses met1 to met4 for its signals and met5 only for its supply
+straps. The abstract blocks met1 to met4 over the whole die, so the chip routes
+nothing across the block. Met5 over the block is the chip's own grid, which
+the block's straps continue.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views from the final layout. The table
+lists them. The abstract, the timing models and the constraints are also
+committed in ``views/``, and the sign-off run compares them with the ones it
+builds.
+
+=========================  ======================================================
+File                       Content
+=========================  ======================================================
+``bfjd.gds``               layout, cells and SRAM macros merged
+``bfjd.lef``               abstract with pins, antenna data and the met5 straps
+``bfjd.v``                 final netlist, without tap and fill cells
+``bfjd.spef``              parasitics of the routed signal nets
+``bfjd_ss_100C_1v60.lib``  timing model at ss, 1.60 V, 100 C
+``bfjd_tt_025C_1v80.lib``  timing model at tt, 1.80 V, 25 C
+``bfjd_ff_n40C_1v95.lib``  timing model at ff, 1.95 V, -40 C
+``bfjd_func.sdc``          functional mode constraints, written out whole
+``bfjd_shift.sdc``         scan shift constraints, written out whole
+=========================  ======================================================
+
+Each timing model comes from a session that loads only its own corner, with
+propagated clocks and the routed parasitics. The models include the clock
+insertion delay of section 4 in every arc, and carry no port driver, because
+their tables take the input slew. They are written with the block's on-chip
+variation derates (5% on cells and nets, 10% on the SRAM macros, which have a
+typical view only), so a chip run must not derate the models' arcs again.
+
+3 Power
+=======
+
+The block has one supply pair, ``VDD`` (1.8 V nominal) and ``VSS``. Its supply
+pins are horizontal met5 straps, 3.2 um wide, across the whole die width.
+``VSS`` straps are centred at y = 17.78 + 27.6 k um (k = 0 to 45) and ``VDD``
+straps at y = 31.58 + 27.6 k um (k = 0 to 44). The chip's met5 grid is assumed
+to have the same widths and positions, so that it continues the straps at the
+west and east die edges. The block's grid below them has met1 rails and
+vertical met4 straps (1.6 um at 27.6 um pitch). The SRAM rings are reached
+only from the met5 straps above them.
+
+Sign-off feeds each strap at both of its ends (``signoff/bfjd.sources.toml``,
+written by ``scripts/power_sources.py`` from the grid). The block's static
+drop is held to 3% of the supply on each rail, counting 5 mW for each 512 x 32
+macro and 3 mW for the 256 x 32 macro. The chip's grid budget must leave the
+block that 3%. The table gives the figures of the latest whole sign-off run.
+
+=====================================  ==========================================
+Figure (run 18)                        Value
+=====================================  ==========================================
+Power on the workload at tt            145.8 mW, 52.6 mW of it the SRAM macros
+Clock tree power                       39.3 mW
+Leakage                                0.10 mW
+Static drop, VDD                       0.501% (9.01 mV) at ``u_df2``
+Static drop, VSS                       0.468% (8.43 mV) at ``u_df2``
+=====================================  ==========================================
+
+The workload is the testbench run ``workload`` at 12.82 ns and 25.64 ns. The
+worst drop of both rails lies at ``u_df2`` in the middle of the macro row,
+the point farthest from the strap ends.
+
+4 Clocks, resets and test
+=========================
+
+``core_clk`` runs at 78 MHz (12.82 ns). ``cfg_clk`` is ``core_clk`` divided by
+two at the chip level with rising edges aligned, and the block times every
+path between them as synchronous. Each input and output budget counts from the
+mean clock arrival at the block's port registers, so the chip must see the
+same arrival at the clock pins. The table gives the mean insertion delay of
+each clock at the block's registers.
+
+========  ==========  ==========  ==========
+Clock     ss          tt          ff
+========  ==========  ==========  ==========
+core_clk  5.054 ns    2.801 ns    1.866 ns
+cfg_clk   4.895 ns    2.672 ns    1.774 ns
+========  ==========  ==========  ==========
+
+The figures are from run 18. The port registers of each clock lie within
+0.114 ns of their mean at every corner.
+
+Each reset is asserted asynchronously and released by a two-flop synchronizer
+in the block, so the chip may release it at any time. The interface
+description, section 4, gives the outcome of each reset alone.
+
+For test, ``test_mode`` opens the clock gates and bypasses both reset
+synchronizers to their ports, and ``scan_en`` selects the chains. There are 17
+chains (``scan_in[16:0]`` to ``scan_out[16:0]``), 16 on ``core_clk`` and one on
+``cfg_clk``, shifted with both clocks at 20 MHz with rising edges aligned. In
+functional operation ``scan_en``, ``test_mode`` and ``scan_in`` must be held
+low.
+
+5 Pins
+======
+
+Pins follow the data flow. The table gives each group's edge and layer.
+
+================================================  =====  =====
+Pins                                              Edge   Layer
+================================================  =====  =====
+``ant_``                                          west   met3
+``chest_``, over the gap west of ``u_wgt``        north  met2
+``wgt_``, under ``u_wgt``                         south  met2
+``core_clk``, ``core_rst_n``, at the centre       south  met2
+``sym_``, ``axil_``, ``scan_``, ``cfg_clk``,      east   met3
+``cfg_rst_n``, ``test_mode``
+================================================  =====  =====
+
+The port budgets of the specification, section 11, assume a ``buf_2`` driver
+and 20 fF of load at each pin.
