@@ -478,7 +478,8 @@ Die                 4,521.80 x 1,282.24 um, 5,798,033 um2
 ==================  =======================================================
 
 The RTL is frozen at commit f78239a. The die area of 5,798,033 um2 is fixed
-with it and held as a sign-off goal on ``die_area_um2``.
+with it, and the specified limits of every revision hold it as a goal on
+``die_area_um2``.
 
 The core height is rounded down so that the macros' top edges sit 0.64 um above
 a multiple of 6.9 um, a position at which the macro pins route cleanly. The

@@ -131,15 +131,6 @@ registers = ["u_task_filter.*"]
 reason    = "the filter's read pipeline is proved equal from reset (make equiv) but not register by register"
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# 4,521.8 x 1,282.24 um, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 5798033
-
-# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

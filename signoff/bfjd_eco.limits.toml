@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# bfjd_eco.limits.toml        Specified limits of the ECO revision
+# bfjd_eco.limits.toml        Specified limits of the revision with both ECOs
 # ------------------------------------------------------------------------------
 
 kind  = "block"
@@ -102,3 +102,13 @@ max    = 52650
 [[goal]]
 figure = "bench_users"
 min    = 6
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of 4,521.8 x 1,282.24 um, sized at RTL freeze for 45% starting
+# utilization at 3.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 5798033
