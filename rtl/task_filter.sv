@@ -438,7 +438,7 @@ module task_filter
   // Operations
   // ===========================================================================
 
-  logic                      line_valid [DF_READ_LATENCY];
+  logic [DF_READ_LATENCY-1:0] line_valid;
   request_t                  line       [DF_READ_LATENCY];
   request_t                  arriving;
   logic                      arriving_valid;
@@ -447,14 +447,9 @@ module task_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < DF_READ_LATENCY; stage++) begin
-        line_valid[stage] <= 1'b0;
-      end
+      line_valid <= '0;
     end else begin
-      line_valid[0] <= request_take;
-      for (int stage = 1; stage < DF_READ_LATENCY; stage++) begin
-        line_valid[stage] <= line_valid[stage-1];
-      end
+      line_valid <= {line_valid[DF_READ_LATENCY-2:0], request_take};
     end
   end
 
