@@ -479,7 +479,10 @@ Die                 4,521.80 x 1,282.24 um, 5,798,033 um2
 
 The RTL is frozen at commit f78239a. The die area of 5,798,033 um2 is fixed
 with it, and the specified limits of every revision hold it as a goal on
-``die_area_um2``.
+``die_area_um2``. One change followed the freeze, for a sign-off report: the
+filter's read-pipeline valid bits became a packed vector, so that the register
+comparison pairs them in order. Synthesis then gives 93,675 cells in the same
+outline.
 
 The core height is rounded down so that the macros' top edges sit 0.64 um above
 a multiple of 6.9 um, a position at which the macro pins route cleanly. The
