@@ -31,6 +31,35 @@ set block [ord::get_db_block]
 global_placement -density $PLACE_DENSITY
 
 # ==============================================================================
+# Density of the per-user results
+# ==============================================================================
+
+# The result registers of the per-user task and the normalize logic that reads
+# all of them in one cycle carry about 1.5 times the band's horizontal wiring.
+# Their first places get a lower density, and placement goes on from there.
+set results_box {}
+foreach inst [$block getInsts] {
+    if {![string match $RESULT_REGISTERS [string map {\\ ""} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    if {![llength $results_box]} {
+        set results_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $results_box x0 y0 x1 y1
+        set results_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                              [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+if {![llength $results_box]} { error "place: no instance matches $RESULT_REGISTERS" }
+
+# A blockage's maximum density is the share of its area open to cells, which
+# the placer then fills to its own target.
+set results_blockage [odb::dbBlockage_create $block {*}$results_box]
+$results_blockage setMaxDensity [expr {100.0 * $RESULT_DENSITY / $PLACE_DENSITY}]
+puts "place: density $RESULT_DENSITY over\
+      [lmap value $results_box { expr {$value / double([$block getDefUnits])} }] um"
+global_placement -incremental -density $PLACE_DENSITY
+
+# ==============================================================================
 # Scan stitching
 # ==============================================================================
 
@@ -213,6 +242,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_placement -timing_driven -incremental -density $PLACE_DENSITY
+
+# The legalizer takes a blockage with a maximum density for a hard one, so the
+# density blockage goes once global placement is done.
+odb::dbBlockage_destroy $results_blockage
 
 estimate_parasitics -placement
 repair_design -case_ports
