@@ -27,7 +27,7 @@ SETTINGS   := flow/settings/design.tcl flow/checks.tcl
 export BUILD_DIR THREADS
 
 .PHONY: synth floorplan pdn scan place ci-flow equiv early check-floorplan \
-        check-floorplan-bad power-sources power-sources-bad picture ci FORCE
+        check-floorplan-bad power-sources power-sources-bad picture congestion-picture ci FORCE
 .DELETE_ON_ERROR:
 
 # ==============================================================================
@@ -163,6 +163,15 @@ power-sources-write: $(BUILD_DIR)/pdn/$(DESIGN).odb
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	DEF=$(BUILD_DIR)/place/$(DESIGN).def PICTURE=runs/placed.png WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# Global routing overflow over the placement density; PICTURE names the file.
+CONGESTION_PICTURE ?= runs/congestion.png
+
+congestion-picture: $(BUILD_DIR)/grt/$(DESIGN).odb
+	DEF=$(BUILD_DIR)/grt/$(DESIGN).def CONGESTION=$(BUILD_DIR)/grt/congestion.rpt \
+	    PICTURE=$(CONGESTION_PICTURE) WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit flow/picture.tcl > $(BUILD_DIR)/congestion_picture.log 2>&1
+	@test -s $(CONGESTION_PICTURE)
 
 # ==============================================================================
 # Continuous integration
