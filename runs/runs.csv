@@ -15,3 +15,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 16,signoff,1.053,0.000,0.096,0,6,2868591,93534,16_first_signoff.rst
 17,signoff,0.579,0.000,0.098,0,4,2898794,93534,17_second_signoff.rst
 18,signoff,0.416,0.000,0.080,0,0,2881213,93534,18_signoff_pass.rst
+19,grt,1.180,0.000,0.102,1913,,2943429,93534,19_result_density.rst
+20,grt,0.329,0.000,0.121,2975,,2938869,93534,20_routability_placement.rst
+21,route,0.938,0.000,0.107,55,0,2936171,93534,21_routing_reserve.rst
