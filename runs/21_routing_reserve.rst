@@ -91,6 +91,25 @@ Setup at global route sat at +0.287 ns before repair, and the repair kept it,
 since it repairs to a margin of 0. Against run 18 it is 0.043 ns lower there
 and 0.50 ns higher once routed and extracted.
 
+The layout was then taken to GDS with ``make final THREADS=4``, which rebuilt
+the same global routes, and sign-off's subset ran on it with ``signoff run
+signoff/bfjd.toml --only slack,electrical,routing -j 4 --out
+build/signoff-grt``::
+
+    PASS  electrical   19 of 19 items passed, 856 s
+    PASS  slack        45 of 45 items passed, 857 s
+    PASS  routing      5 of 5 items passed, 1350 s
+    figures: wire_length_um=6.9662e+06 period_ns=12.82 setup_slack_ns=0.36793 hold_slack_ns=0.099115
+
+Setup slack at ss is +0.787 ns in func (+0.416 in run 18) and +0.368 ns in
+shift (+3.347), and hold +0.099 ns (+0.080). The worst path in shift runs from
+``core_rst_n``, which shift mode passes around the synchronizer, through a
+chain of about 30 buffers to the reset pins of ``u_df_buffer.write_last``,
+under its maximum delay. The flow's stage reports time func alone and do not
+show it. ``make clock-skew`` gave a core_clk spread of 0.453 ns at ss and
+0.162 ns at ff, and ``make diagonal-slack`` 4.801 ns (3.786 in run 18). The
+floorplan check passed on the placed layout.
+
 .. image:: 21_congestion.png
    :width: 600
 
@@ -106,6 +125,7 @@ says why. Run 19 showed that the rim takes the cells pushed out of the box at
 the band's density, so the cluster still needs more room there than a single
 box gives. Three attempts were spent, so none was made on that.
 
-Not run on this layout: sign-off beyond the subset in the README, DRC, LVS,
-the clock and power checks. SRAM paths rest on the typical view and are
-estimates.
+Not run on this layout: the rest of sign-off (DRC, LVS, clocks, power, IR,
+antenna, placement and the function checks), the scan-shift and four-state
+simulations and the equivalence check of the placed netlist. SRAM paths rest
+on the typical view and are estimates.
