@@ -105,8 +105,8 @@ Setup slack at ss is +0.787 ns in func (+0.416 in run 18) and +0.368 ns in
 shift (+3.347), and hold +0.099 ns (+0.080). The worst path in shift runs from
 ``core_rst_n``, which shift mode passes around the synchronizer, through a
 chain of 37 buffers and a mux to the reset pins of ``u_df_buffer.write_last``,
-against its maximum delay of one period (12.71 ns of 13.08). The flow's stage reports time func alone and do not
-show it. ``make clock-skew`` gave a core_clk spread of 0.453 ns at ss and
+against its maximum delay of one period (12.71 ns of 13.08). The flow's
+stage reports time func alone and do not show it. ``make clock-skew`` gave a core_clk spread of 0.453 ns at ss and
 0.162 ns at ff, and ``make diagonal-slack`` 4.801 ns (3.786 in run 18). The
 floorplan check passed on the placed layout.
 
