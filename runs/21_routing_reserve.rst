@@ -2,9 +2,9 @@
 .. 21_routing_reserve.rst  Routing reserve from the detailed router's use
 .. -----------------------------------------------------------------------------
 
-==================================================
+======================================================
 Run 21: routing reserve from the detailed router's use
-==================================================
+======================================================
 
 Run 19 left 1,913 tracks over the reserve, and run 20 showed that the placer
 cannot find them. The reserve itself (45, 35, 10 and 10% of the tracks of met1
