@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set core_area [expr {($FROZEN_CELL_AREA + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 
 # Port-0 gaps lie between an MY macro and the R0 macro east of it.
 set port_gaps 0

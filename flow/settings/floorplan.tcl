@@ -10,6 +10,10 @@
 set CORE_UTILIZATION       45
 set CORE_WIDTH_OVER_HEIGHT 3.5
 
+# Standard-cell area of the netlist at the RTL freeze, which fixed the outline.
+# A later netlist is placed in that outline, whatever its own area.
+set FROZEN_CELL_AREA       991811
+
 # The north margin carries the macros' port-1 pins.
 set DIE_MARGIN             10.0
 set NORTH_MARGIN           12.0
