@@ -290,6 +290,23 @@ module bfjd_tb;
       held_df1_symbols <= held_df1_symbols + 1;
 
   // ===========================================================================
+  // Weight packets that left, by slot, user and antenna
+  // ===========================================================================
+
+  logic [19:0] sent_weights [MAX_SLOTS][8][8];
+  logic        sent_weight_seen [MAX_SLOTS][8];
+
+  initial
+    foreach (sent_weight_seen[s, k])
+      sent_weight_seen[s][k] = 1'b0;
+
+  always @(posedge core_clk)
+    if (armed && wgt_tvalid && wgt_tready && slot_now >= 0 && slot_now < MAX_SLOTS) begin
+      sent_weights[slot_now][wgt_tuser[5:3]][wgt_tuser[2:0]] <= wgt_tdata;
+      sent_weight_seen[slot_now][wgt_tuser[5:3]]            <= 1'b1;
+    end
+
+  // ===========================================================================
   // Case data
   // ===========================================================================
 
@@ -530,6 +547,85 @@ module bfjd_tb;
                  u_symbols.last_cycle[f] - u_symbols.first_cycle[f] + 1);
     $display("FIGURE slot_cycles %0d", busy[15:0]);
     $display("FIGURE users %0d", users);
+    report_rounding_bias(4);
+  endtask
+
+  // ===========================================================================
+  // Rounding bias of the beam chips
+  // ===========================================================================
+
+  // The combiner's rounding of section 3.3, before saturation
+  function automatic longint round_beam(input longint value, input int shift);
+    if (shift == 0)
+      return value;
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  // Weight of beam b on antenna a in slot s: the packet of the last slot
+  // before s that sent one, else the unit beam of the core reset
+  function automatic logic [19:0] current_weight(input int slot, input int beam, input int antenna);
+    for (int t = slot - 1; t >= 0; t--)
+      if (sent_weight_seen[t][beam])
+        return sent_weights[t][beam][antenna];
+    return (beam == antenna) ? 20'd256 : 20'd0;
+  endfunction
+
+  // Mean error of the unsaturated beam chips, in units of their last bit, over
+  // every value and over the exact ties alone. The beam sums are formed here
+  // from the chips sent and the weights that left the design; the design's own
+  // beam chips are checked through the symbols.
+  task automatic report_rounding_bias(input int slots);
+    real    error_sum;
+    real    tie_error_sum;
+    longint count;
+    longint ties;
+    error_sum     = 0.0;
+    tie_error_sum = 0.0;
+    count         = 0;
+    ties          = 0;
+    for (int s = 0; s < slots; s++) begin
+      logic signed [9:0] w_re [8][8];
+      logic signed [9:0] w_im [8][8];
+      for (int b = 0; b < 8; b++)
+        for (int a = 0; a < 8; a++)
+          {w_im[b][a], w_re[b][a]} = current_weight(s, b, a);
+      for (int chip = 0; chip < 2 * FIELD_CHIPS; chip++) begin
+        logic [159:0] word;
+        word = u_ant.chips[s * 2 * FIELD_CHIPS + chip];
+        for (int b = 0; b < 8; b++) begin
+          int     shift;
+          longint sums [2];
+          shift   = int'(config_word(0, 2) >> (4 * b)) & 15;
+          sums[0] = 0;
+          sums[1] = 0;
+          for (int a = 0; a < 8; a++) begin
+            longint x_re;
+            longint x_im;
+            x_re     = longint'($signed(word[20 * a +: 10]));
+            x_im     = longint'($signed(word[20 * a + 10 +: 10]));
+            sums[0] += longint'(w_re[b][a]) * x_re + longint'(w_im[b][a]) * x_im;
+            sums[1] += longint'(w_re[b][a]) * x_im - longint'(w_im[b][a]) * x_re;
+          end
+          foreach (sums[part]) begin
+            longint rounded;
+            longint error;
+            rounded = round_beam(sums[part], shift);
+            if (rounded > 127 || rounded < -127)
+              continue;
+            error      = (rounded <<< shift) - sums[part];
+            error_sum += real'(error) / real'(longint'(1) <<< shift);
+            count++;
+            if (shift > 0 && (sums[part] & ((longint'(1) <<< shift) - 1)) == (longint'(1) <<< (shift - 1))) begin
+              tie_error_sum += real'(error) / real'(longint'(1) <<< shift);
+              ties++;
+            end
+          end
+        end
+      end
+    end
+    $display("beam chips: %0d unsaturated values, %0d exact ties", count, ties);
+    $display("FIGURE round_bias_lsb %0.6f", error_sum / real'(count));
+    $display("FIGURE round_tie_bias_lsb %0.6f", (ties > 0) ? tie_error_sum / real'(ties) : 0.0);
   endtask
 
   // six consecutive fields with both ports throttled
