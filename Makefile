@@ -346,3 +346,55 @@ four-state-bad:
 	! python3 scripts/four_state.py --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(BUILD_DIR)/four_state_bad \
 	    --replace tests/cases/four_state_bad/axil_regs.sv \
 	    --run "$(call SIM_RUN,$(BUILD_DIR)/four_state_bad/files.f,four_state_tb,1)"
+
+# ==============================================================================
+# Late changes: patched copies of the sources
+# ==============================================================================
+
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties ci-eco
+
+ECO1_SRC := build/eco1/src
+ECO_SRC  := build/eco/src
+
+# Arguments: copy, patches in order. The copy holds every tracked source but
+# the patches, the run records and the hand-off views. A patch must apply
+# exactly, with no fuzz.
+define eco_tree
+	rm -rf $(1)
+	mkdir -p $(1)
+	git ls-files -z -- . ':!eco' ':!runs' ':!views' | tar --null -T - -cf - | tar -xf - -C $(1)
+	for patch in $(2); do patch -p1 -s --batch -F0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(1)
+endef
+
+eco1-src:
+	$(call eco_tree,$(ECO1_SRC),eco/eco1.patch)
+
+eco-src:
+	$(call eco_tree,$(ECO_SRC),eco/eco1.patch eco/eco2.patch)
+
+# A revision's committed configuration is used where it exists. Otherwise
+# the bench checks run from the base configuration with the revision's
+# limits and design file.
+ECO1_CONFIG = $(or $(wildcard signoff/bfjd_eco1.toml),build/eco1/bfjd_eco1.toml)
+ECO_CONFIG  = $(or $(wildcard signoff/bfjd_eco.toml),build/eco/bfjd_eco.toml)
+
+build/eco1/bfjd_eco1.toml build/eco/bfjd_eco.toml: signoff/bfjd.toml FORCE
+	@mkdir -p $(@D)
+	sed -e 's#signoff/bfjd.limits.toml#signoff/$(basename $(@F)).limits.toml#' \
+	    -e 's#^design *=.*#design  = "$(@D)/src/design.json"#' $< > $@
+
+eco1-bench: eco1-src $(ECO1_CONFIG)
+	signoff run $(ECO1_CONFIG) --only design,bench -j $(THREADS) --out build/signoff-eco1-bench
+
+eco-bench: eco-src $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out build/signoff-eco-bench
+
+# Directed ties of the combiner on the first revision's rounder
+eco1-ties: eco1-src
+	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner run
+	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
+
+ci-eco: eco1-ties eco-src $(ECO_CONFIG)
+	cd $(ECO_SRC) && python3 -m pytest -q model
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
