@@ -145,6 +145,7 @@ Offset    Name                 Access  Reset          Fields
 0x008     ``ITERATIONS``       RW      0x00000008     ``[3:0]`` power-iteration steps. A write of 0 stores 1
 0x00C     ``BEAM_SHIFT``       RW      0x88888888     ``[4b+3:4b]`` combiner shift s_b of beam b
 0x010     ``CHANNEL_SHIFT``    RW      0x00000004     ``[4:0]`` effective-channel shift S_G
+0x014     ``NOISE_VARIANCE``   RW      0x00000000     ``[7:0]`` noise variance v, revision with both changes only (section 7)
 0x020+4k  ``CODE_k``           RW      0x00000000     ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
 0x100     ``STATUS``           RO      see fields     ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
 0x104     ``SLOT_COUNT``       RO      0x00000000     slots started while running (wraps)
@@ -156,7 +157,8 @@ Offset    Name                 Access  Reset          Fields
 0x11C     ``SLOT_BUSY_MAX``    RO      0x00000000     ``[15:0]`` largest ``SLOT_BUSY`` since reset
 ========  ===================  ======  =============  =====================================================================================
 
-``MAX_USERS`` is the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
+Unused bits of a register read as zero and ignore writes. ``MAX_USERS`` is
+the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
 and 5 lanes (specification, section 6). The design has ``LANES`` = 3, so
 ``MAX_USERS`` is 6. Software writes every configuration register first and
 ``COMMIT`` last. To change a running configuration it clears ``COMMIT``,
@@ -175,12 +177,14 @@ each reset.
 Event                     Outcome
 ========================  ========================================================================
 ``cfg_rst_n`` alone       The AXI4-Lite slave and every configuration register return to their reset
-                          values, which clears ``COMMIT``. Outstanding AXI4-Lite transfers are lost.
-                          The core finishes the detection of any field in progress with its own copy
-                          of the configuration, then idles at the next slot start.
+                          values, which clears ``COMMIT`` (and ``NOISE_VARIANCE``). Outstanding
+                          AXI4-Lite transfers are lost. The core finishes the detection of any field
+                          in progress with its own copy of the configuration, then idles at the next
+                          slot start.
 ``core_rst_n`` alone      Every stream port stops: ``chest_tready``, ``wgt_tvalid`` and ``sym_tvalid``
                           are low and ``ant_`` beats are ignored. Status registers read their reset
-                          values. Configuration registers keep their contents.
+                          values. Configuration registers keep their contents. The detector's copy of
+                          ``NOISE_VARIANCE`` is cleared to 0.
 End of a core reset       The block writes unit beams (weight 256 + 0j on antenna k of beam k) into
                           both weight sets and clears ``u_cov``. No port accepts a transfer until this
                           is done (512 cycles). The data-field map restarts at S = 1. The block then
@@ -244,6 +248,8 @@ Case                                       Outcome
 AXI4-Lite read and write, same register    The read returns the value before the write
 Write to a configuration register while    Takes effect at the next slot start at which ``COMMIT`` is set
 running
+Write to ``NOISE_VARIANCE`` while a slot    The slot's Gram and factorization keep the value copied at its
+is factored                                start. Both fields of the slot use it
 ``COMMIT`` cleared during a slot           The slot in progress finishes. The next slot is idle
 Combiner write and matched-filter read,    Both are served in the same slot order. The write waits in a
 same data-field macro                      4-word queue and takes the port when the queue is full
@@ -255,3 +261,30 @@ New weight vector while ``wgt_`` busy      The new vector is dropped and counted
 Next field's matched filter due while a    The rest of the field is dropped and counted
 field's symbols are held back
 =========================================  =================================================================
+
+7 Revisions
+===========
+
+The block is handed over in three revisions (specification, section 12).
+Their ports, stream framing, reset outcomes and timing are the same. The table
+lists what differs at the ports and registers.
+
+===========================  ======================================================================
+Revision                     Difference seen at the ports and registers
+===========================  ======================================================================
+Base (``bfjd``)              none. Address 0x014 is unmapped: a write answers SLVERR and a read
+                             gives zero with SLVERR
+Base with the first change   the beam chips round half even, which changes soft symbols wherever
+(``bfjd_eco1``)              a beam sum falls exactly on a half. Address 0x014 is unmapped, as in
+                             the base
+Base with both changes       as the first change, and ``NOISE_VARIANCE`` at 0x014. With it at 0
+(``bfjd_eco``)               (its reset value) every output equals that of the first change, bit
+                             for bit. Otherwise the soft symbols are those of the MMSE equalizer
+===========================  ======================================================================
+
+``NOISE_VARIANCE`` follows the rules of the other configuration registers. A
+write with ``axil_wstrb[0]`` clear leaves it unchanged. A write and a read of
+it accepted at one edge return the value before the write. The core takes it
+at each slot start at which ``COMMIT`` is set, into the detector's own copy,
+so a write during slot s is first used by the factorization of the next slot
+that runs. Both fields of a slot are detected with the value of that slot.

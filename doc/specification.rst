@@ -65,15 +65,17 @@ imaginary part of the same width, written (re, im). Products and sums are exact
 unless a rounding is written. A 40-bit accumulator wraps at 40 bits, which no
 stated format reaches. The table defines the operators.
 
-=============  ====================================================================
-Operator       Definition
-=============  ====================================================================
-``rnd(x, s)``  ``x`` for s = 0, else ``floor((x + 2^(s-1)) / 2^s)`` (round half up)
-``sat_n(x)``   ``x`` limited to [-(2^(n-1) - 1), 2^(n-1) - 1], for each part
-``conj(x)``    (re, -im)
-``x * j``      (-im, re)
-``bitlen(x)``  bits of the unsigned value x > 0 (``bitlen(1)`` = 1), 0 for x = 0
-=============  ====================================================================
+==============  ====================================================================
+Operator        Definition
+==============  ====================================================================
+``rnd(x, s)``   ``x`` for s = 0, else ``floor((x + 2^(s-1)) / 2^s)`` (round half up)
+``rnde(x, s)``  ``x`` for s = 0, else the integer nearest to x / 2^s, and on a tie the
+                even one of the two (round half even)
+``sat_n(x)``    ``x`` limited to [-(2^(n-1) - 1), 2^(n-1) - 1], for each part
+``conj(x)``     (re, -im)
+``x * j``       (-im, re)
+``bitlen(x)``   bits of the unsigned value x > 0 (``bitlen(1)`` = 1), 0 for x = 0
+==============  ====================================================================
 
 Rounding and saturation act on the real and imaginary parts separately.
 
@@ -98,9 +100,12 @@ For each chip c and beam b, with the current weights w_b[a] (10-bit):
 
     y_b = sum over a of conj(w_b[a]) * x_a[c]                  (24-bit, exact)
 
-    Y_b[c] = sat_8(rnd(y_b, s_b))                              (8-bit)
+    Y_b[c] = sat_8(rnd(y_b, s_b))                              (8-bit, base)
 
-The rounding is round half up, followed by saturation to [-127, 127]. The
+    Y_b[c] = sat_8(rnde(y_b, s_b))                             (8-bit, first change)
+
+The base revision rounds half up and the revisions with the first change
+round half even (section 12). Saturation to [-127, 127] follows in both. The
 combiner rounds in this one place only, with one rounder for I and one for Q.
 
 3.4 Covariance
@@ -224,8 +229,10 @@ and for each row i > j:
 
     D[i][j] = sat_16(rnd(sat_16(rnd(num, 15)) * r_j, 11))
 
-M[i][j] below the diagonal is conj(M[j][i]). Each sum is one 40-bit
-accumulation with no rounding inside it. The diagonal entries of D are not
+M[i][j] below the diagonal is conj(M[j][i]). In the revision with both
+changes, M[j][j].re in d_j is replaced by sat_16(M[j][j].re + N), where N is
+the noise term of section 12.2. Each sum is one 40-bit accumulation with no
+rounding inside it. The diagonal entries of D are not
 needed, so the diagonal word holds r_j instead.
 
 A sub-diagonal block B from T1 and the diagonal block D above it is computed
@@ -547,9 +554,78 @@ count is fixed. The port registers of each clock are balanced to within
 12 Late changes
 ===============
 
-Both functional changes are planned in the base design. The combiner rounds in
-one place (section 3.3), so the change to round half even touches only its two
-rounders. The block exponent E spans 16 places and is held for the slot
-(section 3.9), and the stage that loads the diagonal accumulator keeps at least
-3 ns of setup slack, so a noise-variance term aligned to E can be added there
-with one carry-save row and no new cycle.
+Both functional changes are planned in the base design and go onto its routed
+database as late changes. The block is handed over in three revisions, each
+with its own sign-off configuration and the same specified limits. The table
+lists them.
+
+===========================  ==============  ======================================================
+Revision                     Configuration   Difference from the base
+===========================  ==============  ======================================================
+Base                         ``bfjd``        none
+Base with the first change   ``bfjd_eco1``   combiner rounds half even (section 12.1)
+Base with both changes       ``bfjd_eco``    as the first, and the noise-variance term added to the
+                                             diagonal before factoring (section 12.2)
+===========================  ==============  ======================================================
+
+Each change adds at most 150 cells and moves at most 500. No macro, power
+strap or clock buffer changes, and a new flop joins an existing clock leaf
+and scan chain, so the chain count stays 16 + 1. The weights, the flags, the
+counters and the timing of every port are the same in all three revisions.
+The soft symbols differ where the beam chips do (section 12.1) and where the
+noise term is not zero (section 12.2).
+
+12.1 Round half even
+--------------------
+
+The combiner's two rounders (I and Q) change from ``rnd`` to ``rnde``
+(section 3.3). With the quotient q = floor(y_b / 2^s_b), the half bit h (bit
+s_b - 1 of y_b, zero for s_b = 0) and the sticky bit t (the OR of bits
+s_b - 2 to 0 of y_b, zero for s_b < 2), the rounded value is
+
+    q + (h AND (t OR q[0]))
+
+where the base adds h alone. Saturation is unchanged: a rounded value above
+127 gives 127 and one below -127 gives -127. A tie is exactly half of the
+last bit kept, so round half up leaves a mean error of +1/2 on every tie,
+which is the DC bias that the change removes. No register, port or cycle
+changes.
+
+12.2 Noise-variance term
+------------------------
+
+The revision with both changes adds an 8-bit noise variance v, written in
+``NOISE_VARIANCE`` (interface description, section 3), to every diagonal term
+of the Gram matrix before it is factored, which makes the block linear
+equalizer MMSE instead of zero-forcing. v counts units of 2^7 of the unscaled
+Gram diagonal (T0[k][k].re before the rounding by E). Aligned to the slot's
+block exponent E (section 3.9), the term is
+
+    N = rnd(v * 2^7, E)                                        (0 ... 32,640)
+
+N is added to the real part of every diagonal Gram entry as it enters the
+diagonal accumulator: M[j][j] of D0, D1 and D2 (from T0) and of DL (from
+T0L), in d_j of section 3.10. The sum is saturated to 16 bits, so an entry of
+32,767 or more gives 32,767. The stored Gram words, the entries off the
+diagonal, the imaginary parts and T1 are unchanged. With v = 0, N is 0 and
+the soft symbols are those of the revision with the first change alone, bit
+for bit.
+
+The term is formed on one 16-bit path between the ``u_chol`` read data and the
+lane operand of the diagonal load, shared by every lane, in the stage that
+keeps at least 3 ns of setup slack for it. N depends only on v and E, which
+are both held for the factorization, so the shift needs no register and no
+cycle, and the pivot path keeps its 7 of 8 cycles (section 3.10).
+
+The core reads ``NOISE_VARIANCE`` through the detector's own copy, loaded with
+the shadow registers at every slot start at which ``COMMIT`` is set. A write
+during a slot therefore takes effect at the next such slot start. The Gram and
+the factorization of a slot end before the next slot start (section 7), so
+one factorization never sees two values, and both fields of a slot are
+detected with the same v. A core reset clears the copy to 0, and a cfg reset
+clears ``NOISE_VARIANCE`` to 0.
+
+The cost in cells is planned as follows: 8 register flops on the AXI4-Lite
+side with their write and read-back logic, 8 flops of the detector's copy,
+the shift of v by E, and one 16-bit add with saturation. That is about 110
+cells.
