@@ -287,4 +287,7 @@ write with ``axil_wstrb[0]`` clear leaves it unchanged. A write and a read of
 it accepted at one edge return the value before the write. The core takes it
 at each slot start at which ``COMMIT`` is set, into the detector's own copy,
 so a write during slot s is first used by the factorization of the next slot
-that runs. Both fields of a slot are detected with the value of that slot.
+that runs. Both fields of a slot are detected with the value of that slot. If
+a late matched filter (``LATE_FILTER``) keeps the previous slot's
+factorization running at a slot start, the copy is taken when that
+factorization ends instead, from the register's value at that moment.

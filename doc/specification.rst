@@ -620,12 +620,14 @@ cycle, and the pivot path keeps its 7 of 8 cycles (section 3.10).
 The core reads ``NOISE_VARIANCE`` through the detector's own copy, loaded with
 the shadow registers at every slot start at which ``COMMIT`` is set. A write
 during a slot therefore takes effect at the next such slot start. The Gram and
-the factorization of a slot end before the next slot start (section 7), so
-one factorization never sees two values, and both fields of a slot are
-detected with the same v. A core reset clears the copy to 0, and a cfg reset
-clears ``NOISE_VARIANCE`` to 0.
+the factorization of a slot normally end before the next slot start (section
+7). When a late matched filter has pushed them past it, the copy keeps its
+value until the factorization ends and is loaded then. One factorization thus
+never sees two values, and both fields of a slot are detected with the same
+v. A core reset clears the copy to 0, and a cfg reset clears
+``NOISE_VARIANCE`` to 0.
 
 The cost in cells is planned as follows: 8 register flops on the AXI4-Lite
-side with their write and read-back logic, 8 flops of the detector's copy,
-the shift of v by E, and one 16-bit add with saturation. That is about 110
-cells.
+side with their write and read-back logic, 8 flops of the detector's copy and
+one that defers its load, the shift of v by E, and one 16-bit add with
+saturation. That is about 110 cells.
