@@ -351,7 +351,7 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties ci-eco
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
 ECO_SRC  := build/eco/src
@@ -395,6 +395,34 @@ eco1-ties: eco1-src
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner run
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
 
-ci-eco: eco1-ties eco-src $(ECO_CONFIG)
+# The Cholesky unit bench on the revision with both changes, noise cases
+# included
+eco-detector: eco-src
+	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh cholesky_tb
+
+# Two more registers in the pivot unit must break the bench's bound of 8
+# cycles on the pivot path.
+pivot-bound-bad: eco-src
+	rm -rf build/eco/pivot_late
+	mkdir -p build/eco/pivot_late
+	cp -r $(ECO_SRC)/rtl build/eco/pivot_late/rtl
+	sed -i -e 's/^\( *\)out_valid <= valid_4;/\1valid_5   <= valid_4;\n\1valid_6   <= valid_5;\n\1out_valid <= valid_6;/' \
+	    -e 's/^\( *\)logic *valid_4;/&\n\1logic valid_5;\n\1logic valid_6;/' build/eco/pivot_late/rtl/pivot.sv
+	grep -q "out_valid <= valid_6;" build/eco/pivot_late/rtl/pivot.sv
+	! (cd $(ECO_SRC)/tb/unit/detector && RTL_DIR=$(abspath build/eco/pivot_late/rtl) \
+	    BUILD_DIR=$(abspath build/eco/pivot_late/bench) ./run.sh cholesky_tb)
+	grep -l "pivot path of column" build/eco/pivot_late/bench/*.log
+
+# With the noise variance at 0 the model of both changes gives every case of
+# the first change bit for bit.
+eco-cases-same: eco1-src eco-src
+	rm -rf build/eco/cases_check
+	python3 $(ECO_SRC)/tests/cases/generate.py --out build/eco/cases_check > /dev/null
+	for case in $$(cd $(ECO1_SRC)/tests/cases && ls */sizes.hex | xargs -n1 dirname); do \
+	    diff -r -q $(ECO1_SRC)/tests/cases/$$case build/eco/cases_check/$$case || exit 1; \
+	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
+	@echo "every case of the first change is equal with both changes"
+
+ci-eco: eco1-ties eco-detector pivot-bound-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function

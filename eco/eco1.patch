@@ -1,3 +1,18 @@
+diff --git a/doc/model.rst b/doc/model.rst
+index 8dfd94b..34d5ede 100644
+--- a/doc/model.rst
++++ b/doc/model.rst
+@@ -33,8 +33,8 @@ specification that each one follows.
+ Function                       Section       Result
+ =============================  ============  ===================================================
+ ``rnd``, ``sat``, ``conj``     3.1           round half up, symmetric saturation, conjugate
+-``rnd_half_even``              12            rounding of the combiner after the first late change
+-``combiner``                   3.3           beam chips Y, 8-bit (``half_even`` selects that change)
++``rnd_half_even``              3.1, 12.1     ``rnde``, round half even
++``combiner``                   3.3           beam chips Y, 8-bit, rounded half even
+ ``covariance``                 3.4           R16 of one user
+ ``normalize``, ``power_step``  3.5           one iteration step, with the all-zero restart
+ ``power_iteration``            3.5           new weights of one user, 10-bit
 diff --git a/model/bfjd_model.py b/model/bfjd_model.py
 index d0a2edb..2515823 100644
 --- a/model/bfjd_model.py
