@@ -185,6 +185,7 @@ ci:
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
+	$(MAKE) ci-eco
 
 FORCE:
 
