@@ -627,7 +627,58 @@ never sees two values, and both fields of a slot are detected with the same
 v. A core reset clears the copy to 0, and a cfg reset clears
 ``NOISE_VARIANCE`` to 0.
 
-The cost in cells is planned as follows: 8 register flops on the AXI4-Lite
-side with their write and read-back logic, 8 flops of the detector's copy and
-one that defers its load, the shift of v by E, and one 16-bit add with
-saturation. That is about 110 cells.
+The plan gave the change about 110 cells: 8 register flops on the AXI4-Lite
+side with their write and read-back logic, 8 flops of the detector's copy,
+the shift of v by E, and one 16-bit add with saturation. Section 12.3 counts
+about 130 with the flop that defers the copy, inside the limit of 150.
+
+12.3 Netlist changes
+--------------------
+
+The table lists, for each change, the registers that it adds and the nets
+whose function changes, by their RTL names. Nothing else in the netlist
+changes. The cell counts are estimates: the added logic alone, synthesized
+and mapped to sky130hd for area at the slow corner, and for the second change
+also the count of a hand mapping with 4-input multiplexers and full adders.
+
+======  =================================  =================================================================  ==========
+Change  Instance                           Registers added and nets changed                                   Cells
+======  =================================  =================================================================  ==========
+1       ``u_combiner.u_round_re``,         no register. New: 14 decodes shift > k (k = 1 ... 14) of           39
+        ``u_combiner.u_round_im``          ``stage3_shift``, shared by both rounders. In each rounder the
+                                           sticky bit, the OR of ``value[i]`` AND (shift > i + 1) for
+                                           i = 0 ... 13, and increment = half AND (sticky OR quotient[0]),
+                                           half and quotient[0] being the shifter's outputs for bits
+                                           shift - 1 and shift of ``value``. The carry into the 8-bit
+                                           increment of ``rounded`` and the term ``quotient == -128 AND
+                                           NOT half`` of the low limit take increment in place of half.
+                                           ``high`` keeps half. Changed in function: the D inputs of
+                                           ``even_beam[15:0]`` and ``word_data[31:0]``
+2       ``u_regs``                         ``noise_variance_q[7:0]`` on ``cfg_clk``, reset on the clock edge  about 30
+                                           by the synchronized cfg reset like the other configuration
+                                           registers, written at word index 5 with ``axil_wstrb[0]``. Index
+                                           5 joins the decoded range of ``axil_bresp`` and ``axil_rresp``
+                                           (index 4 or less becomes 5 or less), and the read multiplexer
+                                           into ``axil_rdata[7:0]`` gets the register at index 5
+2       ``u_sequencer``                    ``detector_noise[7:0]`` and ``noise_pending`` on ``core_clk``,
+                                           reset asynchronously by the core reset. The copy loads
+                                           ``noise_variance_q`` when the shadow registers load
+                                           (``slot_first`` with the next mode not idle), or the pending
+                                           flag is set, and ``stage`` is neither ``STAGE_GRAM`` nor
+                                           ``STAGE_CHOLESKY``. The pending flag is set when a load is due
+                                           and not made
+2       ``u_task_cholesky``                no register. The ``a_re`` field of every lane operation            83 (129 by
+                                           register, in the branch of ``PHASE_SCALE`` loads, takes            synthesis)
+                                           ``diagonal_word`` in place of ``chol_rdata[15:0]``: v gated by
+                                           ``real_scale`` of the arriving read, shifted as
+                                           {v, 8'b0} >> ``u_task_gram.exponent``, added to
+                                           ``chol_rdata[15:0]`` with the shifted bit 0 as carry, and
+                                           limited to 0x7FFF when a word with bit 15 clear gives bit 15 set
+======  =================================  =================================================================  ==========
+
+The second change adds 17 flops. Each joins the nearest clock leaf of its
+domain and the nearest scan chain of that domain (the chain on ``cfg_clk``
+for ``u_regs``). The add lies in the stage between the ``u_chol`` read data and
+the lane operation registers, which keeps 3 ns of setup slack for it. A
+16-bit ripple of full adders is longer than that at the slow corner, so the
+patch needs a faster carry structure there, at some cells more.
