@@ -352,7 +352,7 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad eco-cases-same ci-eco
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
 ECO_SRC  := build/eco/src
@@ -396,10 +396,10 @@ eco1-ties: eco1-src
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner run
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
 
-# The Cholesky unit bench on the revision with both changes, noise cases
-# included
+# The Gram unit bench with its noise cases, and the Cholesky unit bench, on
+# the revision with both changes
 eco-detector: eco-src
-	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh cholesky_tb
+	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
 
 # Two more registers in the pivot unit must break the bench's bound of 8
 # cycles on the pivot path.
@@ -414,6 +414,14 @@ pivot-bound-bad: eco-src
 	    BUILD_DIR=$(abspath build/eco/pivot_late/bench) ./run.sh cholesky_tb)
 	grep -l "pivot path of column" build/eco/pivot_late/bench/*.log
 
+# The sequencer's unit bench with stub Grams of 40,000 cycles runs a Gram
+# across a slot start, so the assertion that guards the noise-variance copy
+# must fire.
+noise-copy-bad: eco-src
+	-cd $(ECO_SRC)/tb/unit/integration && QUICK=1 BUILD_DIR=$(abspath build/eco/noise_copy) ./run.sh sequencer_tb
+	! build/eco/noise_copy/sequencer_tb/Vsequencer_tb +gram_cycles=40000 > build/eco/noise_copy/long_gram.log 2>&1
+	grep -q "noise variance copied while the Gram" build/eco/noise_copy/long_gram.log
+
 # With the noise variance at 0 the model of both changes gives every case of
 # the first change bit for bit.
 eco-cases-same: eco1-src eco-src
@@ -424,6 +432,6 @@ eco-cases-same: eco1-src eco-src
 	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
 	@echo "every case of the first change is equal with both changes"
 
-ci-eco: eco1-ties eco-detector pivot-bound-bad eco-cases-same $(ECO_CONFIG)
+ci-eco: eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function

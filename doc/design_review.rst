@@ -14,7 +14,9 @@ requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
 plan added cases R1 to R5, and the first runs of the design added C1 to C5,
 which changed the plan and were reviewed the same way. The plan and the
-specification carry every fix below. The covering column gives the test or
+specification carry every fix below. The second late change was reviewed
+the same way from its specification, which added EN1 to EN10 (numbers and
+timing) and ER1 to ER15 (registers, clocking, reset and testability). The covering column gives the test or
 run that covers each finding, and the status column says whether it has
 passed, and in which run.
 
@@ -171,6 +173,120 @@ The table lists every finding with its fix and its cover.
      - ``wgt_tready``, ``sym_tready`` and the AXI4-Lite inputs pass handshake and decode logic before their first flop. Every other input is registered first and every output leaves a flop. The port budgets are unchanged
      - sign-off timing of the port budgets at every corner
      - passed: slack check of run 17
+   * - EN1
+     - high
+     - The saturation of M[j][j].re + N at 16 bits removes the term from the strongest user, whose stored diagonal lies at 16,384 to 32,767: E = 0, diagonals 30,000 and 5,000, v = 255 give 32,767 for both
+     - v * 2^7 is added to the unscaled diagonal of T0 and T0L before E is taken, so the largest loaded diagonal is stored as in the base and no saturation acts
+     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n``, ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
+     - passed: ``make ci-eco``
+   * - EN2, ER6
+     - high
+     - DL is factored from T0L in the spare words, which the adder on the ``u_chol`` read path never sees, so symbol 21 and through back substitution every symbol differ from the model
+     - The term is added where T0L is formed, as its diagonal scratch words are written, so DL carries it
+     - generator check that the term changes symbol 21 of both fields of slot 3 in ``noise``; bench run ``noise`` against every symbol of the model; Gram unit bench checks every T0L word
+     - passed: ``make ci-eco``
+   * - EN3
+     - medium
+     - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
+     - No shifter and no 16-bit saturating add: two adds of v * 2^7 in the Gram task, 16 flops, about 109 cells counted in a table (specification, section 12.3)
+     - cell count of the gate-level patch of the second change
+     - open: the patch is written by layout from this count
+   * - EN4
+     - medium
+     - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
+     - The adds sit on single-cycle Gram paths away from the pivot loop and the diagonal load, with no timing exception
+     - timing sign-off of the revision with both changes
+     - open: not run
+   * - EN5, ER1, ER2
+     - high
+     - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
+     - The deferral and its flop are removed. The copy loads with the shadow registers, and an assertion in the sequencer fails if it loads while a Gram runs
+     - the assertion in every bench run; the sequencer unit bench, whose stub tasks run a Gram across a slot start, must make it fail (``make noise-copy-bad``)
+     - passed: no bench run fires it, and the unit bench does
+   * - EN6
+     - medium
+     - The sign of v is not given, and two's complement would make v = 0x80 a negative load that zeroes a user's symbols
+     - v is unsigned, 0 to 255, in the specification and the register table
+     - bench run ``noise_zf`` with v = 255 in slot 1 against the model
+     - passed: ``make ci-eco``
+   * - EN7
+     - medium
+     - No rule maps a noise variance to v, and the scalar load is MMSE only under conditions not stated
+     - The conversion from the beam-chip noise variance, the weights and the shifts is given, with the conditions under which it is exact
+     - the noise cases derive v = 99 by it, and the bench measures the fall of the mean squared symbol error from 0.2512 to 0.2286
+     - passed: ``make eco-bench``
+   * - EN8, ER12
+     - low
+     - A nonzero v can leave every stored word unchanged at a large E, so a test that changes v can pass without the copy ever loading
+     - The condition is stated (E of 9 or more and v below 2^(E - 8)). The noise cases run at E = 5, and the generator checks that v changes every symbol of slot 3
+     - generator check in ``tests/cases/generate.py``
+     - passed
+   * - EN9, ER7
+     - low
+     - With v = 0 the AXI4-Lite responses at 0x014 differ from the first revision (OKAY against SLVERR), so not every output is equal
+     - The interface says every stream output and every response except those at 0x014
+     - integration unit bench of the registers (OKAY at 0x014 with both changes, SLVERR in the base)
+     - passed
+   * - EN10, ER10
+     - low
+     - The scan chain lengths of the revision with both changes are not given
+     - 8 flops join chain 16 on ``cfg_clk`` (352) and 8 join the ``core_clk`` chains
+     - scan-shift simulation of the revision's placed netlist
+     - open: not run
+   * - ER3
+     - medium
+     - The edge that loads the copy and the outcome of a write at that edge are not given
+     - The copy loads at T + 2. A write whose handshake edge is T + 1 or earlier is used by that slot, one at T + 2 or later by the next served slot
+     - none yet: no bench run places a write at T + 1 or T + 2
+     - open
+   * - ER4
+     - medium
+     - An asynchronous cfg reset could clear the register inside the setup window of the copy
+     - No change: the configuration registers take the synchronized reset as a synchronous reset at a ``cfg_clk`` edge, and the copy samples them at a later ``core_clk`` edge. The specification now says so
+     - sign-off crossing check of the revision
+     - open: passed on the base (run 18), not run on this revision
+   * - ER5
+     - medium
+     - The copy's clock leaf is not given, and a gated leaf would never load it
+     - The copy is in the sequencer on the ungated ``core_clk`` tree, and the register on ``cfg_clk``
+     - the gate-level patch and the revision's sign-off
+     - open
+   * - ER8
+     - low
+     - The decode of 0x015 to 0x017 is not given
+     - Address bits 1 and 0 are ignored, as the base does
+     - none: the base behaviour, not tested at these addresses
+     - open
+   * - ER9
+     - low
+     - No register tells the base from the first revision
+     - None: the first change is the rounding alone, and a revision field would add read-back cells to it. The interface says that only the tie outputs tell them apart
+     - combiner unit bench tie vectors (``make eco1-ties``)
+     - passed
+   * - ER11
+     - low
+     - The core reset's clear of the copy cannot be seen at any port
+     - Kept, as every core flop is reset. The interface says that no port shows it, so no test expects it
+     - four-state simulation of the revision
+     - open: not run on this revision
+   * - ER13
+     - medium
+     - A cfg reset in mid-slot is described as finishing only the fields in progress in one place and the whole slot in another
+     - The slot in progress finishes in full with its loaded configuration, and the next slot is idle
+     - bench run ``cfg_reset`` (slot 1 DF2 detected after the reset, slot 2 idle)
+     - passed
+   * - ER14
+     - low
+     - ``axil_arready`` after a cfg reset reads as high at once in one place and as rising at the third edge in another
+     - It comes from a flop that is low in reset and rises at the first edge after the slave's release
+     - first-cycle access checks of the bench runs ``cfg_reset``, ``first_cycle`` and ``noise`` (accepted by edge 4)
+     - passed
+   * - ER15
+     - low
+     - The next slot that runs may be a synchronization slot, which has no Gram
+     - The interface says the next served slot
+     - bench run ``noise`` (the write during slot 2 is used from slot 3)
+     - passed
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

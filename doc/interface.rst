@@ -122,11 +122,13 @@ The slave takes one write and one read at a time. ``axil_awready`` and
 cycle, after a clock edge that sees both valid signals high and no write
 response pending, so a write is accepted at the second edge at which both
 valid signals are high. The response follows in the next cycle.
-``axil_arready`` is high whenever no read data is pending, so a read address
-is accepted at the first edge at which it is valid, and the data follows in
-the next cycle. When a read and a write of the same register are accepted at
+``axil_arready`` comes from a flop that is low in reset and rises at the first
+edge after the slave's release. From then on it is high whenever no read data
+is pending, so a read address is accepted at the first edge at which it is
+valid, and the data follows in the next cycle. When a read and a write of the same register are accepted at
 the same edge, the read returns the value before the write. Byte strobes
-apply to every writable register. An unmapped address answers SLVERR
+apply to every writable register. Address bits 1 and 0 are ignored, so
+0x015 to 0x017 reach the register at 0x014. An unmapped address answers SLVERR
 (``2'b10``) and reads as zero. Read-only registers ignore writes and answer
 OKAY.
 
@@ -145,7 +147,7 @@ Offset    Name                 Access  Reset          Fields
 0x008     ``ITERATIONS``       RW      0x00000008     ``[3:0]`` power-iteration steps. A write of 0 stores 1
 0x00C     ``BEAM_SHIFT``       RW      0x88888888     ``[4b+3:4b]`` combiner shift s_b of beam b
 0x010     ``CHANNEL_SHIFT``    RW      0x00000004     ``[4:0]`` effective-channel shift S_G
-0x014     ``NOISE_VARIANCE``   RW      0x00000000     ``[7:0]`` noise variance v, revision with both changes only (section 7)
+0x014     ``NOISE_VARIANCE``   RW      0x00000000     ``[7:0]`` noise variance v, unsigned, revision with both changes only (section 7)
 0x020+4k  ``CODE_k``           RW      0x00000000     ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
 0x100     ``STATUS``           RO      see fields     ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
 0x104     ``SLOT_COUNT``       RO      0x00000000     slots started while running (wraps)
@@ -178,13 +180,13 @@ Event                     Outcome
 ========================  ========================================================================
 ``cfg_rst_n`` alone       The AXI4-Lite slave and every configuration register return to their reset
                           values, which clears ``COMMIT`` (and ``NOISE_VARIANCE``). Outstanding
-                          AXI4-Lite transfers are lost. The core finishes the detection of any field
-                          in progress with its own copy of the configuration, then idles at the next
-                          slot start.
+                          AXI4-Lite transfers are lost. The slot in progress finishes in full with
+                          the configuration loaded at its start, both of its fields detected, and the
+                          next slot is idle.
 ``core_rst_n`` alone      Every stream port stops: ``chest_tready``, ``wgt_tvalid`` and ``sym_tvalid``
                           are low and ``ant_`` beats are ignored. Status registers read their reset
                           values. Configuration registers keep their contents. The detector's copy of
-                          ``NOISE_VARIANCE`` is cleared to 0.
+                          ``NOISE_VARIANCE`` is cleared to 0, which no port shows.
 End of a core reset       The block writes unit beams (weight 256 + 0j on antenna k of beam k) into
                           both weight sets and clears ``u_cov``. No port accepts a transfer until this
                           is done (512 cycles). The data-field map restarts at S = 1. The block then
@@ -248,8 +250,12 @@ Case                                       Outcome
 AXI4-Lite read and write, same register    The read returns the value before the write
 Write to a configuration register while    Takes effect at the next slot start at which ``COMMIT`` is set
 running
-Write to ``NOISE_VARIANCE`` while a slot    The slot's Gram and factorization keep the value copied at its
-is factored                                start. Both fields of the slot use it
+``NOISE_VARIANCE`` written at the edge     The copy loads at T + 2, two ``core_clk`` edges after the edge
+that loads the detector's copy             that samples the first DF1 beat. A write whose handshake edge is
+                                           T + 1 or earlier is used by that slot, one at T + 2 or later by
+                                           the next served slot
+``NOISE_VARIANCE`` written while a Gram    The Gram keeps the value copied at the start of its slot. Both
+runs                                       fields of the slot use it
 ``COMMIT`` cleared during a slot           The slot in progress finishes. The next slot is idle
 Combiner write and matched-filter read,    Both are served in the same slot order. The write waits in a
 same data-field macro                      4-word queue and takes the port when the queue is full
@@ -278,16 +284,18 @@ Base with the first change   the beam chips round half even, which changes soft 
 (``bfjd_eco1``)              a beam sum falls exactly on a half. Address 0x014 is unmapped, as in
                              the base
 Base with both changes       as the first change, and ``NOISE_VARIANCE`` at 0x014. With it at 0
-(``bfjd_eco``)               (its reset value) every output equals that of the first change, bit
-                             for bit. Otherwise the soft symbols are those of the MMSE equalizer
+(``bfjd_eco``)               (its reset value) every stream output and every AXI4-Lite response
+                             except those at 0x014 equals that of the first change, bit for bit.
+                             Otherwise the soft symbols are those of the MMSE equalizer, wherever
+                             the term changes a stored diagonal (specification, section 12.2)
 ===========================  ======================================================================
 
 ``NOISE_VARIANCE`` follows the rules of the other configuration registers. A
 write with ``axil_wstrb[0]`` clear leaves it unchanged. A write and a read of
 it accepted at one edge return the value before the write. The core takes it
-at each slot start at which ``COMMIT`` is set, into the detector's own copy,
-so a write during slot s is first used by the factorization of the next slot
-that runs. Both fields of a slot are detected with the value of that slot. If
-a late matched filter (``LATE_FILTER``) keeps the previous slot's
-factorization running at a slot start, the copy is taken when that
-factorization ends instead, from the register's value at that moment.
+at each slot start at which ``COMMIT`` is set, into the detector's own copy
+(section 6 gives the edge), so a write during slot s is first used by the
+Gram of the next served slot. Both fields of a slot are detected with the
+value of that slot. No register tells the base from the revision with the
+first change: they differ only in the soft symbols of a beam sum that falls
+exactly on a half, which the combiner's tie vectors show.

@@ -46,7 +46,8 @@ balanced to the ``core_clk`` insertion delay. There is no asynchronous clock.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. Configuration registers take the synchronized
-cfg reset, so every change they make is timed against ``core_clk``. The core
+cfg reset as a synchronous reset at a ``cfg_clk`` edge, so every change they
+make, the reset included, is timed against ``core_clk``. The core
 reads configuration only through shadow registers loaded at a slot start while
 ``COMMIT`` is set. The outcome of each reset alone is given in the interface
 description, section 4.
@@ -194,7 +195,8 @@ is stored:
     E = min(15, max(0, bitlen(max over k of T0[k][k].re) - 15))
 
 It spans 16 places and is held for the slot. Every stored Gram entry is
-sat_16(rnd(x, E)).
+sat_16(rnd(x, E)). In the revision with both changes the diagonal entries of
+T0 and T0L carry the noise term of section 12.2 before E is taken.
 
 3.10 Block Cholesky
 -------------------
@@ -229,10 +231,8 @@ and for each row i > j:
 
     D[i][j] = sat_16(rnd(sat_16(rnd(num, 15)) * r_j, 11))
 
-M[i][j] below the diagonal is conj(M[j][i]). In the revision with both
-changes, M[j][j].re in d_j is replaced by sat_16(M[j][j].re + N), where N is
-the noise term of section 12.2. Each sum is one 40-bit accumulation with no
-rounding inside it. The diagonal entries of D are not
+M[i][j] below the diagonal is conj(M[j][i]). Each sum is one 40-bit
+accumulation with no rounding inside it. The diagonal entries of D are not
 needed, so the diagonal word holds r_j instead.
 
 A sub-diagonal block B from T1 and the diagonal block D above it is computed
@@ -531,7 +531,9 @@ must leave the block its 3%.
 Every flop is a scan flop. There are 16 chains on ``core_clk`` (1,332 or
 1,333 flops each) and one on ``cfg_clk`` (344 flops), stitched by location
 after the first global placement and shifted at 20 MHz in ``shift`` mode. No
-chain ends on the first stage of a reset synchronizer. Clock gates are
+chain ends on the first stage of a reset synchronizer. The second late change
+adds 8 flops to the ``cfg_clk`` chain (352) and 8 to the ``core_clk`` chains
+(section 12.3). Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper, with the
 test enable driven by ``scan_en`` or ``test_mode``. The lanes, the combiner
 and its weight file, the Gram, Cholesky and substitution tasks are gated.
@@ -594,91 +596,115 @@ changes.
 12.2 Noise-variance term
 ------------------------
 
-The revision with both changes adds an 8-bit noise variance v, written in
-``NOISE_VARIANCE`` (interface description, section 3), to every diagonal term
-of the Gram matrix before it is factored, which makes the block linear
-equalizer MMSE instead of zero-forcing. v counts units of 2^7 of the unscaled
-Gram diagonal (T0[k][k].re before the rounding by E). Aligned to the slot's
-block exponent E (section 3.9), the term is
+The revision with both changes adds the noise variance v of
+``NOISE_VARIANCE`` (interface description, section 3), an unsigned 8-bit
+value (0 to 255), to every diagonal term of the Gram matrix before it is
+factored, which makes the block linear equalizer MMSE instead of
+zero-forcing. v counts units of 2^7 of the unscaled Gram diagonal. The term is
+added exactly, before the block exponent is taken and before any rounding:
 
-    N = rnd(v * 2^7, E)                                        (0 ... 32,640)
+    T0[k][k].re  = (sum of section 3.9) + v * 2^7              (k < K)
 
-N is added to the real part of every diagonal Gram entry as it enters the
-diagonal accumulator: M[j][j] of D0, D1 and D2 (from T0) and of DL (from
-T0L), in d_j of section 3.10. The sum is saturated to 16 bits, so an entry of
-32,767 or more gives 32,767. The stored Gram words, the entries off the
-diagonal, the imaginary parts and T1 are unchanged. With v = 0, N is 0 and
-the soft symbols are those of the revision with the first change alone, bit
-for bit.
+    T0L[k][k].re = (sum of section 3.9) + v * 2^7              (k < K)
 
-The term is formed on one 16-bit path between the ``u_chol`` read data and the
-lane operand of the diagonal load, shared by every lane, in the stage that
-keeps at least 3 ns of setup slack for it. N depends only on v and E, which
-are both held for the factorization, so the shift needs no register and no
-cycle, and the pivot path keeps its 7 of 8 cycles (section 3.10).
+    E = min(15, max(0, bitlen(max over k of T0[k][k].re) - 15))
 
-The core reads ``NOISE_VARIANCE`` through the detector's own copy, loaded with
-the shadow registers at every slot start at which ``COMMIT`` is set. A write
-during a slot therefore takes effect at the next such slot start. The Gram and
-the factorization of a slot normally end before the next slot start (section
-7). When a late matched filter has pushed them past it, the copy keeps its
-value until the factorization ends and is loaded then. One factorization thus
-never sees two values, and both fields of a slot are detected with the same
-v. A core reset clears the copy to 0, and a cfg reset clears
-``NOISE_VARIANCE`` to 0.
+Every stored Gram word is then sat_16(rnd(x, E)) as in section 3.9. The term
+is aligned to the diagonal's block exponent by that same rounding: it carries
+the weight 2^(7 - E) in the stored words, as every Gram entry carries
+2^(-E). Because E is taken after the term is added, the largest loaded
+diagonal (below 2^30) is stored from 16,384 to 32,767 with at most one bit
+lost to saturation, as in the base, so no user loses its term. Where v * 2^7 is less than half of the
+last stored bit (E of 9 or more and v below 2^(E - 8)), the stored diagonal
+may not change. The entries off the diagonal, the imaginary parts, T1 and the
+factorization of section 3.10 are unchanged. With v = 0 the stored words, E
+and the soft symbols are those of the revision with the first change alone,
+bit for bit.
 
-The plan gave the change about 110 cells: 8 register flops on the AXI4-Lite
-side with their write and read-back logic, 8 flops of the detector's copy,
-the shift of v by E, and one 16-bit add with saturation. Section 12.3 counts
-about 130 with the flop that defers the copy, inside the limit of 150.
+The equalizer then solves (T + v * 2^7 * I) x = Z in the unscaled Gram
+units. It is the MMSE equalizer when v * 2^7 is the noise variance of the
+matched-filter input over the power of one symbol, both in the units of the
+composite responses. A beam chip of beam b carries a noise variance
+sigma_b^2 (both parts). One transmitted symbol of power P appears in the
+composite responses 2^(A - S_G) times larger than in the beam chips, where A
+is the number of fractional bits that the channel estimates carry beyond the
+chips, so
+
+    v = round(4^(A - S_G) * mean over b of sigma_b^2 / (P * 2^7))
+
+limited to 255. This is exact only for equal beam shifts s_b and beam noise of
+equal power that is uncorrelated between beams. Otherwise it is an
+approximation, which the channel estimator that supplies the estimate must
+take into account.
+
+The term is added in the Gram task, at two places. Every diagonal entry of T0
+and T0L is formed in an early pass and written as an unrounded scratch word
+before E is known, and the term is added to the real word of each as it is
+written. The comparison that finds the largest diagonal for E adds it once to
+the largest. Neither place is on the pivot path, which keeps its 7 of 8
+cycles (section 3.10).
+
+The core reads ``NOISE_VARIANCE`` through the detector's own copy. The copy is
+loaded together with the shadow registers, at every slot start at which
+``COMMIT`` is set, on the second rising ``core_clk`` edge after the edge that
+samples the first beat of DF1 at the ``ant_`` port (T + 2). A write whose
+handshake edge (the edge at which ``axil_awready``, ``axil_wready`` and both
+valid signals are high) is T + 1 or earlier is used by that slot. A write at
+T + 2 or later is used by the next served slot. The Gram of a slot ends by
+about cycle 47,000 of its slot even with late estimates (section 7), so the
+copy never changes while a Gram runs, and an assertion in the RTL checks this
+at every load. Both fields of a slot are detected with that slot's v. The
+copy's eight flops are in the sequencer, on the ungated ``core_clk`` tree.
+
+A cfg reset clears ``NOISE_VARIANCE`` to 0. A core reset clears the copy to 0,
+which no port shows, because the copy is always loaded at the start of the
+first served slot before a Gram uses it.
 
 12.3 Netlist changes
 --------------------
 
 The table lists, for each change, the registers that it adds and the nets
 whose function changes, by their RTL names. Nothing else in the netlist
-changes. The cell counts are estimates: the added logic alone, synthesized
-and mapped to sky130hd for area at the slow corner, and for the second change
-also the count of a hand mapping with 4-input multiplexers and full adders.
+changes. The cell counts are estimates of the added logic alone: a hand
+mapping to sky130hd full and half adders, multiplexers and gates, and in
+parentheses a synthesis of that logic mapped for area at the slow corner.
 
-======  =================================  =================================================================  ==========
-Change  Instance                           Registers added and nets changed                                   Cells
-======  =================================  =================================================================  ==========
-1       ``u_combiner.u_round_re``,         no register. New: 14 decodes shift > k (k = 1 ... 14) of           39
-        ``u_combiner.u_round_im``          ``stage3_shift``, shared by both rounders. In each rounder the
-                                           sticky bit, the OR of ``value[i]`` AND (shift > i + 1) for
-                                           i = 0 ... 13, and increment = half AND (sticky OR quotient[0]),
-                                           half and quotient[0] being the shifter's outputs for bits
-                                           shift - 1 and shift of ``value``. The carry into the 8-bit
-                                           increment of ``rounded`` and the term ``quotient == -128 AND
-                                           NOT half`` of the low limit take increment in place of half.
-                                           ``high`` keeps half. Changed in function: the D inputs of
-                                           ``even_beam[15:0]`` and ``word_data[31:0]``
-2       ``u_regs``                         ``noise_variance_q[7:0]`` on ``cfg_clk``, reset on the clock edge  about 30
-                                           by the synchronized cfg reset like the other configuration
-                                           registers, written at word index 5 with ``axil_wstrb[0]``. Index
-                                           5 joins the decoded range of ``axil_bresp`` and ``axil_rresp``
-                                           (index 4 or less becomes 5 or less), and the read multiplexer
-                                           into ``axil_rdata[7:0]`` gets the register at index 5
-2       ``u_sequencer``                    ``detector_noise[7:0]`` and ``noise_pending`` on ``core_clk``,
-                                           reset asynchronously by the core reset. The copy loads
-                                           ``noise_variance_q`` when the shadow registers load
-                                           (``slot_first`` with the next mode not idle), or the pending
-                                           flag is set, and ``stage`` is neither ``STAGE_GRAM`` nor
-                                           ``STAGE_CHOLESKY``. The pending flag is set when a load is due
-                                           and not made
-2       ``u_task_cholesky``                no register. The ``a_re`` field of every lane operation            83 (129 by
-                                           register, in the branch of ``PHASE_SCALE`` loads, takes            synthesis)
-                                           ``diagonal_word`` in place of ``chol_rdata[15:0]``: v gated by
-                                           ``real_scale`` of the arriving read, shifted as
-                                           {v, 8'b0} >> ``u_task_gram.exponent``, added to
-                                           ``chol_rdata[15:0]`` with the shifted bit 0 as carry, and
-                                           limited to 0x7FFF when a word with bit 15 clear gives bit 15 set
-======  =================================  =================================================================  ==========
+======  ======================  ==================================================================  ==========
+Change  Instance                Registers added and nets changed                                    Cells
+======  ======================  ==================================================================  ==========
+1       ``u_combiner.           no register. New: 14 decodes shift > k (k = 1 ... 14) of            39 (39)
+        u_round_re``,           ``stage3_shift``, shared by both rounders. In each rounder the
+        ``u_combiner.           sticky bit, the OR of ``value[i]`` AND (shift > i + 1) for
+        u_round_im``            i = 0 ... 13, and increment = half AND (sticky OR quotient[0]),
+                                half and quotient[0] being the shifter's outputs for bits
+                                shift - 1 and shift of ``value``. The carry into the 8-bit
+                                increment of ``rounded`` and the term ``quotient == -128 AND
+                                NOT half`` of the low limit take increment in place of half.
+                                ``high`` keeps half. Changed in function: the D inputs of
+                                ``even_beam[15:0]`` and ``word_data[31:0]``
+2       ``u_regs``              ``noise_variance_q[7:0]`` on ``cfg_clk``, reset on the clock edge   32
+                                by the synchronized cfg reset like the other configuration
+                                registers, written at word index 5 with ``axil_wstrb[0]``. Index
+                                5 joins the decoded range of ``axil_bresp`` and ``axil_rresp``
+                                (index 4 or less becomes 5 or less), and the read multiplexer
+                                into ``axil_rdata[7:0]`` gets the register at index 5
+2       ``u_sequencer``         ``detector_noise[7:0]`` on ``core_clk``, reset asynchronously by    16
+                                the core reset, loaded from ``noise_variance_q`` when
+                                ``slot_cfg`` loads (``slot_first`` with the next mode not idle)
+2       ``u_task_gram``         no register. The real word of a scratch write (``write_word``       61 (170)
+                                for ``job_half`` clear) takes ``job_value[31:0]`` plus v * 2^7
+                                when the job is T0 or T0L and its column is the row
+                                (``scratch_diagonal``). The D input of ``exponent[3:0]`` takes
+                                the bit length of ``peak`` plus v * 2^7 (``peak_loaded``) in
+                                place of ``peak``. New input from ``u_sequencer.detector_noise``
+======  ======================  ==================================================================  ==========
 
-The second change adds 17 flops. Each joins the nearest clock leaf of its
-domain and the nearest scan chain of that domain (the chain on ``cfg_clk``
-for ``u_regs``). The add lies in the stage between the ``u_chol`` read data and
-the lane operation registers, which keeps 3 ns of setup slack for it. A
-16-bit ripple of full adders is longer than that at the slow corner, so the
-patch needs a faster carry structure there, at some cells more.
+The second change adds 16 flops and about 109 cells in all. The eight flops
+of ``u_regs`` join chain 16 on ``cfg_clk``, which then has 352 flops, and
+the eight of ``u_sequencer`` join the nearest ``core_clk`` chains, which then
+have 8 flops more between them. The two adds sit on single-cycle paths of the
+Gram task: from the pass result registers through the job multiplexer to
+``chol_req.wdata``, and from ``peak`` through the bit length to
+``exponent``. They do not touch the diagonal-load stage of the factorization,
+whose 3 ns of reserved setup slack is no longer needed. Their slack is that
+of the revision's own timing sign-off, which has not been run.
