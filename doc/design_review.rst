@@ -237,8 +237,8 @@ The table lists every finding with its fix and its cover.
      - medium
      - The edge that loads the copy and the outcome of a write at that edge are not given
      - The copy loads at T + 2. A write whose handshake edge is T + 1 or earlier is used by that slot, one at T + 2 or later by the next served slot
-     - none yet: no bench run places a write at T + 1 or T + 2
-     - open
+     - bench run ``noise``: 0x40 accepted at T_2 + 1 is used by slot 2, and 0x11 accepted at T_3 + 3, the next ``cfg_clk`` edge, is not used by slot 3. With the bench's slot timing T + 2 is never a ``cfg_clk`` edge
+     - passed: ``make ci-eco``
    * - ER4
      - medium
      - An asynchronous cfg reset could clear the register inside the setup window of the copy
