@@ -194,6 +194,7 @@ ci:
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
+	$(MAKE) ci-eco
 
 FORCE:
 
@@ -355,3 +356,91 @@ four-state-bad:
 	! python3 scripts/four_state.py --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(BUILD_DIR)/four_state_bad \
 	    --replace tests/cases/four_state_bad/axil_regs.sv \
 	    --run "$(call SIM_RUN,$(BUILD_DIR)/four_state_bad/files.f,four_state_tb,1)"
+
+# ==============================================================================
+# Late changes: patched copies of the sources
+# ==============================================================================
+
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same ci-eco
+
+ECO1_SRC := build/eco1/src
+ECO_SRC  := build/eco/src
+
+# Arguments: copy, patches in order. The copy holds every tracked source but
+# the patches, the run records and the hand-off views. A patch must apply
+# exactly, with no fuzz.
+define eco_tree
+	rm -rf $(1)
+	mkdir -p $(1)
+	git ls-files -z -- . ':!eco' ':!runs' ':!views' | tar --null -T - -cf - | tar -xf - -C $(1)
+	for patch in $(2); do patch -p1 -s --batch -F0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(1)
+endef
+
+eco1-src:
+	$(call eco_tree,$(ECO1_SRC),eco/eco1.patch)
+
+eco-src:
+	$(call eco_tree,$(ECO_SRC),eco/eco1.patch eco/eco2.patch)
+
+# A revision's committed configuration is used where it exists. Otherwise
+# the bench checks run from the base configuration with the revision's
+# limits and design file.
+ECO1_CONFIG = $(or $(wildcard signoff/bfjd_eco1.toml),build/eco1/bfjd_eco1.toml)
+ECO_CONFIG  = $(or $(wildcard signoff/bfjd_eco.toml),build/eco/bfjd_eco.toml)
+
+build/eco1/bfjd_eco1.toml build/eco/bfjd_eco.toml: signoff/bfjd.toml FORCE
+	@mkdir -p $(@D)
+	sed -e 's#signoff/bfjd.limits.toml#signoff/$(basename $(@F)).limits.toml#' \
+	    -e 's#^design *=.*#design  = "$(@D)/src/design.json"#' $< > $@
+
+eco1-bench: eco1-src $(ECO1_CONFIG)
+	signoff run $(ECO1_CONFIG) --only design,bench -j $(THREADS) --out build/signoff-eco1-bench
+
+eco-bench: eco-src $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out build/signoff-eco-bench
+
+# Directed ties of the combiner on the first revision's rounder
+eco1-ties: eco1-src
+	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner run
+	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
+
+# The Gram unit bench with its noise cases, and the Cholesky unit bench, on
+# the revision with both changes
+eco-detector: eco-src
+	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
+
+# Two more registers in the pivot unit must break the bench's bound of 8
+# cycles on the pivot path.
+pivot-bound-bad: eco-src
+	rm -rf build/eco/pivot_late
+	mkdir -p build/eco/pivot_late
+	cp -r $(ECO_SRC)/rtl build/eco/pivot_late/rtl
+	sed -i -e 's/^\( *\)out_valid <= valid_4;/\1valid_5   <= valid_4;\n\1valid_6   <= valid_5;\n\1out_valid <= valid_6;/' \
+	    -e 's/^\( *\)logic *valid_4;/&\n\1logic valid_5;\n\1logic valid_6;/' build/eco/pivot_late/rtl/pivot.sv
+	grep -q "out_valid <= valid_6;" build/eco/pivot_late/rtl/pivot.sv
+	! (cd $(ECO_SRC)/tb/unit/detector && RTL_DIR=$(abspath build/eco/pivot_late/rtl) \
+	    BUILD_DIR=$(abspath build/eco/pivot_late/bench) ./run.sh cholesky_tb)
+	grep -l "pivot path of column" build/eco/pivot_late/bench/*.log
+
+# The sequencer's unit bench with stub Grams of 40,000 cycles runs a Gram
+# across a slot start, so the assertion that guards the noise-variance copy
+# must fire.
+noise-copy-bad: eco-src
+	-cd $(ECO_SRC)/tb/unit/integration && QUICK=1 BUILD_DIR=$(abspath build/eco/noise_copy) ./run.sh sequencer_tb
+	! build/eco/noise_copy/sequencer_tb/Vsequencer_tb +gram_cycles=40000 > build/eco/noise_copy/long_gram.log 2>&1
+	grep -q "noise variance copied while the Gram" build/eco/noise_copy/long_gram.log
+
+# With the noise variance at 0 the model of both changes gives every case of
+# the first change bit for bit.
+eco-cases-same: eco1-src eco-src
+	rm -rf build/eco/cases_check
+	python3 $(ECO_SRC)/tests/cases/generate.py --out build/eco/cases_check > /dev/null
+	for case in $$(cd $(ECO1_SRC)/tests/cases && ls */sizes.hex | xargs -n1 dirname); do \
+	    diff -r -q $(ECO1_SRC)/tests/cases/$$case build/eco/cases_check/$$case || exit 1; \
+	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
+	@echo "every case of the first change is equal with both changes"
+
+ci-eco: eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
+	cd $(ECO_SRC) && python3 -m pytest -q model
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
