@@ -90,7 +90,8 @@
       "+test=core_reset",
       "+test=first_cycle",
       "+test=wgt_stall",
-      "+test=idle_parity"
+      "+test=idle_parity",
+      "+test=short_field"
     ]
   },
   "spec": "doc/specification.rst",

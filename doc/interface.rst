@@ -82,6 +82,37 @@ guard period carry no beats. There is no ``ant_tready``. A beat is ignored
 while the core domain is in reset, during the weight initialization after a
 core reset, and while the core is not running (section 5).
 
+The combiner reloads its weight file from ``u_wgt`` in 69 cycles (64 reads
+and the read pipeline). It does so when the weight initialization after a
+core reset ends, from 517 to 585 cycles after ``core_rst_n`` rises, and from
+36 to 104 cycles after the last beat of a served slot's DF2, when that slot's
+new weights become current. A chip combined during the load
+would meet a weight file that is partly old and partly new, so no field may
+begin inside it. The table gives the windows in which a first beat
+(``ant_tuser[0]`` set) must not arrive, counted in ``core_clk`` cycles. At
+the chip rate the last beat of DF2 and the next slot's first beat are 1,036
+cycles apart.
+
+=======================================  ==============================
+Counted from                             No first beat in cycles
+=======================================  ==============================
+``core_rst_n`` rising                    500 to 595
+Last beat (beat 351) of a DF2            0 to 111
+=======================================  ==============================
+
+A field that stops short of 352 beats is written in part and is closed only
+by the next first beat. In a synchronization slot, whose fields are not
+detected, nothing of it shows at the ports, and the next slot is served as
+usual. In a served slot such a field is outside the interface. It completes
+at the next first beat, so its matched filter starts late. The field is
+counted in ``LATE_FILTER`` and its symbols are flagged, but their values are
+not defined, because the next field overwrites words before the filter reads
+them. After a DF2 cut short in a served slot, the weight-file load also falls
+inside the next slot's DF1, whose symbols can then be wrong without a flag.
+After a DF2 cut short in any running slot the block takes the next slot's
+first chip whether ``COMMIT`` is set or not. The front end must therefore
+send whole fields.
+
 2.2 Channel estimates (``chest_``)
 ----------------------------------
 
@@ -201,6 +232,16 @@ After a core reset, an estimate offered in the first cycle waits for
 ``ant_`` beat in that cycle is ignored, because the weight initialization is
 still running.
 
+A core reset in mid-slot abandons that slot. When the reset ends before the
+slot's DF2, ``ant_rx`` takes the DF2's first beat as the start of a field if
+it arrives after the weight initialization while ``COMMIT`` is set, and
+ignores it and the rest of the field otherwise. A DF2 that is taken is
+combined with the unit beams and written to the data-field buffer with S = 1,
+so the fields after it take S = 4, 16 and so on. It is never detected, because
+no slot runs: none of its symbols leaves and no counter moves. The next DF1
+then starts a slot, which synchronizes (section 5), and the slot after it is
+served with its symbols flagged.
+
 5 Running, idling and synchronization
 ======================================
 
@@ -254,4 +295,8 @@ Estimates incomplete at cycle 26,000       The users not yet served keep their w
 New weight vector while ``wgt_`` busy      The new vector is dropped and counted
 Next field's matched filter due while a    The rest of the field is dropped and counted
 field's symbols are held back
+First beat of a field during the           Not allowed (section 2.1). The chips would be combined with
+weight-file load                           weights of two sets
+DF2 first beat after a core reset that     Taken while ``COMMIT`` is set, written, never detected (section 4)
+ended in mid-slot
 =========================================  =================================================================

@@ -19,6 +19,7 @@ SLOT_CYCLES = 52650
 SLOT_CHIPS = 864
 DF2_FIRST_CHIP = 496
 ESTIMATE_DEADLINE = 26000
+INIT_CYCLES = 512
 ON_TIME_OFFER = -4000
 LATE_OFFER = 28000
 LANES = 3
@@ -104,9 +105,12 @@ class Slot:
     user's estimates (on time, late, missing). estimates: (8 users, 8
     antennas, 16 taps, 2). chips: (2 fields, 352, 8 antennas, 2).
     core_reset: cycle from the slot start at which a core reset hits, or
-    None. partial: the slot is played only until the previous slot's DF2
-    has left, so none of its outputs is expected. retag: beats sent with
-    another user in chest_tuser, {(user, position in send order): user sent}.
+    None. core_release: cycle from the slot start at which that reset ends,
+    or None when it ends after the slot's DF2 has begun. partial: the slot is
+    played only until the previous slot's DF2 has left, so none of its
+    outputs is expected. retag: beats sent with another user in chest_tuser,
+    {(user, position in send order): user sent}. short_field: field (0 or 1)
+    whose last beat is not sent, or None.
     """
 
     config: Config
@@ -115,8 +119,10 @@ class Slot:
     commit: bool = True
     timing: list = dataclass_field(default_factory=lambda: [ON_TIME] * 8)
     core_reset: int = None
+    core_release: int = None
     partial: bool = False
     retag: dict = dataclass_field(default_factory=dict)
+    short_field: int = None
 
 
 @dataclass
@@ -334,6 +340,7 @@ class Block:
 
     def run(self):
         for index, slot in enumerate(self.slots):
+            self.check_short_field(index)
             if not slot.commit:
                 kind = IDLE
                 self.synchronize = True
@@ -360,8 +367,52 @@ class Block:
                     if record.slot == index:
                         record.detected = False
                 self.reset()
+                if self.takes_df2_after_reset(slot):
+                    self.write_orphan_df2(index, slot)
         self.result.status = dict(self.counters)
         return self.result
+
+    def check_short_field(self, index):
+        """A field cut short is modelled only where no field is detected.
+
+        A field of 351 beats is written in part and ends at the next first
+        beat. Only in a synchronization slot is nothing of it detected. After a
+        DF2 cut short the block takes the next slot's first chip whatever
+        COMMIT is, so that slot must be committed.
+        """
+        slot = self.slots[index]
+        if slot.short_field is None:
+            return
+        if not (slot.commit and self.synchronize):
+            raise ScenarioError(f"slot {index}: a field cut short outside a synchronization slot")
+        if slot.core_reset is not None:
+            raise ScenarioError(f"slot {index}: a field cut short and a core reset")
+        following = self.slots[index + 1] if index + 1 < len(self.slots) else None
+        if slot.short_field == 1 and following is not None and not following.commit:
+            raise ScenarioError(f"slot {index + 1}: COMMIT clear after a DF2 cut short")
+
+    def takes_df2_after_reset(self, slot):
+        """The DF2 of the reset slot is taken when its first beat comes after
+        the weight initialization, and ignored when it comes before."""
+        if slot.core_release is None:
+            return False
+        if not slot.core_reset < slot.core_release:
+            raise ScenarioError("core reset ends before it begins")
+        ready = slot.core_release + INIT_CYCLES
+        first = chip_cycle(DF2_FIRST_CHIP)
+        if first - 200 <= ready <= first + 200:
+            raise ScenarioError("DF2 begins next to the end of the weight initialization")
+        return ready < first
+
+    def write_orphan_df2(self, index, slot):
+        """DF2 after a core reset: combined with unit beams and written with
+        S = 1, but never detected, because no slot is running."""
+        record = next(r for r in self.result.fields if r.slot == index and r.field == 1)
+        self.result.beams[(index, 1)] = bm.combiner(slot.chips[1], self.weights,
+                                                    slot.config.beam_shifts)
+        record.scale = bm.df_scale(self.fields_written)
+        record.detected = False
+        self.fields_written += 1
 
     def write_fields(self, index, slot, kind, detect=None):
         """Combine both fields of a slot and take their data-field scales."""

@@ -189,6 +189,48 @@ def test_core_reset_drops_slot():
     assert [r.scale for r in result.fields if r.slot == 2] == [1, 4]
 
 
+def test_df2_after_core_reset_taken():
+    slots, _ = scenario(letters="SRSRR")
+    slots[1].core_reset = 27000
+    slots[1].core_release = 27200
+    result = bs.run(slots)
+    assert result.kinds == ["S", "R", "S", "R", "R"]
+    assert {decode_symbol(word)["slot"] for word in result.symbols} == {3, 4}
+    assert [r.scale for r in result.fields if r.slot == 1] == [16, 1]
+    assert [r.scale for r in result.fields if r.slot == 2] == [4, 16]
+    assert [r.slot for r in result.fields if r.flagged] == [1, 1, 3, 3]
+
+
+def test_df2_during_initialization_ignored():
+    slots, _ = scenario(letters="SRSR")
+    slots[1].core_reset = 29000
+    slots[1].core_release = 29600
+    with pytest.raises(bs.ScenarioError):
+        bs.run(slots)
+    slots[1].core_release = 30000
+    assert [r.scale for r in bs.run(slots).fields if r.slot == 2] == [1, 4]
+
+
+def test_short_field_in_synchronization():
+    slots, _ = scenario(letters="SRR")
+    reference = bs.run(copy.deepcopy(slots))
+    slots[0].short_field = 1
+    result = bs.run(slots)
+    assert result.symbols == reference.symbols
+    assert result.weights == reference.weights
+
+
+def test_short_field_refused_where_detected():
+    slots, _ = scenario(letters="SRR")
+    slots[1].short_field = 0
+    with pytest.raises(bs.ScenarioError):
+        bs.run(slots)
+    slots, _ = scenario(letters="SIR")
+    slots[0].short_field = 1
+    with pytest.raises(bs.ScenarioError):
+        bs.run(slots)
+
+
 def test_ambiguous_timing_refused():
     slots, _ = scenario(letters="SRR")
     slots[0].core_reset = 20000

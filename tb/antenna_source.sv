@@ -25,6 +25,9 @@ module antenna_source #(
   logic         stray_pending;
   logic [2:0]   stray_user;
 
+  // field 2s + f whose last beat is left out, or -1
+  int           cut_field;
+
   initial begin
     tvalid        = 1'b0;
     tdata         = '0;
@@ -32,6 +35,7 @@ module antenna_source #(
     sent          = 0;
     stray_pending = 1'b0;
     stray_user    = '0;
+    cut_field     = -1;
     for (int i = 0; i < MAX_SLOTS * SLOT_BEATS; i++)
       chips[i] = '0;
   end
@@ -77,6 +81,8 @@ module antenna_source #(
           field = 1;
           index = chip - DF2_FIRST_CHIP;
         end
+        if (2 * slot + field == cut_field && index == FIELD_CHIPS - 1)
+          due = 1'b0;
       end
     end
     if (stray_pending) begin

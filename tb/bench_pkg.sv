@@ -17,6 +17,13 @@ package bench_pkg;
   localparam int SYMBOLS        = 22;
   localparam int INIT_CYCLES    = 512;
 
+  // No field may begin while the combiner loads its weight file: from 500 to
+  // 595 cycles after a core reset ends, or within 112 cycles after the last
+  // beat of a DF2.
+  localparam int LOAD_FROM_RESET  = 500;
+  localparam int LOAD_AFTER_RESET = 596;
+  localparam int LOAD_AFTER_DF2   = 112;
+
   // ===========================================================================
   // Register map
   // ===========================================================================

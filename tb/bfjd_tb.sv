@@ -278,6 +278,41 @@ module bfjd_tb;
   end
 
   // ===========================================================================
+  // Field starts outside the weight-file load
+  // ===========================================================================
+
+  // The load follows the weight initialization after a core reset and the
+  // DF2 of a served slot. A first beat during it would be combined with a
+  // weight file that is partly old and partly new.
+  longint df2_ended;
+  int     field_beats;
+
+  initial begin
+    df2_ended   = -longint'(LOAD_AFTER_DF2);
+    field_beats = 0;
+  end
+
+  always @(posedge core_clk) begin
+    longint since_reset;
+    since_reset = cycle + 1 - core_released;
+    if (core_rst_n && ant_tvalid) begin
+      if (ant_tuser[0]) begin
+        if (armed && since_reset >= LOAD_FROM_RESET && since_reset < LOAD_AFTER_RESET)
+          fail($sformatf("ant: field begins %0d cycles after the core reset, inside the weight-file load",
+                         since_reset));
+        if (armed && cycle + 1 - df2_ended < LOAD_AFTER_DF2)
+          fail($sformatf("ant: field begins %0d cycles after the last DF2 beat, inside the weight-file load",
+                         cycle + 1 - df2_ended));
+        field_beats <= 1;
+      end else begin
+        field_beats <= field_beats + 1;
+        if (ant_tuser[1] && field_beats + 1 == FIELD_CHIPS)
+          df2_ended <= cycle + 1;
+      end
+    end
+  end
+
+  // ===========================================================================
   // DF1 symbols of slot 3 so far, for the run that holds them back
   // ===========================================================================
 
@@ -721,7 +756,10 @@ module bfjd_tb;
   // an access on every port in the first cycle after each reset ends
   task automatic run_first_cycle();
     int users;
+    int lead;
     users = users_of(0);
+    lead  = 600;
+    void'($value$plusargs("first_lead=%d", lead));
     plan_all(3, users);
     est_on_time[0] = 0;
     #1;
@@ -745,8 +783,26 @@ module bfjd_tb;
     u_ant.stray(3'b001);
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    start_slots(cycle + 600, 3);
+    start_slots(cycle + longint'(lead), 3);
     wait_outputs(1);
+    check_counters();
+  endtask
+
+  // DF2 of synchronization slot 0 cut to 351 beats, then slot 1 served as
+  // usual. A core reset in slot 2 that ends before its DF2, which is taken
+  // but never detected.
+  task automatic run_short_field();
+    power_on(0, 1'b1);
+    plan_all(6, users_of(0));
+    u_ant.cut_field = 1;
+    start_slots(cycle + 2000, 6);
+    wait_slot(2, 27000);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_slot(2, 27200);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_outputs(4);
     check_counters();
   endtask
 
@@ -819,6 +875,7 @@ module bfjd_tb;
       "first_cycle": run_first_cycle();
       "wgt_stall":   run_wgt_stall();
       "idle_parity": run_idle_parity();
+      "short_field": run_short_field();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     pass();

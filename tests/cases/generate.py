@@ -248,6 +248,17 @@ def build_cases():
     assert not np.array_equal(case.slots[4].estimates, case.slots[2].estimates)
     cases.append(case)
 
+    # short_field: the DF2 of synchronization slot 0 stops after 351 beats and
+    # slot 1 is served as usual. A core reset in slot 2 ends before its DF2,
+    # which is then taken with unit beams and S = 1 but never detected.
+    rng = np.random.default_rng(111)
+    case = Case("short_field", "SRRSRr", 11, [default_config(rng, 8)])
+    case.slots[0].short_field = 1
+    case.slots[2].core_reset = 27000
+    case.slots[2].core_release = 27200
+    case.synthesize()
+    cases.append(case)
+
     return cases
 
 

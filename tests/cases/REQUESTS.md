@@ -56,6 +56,7 @@ writes 12). The table gives the slots and the content of each case.
 | first_cycle | 2 | S R, slot 2 in part | a lone DF1 first-chip beat (tuser 0b001) in the first cycle after the core reset, which must be ignored. T_0 is 600 cycles after the core reset ends. User 1 has a path on taps 12 to 15 (section 5) |
 | wgt_stall | 6 | S R R, slot 3 in part | `wgt_tready` low across several users of slot 1. The expected files list every packet, and the testbench allows the dropped ones |
 | idle_parity | 6 | S I I S R, slot 5 in part | estimates offered for every slot and pulled in no idle slot. Slot 4's estimates differ from those of slot 2, which has the same parity |
+| short_field | 6 | S R R S R, slot 5 in part | the DF2 of slot 0 (synchronization) stops after 351 beats, and slot 1 is served as usual. A core reset from T_2 + 27,000 to T_2 + 27,200 ends before slot 2's DF2, which is taken with unit beams and S = 1 and never detected. Slot 3 synchronizes and slot 4 is flagged |
 
 A slot played in part ends when the symbols of the DF2 of the last served slot
 listed have left. Its chips are still in the files.
