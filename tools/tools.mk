@@ -29,6 +29,9 @@ SIM            = poppy sim
 # Arguments: netlist, work folder, stages folder of the synthesis.
 EQUIV          = tools/equiv.sh
 
+# Arguments: work folder, top module, mutated file, RTL files.
+MUTANT_EQUIV   = tools/mutant_equiv.sh
+
 # ==============================================================================
 # Versions, part of every stage's content hash
 # ==============================================================================
