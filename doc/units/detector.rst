@@ -404,9 +404,11 @@ reads, at any latency.
 ``tb/unit/detector/run.sh`` writes the cases from the reference model
 (``model/bfjd_model.py``) with ``make_cases.py`` and runs the three benches on
 ``rtl/lane.sv``, the real code unit and pivot, the SRAM wrapper and its model,
-and a spare-port model that can hold the port off. The benches run at four
-lanes. Every word that a task writes is compared with the model. The table
-lists the runs.
+and a spare-port model that can hold the port off. ``make unit`` runs the
+benches at four lanes and again at the design's three (``LANES=3
+tb/unit/detector/run.sh``), where ``k6`` takes the place of ``k8``, because
+three lanes serve six users. Every word that a task writes is compared with
+the model. The table lists the runs.
 
 ========================  =================================================================
 Case                      Content
@@ -415,6 +417,7 @@ Case                      Content
 ``k1``                    1 user
 ``k3``                    3 users, small channels
 ``k5``                    5 users, a second column group with one user
+``k6``                    6 users, the most that three lanes serve (three lanes only)
 ``singular``              4 users, users 0 and 1 identical, user 2 silent: r = 32,767 and r = 0
 ``+busy=60``              spare port held off in 60% of cycles (Gram and Cholesky)
 ``+ready=4``              ``sym_tready`` high in 4% of cycles
@@ -423,4 +426,10 @@ mid-field abort           ``sym_tready`` low from cycle 2,000, abort at 3,500
 ========================  =================================================================
 
 Each check is run once more with a corrupted expected value, on the K = 8
-run and on the abort run, and is seen to fail.
+(K = 6 at three lanes) run and on the abort run, and is seen to fail.
+
+The solve bench binds a check into ``task_solve`` that stops the run when the
+pivot slot of a chain start (``fire_slot``) reaches 2 x ``LANES``, past the
+end of ``slot_pivot``. Synthesis warns of that read, which no input should
+reach. ``make unit-index-bad`` runs the bench at three lanes on a copy of the
+RTL whose arrival slot is forced to 6, and the check must stop it.

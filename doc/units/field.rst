@@ -272,8 +272,11 @@ reader's 7.75.
 
 Each unit has a testbench under ``tb/unit`` that takes its expected values
 from the reference model (``model/bfjd_model.py``) and has a ``fail`` target
-that changes one expected value and must fail. The ``task_filter`` bench runs
-at four lanes. The table lists what each one checks.
+that changes one expected value and must fail. ``make unit`` runs the
+``task_filter`` bench at four lanes and at the design's three, where its
+largest case has six users, and the ``df_buffer`` bench with its ``late``
+target, a reader started 300 cycles ahead of the next field, which must fail.
+The table lists what each bench checks.
 
 =================  =============================================================================
 Testbench          Checks
@@ -289,3 +292,11 @@ Testbench          Checks
                    written 975 cycles behind, and ready lost at random. Run on the lane, or on
                    a behavioural lane that also reports a bank written while in use
 =================  =============================================================================
+
+Both benches bind a check into their unit that stops the run on an array
+index past its end, where synthesis warns of a read that no input should
+reach: the macro of a ``df_buffer`` read (3 of 3 macros) and the lane of a
+``task_filter`` read or write of a matched-filter word (``LANES`` of
+``LANES``, possible at three lanes). ``make unit-index-bad`` runs each bench
+on a copy of the RTL with that index forced past the end, and the check must
+stop it.

@@ -7,7 +7,7 @@
 module cholesky_tb;
   import bfjd_pkg::*;
 
-  localparam int LANES     = 4;
+  parameter int LANES = 4;
   localparam int PIVOT_MAX = 8;
   localparam int PIVOT_BASE = 7;
 

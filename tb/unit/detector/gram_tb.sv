@@ -7,7 +7,7 @@
 module gram_tb;
   import bfjd_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
 
   `include "detector_check.svh"
 

@@ -59,6 +59,10 @@ def case_channels(name, rng):
         users = 5
         channels = random_channels(rng, users)
         codes = random_codes(rng, users)
+    elif name == "k6":
+        users = 6
+        channels = random_channels(rng, users)
+        codes = random_codes(rng, users)
     elif name == "singular":
         # users 0 and 1 identical, user 2 silent: pivots at or below zero
         users = 4
@@ -177,7 +181,7 @@ def main():
     parser.add_argument("out", help="directory that receives one folder a case")
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
-    for index, name in enumerate(("k8", "k1", "k3", "singular", "k5")):
+    for index, name in enumerate(("k8", "k1", "k3", "singular", "k5", "k6")):
         make_case(name, args.seed + index, os.path.join(args.out, name))
 
 

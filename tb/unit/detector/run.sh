@@ -2,14 +2,15 @@
 # -----------------------------------------------------------------------------
 # run.sh                  Build and run the detector unit benches
 # -----------------------------------------------------------------------------
-# Usage: run.sh [bench ...]   (default: every bench below)
+# Usage: [LANES=3] run.sh [bench ...]   (default: every bench below, 4 lanes)
 # Every run must pass, and each check of the runs marked below must fail once
 # when its expected value is corrupted.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit/detector}
+lanes=${LANES:-4}
+build=${BUILD_DIR:-$root/build/unit/detector}/lanes$lanes
 mkdir -p "$build"
 
 python3 "$here/make_cases.py" "$build/cases" > "$build/cases.log" 2>&1 || {
@@ -17,13 +18,13 @@ python3 "$here/make_cases.py" "$build/cases" > "$build/cases.log" 2>&1 || {
   exit 1
 }
 
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 common="$rtl/bfjd_pkg.sv $root/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $rtl/sram_512x32.sv $rtl/csa_tree.sv $rtl/carry_save_adder.sv $rtl/code_unit.sv $rtl/booth_encoder.sv $rtl/booth_product.sv"
 lane="$rtl/lane.sv"
 pivot="$rtl/pivot_seed.sv $rtl/pivot.sv"
 
 declare -A sources
-sources[solve_tb]="$common $lane $rtl/pivot_multiplier.sv $rtl/task_solve.sv $rtl/sym_tx.sv $here/solve_tb.sv"
+sources[solve_tb]="$common $lane $rtl/pivot_multiplier.sv $rtl/task_solve.sv $rtl/sym_tx.sv $here/index_check.sv $here/solve_tb.sv"
 sources[cholesky_tb]="$common $lane $pivot $here/spare_model.sv $rtl/task_cholesky.sv $here/cholesky_tb.sv"
 sources[gram_tb]="$common $lane $here/spare_model.sv $rtl/task_gram.sv $here/gram_tb.sv"
 
@@ -52,6 +53,13 @@ singular |0
 k5 |0
 k8 +busy=60|0"
 
+# Three lanes serve six users, so k6 stands in for k8
+if [ "$lanes" -lt 4 ]; then
+  for bench in "${!runs[@]}"; do
+    runs[$bench]=${runs[$bench]//k8/k6}
+  done
+fi
+
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(gram_tb cholesky_tb solve_tb)
@@ -60,7 +68,7 @@ fi
 status=0
 for bench in "${benches[@]}"; do
   out="$build/$bench"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$here" \
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$here" -GLANES="$lanes" \
        --top-module "$bench" -Mdir "$out" ${sources[$bench]} > "$out.build.log" 2>&1; then
     echo "$bench: build failed, see $out.build.log"
     status=1
@@ -90,7 +98,7 @@ for bench in "${benches[@]}"; do
       done
       note="$note, each seen to fail when corrupted ($missed missed)"
     fi
-    echo "$bench $name $args: PASS, $note; $figures"
+    echo "$bench $name $args: PASS at $lanes lanes, $note; $figures"
   done <<< "${runs[$bench]}"
 done
 exit $status

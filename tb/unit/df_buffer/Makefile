@@ -3,15 +3,16 @@
 # -----------------------------------------------------------------------------
 
 ROOT    := $(abspath ../../..)
-BUILD   := $(ROOT)/build/unit/df_buffer
-RTL     := $(addprefix $(ROOT)/rtl/,bfjd_pkg.sv combiner_csa.sv combiner_tree.sv \
+BUILD   ?= $(ROOT)/build/unit/df_buffer
+RTL_DIR ?= $(ROOT)/rtl
+RTL     := $(addprefix $(RTL_DIR)/,bfjd_pkg.sv combiner_csa.sv combiner_tree.sv \
              sram_512x32.sv df_buffer.sv)
 MODELS  := $(ROOT)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-BENCH   := tb_df_buffer.sv
+BENCH   := index_check.sv tb_df_buffer.sv
 SEED    ?= 1
 LEAD    ?= 975
 
-.PHONY: run fail lint clean
+.PHONY: run fail late lint clean
 
 run: $(BUILD)/obj/Vtb_df_buffer
 	python3 generate.py --out $(BUILD)/good --seed $(SEED)
@@ -21,6 +22,11 @@ run: $(BUILD)/obj/Vtb_df_buffer
 fail: $(BUILD)/obj/Vtb_df_buffer
 	python3 generate.py --out $(BUILD)/bad --seed $(SEED) --corrupt
 	! $(BUILD)/obj/Vtb_df_buffer +data=$(BUILD)/bad +lead=$(LEAD)
+
+# a reader started 300 cycles ahead of the next field, not 650, must fail
+late: $(BUILD)/obj/Vtb_df_buffer
+	python3 generate.py --out $(BUILD)/good --seed $(SEED)
+	! $(BUILD)/obj/Vtb_df_buffer +data=$(BUILD)/good +lead=300
 
 lint:
 	verilator --lint-only -Wall waivers.vlt $(RTL) $(MODELS) --top-module df_buffer
