@@ -165,11 +165,139 @@ picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # ==============================================================================
+# Unit benches
+# ==============================================================================
+
+.PHONY: unit unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field unit-index-bad
+
+# The detector and filter benches run at the four lanes they were written for
+# and at the three of the block. Each bench also fails on a corrupted value.
+# The targets are independent, so make -j runs them side by side.
+unit: unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field
+
+unit-detector-%:
+	LANES=$* tb/unit/detector/run.sh
+
+unit-filter-%:
+	$(MAKE) -C tb/unit/task_filter run fail LANES=$*
+
+unit-field:
+	$(MAKE) -C tb/unit/df_buffer run fail late
+
+# Copies of the RTL with one array index driven past its end, each of which
+# must stop its unit bench on the index check.
+INDEX_BAD := $(BUILD_DIR)/index_bad
+
+unit-index-bad:
+	rm -rf $(INDEX_BAD)
+	mkdir -p $(INDEX_BAD)
+	cp -r rtl $(INDEX_BAD)/rtl
+	sed -i "s/track_macro\[0\] <= slot_macro;/track_macro[0] <= 2'd3;/" $(INDEX_BAD)/rtl/df_buffer.sv
+	sed -i "s/write_lane  = LANE_BITS'(i);/write_lane  = LANE_BITS'(LANES);/" $(INDEX_BAD)/rtl/task_filter.sv
+	sed -i "s/: arrival.slot;/: 3'(ACCS);/" $(INDEX_BAD)/rtl/task_solve.sv
+	! diff -q rtl/df_buffer.sv $(INDEX_BAD)/rtl/df_buffer.sv > /dev/null
+	! diff -q rtl/task_filter.sv $(INDEX_BAD)/rtl/task_filter.sv > /dev/null
+	! diff -q rtl/task_solve.sv $(INDEX_BAD)/rtl/task_solve.sv > /dev/null
+	! $(MAKE) -C tb/unit/df_buffer run RTL_DIR=$(abspath $(INDEX_BAD))/rtl BUILD=$(abspath $(INDEX_BAD))/df_buffer \
+	    > $(INDEX_BAD)/df_buffer.log 2>&1
+	grep -q "index check: df_buffer" $(INDEX_BAD)/df_buffer.log
+	! $(MAKE) -C tb/unit/task_filter run LANES=3 RTL_DIR=$(abspath $(INDEX_BAD))/rtl \
+	    BUILD=$(abspath $(INDEX_BAD))/task_filter > $(INDEX_BAD)/task_filter.log 2>&1
+	grep -q "index check: task_filter" $(INDEX_BAD)/task_filter.log
+	! LANES=3 RTL_DIR=$(abspath $(INDEX_BAD))/rtl BUILD_DIR=$(abspath $(INDEX_BAD))/detector \
+	    tb/unit/detector/run.sh solve_tb > $(INDEX_BAD)/solve.log 2>&1
+	grep -q "index check: task_solve" $(INDEX_BAD)/detector/lanes3/solve_tb.k6*.log
+	@echo "index checks: each mutated copy stopped its bench"
+
+# ==============================================================================
+# Bench stimulus rules
+# ==============================================================================
+
+.PHONY: bench-load-bad
+
+BENCH_FILES = $(call DESIGN_KEY,d["bench"]["files"])
+STANDIN_DIR = $(BUILD_DIR)/bench_load_bad
+
+# The bench on its replaying stand-in, with the first field begun 560 cycles
+# after the core reset, inside the weight-file load, must stop on that rule.
+bench-load-bad:
+	mkdir -p $(STANDIN_DIR)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module bfjd_tb -Mdir $(STANDIN_DIR)/obj \
+	    $(filter-out tb/bfjd_tb.sv,$(BENCH_FILES)) tb/selftest/bfjd.sv tb/bfjd_tb.sv > $(STANDIN_DIR)/build.log 2>&1
+	$(STANDIN_DIR)/obj/Vbfjd_tb +test=first_cycle > $(STANDIN_DIR)/lead600.log 2>&1
+	grep -q "^BENCH PASS" $(STANDIN_DIR)/lead600.log
+	! grep -q "BENCH FAIL" $(STANDIN_DIR)/lead600.log
+	! $(STANDIN_DIR)/obj/Vbfjd_tb +test=first_cycle +first_lead=560 > $(STANDIN_DIR)/lead560.log 2>&1
+	grep -q "BENCH FAIL ant: field begins .* after the core reset, inside the weight-file load" $(STANDIN_DIR)/lead560.log
+	@echo "bench-load-bad: a field begun 560 cycles after the core reset is refused"
+
+# ==============================================================================
+# Mutants that no test tells from the design
+# ==============================================================================
+
+.PHONY: mutant-equiv
+
+# Each mutant of tests/cases/mutants is applied to a copy of its file, and
+# its module is synthesized as the block has it (LANES = 3) and proved equal
+# to the RTL from reset. Outside CI.
+MUTANT_DIR       := $(BUILD_DIR)/mutant_equiv
+MUTANT_FILE_94   := task_user.sv
+MUTANT_TOP_94    := task_user
+MUTANT_PARAM_94  := LANES=3
+MUTANT_FILE_104  := task_solve.sv
+MUTANT_TOP_104   := task_solve
+MUTANT_PARAM_104 := LANES=3
+MUTANT_FILE_110  := pivot.sv
+MUTANT_TOP_110   := pivot
+MUTANT_PARAM_110 :=
+
+mutant-equiv: mutant-equiv-94 mutant-equiv-104 mutant-equiv-110
+
+.PHONY: mutant-sweep-110 mutant-sweep-110-bad
+
+# The pivot is a pipeline without feedback, so r follows from d alone. Mutant
+# 110 acts only for d below 2^10, and the sweep compares every such d, and
+# random d above, with the design. The bad case is a mutant that changes r.
+PIVOT_FILES := rtl/booth_encoder.sv rtl/booth_product.sv rtl/carry_save_adder.sv rtl/csa_tree.sv \
+               rtl/pivot_seed.sv rtl/pivot.sv
+
+mutant-sweep-110: tests/cases/mutants/110.sed
+	$(call pivot_sweep,$<,$(MUTANT_DIR)/sweep_110)
+	grep -q "^BENCH PASS" $(MUTANT_DIR)/sweep_110/run.log
+	tail -3 $(MUTANT_DIR)/sweep_110/run.log
+
+mutant-sweep-110-bad: tests/cases/mutants/110_bad.sed
+	$(call pivot_sweep,$<,$(MUTANT_DIR)/sweep_110_bad)
+	grep -q "^BENCH FAIL" $(MUTANT_DIR)/sweep_110_bad/run.log
+	tail -2 $(MUTANT_DIR)/sweep_110_bad/run.log
+
+# Arguments: mutant's sed script, work folder
+define pivot_sweep
+	mkdir -p $(2)
+	sed -f $(1) rtl/pivot.sv | sed 's/^module pivot (/module pivot_mutated (/' > $(2)/pivot_mutated.sv
+	! cmp -s rtl/pivot.sv $(2)/pivot_mutated.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module pivot_mutant_tb -Mdir $(2)/obj \
+	    $(PIVOT_FILES) $(2)/pivot_mutated.sv tb/unit/pivot/mutant_tb.sv > $(2)/build.log 2>&1
+	$(2)/obj/Vpivot_mutant_tb > $(2)/run.log 2>&1 || true
+endef
+
+mutant-equiv-%: tests/cases/mutants/%.sed $(RTL_FILES)
+	mkdir -p $(MUTANT_DIR)/$*/mutated
+	sed -f $< rtl/$(MUTANT_FILE_$*) > $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*)
+	! cmp -s rtl/$(MUTANT_FILE_$*) $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*)
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=1200 \
+	    $(MUTANT_EQUIV) $(MUTANT_DIR)/$* $(MUTANT_TOP_$*) $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*) $(RTL_FILES)
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
+# Each unit bench builds on two threads.
+UNIT_JOBS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
+
 ci:
 	python3 -m pytest -q model
+	$(MAKE) -j $(UNIT_JOBS) unit unit-index-bad bench-load-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(BUILD_DIR)/signoff-function
 	$(MAKE) ci-flow
