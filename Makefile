@@ -241,6 +241,7 @@ bench-load-bad:
 # its module is synthesized as the block has it (LANES = 3) and proved equal
 # to the RTL from reset. Outside CI.
 MUTANT_DIR       := $(BUILD_DIR)/mutant_equiv
+MUTANT_BUDGET_S  ?= 900
 MUTANT_FILE_94   := task_user.sv
 MUTANT_TOP_94    := task_user
 MUTANT_PARAM_94  := LANES=3
@@ -285,7 +286,7 @@ mutant-equiv-%: tests/cases/mutants/%.sed $(RTL_FILES)
 	mkdir -p $(MUTANT_DIR)/$*/mutated
 	sed -f $< rtl/$(MUTANT_FILE_$*) > $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*)
 	! cmp -s rtl/$(MUTANT_FILE_$*) $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*)
-	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=1200 \
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=$(MUTANT_BUDGET_S) \
 	    $(MUTANT_EQUIV) $(MUTANT_DIR)/$* $(MUTANT_TOP_$*) $(MUTANT_DIR)/$*/mutated/$(MUTANT_FILE_$*) $(RTL_FILES)
 
 # ==============================================================================

@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
 plan added cases R1 to R5, and the first runs of the design added C1 to C5,
-which changed the plan and were reviewed the same way. The plan and the
+which changed the plan and were reviewed the same way. V1 to V6 are cases of
+the interface and the testbench found after the RTL freeze. The plan and the
 specification carry every fix below. The covering column gives the test or
 run that covers each finding, and the status column says whether it has
 passed, and in which run.
@@ -49,8 +50,8 @@ The table lists every finding with its fix and its cover.
      - medium
      - Gaps of 12 um leave no room for port-1 pins and get no taps
      - Port-0 gaps of about 45 um, tie gaps and ends of about 15 um with placement blockage, 10 um margin north of the macros
-     - floorplan check in CI, routed layout with no open on a macro pin
-     - floorplan check in CI passed, routed layout not run yet
+     - floorplan check in CI (``make check-floorplan``), sign-off routing, DRC and LVS checks of the routed layout
+     - passed: floorplan check in CI, and the routed layout of run 18 with no router violation, no DRC marker and clean LVS
    * - O4
      - medium
      - Substitution at 9 to 11 cycles an unknown misses a 2,450-cycle window
@@ -61,14 +62,14 @@ The table lists every finding with its fix and its cover.
      - medium
      - Four leading block rows need 612 words of ``u_chol``
      - Three leading block rows, T0 half stored, pivots in the diagonal words, forward substitution in place: 512 words
-     - model self-check of the word map, bench run ``workload``
+     - model self-check of the word map (``python3 -m pytest model``), bench run ``workload``
      - passed: model word-map self-check and bench ``workload``
    * - L2
      - high
      - Random power-up contents of ``u_wgt`` decide the first slot, and zero is a fixed point of the iteration
      - A core reset writes unit beams into both weight sets. An all-zero vector restarts from the unit vector of the largest diagonal entry
      - bench runs ``core_reset`` and ``zero_user``, gate-level runs from random starts
-     - passed: bench ``core_reset`` and ``zero_user``. Gate-level runs not run yet
+     - passed: bench ``core_reset`` and ``zero_user``, and every bench run on the synthesized and final netlists from three random starts and from all ones (run 18)
    * - L3
      - high
      - Missing estimates hang the per-user task, late ones pair with the wrong slot, and a stalled symbol consumer stops the lanes
@@ -92,19 +93,19 @@ The table lists every finding with its fix and its cover.
      - No met4 strap reaches the SRAM rings
      - Met5 straps at the chip grid's positions, joined by via4 to the rings and the met4 straps
      - sign-off grid, macros and ir checks
-     - not run yet (needs the routed layout)
+     - passed: run 18, static IR drop 0.501% (VDD) and 0.468% (VSS)
    * - B3
      - medium
      - Skew across the band leaves 10 ns, and port registers at the band's ends miss the port window
      - Stage budgets of 10.5 and 10 ns, port registers within 0.35 ns of their mean
-     - own skew script, sign-off clocks check
-     - not run yet (needs the clock tree)
+     - own skew script (``make clock-skew``), sign-off clocks check
+     - passed: run 18, skew 0.399 ns at ss and 0.181 ns at ff, port registers within 0.114 ns of their mean
    * - B4
      - medium
      - The pivot far from the lanes puts wire into the 8-cycle loop
      - Pivot at the east end of the lane block, 7 of 8 cycles used including wire
-     - pivot latency assertion in the detector unit bench, placed timing
-     - passed: 7 cycles on every column in the detector unit bench. Placed timing not read yet
+     - pivot latency assertion in the detector unit bench (``make unit``), sign-off slack check
+     - passed: 7 cycles on every column in the detector unit bench at 4 and 3 lanes. The routed layout of run 18 meets one cycle on every stage of the loop (setup slack +0.416 ns worst at ss), with no multicycle path
    * - B5
      - medium
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
@@ -115,7 +116,7 @@ The table lists every finding with its fix and its cover.
      - high
      - The next DF1 overwrites DF2 chips that the matched filter still has to read (four passes a pair)
      - The filter works in groups of at most 8 symbols and finishes both beams and every user of a group before the next
-     - bench run ``fields``, df_buffer unit bench
+     - bench run ``fields``, df_buffer unit bench (``make unit``)
      - passed: bench ``fields`` and the data-field unit bench
    * - R2
      - high
@@ -151,13 +152,13 @@ The table lists every finding with its fix and its cover.
      - high
      - The next field's first chip overwrites words that the matched filter reads about 560 cycles after its start, so a start just before that chip corrupts the field unflagged
      - The filter must start 650 cycles ahead of the next field's first chip, else the field is flagged and counted
-     - data-field unit bench with a reader started 300 cycles ahead, which must fail
+     - data-field unit bench with a reader started 300 cycles ahead, which must fail (``make unit``, target ``late`` of ``tb/unit/df_buffer``)
      - passed: the unit bench fails with the late reader and passes with the nominal start
    * - C3
      - medium
      - With unequal beam shifts the Gram weights beam b by 4^(s_b) while the matched filter weights every beam alike, so the equalizer is no longer zero-forcing
      - The effective channel takes the shift S_G + s_b, the same 2^(-s_b) as its chips
-     - model zero-forcing self-check with unequal beam shifts
+     - model zero-forcing self-check with unequal beam shifts (``python3 -m pytest model``)
      - passed: worst error 0.024 of a symbol with shifts of 12 and 13, against 1.11 with the opposite weighting
    * - C4
      - medium
@@ -171,6 +172,42 @@ The table lists every finding with its fix and its cover.
      - ``wgt_tready``, ``sym_tready`` and the AXI4-Lite inputs pass handshake and decode logic before their first flop. Every other input is registered first and every output leaves a flop. The port budgets are unchanged
      - sign-off timing of the port budgets at every corner
      - passed: slack check of run 17
+   * - V1
+     - low
+     - A field of 351 beats leaves ``ant_rx`` counting at 351, and the interface gave no outcome for it, so two mutants of the last-chip term (29 and 107 of the sign-off draw) survived
+     - The interface states the outcome: in a synchronization slot nothing shows and the next slot is served as usual. In a served slot the field is flagged and counted late but its symbols are undefined, and a short DF2 moves the weight-file load into the next DF1 (12 wrong symbols without a flag in a trial run) and lets the next slot start with ``COMMIT`` clear. No RTL change: the front end must send whole fields
+     - bench run ``short_field``, sign-off mutant check
+     - passed: bench ``short_field``, mutants 29 and 107 caught (run 19). The served-slot outcomes were seen only in trial runs, and the start with ``COMMIT`` clear is read from the RTL, not run
+   * - V2
+     - medium
+     - A core reset in mid-slot that ends before the slot's DF2, with ``COMMIT`` set: the interface did not say whether ``ant_rx`` takes the DF2, which opens a field outside any slot
+     - Stated: the DF2 is taken when its first beat follows the weight initialization, combined with unit beams and written with S = 1, and never detected. The next DF1 synchronizes and the slot after it is flagged
+     - bench run ``short_field`` (slot 2), model self-checks of the reset slot (``python3 -m pytest model``)
+     - passed: bench ``short_field`` and the model self-checks
+   * - V3
+     - medium
+     - The combiner reloads its weight file in 69 cycles, 517 to 585 cycles after a core reset and 36 to 104 after a served DF2. A field begun inside it is combined with two weight sets, and the interface gave no rule. A field 600 cycles after a core reset clears the load by 14 cycles
+     - Interface rule: no first beat 500 to 595 cycles after ``core_rst_n`` rises or within 112 cycles after the last beat of a DF2. The testbench holds every run to it
+     - testbench rule in every bench run, ``make bench-load-bad`` in CI (first field 560 cycles after the reset, must fail)
+     - passed: every bench run, and the bad case fails on the rule
+   * - V4
+     - low
+     - Three reads can index past their array for values said never to occur: the ``df_buffer`` read-data macro (3 of 3), the ``task_filter`` lane of a matched-filter word (3 of 3 lanes) and the ``task_solve`` pivot slot (6 or 7 of 6 at 3 lanes). Synthesis warns, and the equivalence check takes the x as free
+     - No RTL change (frozen). Checks bound into the unit benches stop a run at such an index
+     - ``make unit`` (checks silent), ``make unit-index-bad`` in CI (a copy of the RTL with each index forced past the end, which each bench must stop on)
+     - passed: no check fired in the unit benches at 4 and 3 lanes, and each bad copy was stopped by its check
+   * - V5
+     - medium
+     - The detector and matched-filter unit benches ran only at 4 lanes, while the block is built at ``LANES`` = 3, so the lane-count paths of the shipped design were covered only by the top-level bench
+     - Both benches run at 4 and at 3 lanes, with six users as the largest case at 3
+     - ``make unit`` in CI
+     - passed: every run at 3 and 4 lanes, each corrupted check seen to fail
+   * - V6
+     - low
+     - Mutants 94, 104 and 110 of the sign-off draw were called redundant by reasoning alone
+     - Each is to be shown equal to the design for every input, or caught by a test
+     - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-equiv``, all outside CI
+     - open: 110 shown equal by comparing every input that it acts on (run 19). The equivalence check gave no answer for 104 and 110 within its budget and was not run for 94, so 94 and 104 rest on reasoning (Aytosa-BFJD top-level testbench, section 6)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data
