@@ -123,7 +123,17 @@ between a served slot's start and its cycle 26,000, for an estimate offered
 within 1,000 cycles of the end of a synchronization, for a user set with
 fewer than 128 distinct estimates, for a core reset outside cycles 26,000 to
 43,000 of a slot, and for a served slot in which a user that has never been
-served since the core reset must be detected.
+served since the core reset must be detected. It also refuses a field cut
+short outside a synchronization slot, a slot with ``COMMIT`` clear after a
+DF2 cut short, and a core reset that ends within 200 cycles of the point
+where the weight initialization would meet the DF2's first beat.
+
+A slot's ``core_release`` gives the cycle at which its core reset ends. When
+the weight initialization (512 cycles) is over before the DF2's first beat,
+the model writes that DF2 with the unit beams and the next S (S = 1) and
+does not detect it, as the interface states. ``short_field`` names a field
+whose last beat is not sent, which changes no output of a synchronization
+slot.
 
 4 Antenna chips
 ===============
