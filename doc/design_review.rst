@@ -207,7 +207,7 @@ The table lists every finding with its fix and its cover.
      - Mutants 94, 104 and 110 of the sign-off draw were called redundant by reasoning alone
      - Each is to be shown equal to the design for every input, or caught by a test
      - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-equiv``, all outside CI
-     - open: 110 shown equal by comparing every input that it acts on (run 19). The equivalence check gave no answer for 104 and 110 within its budget and was not run for 94, so 94 and 104 rest on reasoning (Aytosa-BFJD top-level testbench, section 6)
+     - open: 110 shown equal by comparing every input that it acts on (run 19). The equivalence check gave no answer for 104 and 110 within its budget, so 104 rests on reasoning. For 94 it found ``task_user`` apart from the mutant with the module's inputs free, a witness not yet worked through (Aytosa-BFJD top-level testbench, section 6)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

@@ -59,6 +59,17 @@ The equivalence check of a mutated module against its RTL from reset
 answer for mutant 110 within 1,116 s, with registers without reset left at a
 fixed start, and none for mutant 104 within 846 s of its 900 s budget. It
 found no register relation in either, since the mutants change a register's
-next state in states that the design never reaches. Mutant 94 was not run
-for lack of time. Mutants 94 and 104 therefore rest on the reasoning in the
-testbench document alone, and stay listed as survivors.
+next state only in states that the design is argued never to reach.
+
+For mutant 94 the check of ``task_user`` against its mutated copy ended
+NOT-EQUIVALENT: the designs part at ``wgt_req[48]`` in frame 1,358 after the
+reset. The check drives every input of the module freely, the lane results,
+``cfg``, ``start`` and ``abort`` included, while in the block the lanes
+answer only operations that were issued and the shadow configuration holds
+still through the per-user task. The difference may therefore come from
+inputs that the block never gives, and the witness was not worked through,
+so the run neither catches the mutant nor shows it redundant. Mutants 94 and
+104 stay listed as survivors, with the reasoning in the testbench document
+unchecked, and 94 is the open item: either a block-level case that reaches
+the difference, or a proof with the module's inputs held to what the
+sequencer and the lanes give.
