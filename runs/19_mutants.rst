@@ -66,9 +66,12 @@ NOT-EQUIVALENT: the designs part at ``wgt_req[48]`` in frame 1,358 after the
 reset. The check drives every input of the module freely, the lane results,
 ``cfg``, ``start`` and ``abort`` included, while in the block the lanes
 answer only operations that were issued and the shadow configuration holds
-still through the per-user task. The difference may therefore come from
-inputs that the block never gives, and the witness was not worked through,
-so the run neither catches the mutant nor shows it redundant. Mutants 94 and
+still through the per-user task. A second run with a waveform of the witness
+took 1,200 s to find it again. In that witness ``cfg``, ``start``, ``abort``
+and the lane results change every few cycles (each ``cfg`` bit about 500
+times in 1,358 cycles), which the block never does, and the cycle that tells
+the designs apart was not traced further. The run therefore neither catches
+the mutant nor shows it redundant. Mutants 94 and
 104 stay listed as survivors, with the reasoning in the testbench document
 unchecked, and 94 is the open item: either a block-level case that reaches
 the difference, or a proof with the module's inputs held to what the
