@@ -67,7 +67,7 @@ reset. The check drives every input of the module freely, the lane results,
 ``cfg``, ``start`` and ``abort`` included, while in the block the lanes
 answer only operations that were issued and the shadow configuration holds
 still through the per-user task. A second run with a waveform of the witness
-took 1,200 s to find it again. In that witness ``cfg``, ``start``, ``abort``
+found it again within its 1,200 s budget. In that witness ``cfg``, ``start``, ``abort``
 and the lane results change every few cycles (each ``cfg`` bit about 500
 times in 1,358 cycles), which the block never does, and the cycle that tells
 the designs apart was not traced further. The run therefore neither catches
