@@ -293,7 +293,7 @@ The table lists every finding with its fix and its cover.
      - A field of 351 beats leaves ``ant_rx`` counting at 351, and the interface gave no outcome for it, so two mutants of the last-chip term (29 and 107 of the sign-off draw) survived
      - The interface states the outcome: in a synchronization slot nothing shows and the next slot is served as usual. In a served slot the field is flagged and counted late but its symbols are undefined, and a short DF2 moves the weight-file load into the next DF1 (12 wrong symbols without a flag in a trial run) and lets the next slot start with ``COMMIT`` clear. No RTL change: the front end must send whole fields
      - bench run ``short_field``, sign-off mutant check
-     - passed: bench ``short_field``, mutants 29 and 107 caught (run 19). The served-slot outcomes were seen only in trial runs, and the start with ``COMMIT`` clear is read from the RTL, not run
+     - passed: bench ``short_field``, mutants 29 and 107 caught (run 22). The served-slot outcomes were seen only in trial runs, and the start with ``COMMIT`` clear is read from the RTL, not run
    * - V2
      - medium
      - A core reset in mid-slot that ends before the slot's DF2, with ``COMMIT`` set: the interface did not say whether ``ant_rx`` takes the DF2, which opens a field outside any slot
@@ -323,7 +323,7 @@ The table lists every finding with its fix and its cover.
      - Mutants 94, 104 and 110 of the sign-off draw were called redundant by reasoning alone
      - Each is to be shown equal to the design for every input, or caught by a test
      - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-equiv``, all outside CI
-     - open: 110 shown equal by comparing every input that it acts on (run 19). The equivalence check gave no answer for 104 and 110 within its budget, so 104 rests on reasoning. For 94 it found ``task_user`` apart from the mutant with the module's inputs free, a witness not yet worked through (Aytosa-BFJD top-level testbench, section 6)
+     - open: 110 shown equal by comparing every input that it acts on (run 22). The equivalence check gave no answer for 104 and 110 within its budget, so 104 rests on reasoning. For 94 it found ``task_user`` apart from the mutant with the module's inputs free, a witness not yet worked through (Aytosa-BFJD top-level testbench, section 6)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

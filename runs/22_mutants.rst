@@ -1,9 +1,9 @@
 .. -----------------------------------------------------------------------------
-.. 19_mutants.rst         Mutant check after the short-field run
+.. 22_mutants.rst         Mutant check after the short-field run
 .. -----------------------------------------------------------------------------
 
 =======================================================
-Run 19: mutant check and the mutants called redundant
+Run 22: mutant check and the mutants called redundant
 =======================================================
 
 The sign-off mutant check was run before and after the bench run
