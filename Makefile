@@ -185,6 +185,7 @@ ci:
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
+	$(MAKE) eco-layout-bad
 
 FORCE:
 
@@ -346,3 +347,103 @@ four-state-bad:
 	! python3 scripts/four_state.py --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(BUILD_DIR)/four_state_bad \
 	    --replace tests/cases/four_state_bad/axil_regs.sv \
 	    --run "$(call SIM_RUN,$(BUILD_DIR)/four_state_bad/files.f,four_state_tb,1)"
+
+# ==============================================================================
+# ECOs on the routed base
+# ==============================================================================
+
+.PHONY: eco1 eco eco1-synth eco-synth eco1-equiv eco-equiv eco1-layout eco-layout eco-layout-bad
+
+ECO1_DIR   := build/eco1
+ECO_DIR    := build/eco
+BASE_ROUTE := $(BUILD_DIR)/route/$(DESIGN)
+
+# Patched source trees, each with its own design.json, made by the ECO
+# targets of the RTL
+ECO1_SRC   ?= $(ECO1_DIR)/src
+ECO_SRC    ?= $(ECO_DIR)/src
+SOURCE_FILES = $(if $(wildcard $(1)/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))'))
+ECO1_RTL    = $(call SOURCE_FILES,$(ECO1_SRC))
+ECO_RTL     = $(call SOURCE_FILES,$(ECO_SRC))
+
+ECO_FLOW   := flow/eco_edit.tcl flow/settings/route.tcl flow/settings/finish.tcl \
+              flow/settings/power_grid.tcl flow/settings/eco.tcl $(LATE_FLOW)
+
+# The routed stage writes its parasitics beside the database.
+$(BASE_ROUTE).spef: $(BASE_ROUTE).odb ;
+
+# Arguments: script, stage folder, start database, start parasitics
+define eco_stage
+	STAGE_DIR=$(2) START_DB=$(3) SPEF=$(4) $(PNR) $(PNR_LOG) $(2)/run.log $(1) \
+	    > /dev/null 2>&1 || { tail -20 $(2)/run.log; exit 1; }
+	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(2)/changes.rpt
+	@cat $(2)/slack.rpt
+endef
+
+# The same stream as the base's final GDS. Argument: final folder
+define eco_gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py \
+	    -rd def=$(1)/$(DESIGN).def -rd out=$(1)/$(DESIGN).gds -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    > $(1)/stream.log 2>&1 || { tail -20 $(1)/stream.log; exit 1; }
+	@tail -1 $(1)/stream.log
+endef
+
+eco1: $(ECO1_DIR)/final/$(DESIGN).gds
+eco:  $(ECO_DIR)/final/$(DESIGN).gds
+
+$(ECO1_DIR)/final/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef flow/eco1.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/final/$(DESIGN).odb: $(ECO1_DIR)/final/inputs.sha
+	$(call eco_stage,flow/eco1.tcl,$(@D),$(BASE_ROUTE).odb,$(BASE_ROUTE).spef)
+
+$(ECO1_DIR)/final/$(DESIGN).spef: $(ECO1_DIR)/final/$(DESIGN).odb ;
+
+$(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
+	$(call eco_gds,$(@D))
+
+# ECO 2 starts from ECO 1's final database and its parasitics.
+$(ECO_DIR)/final/inputs.sha: $(ECO1_DIR)/final/$(DESIGN).odb $(ECO1_DIR)/final/$(DESIGN).spef \
+                             flow/eco2.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+$(ECO_DIR)/final/$(DESIGN).odb: $(ECO_DIR)/final/inputs.sha
+	$(call eco_stage,flow/eco2.tcl,$(@D),$(ECO1_DIR)/final/$(DESIGN).odb,$(ECO1_DIR)/final/$(DESIGN).spef)
+
+$(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
+	$(call eco_gds,$(@D))
+
+# Synthesis of each patched source tree, for sign-off's equivalence and as
+# the guide of the proof below
+eco1-synth:
+	$(MAKE) synth BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)"
+
+eco-synth:
+	$(MAKE) synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
+
+# Each revision's final netlist against its patched RTL
+eco1-equiv: $(ECO1_DIR)/final/$(DESIGN).odb eco1-synth
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(ECO1_RTL)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	CLOCK_PORTS="$(CLOCK_PORTS)" RESET_PORTS="$(RESET_PORTS)" \
+	    $(EQUIV) $(ECO1_DIR)/final/$(DESIGN).v $(ECO1_DIR)/equiv $(ECO1_DIR)/synth/stages
+
+eco-equiv: $(ECO_DIR)/final/$(DESIGN).odb eco-synth
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(ECO_RTL)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	CLOCK_PORTS="$(CLOCK_PORTS)" RESET_PORTS="$(RESET_PORTS)" \
+	    $(EQUIV) $(ECO_DIR)/final/$(DESIGN).v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages
+
+# Macros and supply shapes of each ECO result against its start
+ECO_LAYOUT = python3 scripts/eco_layout.py --lef $(MACRO_LEFS) --
+
+eco1-layout: $(ECO1_DIR)/final/$(DESIGN).odb
+	$(ECO_LAYOUT) $(BASE_ROUTE).def $(ECO1_DIR)/final/$(DESIGN).def
+
+eco-layout: $(ECO_DIR)/final/$(DESIGN).odb
+	$(ECO_LAYOUT) $(ECO1_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).def
+
+# The placed layout against a copy with one met4 strap moved must fail. The
+# placed layout holds the macros and the grid, so this runs in CI too.
+eco-layout-bad: $(BUILD_DIR)/place/$(DESIGN).odb
+	! python3 scripts/eco_layout.py --lef $(MACRO_LEFS) --move tests/cases/eco_strap_moved.txt -- \
+	    $(BUILD_DIR)/place/$(DESIGN).def $(BUILD_DIR)/place/$(DESIGN).def

@@ -1,0 +1,248 @@
+# ------------------------------------------------------------------------------
+# eco_edit.tcl            Database edits shared by the ECO scripts
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# New cells
+# ==============================================================================
+
+# Creates the cells of a table of name, kit cell and pin-net pairs. A net
+# named in ports is an existing net of the block, and any other becomes a new
+# net under the prefix. Returns the new instances.
+proc add_cells {prefix table ports} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set nets  $ports
+    set added {}
+    foreach {name cell pins} $table {
+        set master [$db findMaster sky130_fd_sc_hd__$cell]
+        if {$master eq "NULL"} { error "eco: no kit cell $cell" }
+        set inst [odb::dbInst_create $block $master ${prefix}_$name]
+        if {$inst eq "NULL"} { error "eco: ${prefix}_$name already exists" }
+        foreach {pin net} $pins {
+            if {![dict exists $nets $net]} {
+                dict set nets $net [odb::dbNet_create $block ${prefix}_$net]
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "eco: $cell has no pin $pin" }
+            $iterm connect [dict get $nets $net]
+        }
+        lappend added $inst
+    }
+    check_cells $added
+    return $added
+}
+
+# Every signal pin of the new cells is connected, and every new net has one
+# driver and at least one load.
+proc check_cells {insts} {
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "eco: [$inst getName]/[[$iterm getMTerm] getName] is open"
+            }
+            set drivers 0
+            set loads 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { incr drivers } else { incr loads }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+            }
+            if {$drivers != 1 || !$loads} {
+                error "eco: net [$net getName] has $drivers drivers and $loads loads"
+            }
+        }
+    }
+}
+
+# The copy of a signal behind buffers or inverter pairs whose driver lies
+# nearest to a point, or the signal's own net if that lies nearer.
+proc nearest_copy {net x y} {
+    set best $net
+    set best_distance [driver_distance $net $x $y]
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue current inverted]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?buf_\d+$} $master]} {
+                set output [[$inst findITerm X] getNet]
+                set polarity $inverted
+            } elseif {[regexp {__((clk)?inv|bufinv)_\d+$} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set polarity [expr {!$inverted}]
+            } else {
+                continue
+            }
+            if {$output eq "NULL"} continue
+            lappend queue $output $polarity
+            if {$polarity} continue
+            set distance [driver_distance $output $x $y]
+            if {$distance < $best_distance} {
+                set best $output
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc driver_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [centre [$iterm getInst]] cx cy
+            return [expr {abs($cx - $x) + abs($cy - $y)}]
+        }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
+# Mean place of a list of instances
+proc mean_place {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Moves every load of a net onto a new net, which the caller then drives.
+proc split_loads {net name} {
+    set new [odb::dbNet_create [ord::get_db_block] $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $new
+        }
+    }
+    return $new
+}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Puts each new cell at the mean place of the placed cells that share a net
+# with it, in passes, so that cells wired only to new cells follow those.
+proc place_near_cone {insts} {
+    set pending [lmap inst $insts { $inst getName }]
+    set new [dict create]
+    foreach inst $insts { dict set new [$inst getName] 0 }
+    for {set pass 0} {$pass < 8 && [llength $pending]} {incr pass} {
+        set left {}
+        foreach inst $insts {
+            set name [$inst getName]
+            if {$name ni $pending} continue
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set neighbour_name [$neighbour getName]
+                    if {$neighbour_name eq $name} continue
+                    if {[dict exists $new $neighbour_name] && $neighbour_name in $pending} continue
+                    lassign [centre $neighbour] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {!$count} {
+                lappend left $name
+                continue
+            }
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+        set pending $left
+    }
+    if {[llength $pending]} { error "eco: no placed neighbour for [lindex $pending 0]" }
+}
+
+# Locks every placed cell but the given ones, so that legalization moves only
+# those; returns the locked cells for unlock_cells.
+proc lock_other_cells {insts} {
+    set keep [dict create]
+    foreach inst $insts { dict set keep [$inst getName] 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $keep [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Legalizes the cells that are not locked, with the flow's padding. The
+# padding is taken off again for the check, because the start's repair
+# buffers already stand closer to some padded cells than it asks.
+proc legalize_new_cells {insts} {
+    foreach {master sites} $::PLACEMENT_PADDING {
+        set_placement_padding -masters $master -left [lindex $sites 0] -right [lindex $sites 1]
+    }
+    set locked [lock_other_cells $insts]
+    detailed_placement
+    unlock_cells $locked
+    foreach {master sites} $::PLACEMENT_PADDING {
+        set_placement_padding -masters $master -left 0 -right 0
+    }
+    check_placement -verbose
+}
+
+# Instances that the block has now and did not have in the list of names
+proc cells_since {names} {
+    set before [dict create]
+    foreach name $names { dict set before $name 1 }
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} { lappend added $inst }
+    }
+    return $added
+}
+
+proc cell_names {} {
+    lmap inst [[ord::get_db_block] getInsts] { $inst getName }
+}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Removes the detailed wires of the nets of the given cells, so that the
+# router draws them again from the incremental global routes.
+proc unroute_nets_of {insts} {
+    set done [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[dict exists $done [$net getName]]} continue
+            dict set done [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    return [dict size $done]
+}
