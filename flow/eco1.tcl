@@ -156,8 +156,8 @@ foreach {side even_base word_base} {re 0 16 im 8 24} {
     }
     lassign [result_bit0 "even_beam\[$even_base\]" "word_data\[$word_base\]"] half_up even_cell word_cell
     dict set ports ${side}_half_up $half_up
-    dict set ports ${side}_even_bit0 [move_load $half_up $even_cell eco1_${side}_even_bit0]
-    dict set ports ${side}_word_bit0 [move_load $half_up $word_cell eco1_${side}_word_bit0]
+    dict set ports ${side}_even_bit0 [move_load $half_up $even_cell eco1_net_${side}_even_bit0]
+    dict set ports ${side}_word_bit0 [move_load $half_up $word_cell eco1_net_${side}_word_bit0]
 }
 
 # ==============================================================================

@@ -8,7 +8,9 @@
 
 # Creates the cells of a table of name, kit cell and pin-net pairs. A net
 # named in ports is an existing net of the block, and any other becomes a new
-# net under the prefix. Returns the new instances.
+# net under the prefix. New nets take a name apart from the cells', since a
+# netlist reader may refuse a net and a cell of one name. Returns the new
+# instances.
 proc add_cells {prefix table ports} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -21,7 +23,7 @@ proc add_cells {prefix table ports} {
         if {$inst eq "NULL"} { error "eco: ${prefix}_$name already exists" }
         foreach {pin net} $pins {
             if {![dict exists $nets $net]} {
-                dict set nets $net [odb::dbNet_create $block ${prefix}_$net]
+                dict set nets $net [odb::dbNet_create $block ${prefix}_net_$net]
             }
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} { error "eco: $cell has no pin $pin" }
