@@ -8,6 +8,10 @@
 
 SYNTH          = gatesyn tools/synth.tcl
 
+# The gate logic of an ECO, a module of its own, for the layout script to
+# place; environment PART_TOP, PART_FILES, PART_SDC, PART_NETLIST.
+SYNTH_PART     = gatesyn tools/synth_part.tcl
+
 # ==============================================================================
 # Place and route
 # ==============================================================================
