@@ -352,7 +352,8 @@ four-state-bad:
 # ECOs on the routed base
 # ==============================================================================
 
-.PHONY: eco1 eco eco1-synth eco-synth eco1-equiv eco-equiv eco1-layout eco-layout eco-layout-bad
+.PHONY: eco1 eco eco1-synth eco-synth eco1-equiv eco-equiv eco1-layout eco-layout eco-layout-bad \
+        eco-scan-shift
 
 ECO1_DIR   := build/eco1
 ECO_DIR    := build/eco
@@ -374,7 +375,8 @@ $(BASE_ROUTE).spef: $(BASE_ROUTE).odb ;
 
 # Arguments: script, stage folder, start database, start parasitics
 define eco_stage
-	STAGE_DIR=$(2) START_DB=$(3) SPEF=$(4) $(PNR) $(PNR_LOG) $(2)/run.log $(1) \
+	STAGE_DIR=$(2) START_DB=$(3) SPEF=$(4) PART_NETLIST=$(ECO_DIR)/part/eco2_diagonal.v \
+	SCAN_CHAINS=$(BUILD_DIR)/place/scan_chains.txt $(PNR) $(PNR_LOG) $(2)/run.log $(1) \
 	    > /dev/null 2>&1 || { tail -20 $(2)/run.log; exit 1; }
 	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(2)/changes.rpt
 	@cat $(2)/slack.rpt
@@ -403,8 +405,19 @@ $(ECO1_DIR)/final/$(DESIGN).spef: $(ECO1_DIR)/final/$(DESIGN).odb ;
 $(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
 
+# The diagonal term of ECO 2 is synthesized as a module of its own.
+$(ECO_DIR)/part/inputs.sha: flow/eco2_diagonal.sv flow/eco2_diagonal.sdc tools/synth_part.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/part/eco2_diagonal.v: $(ECO_DIR)/part/inputs.sha
+	PART_TOP=eco2_diagonal PART_FILES=flow/eco2_diagonal.sv PART_SDC=flow/eco2_diagonal.sdc \
+	PART_NETLIST=$@ SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    $(SYNTH_PART) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep FLOW-040 $(@D)/synth.log
+
 # ECO 2 starts from ECO 1's final database and its parasitics.
 $(ECO_DIR)/final/inputs.sha: $(ECO1_DIR)/final/$(DESIGN).odb $(ECO1_DIR)/final/$(DESIGN).spef \
+                             $(ECO_DIR)/part/eco2_diagonal.v $(BUILD_DIR)/place/scan_chains.txt \
                              flow/eco2.tcl $(ECO_FLOW) FORCE
 	$(stamp)
 
@@ -413,6 +426,8 @@ $(ECO_DIR)/final/$(DESIGN).odb: $(ECO_DIR)/final/inputs.sha
 
 $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
+
+$(BUILD_DIR)/place/scan_chains.txt: $(BUILD_DIR)/place/$(DESIGN).odb ;
 
 # Synthesis of each patched source tree, for sign-off's equivalence and as
 # the guide of the proof below
@@ -447,3 +462,9 @@ eco-layout: $(ECO_DIR)/final/$(DESIGN).odb
 eco-layout-bad: $(BUILD_DIR)/place/$(DESIGN).odb
 	! python3 scripts/eco_layout.py --lef $(MACRO_LEFS) --move tests/cases/eco_strap_moved.txt -- \
 	    $(BUILD_DIR)/place/$(DESIGN).def $(BUILD_DIR)/place/$(DESIGN).def
+
+# Every chain of ECO 2's final netlist, its new flops in place, shifted
+eco-scan-shift: $(ECO_DIR)/final/$(DESIGN).odb
+	python3 scripts/scan_shift.py --netlist $(ECO_DIR)/final/$(DESIGN).v \
+	    --chains $(ECO_DIR)/final/scan_chains.txt --liberty $(TYPICAL_LIB) $(MODEL_ARGS) \
+	    --work $(ECO_DIR)/scan_shift --run "$(call SIM_RUN,$(ECO_DIR)/scan_shift/files.f,scan_shift_tb,1)"

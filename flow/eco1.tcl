@@ -257,6 +257,7 @@ proc rounder_cells {side} {
 
 set table [concat $shared_cells [rounder_cells re] [rounder_cells im]]
 set eco_cells [add_cells eco1 $table $ports]
+check_cells $eco_cells
 puts "eco1: [llength $eco_cells] cells added for the rounding"
 
 # ==============================================================================
@@ -329,35 +330,7 @@ check_macros
 # Change report
 # ==============================================================================
 
-set report [open $out_dir/changes.rpt w]
-set counts [dict create added 0 moved 0 resized 0 removed 0]
-set present [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
-    if {![dict exists $start_masters $name]} {
-        dict incr counts added
-        puts $report [format "added    %-40s %s" $name [[$inst getMaster] getName]]
-        continue
-    }
-    if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-        dict incr counts resized
-        puts $report [format "resized  %-40s %s" $name [[$inst getMaster] getName]]
-    }
-    if {[dict get $start_places $name] ne [$inst getLocation]} {
-        dict incr counts moved
-        puts $report [format "moved    %-40s" $name]
-    }
-}
-foreach name $start_cells {
-    if {![dict exists $present $name]} {
-        dict incr counts removed
-        puts $report [format "removed  %-40s" $name]
-    }
-}
-dict for {kind count} $counts { puts $report [format "%-8s %6d" $kind $count] }
-close $report
+set counts [report_changes $out_dir/changes.rpt $start_cells $start_masters $start_places]
 puts "eco1: $counts"
 
 # ==============================================================================

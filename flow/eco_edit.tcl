@@ -31,12 +31,11 @@ proc add_cells {prefix table ports} {
         }
         lappend added $inst
     }
-    check_cells $added
     return $added
 }
 
-# Every signal pin of the new cells is connected, and every new net has one
-# driver and at least one load.
+# Every signal pin of the new cells is connected, and every net on them has
+# one driver and at least one load.
 proc check_cells {insts} {
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
@@ -247,4 +246,190 @@ proc unroute_nets_of {insts} {
         }
     }
     return [dict size $done]
+}
+
+# ==============================================================================
+# Gate logic from synthesis
+# ==============================================================================
+
+# Turns a flat gate netlist of one module into a cell table for add_cells.
+# Ports keep their bit names (noise[3]), and wires become numbered nets.
+proc read_part {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^\s*assign\s} $text]} { error "eco: $file has assignments, not only cells" }
+    set table {}
+    foreach {all cell name body} [regexp -all -inline {sky130_fd_sc_hd__(\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+        set pins {}
+        foreach {all pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]*)\s*\)} $body] {
+            if {[regexp {^_(\d+)_$} $net all number]} { set net wire_$number }
+            if {$net eq "" || [string match *'b* $net]} { error "eco: $name/$pin of $file is open or tied" }
+            lappend pins $pin $net
+        }
+        lappend table [string trim $name _\\] $cell $pins
+    }
+    return $table
+}
+
+# ==============================================================================
+# Signals of the block
+# ==============================================================================
+
+# The single flop whose name matches a pattern of the netlist (brackets
+# literal), with its sequential suffix
+proc block_register {pattern} {
+    set cells [get_cells -quiet "$pattern\$_*"]
+    if {[llength $cells] != 1} { error "eco: [llength $cells] registers match $pattern" }
+    sta::sta_to_db_inst $cells
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: [$inst getName]/$pin is open" }
+    $iterm getNet
+}
+
+# The net behind the buffer of an input port
+proc port_signal {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "eco: no port $name" }
+    set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    if {[llength $loads] != 1 || ![regexp {__(buf|clkbuf)_} [[[lindex $loads 0] getMaster] getName]]} {
+        error "eco: port $name has no single input buffer"
+    }
+    pin_net [lindex $loads 0] X
+}
+
+# Every net that carries a signal through buffers and inverters, with its
+# polarity (0 for the signal itself)
+proc signal_copies {net} {
+    set copies [dict create [$net getName] 0]
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue current inverted]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?buf_\d+$} $master]} {
+                set output [[$inst findITerm X] getNet]
+                set polarity $inverted
+            } elseif {[regexp {__((clk)?inv|bufinv)_\d+$} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set polarity [expr {!$inverted}]
+            } else {
+                continue
+            }
+            if {$output eq "NULL" || [dict exists $copies [$output getName]]} continue
+            dict set copies [$output getName] $polarity
+            lappend queue $output $polarity
+        }
+    }
+    return $copies
+}
+
+# ==============================================================================
+# Clock leaves and scan chains
+# ==============================================================================
+
+# The root of a clock pin's net: up through buffers to a gate or a port
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [$net getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [pin_net $driver A]
+    }
+    error "eco: clock net [$net getName] has no root within 32 buffers"
+}
+
+# Scan flops of the block, with their clock leaf and its root
+proc scan_flops {} {
+    set flops {}
+    set roots [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {__s(df|edf)} [[$inst getMaster] getName]]} continue
+        set leaf [pin_net $inst CLK]
+        if {![dict exists $roots [$leaf getName]]} { dict set roots [$leaf getName] [clock_root $leaf] }
+        lappend flops [list $inst $leaf [dict get $roots [$leaf getName]]]
+    }
+    return $flops
+}
+
+# Connects a new flop to the clock leaf and scan enable of the nearest flop
+# clocked from the same root as a reference flop, and puts it into that
+# flop's chain just ahead of it. Returns the name of that flop.
+proc join_leaf_and_chain {flop reference flops} {
+    set root ""
+    foreach entry $flops {
+        if {[lindex $entry 0] eq $reference} { set root [lindex $entry 2] }
+    }
+    if {$root eq ""} { error "eco: reference [$reference getName] is no scan flop" }
+    lassign [centre $flop] x y
+    set best ""
+    set best_distance 0
+    foreach entry $flops {
+        lassign $entry inst leaf leaf_root
+        if {$leaf_root ne $root} continue
+        lassign [centre $inst] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    lassign $best next leaf
+    [$flop findITerm CLK] connect $leaf
+    [$flop findITerm SCE] connect [pin_net $next SCE]
+    set scan_in [$next findITerm SCD]
+    set previous [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SCD] connect $previous
+    $scan_in connect [pin_net $flop Q]
+    return [$next getName]
+}
+
+# ==============================================================================
+# Change report
+# ==============================================================================
+
+# Cells added, moved, resized and removed against the start, fill aside
+proc report_changes {file start_cells start_masters start_places} {
+    set report [open $file w]
+    set counts [dict create added 0 moved 0 resized 0 removed 0]
+    set present [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        dict set present $name 1
+        if {[string match *__fill_* $master]} continue
+        if {![dict exists $start_masters $name]} {
+            dict incr counts added
+            puts $report [format "added    %-40s %s" $name $master]
+            continue
+        }
+        if {[dict get $start_masters $name] ne $master} {
+            dict incr counts resized
+            puts $report [format "resized  %-40s %s" $name $master]
+        }
+        if {[dict get $start_places $name] ne [$inst getLocation]} {
+            dict incr counts moved
+            puts $report [format "moved    %-40s" $name]
+        }
+    }
+    foreach name $start_cells {
+        if {![dict exists $present $name]} {
+            dict incr counts removed
+            puts $report [format "removed  %-40s" $name]
+        }
+    }
+    dict for {kind count} $counts { puts $report [format "%-8s %6d" $kind $count] }
+    close $report
+    return $counts
 }
