@@ -459,17 +459,87 @@ diagonal-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/diagonal_slack.tcl
 diagonal-slack-bad:
 	! python3 scripts/diagonal_slack.py tests/cases/diagonal_load_bad.rpt --min-ns 3.0
 
-# Sign-off of the whole block, from a clean build
+# ==============================================================================
+# Sign-off of the base and both revisions
+# ==============================================================================
+
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco base-checks eco1-checks eco-checks \
+        signoff-run-base signoff-run-eco1 signoff-run-eco
+
+# A whole sign-off run took up to 23 GB of the machine's 48, so the runs go
+# one after another unless SIGNOFF_JOBS allows more side by side.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_JOBS    ?= 1
+
+# Every layout and check from a clean build, then the three sign-off runs
 signoff:
+	rm -rf $(BUILD_DIR) build/eco1 build/eco build/signoff build/signoff-eco1 build/signoff-eco
+	$(MAKE) base-checks
+	$(MAKE) eco1-checks
+	$(MAKE) eco-checks
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-run-base signoff-run-eco1 signoff-run-eco
+
+# One revision alone, with its own checks
+signoff-base:
 	rm -rf $(BUILD_DIR) build/signoff
-	$(MAKE) final
+	$(MAKE) base-checks
+	$(MAKE) signoff-run-base
+
+signoff-eco1: final
+	rm -rf build/eco1 build/signoff-eco1
+	$(MAKE) eco1-checks
+	$(MAKE) signoff-run-eco1
+
+signoff-eco: eco1
+	rm -rf build/eco build/signoff-eco
+	$(MAKE) eco-checks
+	$(MAKE) signoff-run-eco
+
+# Checks of a revision's final layout and netlist: core_clk skew, the slack
+# of the diagonal load, a shift through every chain and the four-state run of
+# its RTL. Arguments: revision folder, chain list, design file
+define revision_checks
+	python3 scripts/clock_skew.py $(1)/final/clock_arrivals.rpt --clock core_clk --limit-ns 0.7
+	@mkdir -p $(1)/diagonal
+	STAGE_DIR=$(1)/diagonal START_DB=$(1)/final/$(DESIGN).odb SPEF=$(1)/final/$(DESIGN).spef \
+	    $(PNR) $(PNR_LOG) $(1)/diagonal/run.log flow/diagonal_slack.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(1)/diagonal/run.log; exit 1; }
+	python3 scripts/diagonal_slack.py $(1)/diagonal/diagonal_load.rpt --min-ns 3.0
+	python3 scripts/scan_shift.py --netlist $(1)/final/$(DESIGN).v --chains $(2) \
+	    --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(1)/scan_shift_final \
+	    --run "$(call SIM_RUN,$(1)/scan_shift_final/files.f,scan_shift_tb,1)"
+	python3 scripts/four_state.py --design $(3) --liberty $(TYPICAL_LIB) $(MODEL_ARGS) \
+	    --work $(1)/four_state --run "$(call SIM_RUN,$(1)/four_state/files.f,four_state_tb,1)"
+endef
+
+base-checks: final
 	$(MAKE) power-sources
 	$(MAKE) clock-skew
 	$(MAKE) clock-skew-bad
 	$(MAKE) diagonal-slack
 	$(MAKE) diagonal-slack-bad
+	$(MAKE) scan-shift
+	$(MAKE) four-state
 	$(MAKE) views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff $(RECORD)
+
+eco1-checks: eco1-src
+	$(MAKE) eco1 eco1-layout eco1-equiv
+	$(call revision_checks,build/eco1,$(BUILD_DIR)/place/scan_chains.txt,$(ECO1_SRC)/design.json)
+	$(MAKE) views-eco1
+
+eco-checks: eco-src
+	$(MAKE) eco eco-layout eco-equiv
+	$(call revision_checks,build/eco,build/eco/final/scan_chains.txt,$(ECO_SRC)/design.json)
+	$(MAKE) views-eco
+
+signoff-run-base:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff $(RECORD)
+
+signoff-run-eco1:
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --out build/signoff-eco1 $(RECORD)
+
+signoff-run-eco:
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff-eco $(RECORD)
 
 # ==============================================================================
 # Scan shift and four-state simulations

@@ -144,12 +144,17 @@ modes  = ["shift"]
 reason = "in test mode each synchronized reset is bypassed to its port, which the tester drives"
 
 # ------------------------------------------------------------------------------
-# Register comparison
+# Hand-off views
 # ------------------------------------------------------------------------------
 
-# The comparison has found the filter's read pipeline (line_valid, the lane
-# operations it enables and the outstanding count) unequal, while the proof of
-# the same netlist against the RTL from reset passes (make equiv).
-[[retimed]]
-registers = ["u_task_filter.*"]
-reason    = "the filter's read pipeline is proved equal from reset (make equiv) but not register by register"
+[[rebuilt]]
+committed = "views/eco/bfjd.lef"
+built     = "build/eco/handoff/bfjd.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built     = "build/eco/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built     = "build/eco/handoff/*.sdc"
