@@ -33,8 +33,12 @@ slack and electrical::
     FAIL  slack        44 of 45 items passed, 1365 s
             fail setup/func/ss_100C_1v60: -8.963 ns (at least 0), u_task_gram.exponent[0]$_DFFE_PP0P_/Q to u_task_cholesky.lane_op[144]$_DFF_PP0_/D; 48 of 42595 endpoints miss, by 385.3 ns in all
 
-Equiv, rtl, frozen (the new flops excepted), crossings, structure, placement,
-macros, grid, antenna, parasitics and corners passed.
+The run took 2,290 s and ended in SIGNOFF FAIL with 19 checks passed:
+equiv, rtl, frozen (the new flops excepted), crossings, structure, size,
+placement, macros, grid, antenna, routing, power, ir, parasitics, corners,
+clocks, sdc, constrained and exceptions. Sign-off's figures are hold +0.057
+ns at ff, 304 cells added, none moved, 832 nets rerouted and an IR drop of
+0.50%.
 
 The inputs of the diagonal term lie far apart: the exponent in the Gram
 task, the read word at the capture registers of ``u_chol``, the copy in the

@@ -16,4 +16,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 17,signoff,0.579,0.000,0.098,0,4,2898794,93534,17_second_signoff.rst
 18,signoff,0.416,0.000,0.080,0,0,2881213,93534,18_signoff_pass.rst
 19,eco1 signoff subset,0.088,0.000,0.081,,0,2882455,93770,19_eco1.rst
-20,eco signoff subset,-8.963,-385.3,,,0,,94875,20_eco2.rst
+20,eco signoff subset,-8.963,-385.3,0.057,,0,2884799,94869,20_eco2.rst
