@@ -102,42 +102,44 @@ for {set bit 0} {$bit < 8} {incr bit} {
     dict set ports rdata_new$bit $new
 }
 
-# Slot start of a served or synchronizing slot, and the sequencer's stage
+# Slot start of a served or synchronizing slot
 set ready_q [block_register u_sequencer.ready_q]
 dict set ports slot_start [pin_net [block_register u_ant_rx.slot_start] Q]
 dict set ports chip_valid [pin_net [block_register u_ant_rx.chip_valid] Q]
 dict set ports ready_q    [pin_net $ready_q Q]
 dict set ports core_reset [pin_net $ready_q RESET_B]
-for {set bit 0} {$bit < 4} {incr bit} {
-    dict set ports stage$bit [pin_net [block_register "u_sequencer.stage\[$bit\]"] Q]
-}
 
-# Inputs of the diagonal logic: the read word, the held exponent and the
-# real-scale flag of the arriving read (bit 9 of the read record)
-for {set bit 0} {$bit < 16} {incr bit} {
-    dict set ports "chol\[$bit\]" [pin_net [block_register "u_chol.rdata\[$bit\]"] Q]
+# Writer and fix-up state of the Gram task, the gate's inputs. Bits 3 to 7
+# of the result cursor are group, row and late.
+foreach {port register width} {
+    job job 4  users users 4  state state 3
+    fix_kind fix_kind 2  fix_lane fix_lane 3  fix_row fix_row 3  fix_phase fix_phase 4
+} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        dict set ports "$port\[$bit\]" [pin_net [block_register "u_task_gram.$register\[$bit\]"] Q]
+    }
 }
-for {set bit 0} {$bit < 4} {incr bit} {
-    dict set ports "exponent\[$bit\]" [pin_net [block_register "u_task_gram.exponent\[$bit\]"] Q]
+foreach name {job_half t1_ready full_ready} {
+    dict set ports $name [pin_net [block_register u_task_gram.$name] Q]
 }
-dict set ports real_scale [pin_net [block_register {u_task_cholesky.reads[3][9]}] Q]
+dict set ports group [pin_net [block_register {u_task_gram.result_cursor[3]}] Q]
+for {set bit 0} {$bit < 3} {incr bit} {
+    dict set ports "row\[$bit\]" [pin_net [block_register "u_task_gram.result_cursor\[[expr {$bit + 4}]\]"] Q]
+}
+dict set ports late [pin_net [block_register {u_task_gram.result_cursor[7]}] Q]
 
 # ==============================================================================
-# The read word's place in the a_re mux
+# The peak's loads in the exponent logic
 # ==============================================================================
 
-# Bit k of a_re is bits 56 + k of each lane's 87-bit operation. The scale
-# phase loads it from the read word through a mux that synthesis shares
-# between the lanes. Within the D cones of the three registers, the pin that
-# takes a copy of the read bit on a cell that serves only these cones is moved
-# onto the diagonal word, the copy's polarity kept.
-set LANE_OP_BITS 87
-set LANES        3
-
-proc cone_cells {d_pins depth} {
+# The exponent takes the bit length of the peak through logic of its own.
+# Each pin of that logic on a copy of peak bit 15 to 31 moves to the loaded
+# bit of the same polarity. Bits below 15 cannot change the clamped exponent
+# and keep the peak's own bits.
+proc cone_cells {d_pins} {
     set cells [dict create]
     set front [lmap iterm $d_pins { $iterm getNet }]
-    for {set level 0} {$level < $depth} {incr level} {
+    while {[llength $front]} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
@@ -158,54 +160,72 @@ proc cone_cells {d_pins depth} {
 
 # Cells whose outputs reach only the cone and its registers
 proc exclusive_cells {cells registers} {
-    set exclusive [dict keys $cells]
+    set exclusive [dict create]
+    foreach name [dict keys $cells] { dict set exclusive $name 1 }
     set changed 1
     while {$changed} {
         set changed 0
-        foreach name $exclusive {
-            set inst [dict get $cells $name]
-            foreach iterm [$inst getITerms] {
+        foreach name [dict keys $exclusive] {
+            foreach iterm [[dict get $cells $name] getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 foreach load [[$iterm getNet] getITerms] {
                     if {[$load isOutputSignal]} continue
                     set load_name [[$load getInst] getName]
-                    if {$load_name ni $exclusive && $load_name ni $registers} {
-                        set exclusive [lsearch -all -inline -not -exact $exclusive $name]
+                    if {![dict exists $exclusive $load_name] && $load_name ni $registers} {
+                        dict unset exclusive $name
                         set changed 1
+                        break
                     }
                 }
+                if {![dict exists $exclusive $name]} break
             }
         }
     }
     return $exclusive
 }
 
-set word_pins {}
-for {set bit 0} {$bit < 16} {incr bit} {
-    set d_pins {}
-    set registers {}
-    for {set lane 0} {$lane < $LANES} {incr lane} {
-        set flop [block_register "u_task_cholesky.lane_op\[[expr {$lane * $LANE_OP_BITS + 56 + $bit}]\]"]
-        lappend d_pins [$flop findITerm D]
-        lappend registers [$flop getName]
-    }
-    set cells [cone_cells $d_pins 5]
-    set exclusive [exclusive_cells $cells $registers]
-    set copies [signal_copies [dict get $ports "chol\[$bit\]"]]
-    set found {}
-    foreach name $exclusive {
-        foreach iterm [[dict get $cells $name] getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set net_name [[$iterm getNet] getName]
-            if {[dict exists $copies $net_name]} { lappend found $iterm [dict get $copies $net_name] }
+set exponent_pins {}
+set exponent_registers {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    set flop [block_register "u_task_gram.exponent\[$bit\]"]
+    lappend exponent_pins [$flop findITerm D]
+    lappend exponent_registers [$flop getName]
+}
+set cone [cone_cells $exponent_pins]
+set exclusive [exclusive_cells $cone $exponent_registers]
+puts "eco2: exponent cone of [dict size $cone] cells, [dict size $exclusive] of its own"
+
+set peak_pins {}
+set inverted_bits {}
+for {set bit 15} {$bit < 32} {incr bit} {
+    set copies [signal_copies [pin_net [block_register "u_task_gram.peak\[$bit\]"] Q]]
+    set count 0
+    dict for {net_name polarity} $copies {
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![dict exists $exclusive [[$iterm getInst] getName]]} continue
+            lappend peak_pins $bit $iterm $polarity
+            if {$polarity && $bit ni $inverted_bits} { lappend inverted_bits $bit }
+            incr count
         }
     }
-    if {[llength $found] != 2} {
-        error "eco2: a_re bit $bit takes the read bit at [expr {[llength $found] / 2}] exclusive pins"
-    }
-    lassign $found iterm polarity
-    lappend word_pins $bit $iterm $polarity
-    puts "eco2: a_re bit $bit at [[$iterm getInst] getName]/[[$iterm getMTerm] getName], polarity $polarity"
+    if {!$count} { error "eco2: peak bit $bit reaches no pin of the exponent logic" }
+}
+for {set bit 7} {$bit < 32} {incr bit} {
+    dict set ports p$bit [pin_net [block_register "u_task_gram.peak\[$bit\]"] Q]
+}
+
+# ==============================================================================
+# The real word of the scratch write
+# ==============================================================================
+
+# Bits 0 to 31 of the Cholesky request are its write word. Bits 7 to 31 take
+# the term behind the request's own next value, since that value is the
+# writer's low word whenever the gate lets the term through.
+for {set bit 7} {$bit < 32} {incr bit} {
+    lassign [next_value "u_task_gram.chol_req\[$bit\]" word_next_$bit] old new
+    dict set ports w$bit $old
+    dict set ports d$bit $new
 }
 
 # ==============================================================================
@@ -214,8 +234,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Register 5 on cfg_clk, with its synchronous reset, its write and read
 # decode, and the responses; then the detector's copy on core_clk, taken at
-# the start of a served slot unless the Gram or Cholesky task runs (stage 4
-# or 5), and kept pending until then.
+# the start of a served or synchronizing slot.
 set control_cells {
     write_fire      and3_1    {A write_ready B awvalid C wvalid X write_fire}
     write_high      nor4_1    {A aw5 B aw6 C aw7 D aw8 Y write_high}
@@ -233,11 +252,7 @@ set control_cells {
     read_five       and3_1    {A read_low B read_top C read_fire X read_five}
     rresp_okay      and2b_1   {A_N read_five B rresp_old X rresp_new}
 
-    slot_due        a31o_1    {A1 slot_start A2 ready_q A3 chip_valid B1 pending X slot_due}
-    factoring       nor3b_1   {A stage3 B stage1 C_N stage2 Y factoring}
-    copy_load       and2b_1   {A_N factoring B slot_due X copy_load}
-    copy_wait       and2_1    {A slot_due B factoring X copy_wait}
-    pending_flop    sdfrtp_1  {D copy_wait Q pending RESET_B core_reset}
+    copy_load       and3_1    {A slot_start B ready_q C chip_valid X copy_load}
 }
 for {set bit 0} {$bit < 8} {incr bit} {
     append control_cells [subst {
@@ -249,42 +264,72 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }]
 }
 
-# The diagonal word from synthesis of the changed expressions. The read
-# bits, the exponent and the flag come from their copies nearest to the mux.
-set part [read_part $::env(PART_NETLIST)]
-lassign [mean_place [lmap {bit iterm polarity} $word_pins { $iterm getInst }]] mux_x mux_y
-for {set bit 0} {$bit < 4} {incr bit} {
-    dict set ports "exponent\[$bit\]" [nearest_copy [dict get $ports "exponent\[$bit\]"] $mux_x $mux_y]
+# Loaded peak: the carry out of bits 7 to 14, then an increment of bits 15
+# to 31. The carry out of bit 31 is dropped, as bit lengths stop there.
+set exponent_cells {
+    carry_8         and2_1    {A p7 B copy0 X carry_8}
 }
-dict set ports real_scale [nearest_copy [dict get $ports real_scale] $mux_x $mux_y]
-
-# A mux that takes the read bit inverted gets the word through an inverter.
-foreach {bit iterm polarity} $word_pins {
-    lassign [centre [$iterm getInst]] x y
-    dict set ports "chol\[$bit\]" [nearest_copy [dict get $ports "chol\[$bit\]"] $x $y]
-    set word_net [odb::dbNet_create $block "eco2_net_word_$bit"]
-    dict set ports "word\[$bit\]" $word_net
-    if {$polarity} {
-        set inverted [odb::dbNet_create $block "eco2_net_word_inverted_$bit"]
-        dict set ports word_inverted_$bit $inverted
-        dict set ports word_$bit $word_net
-        append control_cells [subst {
-            word_invert_$bit  inv_2     {A word_$bit Y word_inverted_$bit}
-        }]
-        set word_net $inverted
-    }
-    $iterm disconnect
-    $iterm connect $word_net
+for {set bit 8} {$bit < 15} {incr bit} {
+    set term [expr {$bit - 7}]
+    append exponent_cells [subst {
+        carry_[expr {$bit + 1}]  maj3_1  {A p$bit B copy$term C carry_$bit X carry_[expr {$bit + 1}]}
+    }]
+}
+for {set bit 15} {$bit < 31} {incr bit} {
+    append exponent_cells [subst {
+        loaded_$bit  ha_1  {A p$bit B carry_$bit SUM loaded_$bit COUT carry_[expr {$bit + 1}]}
+    }]
+}
+append exponent_cells {
+    loaded_31       xor2_1    {A p31 B carry_31 X loaded_31}
+}
+foreach bit $inverted_bits {
+    append exponent_cells [subst {
+        loaded_inverted_$bit  inv_1  {A loaded_$bit Y loaded_inverted_$bit}
+    }]
 }
 
-# The detector's copy is the noise input of the diagonal logic.
+# Real word plus the gated term, whose bits 0 to 7 are the word's 7 to 14
+set word_cells {
+    word_7          ha_1      {A w7 B term\[0\] SUM d7 COUT word_carry_8}
+}
+for {set bit 8} {$bit < 15} {incr bit} {
+    set term [expr {$bit - 7}]
+    append word_cells [subst {
+        word_$bit  fa_1  {A w$bit B term\\\[$term\\\] CIN word_carry_$bit SUM d$bit COUT word_carry_[expr {$bit + 1}]}
+    }]
+}
+for {set bit 15} {$bit < 31} {incr bit} {
+    append word_cells [subst {
+        word_$bit  ha_1  {A w$bit B word_carry_$bit SUM d$bit COUT word_carry_[expr {$bit + 1}]}
+    }]
+}
+append word_cells {
+    word_31         xor2_1    {A w31 B word_carry_31 X d31}
+}
+
 set control [add_cells eco2 $control_cells $ports]
-foreach bit {0 1 2 3 4 5 6 7} {
-    dict set ports "noise\[$bit\]" [$block findNet eco2_net_copy$bit]
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set ports copy$bit [$block findNet eco2_net_copy$bit]
+    dict set ports "noise\[$bit\]" [dict get $ports copy$bit]
+    dict set ports "term\[$bit\]" [odb::dbNet_create $block "eco2_net_term_$bit"]
 }
-set diagonal [add_cells eco2_diagonal $part $ports]
-set eco_cells [concat $control $diagonal]
-puts "eco2: [llength $control] control cells and [llength $diagonal] diagonal cells added"
+set exponent [add_cells eco2_exponent $exponent_cells $ports]
+set word [add_cells eco2_word $word_cells $ports]
+
+# The gate that lets the term into the word, from synthesis
+set gate [add_cells eco2_gate [read_part $::env(PART_NETLIST)] $ports]
+
+# Exponent pins onto the loaded bits
+foreach {bit iterm polarity} $peak_pins {
+    set name [expr {$polarity ? "eco2_exponent_net_loaded_inverted_$bit" : "eco2_exponent_net_loaded_$bit"}]
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+}
+puts "eco2: [expr {[llength $peak_pins] / 3}] exponent pins moved, bits $inverted_bits also inverted"
+
+set eco_cells [concat $control $exponent $word $gate]
+puts "eco2: [llength $control] control, [llength $exponent] exponent, [llength $word] word and [llength $gate] gate cells added"
 
 # ==============================================================================
 # Placement, clock leaves and scan chains
@@ -402,7 +447,9 @@ extract_parasitics -ext_model_file $RCX_RULES
 write_spef $out_dir/$DESIGN_NAME.spef
 read_spef  $out_dir/$DESIGN_NAME.spef
 report_corner_slacks $out_dir/slack.rpt $corners
-report_checks -path_delay max -through [get_pins eco2_diagonal_*/*] -digits 3 > $out_dir/diagonal_path.rpt
+report_checks -path_delay max -through [get_pins eco2_exponent_*/*] -digits 3 > $out_dir/exponent_path.rpt
+report_checks -path_delay max -through [get_pins eco2_word_*/*] -digits 3 > $out_dir/word_path.rpt
+report_checks -path_delay max -through [get_pins eco2_gate_*/*] -digits 3 > $out_dir/gate_path.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
