@@ -1,5 +1,5 @@
 diff --git a/doc/model.rst b/doc/model.rst
-index 8dfd94b..34d5ede 100644
+index 6e41ce2..a34a658 100644
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -33,8 +33,8 @@ specification that each one follows.
@@ -171,10 +171,10 @@ index b0183ca..17a8572 100644
    always_comb begin
      if (high) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 7cc787b..f12e74a 100644
+index f0d50d6..1cd4d4b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -180,9 +180,20 @@ says (section 3.3), and prints the mean error of the unsaturated beam chips in
+@@ -190,9 +190,20 @@ says (section 3.3), and prints the mean error of the unsaturated beam chips in
  units of their last bit, over all values (``round_bias_lsb``) and over the
  exact ties alone (``round_tie_bias_lsb``). These are the bench's own figures.
  The design's beam chips reach the ports only through the soft symbols, which
@@ -197,12 +197,12 @@ index 7cc787b..f12e74a 100644
 +rest of the mean error is that of the values off the ties.
  
  In ``workload`` every field's 132 symbols leave within 1,272 cycles: DF1 from
- T + 40,272 and DF2 of the previous slot from T + 11,224. The ten runs reach
+ T + 40,272 and DF2 of the previous slot from T + 11,224. The eleven runs reach
 diff --git a/tb/bfjd_tb.sv b/tb/bfjd_tb.sv
-index 09f8b7f..b3899f3 100644
+index abe754a..d71be98 100644
 --- a/tb/bfjd_tb.sv
 +++ b/tb/bfjd_tb.sv
-@@ -556,9 +556,17 @@ module bfjd_tb;
+@@ -591,9 +591,17 @@ module bfjd_tb;
  
    // The combiner's rounding of section 3.3, before saturation
    function automatic longint round_beam(input longint value, input int shift);
