@@ -113,7 +113,7 @@ The table lists every finding with its fix and its cover.
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
      - E spans 16 places and is held for the slot. The variance is aligned once a slot
      - ECO 2 cell count and the ECO revision's sign-off run
-     - not run yet (ECO 2)
+     - failed in run 24: the change adds 212 cells against 150, and the term on the scratch write word misses setup by 12.1 ns at ss, because it is added behind the word's next value
    * - R1
      - high
      - The next DF1 overwrites DF2 chips that the matched filter still has to read (four passes a pair)

@@ -6,61 +6,106 @@
 Run 24: ECO 2 (noise variance) on the ECO 1 layout
 ==================================================
 
-``make eco`` applied ``flow/eco2.tcl`` to the final database of run 23 and
-wrote ``build/eco/final``. The netlist is right, and the layout misses setup,
-slew and the cell goal.
+``make eco THREADS=6`` applied ``flow/eco2.tcl`` to the final database of run
+23 and wrote ``build/eco/final``. This is the change as the patch now stands:
+``NOISE_VARIANCE`` in the register block, the detector's copy taken with the
+shadow registers, and v * 2^7 added to the peak before E is taken and to the
+real word of each diagonal scratch write of T0 and T0L. The netlist is right,
+and the layout misses setup, slew, clock slew and the cell goal.
 
-The script adds 304 cells and moves none. 73 are written in the script: the
-noise-variance register on cfg_clk with its write and read decode and the
-two responses, the detector's copy and its pending flag on core_clk, and 14
-inverters, because 14 of the 16 a_re mux pins take the read bit inverted.
-156 come from synthesis of the changed expressions (``flow/eco2_diagonal.sv``),
-timed so that the read word reaches the mux within its 3.2 ns. Repair added
-75 buffers. The 17 new flops hang on the nearest clock leaf of their domain,
-and each stands in the chain of its nearest flop, ahead of it.
+The script adds 212 cells, moves 6 and resizes 14. 167 are its own, as the
+table shows, and repair added 45 buffers. The 16 new flops hang on the
+nearest clock leaf of their domain (the register on cfg_clk, the copy on
+core_clk), and each stands in the chain of its nearest flop, ahead of it.
 
-The checks of the change itself pass. ``make eco-equiv`` proved the final
-netlist equal to the sources patched by both ECOs (EQUIVALENT, about 4
-minutes). ``make eco-scan-shift`` shifted all 17 chains with no wrong bit
-(chain 13 has 9 more flops, chain 16 has 8 more). ``make eco-layout`` found the
-macros and supply shapes of run 23 unchanged.
+The table lists the cells of the change.
 
-``signoff run signoff/bfjd_eco.toml --only logic,timing,layout -j 4`` failed
-slack and electrical::
+==========================================  =====  ==========================
+Part                                        Cells  Built
+==========================================  =====  ==========================
+Register 5, write and read decode, resp.    39     script
+Detector copy and its load                  17     script, less one flop
+Carry of bits 7 to 14 into the peak         8      script
+Loaded peak bits 15 to 31                   17     script
+Inverted loaded bits                        11     script
+Term added to the write word, bits 7 to 31  25     script
+Gate of the term (diagonal write)           51     synthesis, for area
+Repair buffers                              45     repair
+==========================================  =====  ==========================
 
-    FAIL  electrical   15 of 19 items passed, 1351 s
-            fail slew/func/ss_100C_1v60: 30 pins over; worst eco2_diagonal_228/Y 1.953 ns (at most 1.473)
-    FAIL  slack        44 of 45 items passed, 1365 s
-            fail setup/func/ss_100C_1v60: -8.963 ns (at least 0), u_task_gram.exponent[0]$_DFFE_PP0P_/Q to u_task_cholesky.lane_op[144]$_DFF_PP0_/D; 48 of 42595 endpoints miss, by 385.3 ns in all
+The first two rows hold 55 cells together, 16 of them flops.
 
-Equiv, rtl, frozen (the new flops excepted), crossings, structure, placement,
-macros, grid, antenna, parasitics and corners passed.
+The exponent keeps its own bit-length logic (97 cells in its cone, 55 of
+them its own). The 42 pins of that logic on copies of peak bits 15 to 31 were
+moved to the loaded bits, 11 bits of them also inverted, because those pins
+sat on inverted copies. Bits below 15 cannot change the clamped exponent and
+bits 32 to 39 are not looked at, so the peak's own bits stay there and the
+carry out of bit 31 is dropped. The scratch term is added behind the next
+value of ``chol_req`` bits 7 to 31, gated by the exact condition under which
+that value is the writer's low word of a diagonal entry. That condition
+includes the fix-up write, which takes the port in the same cycle, and costs
+19 of the gate's 51 cells. A synthesis of the whole term for area gave 152
+cells against the 112 of the last four rows.
 
-The inputs of the diagonal term lie far apart: the exponent in the Gram
-task, the read word at the capture registers of ``u_chol``, the copy in the
-sequencer and the mux in the lanes. Each cell is placed at the mean of its
-neighbours, so the term spreads along these wires, and its gates see 1 to 1.8
-ns each. Two other placements were tried. All term cells at the mux did not
-finish detailed routing in 30 minutes, and the copy registers at the mux gave
-582 cells added and -11.3 ns.
+``make eco-equiv`` proved the final netlist equal to the sources patched by
+both ECOs (EQUIVALENT from reset, about 2 minutes with the synthesis). ``make
+eco-layout`` found the six macros and all 280,709 supply shapes of run 23
+unchanged. ``make eco-scan-shift`` shifted all 17 chains with no wrong bit
+(chain 10 has 1 more flop, chain 11 has 7 more and the cfg_clk chain 16 has
+8 more).
 
-The table gives the flow's own figures after extraction.
+``signoff run signoff/bfjd_eco.toml --only logic,timing,layout -j 6 --out
+build/signoff-eco`` took 2,281 s and ended SIGNOFF FAIL (18 passed, clocks
+failed, slack and electrical open)::
+
+    FAIL  clocks       14 of 16 items passed, 2129 s
+            fail slew/func/tt_025C_1v80: 286.13 ps (at most 150), u_chol.wdata_q[15]$_DFF_P_/CLK; 29 of 21682 pins over
+    OPEN  slack        43 of 45 items passed, 1348 s
+            fail setup/func/ss_100C_1v60: -12.116 ns (at least 0), u_task_gram.job[2]$_DFFE_PP0P_/Q to u_task_gram.chol_req[31]$_DFF_PP0_/D; 29 of 42593 endpoints miss, by 224.9 ns in all
+            fail setup/func/tt_025C_1v80: -0.031187 ns (at least 0), u_task_gram.job[2]$_DFFE_PP0P_/Q to u_task_gram.chol_req[31]$_DFF_PP0_/D; 1 of 42593 endpoints miss, by 0.03119 ns in all
+    OPEN  electrical   15 of 19 items passed, 1338 s
+            fail slew/func/ss_100C_1v60: 23 pins over; worst eco2_exponent_carry_14/B 1.766 ns (at most 1.5), eco2_gate_063/B 1.697 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 9 pins over; worst load_slew19710/X 218.5 fF (at most 198.7), load_slew19709/X 217.5 fF (at most 198.7)
+
+Equiv (register by register against the patched sources), rtl, frozen (the
+16 new flops excepted), crossings, structure, placement, macros, grid,
+antenna, parasitics, corners, routing and the rest passed. Hold is met at
+every corner, by +0.0015 ns at ff on ``eco2_noise_flop_2/D`` from
+``axil_wdata[2]``. The clock slew fault is on leaf 138 of core_clk, which
+carries no new flop and whose wires are those of run 23. Its cause was not
+found, and run 23 was not checked again with this sign-off.
+
+The flow's own figures after extraction are in the next table.
 
 ==================================  ==========  ==========
 Figure                              Run 23      Run 24
 ==================================  ==========  ==========
-Setup WNS at ss, core_clk (ns)      +0.231      -9.085
-Setup TNS (ns)                      0.000       -396.2
-Hold WNS at ff (ns)                 +0.083      +0.077
-Cells added                         104         304
+Setup WNS at ss, core_clk (ns)      +0.412      -12.343
+Setup WNS at ss, cfg_clk (ns)       +3.156      +3.157
+Setup TNS (ns)                      0.000       -230.9
+Hold WNS at ff, core_clk (ns)       +0.079      +0.079
+Hold WNS at ff, cfg_clk (ns)        +0.096      +0.009
+Cells added                                     212
+Cells moved                                     6
 ==================================  ==========  ==========
 
-The cell goal is out of reach with this form of the change. The patch aligns
-the register to the exponent and adds it in the diagonal stage as logic, so
-synthesis gives 156 cells for the term in time, before the register and its
-decode, and 93 when built for area alone, whose delay was not read. The
-plan's form, the term aligned once per slot into a held value and added with
-one carry-save row, would take the shifter off the path but changes the RTL.
+Both new paths miss. The worst runs from ``u_task_gram.job[2]`` through the
+gate (11 ns with its wires) and the 25-bit ripple of the term (12 ns) to
+``chol_req[31]``, at -12.343 ns. The next value of ``chol_req`` had 1.6 to
+1.9 ns to spare before the change (bits 7 to 31 at ss), so no add after it
+fits, and a faster adder would cost some 80 cells. The loaded exponent misses
+by 7.294 ns: the copy reaches the carry chain through two buffers, and the
+chain of 7 majority cells and 16 half adders takes 13 ns before the
+bit-length logic. A carry select on bits 15 to 31 (not tried) would take the
+16 half adders off the path for 17 more cells. The slew faults are on the
+gate and the copy, whose cells lie along the wires between the sequencer and
+the Gram task.
 
-Not run: goals, the bench and gate simulation on the patched sources, drc,
-lvs and the hand-off views of this revision.
+The cell goal is out of reach with this form of the change. Without the
+repair buffers the change is still 167 cells, and the register block and the
+copy alone take 55.
+
+Not run: goals, the bench and gate simulation of the patched sources, drc,
+lvs and the hand-off views of this revision. The equivalence of ``make
+eco-equiv`` starts from reset. The gate logic is exact for every register
+state by construction, which sign-off's register-by-register equiv checks.

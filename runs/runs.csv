@@ -19,4 +19,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 20,grt,0.329,0.000,0.121,2975,,2938869,93534,20_routability_placement.rst
 21,route,0.938,0.000,0.107,55,0,2936171,93534,21_routing_reserve.rst
 23,eco1 signoff subset,0.088,0.000,0.081,,0,2882455,93770,23_eco1.rst
-24,eco signoff subset,-8.963,-385.3,,,0,,94875,24_eco2.rst
+24,eco signoff subset,-12.116,-224.9,0.002,,0,,,24_eco2.rst
