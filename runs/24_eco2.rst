@@ -23,8 +23,8 @@ The table lists the cells of the change.
 ==========================================  =====  ==========================
 Part                                        Cells  Built
 ==========================================  =====  ==========================
-Register 5, write and read decode, resp.    39     script
-Detector copy and its load                  17     script, less one flop
+Register 5 with its decode and responses    38     script
+Detector copy and its load                  17     script
 Carry of bits 7 to 14 into the peak         8      script
 Loaded peak bits 15 to 31                   17     script
 Inverted loaded bits                        11     script
@@ -45,7 +45,8 @@ value of ``chol_req`` bits 7 to 31, gated by the exact condition under which
 that value is the writer's low word of a diagonal entry. That condition
 includes the fix-up write, which takes the port in the same cycle, and costs
 19 of the gate's 51 cells. A synthesis of the whole term for area gave 152
-cells against the 112 of the last four rows.
+cells against the 112 of the five rows above the repair
+buffers.
 
 ``make eco-equiv`` proved the final netlist equal to the sources patched by
 both ECOs (EQUIVALENT from reset, about 2 minutes with the synthesis). ``make
