@@ -646,7 +646,7 @@ $(ECO1_DIR)/final/$(DESIGN).spef: $(ECO1_DIR)/final/$(DESIGN).odb ;
 $(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
 
-# The noise term of ECO 2 is synthesized as a module of its own.
+# The gate of the ECO 2 noise term is synthesized as a module of its own.
 $(ECO_DIR)/part/inputs.sha: flow/eco2_noise.sv flow/eco2_noise.sdc tools/synth_part.tcl FORCE
 	$(stamp)
 
