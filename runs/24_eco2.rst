@@ -13,6 +13,16 @@ shadow registers, and v * 2^7 added to the peak before E is taken and to the
 real word of each diagonal scratch write of T0 and T0L. The netlist is right,
 and the layout misses setup, slew, clock slew and the cell goal.
 
+An earlier form of the change, reviewed before this one (specification,
+section 12, and the review table's rows EN1 to EN10), added the aligned term
+on the Cholesky task's diagonal load, as a 16-bit add with saturation. Its
+script, on the layout of run 23 before the base was rebuilt, added 304 cells
+(156 of them the synthesized term, 75 repair buffers) and missed setup by
+8.963 ns at ss on 48 ``a_re`` endpoints of ``u_task_cholesky.lane_op``, since
+the term's cells stood scattered between the exponent, the read word and the
+lanes. The review had also found that form wrong for the last diagonal block
+and for the strongest user, which led to the form below.
+
 The script adds 212 cells, moves 6 and resizes 14. 167 are its own, as the
 table shows, and repair added 45 buffers. The 16 new flops hang on the
 nearest clock leaf of their domain (the register on cfg_clk, the copy on
