@@ -162,6 +162,13 @@ foreach {iterm name} $macro_clock_pins {
     }
     if {$best eq ""} { error "clock tree: no leaf of $name for [[$iterm getInst] getName]" }
     $iterm connect $best
+
+    # The leaf now also drives the wire to the macro's pin, up to 500 um away
+    # on the north edge, so its buffer gets the largest size of the tree.
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    if {[[$leaf_buffer getMaster] getName] ne $MACRO_LEAF_BUFFER} {
+        $leaf_buffer swapMaster [[ord::get_db] findMaster $MACRO_LEAF_BUFFER]
+    }
     puts $report [format "%-40s %-5s %-40s %8.1f um" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }

@@ -18,6 +18,9 @@ set FLOW_SDC_FILE          constraints/flow.sdc
 # Buffers only, so a leaf net keeps the clock's polarity for the SRAMs.
 set CTS_BUFFERS            {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER        sky130_fd_sc_hd__clkbuf_16
+
+# Leaf buffer of a leaf that also reaches an SRAM clock pin
+set MACRO_LEAF_BUFFER      sky130_fd_sc_hd__clkbuf_16
 set CTS_MAX_SKEW           0.30
 
 # Register clock pins at ss, for at most 150 ps at the typical corner once the
