@@ -36,6 +36,10 @@ EQUIV          = tools/equiv.sh
 # Arguments: work folder, top module, mutated file, RTL files.
 MUTANT_EQUIV   = tools/mutant_equiv.sh
 
+# Inputs of a witness waveform as hex frames; arguments: waveform, output,
+# NAME:WIDTH list.
+WITNESS_INPUTS = python3 tools/witness_inputs.py
+
 # ==============================================================================
 # Versions, part of every stage's content hash
 # ==============================================================================
