@@ -263,6 +263,36 @@ MUTANT_PARAM_110 :=
 
 mutant-equiv: mutant-equiv-94 mutant-equiv-104 mutant-equiv-110
 
+# The same proof with the module inside the part of the block that drives
+# it: lanes that answer only the operations issued, LANE_LATENCY cycles
+# later, while the task is busy (tb/mutants). Outside CI.
+MUTANT_ENV_FILES := tb/mutants/lane_echo.sv tb/mutants/task_user_env.sv tb/mutants/task_solve_env.sv
+
+mutant-proof-%: tests/cases/mutants/%.sed $(RTL_FILES) $(MUTANT_ENV_FILES)
+	mkdir -p $(MUTANT_DIR)/proof_$*/mutated
+	sed -f $< rtl/$(MUTANT_FILE_$*) > $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*)
+	! cmp -s rtl/$(MUTANT_FILE_$*) $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*)
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=$(MUTANT_BUDGET_S) \
+	    $(MUTANT_EQUIV) $(MUTANT_DIR)/proof_$* $(MUTANT_TOP_$*)_env \
+	    $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*) $(RTL_FILES) $(MUTANT_ENV_FILES)
+
+# Replays the inputs of mutant 94's witness from the module-level check
+# (WITNESS = its waveform) on task_user and the mutated copy.
+WITNESS     ?= $(MUTANT_DIR)/94/difference.vcd
+WITNESS_DIR := $(MUTANT_DIR)/witness_94
+WITNESS_PORTS := clk:1,rst_n:1,start:1,abort:1,slot_parity:1,est_valid:1,est_last:1,sel:8,est_index:7,est_data:24,cov_rdata:32,wgt_rdata:32,cfg:301,lane_result:270
+USER_FILES  := rtl/bfjd_pkg.sv rtl/normalize.sv rtl/user_bank.sv rtl/user_results.sv rtl/task_user.sv
+
+mutant-witness-94: tests/cases/mutants/94.sed $(WITNESS)
+	mkdir -p $(WITNESS_DIR)
+	sed -f $< rtl/task_user.sv | sed 's/^module task_user$$/module task_user_mutant/' > $(WITNESS_DIR)/task_user_mutant.sv
+	! cmp -s rtl/task_user.sv $(WITNESS_DIR)/task_user_mutant.sv
+	$(WITNESS_INPUTS) $(WITNESS) $(WITNESS_DIR)/frames.hex $(WITNESS_PORTS)
+	verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module task_user_witness_tb -Mdir $(WITNESS_DIR)/obj \
+	    $(USER_FILES) $(WITNESS_DIR)/task_user_mutant.sv tb/mutants/task_user_witness_tb.sv > $(WITNESS_DIR)/build.log 2>&1
+	$(WITNESS_DIR)/obj/Vtask_user_witness_tb +witness=$(WITNESS_DIR)/frames.hex | tee $(WITNESS_DIR)/run.log
+	grep -q "^WITNESS PARTS" $(WITNESS_DIR)/run.log
+
 .PHONY: mutant-sweep-110 mutant-sweep-110-bad
 
 # The pivot is a pipeline without feedback, so r follows from d alone. Mutant
