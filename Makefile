@@ -267,6 +267,9 @@ mutant-equiv: mutant-equiv-94 mutant-equiv-104 mutant-equiv-110
 # it: lanes that answer only the operations issued, LANE_LATENCY cycles
 # later, while the task is busy (tb/mutants). Outside CI.
 MUTANT_ENV_FILES := tb/mutants/lane_echo.sv tb/mutants/task_user_env.sv tb/mutants/task_solve_env.sv
+MUTANT_FILE_104_bad  := task_solve.sv
+MUTANT_TOP_104_bad   := task_solve
+MUTANT_PARAM_104_bad := LANES=3
 
 mutant-proof-%: tests/cases/mutants/%.sed $(RTL_FILES) $(MUTANT_ENV_FILES)
 	mkdir -p $(MUTANT_DIR)/proof_$*/mutated
@@ -275,6 +278,11 @@ mutant-proof-%: tests/cases/mutants/%.sed $(RTL_FILES) $(MUTANT_ENV_FILES)
 	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=$(MUTANT_BUDGET_S) \
 	    $(MUTANT_EQUIV) $(MUTANT_DIR)/proof_$* $(MUTANT_TOP_$*)_env \
 	    $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*) $(RTL_FILES) $(MUTANT_ENV_FILES)
+
+# The bad case, a parked term issued without its negate, must part.
+mutant-proof-bad:
+	! $(MAKE) --no-print-directory mutant-proof-104_bad
+	grep -q "NOT-EQUIVALENT" $(MUTANT_DIR)/proof_104_bad/run.log
 
 # Replays the inputs of mutant 94's witness from the module-level check
 # (WITNESS = its waveform) on task_user and the mutated copy.
@@ -293,7 +301,42 @@ mutant-witness-94: tests/cases/mutants/94.sed $(WITNESS)
 	$(WITNESS_DIR)/obj/Vtask_user_witness_tb +witness=$(WITNESS_DIR)/frames.hex | tee $(WITNESS_DIR)/run.log
 	grep -q "^WITNESS PARTS" $(WITNESS_DIR)/run.log
 
-.PHONY: mutant-sweep-110 mutant-sweep-110-bad
+.PHONY: mutant-sim-94 mutant-sim-94-bad mutant-sim-104 mutant-sim-104-bad
+
+# The module and its mutated copy side by side on lanes that answer their
+# own operations, every configuration value in turn and random timing. The
+# bad cases are mutants that these lanes do reach.
+SOLVE_FILES := rtl/bfjd_pkg.sv rtl/booth_encoder.sv rtl/booth_product.sv rtl/carry_save_adder.sv rtl/csa_tree.sv \
+               rtl/pivot_multiplier.sv rtl/task_solve.sv
+
+mutant-sim-94: tests/cases/mutants/94.sed
+	$(call mutant_sim,$<,task_user,$(USER_FILES),$(MUTANT_DIR)/sim_94)
+	grep -q "^MUTANT PASS" $(MUTANT_DIR)/sim_94/run.log
+
+mutant-sim-94-bad: tests/cases/mutants/94_bad.sed
+	$(call mutant_sim,$<,task_user,$(USER_FILES),$(MUTANT_DIR)/sim_94_bad)
+	grep -q "^MUTANT FAIL" $(MUTANT_DIR)/sim_94_bad/run.log
+
+mutant-sim-104: tests/cases/mutants/104.sed
+	$(call mutant_sim,$<,task_solve,$(SOLVE_FILES),$(MUTANT_DIR)/sim_104)
+	grep -q "^MUTANT PASS" $(MUTANT_DIR)/sim_104/run.log
+
+mutant-sim-104-bad: tests/cases/mutants/104_bad.sed
+	$(call mutant_sim,$<,task_solve,$(SOLVE_FILES),$(MUTANT_DIR)/sim_104_bad)
+	grep -q "^MUTANT FAIL" $(MUTANT_DIR)/sim_104_bad/run.log
+
+# Arguments: mutant's sed script, module, its files, work folder
+define mutant_sim
+	mkdir -p $(4)
+	sed -f $(1) rtl/$(2).sv | sed 's/^module $(2)$$/module $(2)_mutant/' > $(4)/$(2)_mutant.sv
+	! cmp -s rtl/$(2).sv $(4)/$(2)_mutant.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(2)_mutant_tb -Mdir $(4)/obj \
+	    $(3) $(4)/$(2)_mutant.sv tb/mutants/lane_echo.sv tb/mutants/$(2)_mutant_tb.sv > $(4)/build.log 2>&1
+	$(4)/obj/V$(2)_mutant_tb > $(4)/run.log 2>&1 || true
+	grep -v "^-" $(4)/run.log
+endef
+
+.PHONY: mutant-proof-bad mutant-witness-94 mutant-sweep-110 mutant-sweep-110-bad
 
 # The pivot is a pipeline without feedback, so r follows from d alone. Mutant
 # 110 acts only for d below 2^10, and the sweep compares every such d, and
