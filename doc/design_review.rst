@@ -322,8 +322,8 @@ The table lists every finding with its fix and its cover.
      - low
      - Mutants 94, 104 and 110 of the sign-off draw were called redundant by reasoning alone
      - Each is to be shown equal to the design for every input, or caught by a test
-     - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-equiv``, all outside CI
-     - open: 110 shown equal by comparing every input that it acts on (run 22). The equivalence check gave no answer for 104 and 110 within its budget, so 104 rests on reasoning. For 94 it found ``task_user`` apart from the mutant with the module's inputs free, a witness not yet worked through (Aytosa-BFJD top-level testbench, section 6)
+     - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-sim-94``, ``mutant-sim-104`` and their bad cases, ``make mutant-proof-94``, ``mutant-proof-104`` and ``mutant-proof-bad``, ``make mutant-witness-94``, all outside CI
+     - passed in part (run 22): 110 shown equal by comparing every input that it acts on. 94 and 104 shown unreachable in the block by argument and by side-by-side simulation on lanes that answer only the chains issued, with no output apart. The equivalence check of each module inside those lanes gave no answer, so neither is formally proved. The module-level witness of 94 needs 198 lane results that were never issued and is not reachable from the ports (Aytosa-BFJD top-level testbench, section 6)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

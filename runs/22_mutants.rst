@@ -64,15 +64,66 @@ next state only in states that the design is argued never to reach.
 For mutant 94 the check of ``task_user`` against its mutated copy ended
 NOT-EQUIVALENT: the designs part at ``wgt_req[48]`` in frame 1,358 after the
 reset. The check drives every input of the module freely, the lane results,
-``cfg``, ``start`` and ``abort`` included, while in the block the lanes
-answer only operations that were issued and the shadow configuration holds
-still through the per-user task. A second run with a waveform of the witness
-found it again within its 1,200 s budget. In that witness ``cfg``, ``start``, ``abort``
-and the lane results change every few cycles (each ``cfg`` bit about 500
-times in 1,358 cycles), which the block never does, and the cycle that tells
-the designs apart was not traced further. The run therefore neither catches
-the mutant nor shows it redundant. Mutants 94 and
-104 stay listed as survivors, with the reasoning in the testbench document
-unchecked, and 94 is the open item: either a block-level case that reaches
-the difference, or a proof with the module's inputs held to what the
-sequencer and the lanes give.
+``cfg``, ``start`` and ``abort`` included.
+
+2 Mutants 94 and 104
+====================
+
+The witness of mutant 94 was replayed on the RTL and the mutated copy
+(``make mutant-witness-94``). Its waveform gives the golden design's
+registers, but they are not a simulation of the RTL (``state`` stays at 0),
+so only its inputs were taken. A frame is half a clock period, and the
+replay parts the designs at ``wgt_req.en`` in frame 1,357 when the inputs of
+a frame follow its clock edge::
+
+    frame 1354: iteration ends with a step started, steps_started = steps = 14, steps_done 10
+    iteration results taken 248, iteration operations issued 50
+    ITERATIONS changed in 585 cycles while the task was busy
+    WITNESS PARTS the designs at frame 1357
+
+The witness feeds the module 198 more iteration results than it issued, so
+``steps_done`` wraps past ``steps_started``, and a ``fire`` then meets
+``steps_started == steps``. In the block a lane answers only the chains
+issued to it, a task takes results only while it is busy, and one task runs
+at a time, so this witness is not reachable from the ports. The testbench
+document (section 6) gives the argument that no other input reaches the
+mutated term of 94 or 104 either.
+
+The argument was checked by running each mutant beside the design on lanes
+that answer only the chains issued, with every output compared in every
+cycle. The equivalence check was run again with the module inside the same
+lanes. The commands were::
+
+    make mutant-sim-94 mutant-sim-94-bad mutant-sim-104 mutant-sim-104-bad
+    make mutant-proof-94 mutant-proof-104 THREADS=1 MUTANT_BUDGET_S=1500
+    make mutant-proof-bad THREADS=1 MUTANT_BUDGET_S=600
+
+The table gives the results.
+
+============================  ===============================================  ============
+Run                           Result                                           Outcome
+============================  ===============================================  ============
+``mutant-sim-94``             512 tasks, 2,363,269 cycles, 15,193 ``fire``,    pass
+                              mutated term never live, no output apart
+``mutant-sim-94-bad``         apart from cycle 2,568                           fails
+``mutant-sim-104``            400 solves, 362 turns, 66,892 parks fired, no    pass
+                              park valid at a turn, no output apart
+``mutant-sim-104-bad``        66,888 cycles apart                              fails
+``mutant-proof-94``           no relation, no difference, 1,343 s              no answer
+``mutant-proof-104``          no relation, no difference, 1,314 s              no answer
+``mutant-proof-bad``          apart at ``lane_op[168]``                        fails
+============================  ===============================================  ============
+
+Mutants 94 and 104 are therefore settled as unreachable in the block by
+argument and by simulation. Neither is formally proved, because the
+equivalence check finds no relation between the registers that excludes the
+states in which the mutated terms act. No test can catch them, so the
+sign-off mutant check was not run again and will keep listing 94, 104 and 110
+as survivors (17 of 20 in control logic, above its 70%).
+
+Reading the order of results for this argument found a hazard that no run
+covers. A solve abandoned by an abort while chains are in the lanes can hand
+tag-0 results to the per-user task that starts a few cycles later. They
+change no step count, but they lower ``outstanding`` in ``task_user`` below
+zero, so ``drained`` would never hold. It is listed in the testbench document
+and was not tested.
