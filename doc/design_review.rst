@@ -13,11 +13,12 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
 plan added cases R1 to R5, and the first runs of the design added C1 to C5,
-which changed the plan and were reviewed the same way. V1 to V6 are cases of
+which changed the plan and were reviewed the same way. V1 to V7 are cases of
 the interface and the testbench found after the RTL freeze. The second late
 change was reviewed the same way from its specification, which added EN1 to
 EN10 (numbers and timing) and ER1 to ER15 (registers, clocking, reset and
-testability). The plan and the specification carry every fix below. The
+testability). The plan and the specification carry every fix below, except for
+V7, which found a fault in the frozen RTL and has no fix yet. The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -324,6 +325,12 @@ The table lists every finding with its fix and its cover.
      - Each is to be shown equal to the design for every input, or caught by a test
      - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-sim-94``, ``mutant-sim-104`` and their bad cases, ``make mutant-proof-94``, ``mutant-proof-104`` and ``mutant-proof-bad``, ``make mutant-witness-94``, all outside CI
      - passed in part (run 22): 110 shown equal by comparing every input that it acts on. 94 and 104 shown unreachable in the block by argument and by side-by-side simulation on lanes that answer only the chains issued, with no output apart. The equivalence check of each module inside those lanes gave no answer, so neither is formally proved. The module-level witness of 94 needs 198 lane results that were never issued and is not reachable from the ports (Aytosa-BFJD top-level testbench, section 6)
+   * - V7
+     - high
+     - ``sym_tready`` holds the solve of a DF2 until DF1 is ready and is raised just before, so the solve is abandoned with chains in the lanes. The per-user task starts 3 cycles later and takes their results, ``outstanding`` in ``task_user`` wraps to 63, and the block waits in its per-user stage until a core reset
+     - None in the frozen RTL. A fix would count in ``outstanding`` only results of the task's own kinds, or start the per-user task only after the lanes have drained
+     - a probe run on the ``workload`` case with ``sym_tready`` low from T_2 + 10,300 (run 22), not yet a bench run
+     - open: 5 of 43 release times between T_2 + 21,340 and T_2 + 21,424 hang the block (run 22)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

@@ -121,9 +121,19 @@ states in which the mutated terms act. No test can catch them, so the
 sign-off mutant check was not run again and will keep listing 94, 104 and 110
 as survivors (17 of 20 in control logic, above its 70%).
 
-Reading the order of results for this argument found a hazard that no run
-covers. A solve abandoned by an abort while chains are in the lanes can hand
-tag-0 results to the per-user task that starts a few cycles later. They
-change no step count, but they lower ``outstanding`` in ``task_user`` below
-zero, so ``drained`` would never hold. It is listed in the testbench document
-and was not tested.
+Reading the order of results for this argument found a fault that no run
+covers. A solve abandoned by an abort while chains are in the lanes hands
+tag-0 results to the per-user task, which starts 3 cycles later. They change
+no step count, but they lower ``outstanding`` in ``task_user`` below zero, so
+``drained`` never holds and the block stops serving until a core reset. A
+probe (a copy of the bench with one more run on the ``workload`` case, not
+committed) held ``sym_tready`` low from T_2 + 10,300 and raised it at 43
+times between T_2 + 21,340 and T_2 + 21,424::
+
+    HAZARD solve_abort at T2 + 21424
+    HAZARD user_start at T2 + 21427
+    HAZARD stray result to task_user at T2 + 21429
+    HAZARD end: stage 1, user state 2, outstanding 63, stray 1
+
+Five of the 43 release times hung the block this way. The RTL is frozen, so
+the fault is listed as finding V7 of the design review and stays open.
