@@ -81,6 +81,7 @@ unset_registers: chosen_after_reset
 coarse_cells: true
 golden_x: $golden_x
 report_json: 'report.json'
+trace_vcd: 'difference.vcd'
 log_file: 'eqcheck.log'
 threads: ${THREADS:-8}
 budget_wall_s: ${BUDGET_S:-900}
