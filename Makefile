@@ -301,6 +301,39 @@ mutant-witness-94: tests/cases/mutants/94.sed $(WITNESS)
 	$(WITNESS_DIR)/obj/Vtask_user_witness_tb +witness=$(WITNESS_DIR)/frames.hex | tee $(WITNESS_DIR)/run.log
 	grep -q "^WITNESS PARTS" $(WITNESS_DIR)/run.log
 
+.PHONY: mutant-prove-104 mutant-prove-104-bad
+
+# Mutant 104 proved: invariants of task_solve inside its lanes, by induction
+# with the open property checker, where the equivalence check gave no answer.
+# The bad cases: a fired park kept valid must be refused, and a claim that
+# the forward pass is never reached must fail from reset.
+PROOF_FILES = $(SOLVE_FILES) tb/mutants/lane_echo.sv tb/mutants/task_solve_env.sv tb/mutants/task_solve_proof.sv
+
+mutant-prove-104: tb/mutants/task_solve_parks.svh $(PROOF_FILES)
+	$(call solve_proof,rtl/task_solve.sv,$(MUTANT_DIR)/prove_104)
+	grep -q "DONE (PASS" $(MUTANT_DIR)/prove_104/sby.log
+
+mutant-prove-104-bad: tests/cases/mutants/104_prove_bad.sed tb/mutants/task_solve_parks.svh $(PROOF_FILES)
+	mkdir -p $(MUTANT_DIR)/prove_104_bad
+	sed -f $< rtl/task_solve.sv > $(MUTANT_DIR)/prove_104_bad/source.sv
+	! cmp -s rtl/task_solve.sv $(MUTANT_DIR)/prove_104_bad/source.sv
+	$(call solve_proof,$(MUTANT_DIR)/prove_104_bad/source.sv,$(MUTANT_DIR)/prove_104_bad)
+	! grep -q "DONE (PASS" $(MUTANT_DIR)/prove_104_bad/sby.log
+	grep -q "failed assertion" $(MUTANT_DIR)/prove_104_bad/sby.log
+	$(call solve_proof,rtl/task_solve.sv,$(MUTANT_DIR)/prove_104_reach,-D REACH_FORWARD)
+	grep -q "returned FAIL for basecase" $(MUTANT_DIR)/prove_104_reach/sby.log
+
+# Arguments: task_solve source, work folder, more defines
+define solve_proof
+	mkdir -p $(2)
+	sed 's/^endmodule/`include "task_solve_parks.svh"\nendmodule/' $(1) > $(2)/task_solve.sv
+	printf '%s\n' '[options]' 'mode prove' 'depth 12' '[engines]' 'smtbmc yices' '[script]' \
+	    'read_slang -D FORMAL $(3) -I $(CURDIR)/tb/mutants --top task_solve_proof $(addprefix $(CURDIR)/,$(filter-out rtl/task_solve.sv,$(PROOF_FILES))) $(abspath $(2))/task_solve.sv' \
+	    'prep -top task_solve_proof' 'async2sync' > $(2)/parks.sby
+	cd $(2) && sby -f parks.sby > sby.log 2>&1 || true
+	grep "summary\|DONE" $(2)/sby.log | tail -n 4
+endef
+
 .PHONY: mutant-sim-94 mutant-sim-94-bad mutant-sim-104 mutant-sim-104-bad
 
 # The module and its mutated copy side by side on lanes that answer their
