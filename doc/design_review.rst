@@ -323,8 +323,8 @@ The table lists every finding with its fix and its cover.
      - low
      - Mutants 94, 104 and 110 of the sign-off draw were called redundant by reasoning alone
      - Each is to be shown equal to the design for every input, or caught by a test
-     - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-sim-94``, ``mutant-sim-104`` and their bad cases, ``make mutant-proof-94``, ``mutant-proof-104`` and ``mutant-proof-bad``, ``make mutant-witness-94``, all outside CI
-     - passed in part (run 22): 110 shown equal by comparing every input that it acts on. 94 and 104 shown unreachable in the block by argument and by side-by-side simulation on lanes that answer only the chains issued, with no output apart. The equivalence check of each module inside those lanes gave no answer, so neither is formally proved. The module-level witness of 94 needs 198 lane results that were never issued and is not reachable from the ports (Aytosa-BFJD top-level testbench, section 6)
+     - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-sim-94``, ``mutant-sim-104`` and their bad cases, ``make mutant-proof-94``, ``mutant-proof-104`` and ``mutant-proof-bad``, ``make mutant-prove-104`` and ``mutant-prove-104-bad``, ``make mutant-witness-94``, all outside CI
+     - passed in part (run 22): 110 shown equal by comparing every input that it acts on. 104 proved unreachable by induction of ``task_solve`` inside lanes that answer only the chains issued (``make mutant-prove-104``). 94 shown unreachable by argument and by side-by-side simulation on those lanes, with no output apart, but not proved: the equivalence check gave no answer and the induction did not finish. The module-level witness of 94 needs 198 lane results that were never issued and is not reachable from the ports (Aytosa-BFJD top-level testbench, section 6)
    * - V7
      - high
      - ``sym_tready`` holds the solve of a DF2 until DF1 is ready and is raised just before, so the solve is abandoned with chains in the lanes. The per-user task starts 3 cycles later and takes their results, ``outstanding`` in ``task_user`` wraps to 63, and the block waits in its per-user stage until a core reset

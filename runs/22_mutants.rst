@@ -114,12 +114,26 @@ Run                           Result                                           O
 ``mutant-proof-bad``          apart at ``lane_op[168]``                        fails
 ============================  ===============================================  ============
 
-Mutants 94 and 104 are therefore settled as unreachable in the block by
-argument and by simulation. Neither is formally proved, because the
-equivalence check finds no relation between the registers that excludes the
-states in which the mutated terms act. No test can catch them, so the
-sign-off mutant check was not run again and will keep listing 94, 104 and 110
-as survivors (17 of 20 in control logic, above its 70%).
+Mutant 104 was then proved with the open property checker, since the
+equivalence check had given no answer. The module sits inside the same
+lanes, and invariants of its parks, counters and chain are proved by
+induction over 12 cycles::
+
+    make mutant-prove-104 mutant-prove-104-bad
+
+    SBY  5:30:48 [parks] summary: successful proof by k-induction.
+    SBY  5:30:48 [parks] DONE (PASS, rc=0)
+
+The bad cases behave as they must: a copy that keeps a fired park valid fails
+the induction, and a claim that the forward pass is never reached fails from
+reset at step 9. The same approach on ``task_user`` had not finished its
+induction after 15 minutes, and is not part of the project.
+
+Mutant 104 is therefore proved unreachable in the block, and mutant 94 is
+settled as unreachable by argument and by simulation, without a proof. No
+test can catch either, so the sign-off mutant check was not run again. Its
+draw is unchanged, so it is expected to list 94, 104 and 110 as survivors
+again (17 of 20 in control logic, above its 70%).
 
 Reading the order of results for this argument found a fault that no run
 covers. A solve abandoned by an abort while chains are in the lanes hands
