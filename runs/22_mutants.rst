@@ -127,7 +127,8 @@ induction over 12 cycles::
 The bad cases behave as they must: a copy that keeps a fired park valid fails
 the induction, and a claim that the forward pass is never reached fails from
 reset at step 9. The same approach on ``task_user`` had not finished its
-induction after 15 minutes, and is not part of the project.
+induction after 15 minutes, nor after 10 with the data path's multipliers
+and shifters cut free, and is not part of the project.
 
 Mutant 104 is therefore proved unreachable in the block, and mutant 94 is
 settled as unreachable by argument and by simulation, without a proof. No
