@@ -263,7 +263,113 @@ MUTANT_PARAM_110 :=
 
 mutant-equiv: mutant-equiv-94 mutant-equiv-104 mutant-equiv-110
 
-.PHONY: mutant-sweep-110 mutant-sweep-110-bad
+# The same proof with the module inside the part of the block that drives
+# it: lanes that answer only the operations issued, LANE_LATENCY cycles
+# later, while the task is busy (tb/mutants). Outside CI.
+MUTANT_ENV_FILES := tb/mutants/lane_echo.sv tb/mutants/task_user_env.sv tb/mutants/task_solve_env.sv
+MUTANT_FILE_104_bad  := task_solve.sv
+MUTANT_TOP_104_bad   := task_solve
+MUTANT_PARAM_104_bad := LANES=3
+
+mutant-proof-%: tests/cases/mutants/%.sed $(RTL_FILES) $(MUTANT_ENV_FILES)
+	mkdir -p $(MUTANT_DIR)/proof_$*/mutated
+	sed -f $< rtl/$(MUTANT_FILE_$*) > $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*)
+	! cmp -s rtl/$(MUTANT_FILE_$*) $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*)
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" PARAMETERS="$(MUTANT_PARAM_$*)" BUDGET_S=$(MUTANT_BUDGET_S) \
+	    $(MUTANT_EQUIV) $(MUTANT_DIR)/proof_$* $(MUTANT_TOP_$*)_env \
+	    $(MUTANT_DIR)/proof_$*/mutated/$(MUTANT_FILE_$*) $(RTL_FILES) $(MUTANT_ENV_FILES)
+
+# The bad case, a parked term issued without its negate, must part.
+mutant-proof-bad:
+	! $(MAKE) --no-print-directory mutant-proof-104_bad
+	grep -q "NOT-EQUIVALENT" $(MUTANT_DIR)/proof_104_bad/run.log
+
+# Replays the inputs of mutant 94's witness from the module-level check
+# (WITNESS = its waveform) on task_user and the mutated copy.
+WITNESS     ?= $(MUTANT_DIR)/94/difference.vcd
+WITNESS_DIR := $(MUTANT_DIR)/witness_94
+WITNESS_PORTS := clk:1,rst_n:1,start:1,abort:1,slot_parity:1,est_valid:1,est_last:1,sel:8,est_index:7,est_data:24,cov_rdata:32,wgt_rdata:32,cfg:301,lane_result:270
+USER_FILES  := rtl/bfjd_pkg.sv rtl/normalize.sv rtl/user_bank.sv rtl/user_results.sv rtl/task_user.sv
+
+mutant-witness-94: tests/cases/mutants/94.sed $(WITNESS)
+	mkdir -p $(WITNESS_DIR)
+	sed -f $< rtl/task_user.sv | sed 's/^module task_user$$/module task_user_mutant/' > $(WITNESS_DIR)/task_user_mutant.sv
+	! cmp -s rtl/task_user.sv $(WITNESS_DIR)/task_user_mutant.sv
+	$(WITNESS_INPUTS) $(WITNESS) $(WITNESS_DIR)/frames.hex $(WITNESS_PORTS)
+	verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module task_user_witness_tb -Mdir $(WITNESS_DIR)/obj \
+	    $(USER_FILES) $(WITNESS_DIR)/task_user_mutant.sv tb/mutants/task_user_witness_tb.sv > $(WITNESS_DIR)/build.log 2>&1
+	$(WITNESS_DIR)/obj/Vtask_user_witness_tb +witness=$(WITNESS_DIR)/frames.hex | tee $(WITNESS_DIR)/run.log
+	grep -q "^WITNESS PARTS" $(WITNESS_DIR)/run.log
+
+.PHONY: mutant-prove-104 mutant-prove-104-bad
+
+# Mutant 104 proved: invariants of task_solve inside its lanes, by induction
+# with the open property checker, where the equivalence check gave no answer.
+# The bad cases: a fired park kept valid must be refused, and a claim that
+# the forward pass is never reached must fail from reset.
+PROOF_FILES = $(SOLVE_FILES) tb/mutants/lane_echo.sv tb/mutants/task_solve_env.sv tb/mutants/task_solve_proof.sv
+
+mutant-prove-104: tb/mutants/task_solve_parks.svh $(PROOF_FILES)
+	$(call solve_proof,rtl/task_solve.sv,$(MUTANT_DIR)/prove_104)
+	grep -q "DONE (PASS" $(MUTANT_DIR)/prove_104/sby.log
+
+mutant-prove-104-bad: tests/cases/mutants/104_prove_bad.sed tb/mutants/task_solve_parks.svh $(PROOF_FILES)
+	mkdir -p $(MUTANT_DIR)/prove_104_bad
+	sed -f $< rtl/task_solve.sv > $(MUTANT_DIR)/prove_104_bad/source.sv
+	! cmp -s rtl/task_solve.sv $(MUTANT_DIR)/prove_104_bad/source.sv
+	$(call solve_proof,$(MUTANT_DIR)/prove_104_bad/source.sv,$(MUTANT_DIR)/prove_104_bad)
+	! grep -q "DONE (PASS" $(MUTANT_DIR)/prove_104_bad/sby.log
+	grep -q "failed assertion" $(MUTANT_DIR)/prove_104_bad/sby.log
+	$(call solve_proof,rtl/task_solve.sv,$(MUTANT_DIR)/prove_104_reach,-D REACH_FORWARD)
+	grep -q "returned FAIL for basecase" $(MUTANT_DIR)/prove_104_reach/sby.log
+
+# Arguments: task_solve source, work folder, more defines
+define solve_proof
+	mkdir -p $(2)
+	sed 's/^endmodule/`include "task_solve_parks.svh"\nendmodule/' $(1) > $(2)/task_solve.sv
+	printf '%s\n' '[options]' 'mode prove' 'depth 12' '[engines]' 'smtbmc yices' '[script]' \
+	    'read_slang -D FORMAL $(3) -I $(CURDIR)/tb/mutants --top task_solve_proof $(addprefix $(CURDIR)/,$(filter-out rtl/task_solve.sv,$(PROOF_FILES))) $(abspath $(2))/task_solve.sv' \
+	    'prep -top task_solve_proof' 'async2sync' > $(2)/parks.sby
+	cd $(2) && sby -f parks.sby > sby.log 2>&1 || true
+	grep "summary\|DONE" $(2)/sby.log | tail -n 4
+endef
+
+.PHONY: mutant-sim-94 mutant-sim-94-bad mutant-sim-104 mutant-sim-104-bad
+
+# The module and its mutated copy side by side on lanes that answer their
+# own operations, every configuration value in turn and random timing. The
+# bad cases are mutants that these lanes do reach.
+SOLVE_FILES := rtl/bfjd_pkg.sv rtl/booth_encoder.sv rtl/booth_product.sv rtl/carry_save_adder.sv rtl/csa_tree.sv \
+               rtl/pivot_multiplier.sv rtl/task_solve.sv
+
+mutant-sim-94: tests/cases/mutants/94.sed
+	$(call mutant_sim,$<,task_user,$(USER_FILES),$(MUTANT_DIR)/sim_94)
+	grep -q "^MUTANT PASS" $(MUTANT_DIR)/sim_94/run.log
+
+mutant-sim-94-bad: tests/cases/mutants/94_bad.sed
+	$(call mutant_sim,$<,task_user,$(USER_FILES),$(MUTANT_DIR)/sim_94_bad)
+	grep -q "^MUTANT FAIL" $(MUTANT_DIR)/sim_94_bad/run.log
+
+mutant-sim-104: tests/cases/mutants/104.sed
+	$(call mutant_sim,$<,task_solve,$(SOLVE_FILES),$(MUTANT_DIR)/sim_104)
+	grep -q "^MUTANT PASS" $(MUTANT_DIR)/sim_104/run.log
+
+mutant-sim-104-bad: tests/cases/mutants/104_bad.sed
+	$(call mutant_sim,$<,task_solve,$(SOLVE_FILES),$(MUTANT_DIR)/sim_104_bad)
+	grep -q "^MUTANT FAIL" $(MUTANT_DIR)/sim_104_bad/run.log
+
+# Arguments: mutant's sed script, module, its files, work folder
+define mutant_sim
+	mkdir -p $(4)
+	sed -f $(1) rtl/$(2).sv | sed 's/^module $(2)$$/module $(2)_mutant/' > $(4)/$(2)_mutant.sv
+	! cmp -s rtl/$(2).sv $(4)/$(2)_mutant.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(2)_mutant_tb -Mdir $(4)/obj \
+	    $(3) $(4)/$(2)_mutant.sv tb/mutants/lane_echo.sv tb/mutants/$(2)_mutant_tb.sv > $(4)/build.log 2>&1
+	$(4)/obj/V$(2)_mutant_tb > $(4)/run.log 2>&1 || true
+	grep -v "^-" $(4)/run.log
+endef
+
+.PHONY: mutant-proof-bad mutant-witness-94 mutant-sweep-110 mutant-sweep-110-bad
 
 # The pivot is a pipeline without feedback, so r follows from d alone. Mutant
 # 110 acts only for d below 2^10, and the sweep compares every such d, and
