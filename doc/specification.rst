@@ -640,12 +640,20 @@ equal power that is uncorrelated between beams. Otherwise it is an
 approximation, which the channel estimator that supplies the estimate must
 take into account.
 
-The term is added in the Gram task, at two places. Every diagonal entry of T0
-and T0L is formed in an early pass and written as an unrounded scratch word
-before E is known, and the term is added to the real word of each as it is
-written. The comparison that finds the largest diagonal for E adds it once to
-the largest. Neither place is on the pivot path, which keeps its 7 of 8
-cycles (section 3.10).
+The term is the start value of the diagonal sums. Each diagonal entry of T0
+is summed over the eight beams of its pass in accumulator 0 of the lane that
+holds its column, and that accumulator starts from v * 2^7 in place of zero
+on the first term of the pass. T0L[k][k] is formed from snapshots of the same
+sum, as the sum of the eight snapshots after n = 15 less the sums after
+n = 30 of beams 0 to 6, so it carries the term once, as T0[k][k] does. The
+comparison that finds the largest diagonal for E and the scratch words of the
+early passes see the loaded sums and need no add of their own. The Gram task
+tells each lane, by a flag that it registers from its pass order, whether the
+lane holds the diagonal entry of the pass that issues. The flag is set about
+9 cycles before the first term of a step reaches the accumulator and holds
+until the step ends. An assertion in the RTL checks that no other task
+issues to a lane while its flag is set. Nothing of this is on the pivot path,
+which keeps its 7 of 8 cycles (section 3.10).
 
 The core reads ``NOISE_VARIANCE`` through the detector's own copy. The copy is
 loaded together with the shadow registers, at every slot start at which
@@ -694,20 +702,28 @@ Change  Instance                Registers added and nets changed                
 2       ``u_sequencer``         ``detector_noise[7:0]`` on ``core_clk``, reset asynchronously by    16
                                 the core reset, loaded from ``noise_variance_q`` when
                                 ``slot_cfg`` loads (``slot_first`` with the next mode not idle)
-2       ``u_task_gram``         no register. The real word of a scratch write (``write_word``       61 (170)
-                                for ``job_half`` clear) takes ``job_value[31:0]`` plus v * 2^7
-                                when the job is T0 or T0L and its column is the row
-                                (``scratch_diagonal``). The D input of ``exponent[3:0]`` takes
-                                the bit length of ``peak`` plus v * 2^7 (``peak_loaded``) in
-                                place of ``peak``. New input from ``u_sequencer.detector_noise``
+2       ``u_task_gram``         ``diagonal_lane[2:0]`` on ``gram_clk``, reset asynchronously by      9
+                                the core reset. Bit l is set one cycle after ``op_cursor`` names a
+                                valid pass whose row is the column l + 3 ``op_cursor.group`` of
+                                lane l. New output to the lanes
+2       ``g_lane[l].u_lane``    no register. For bits 7 to 14 of ``base_re``, the accumulator's     27
+        (l = 0, 1, 2)           operand, the multiplexer output (zero when ``first`` is set) is
+                                ORed with ``detector_noise`` AND ``first`` AND NOT ``acc`` AND
+                                ``diagonal_lane[l]``. Changed in function: the D inputs of
+                                ``accumulator_re[0]``, ``accumulator_re[1]`` and ``result_re``
 ======  ======================  ==================================================================  ==========
 
-The second change adds 16 flops and about 109 cells in all. The eight flops
-of ``u_regs`` join chain 16 on ``cfg_clk``, which then has 352 flops, and
-the eight of ``u_sequencer`` join the nearest ``core_clk`` chains, which then
-have 8 flops more between them. The two adds sit on single-cycle paths of the
-Gram task: from the pass result registers through the job multiplexer to
-``chol_req.wdata``, and from ``peak`` through the bit length to
-``exponent``. They do not touch the diagonal-load stage of the factorization,
-whose 3 ns of reserved setup slack is no longer needed. Their slack is that
-of the revision's own timing sign-off, which has not been run.
+The second change adds 19 flops and about 84 cells in all by this count, or
+91 with the register and the copy as run 24 built them (38 and 17 cells),
+before any buffer that placement adds. The eight flops of ``u_regs`` join
+chain 16 on ``cfg_clk``, which then has 352 flops, and the eleven on
+``core_clk`` (three of them on ``gram_clk``) join the nearest ``core_clk``
+chains, which then have 11 flops more between them. The lanes' operand path
+is the only timed path of the base that the change lengthens. In the routed
+base of run 18 at ss, bits 7 to 14 of
+``base_re`` keep 1.52 to 2.93 ns of setup slack, and one more gate (about
+0.4 ns) leaves at least 1.1 ns. The copy and the flags reach that gate from
+flops of their own, so their wires to the lanes must stay short: the copy's
+flops are placed beside the lanes, where its load from the sequencer has about
+5 ns to spare. No timing exception is needed. The slack of the changed layout
+is that of the revision's own timing sign-off.
