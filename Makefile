@@ -577,7 +577,8 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same ci-eco
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad pivot-bound-bad noise-copy-bad \
+        eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
 ECO_SRC  := build/eco/src
@@ -622,9 +623,22 @@ eco1-ties: eco1-src
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
 
 # The Gram unit bench with its noise cases, and the Cholesky unit bench, on
-# the revision with both changes
+# the revision with both changes, at 4 lanes and at the block's 3
 eco-detector: eco-src
 	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
+	cd $(ECO_SRC)/tb/unit/detector && LANES=3 BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
+
+# Lanes whose sums start from zero must fail the Gram unit bench on a noise
+# case with six users on 3 lanes, whose diagonals lie in both column groups.
+noise-start-bad: eco-src
+	rm -rf build/eco/noise_start
+	mkdir -p build/eco/noise_start
+	cp -r $(ECO_SRC)/rtl build/eco/noise_start/rtl
+	sed -i "s/^\( *assign start_re = \).*/\1'0;/" build/eco/noise_start/rtl/lane.sv
+	grep -q "assign start_re = '0;" build/eco/noise_start/rtl/lane.sv
+	! (cd $(ECO_SRC)/tb/unit/detector && LANES=3 RTL_DIR=$(abspath build/eco/noise_start/rtl) \
+	    BUILD_DIR=$(abspath build/eco/noise_start/bench) ./run.sh gram_tb)
+	grep -l "FAIL" build/eco/noise_start/bench/lanes3/gram_tb.k6n*.log
 
 # Two more registers in the pivot unit must break the bench's bound of 8
 # cycles on the pivot path.
@@ -657,7 +671,7 @@ eco-cases-same: eco1-src eco-src
 	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
 	@echo "every case of the first change is equal with both changes"
 
-ci-eco: eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
+ci-eco: eco1-ties eco-detector noise-start-bad pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
 # ECOs on the routed base
