@@ -651,7 +651,7 @@ pivot-bound-bad: eco-src
 	grep -q "out_valid <= valid_6;" build/eco/pivot_late/rtl/pivot.sv
 	! (cd $(ECO_SRC)/tb/unit/detector && RTL_DIR=$(abspath build/eco/pivot_late/rtl) \
 	    BUILD_DIR=$(abspath build/eco/pivot_late/bench) ./run.sh cholesky_tb)
-	grep -l "pivot path of column" build/eco/pivot_late/bench/*.log
+	grep -l "pivot path of column" build/eco/pivot_late/bench/lanes4/*.log
 
 # The sequencer's unit bench with stub Grams of 40,000 cycles runs a Gram
 # across a slot start, so the assertion that guards the noise-variance copy
