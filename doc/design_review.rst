@@ -113,7 +113,7 @@ The table lists every finding with its fix and its cover.
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
      - E spans 16 places and is held for the slot. The variance is aligned once a slot
      - ECO 2 cell count and the ECO revision's sign-off run
-     - failed in run 24: the change adds 212 cells against 150, and the term on the scratch write word misses setup by 12.1 ns at ss, because it is added behind the word's next value
+     - failed in run 24 with the term added to the peak and the scratch write word: 212 cells against 150, and setup missed by 12.1 ns at ss, because the add sat behind the word's next value. The patch now starts the lanes' diagonal sums from the term (EN3, EN4), which has not yet been built in the layout
    * - R1
      - high
      - The next DF1 overwrites DF2 chips that the matched filter still has to read (four passes a pair)
@@ -178,26 +178,26 @@ The table lists every finding with its fix and its cover.
      - high
      - The saturation of M[j][j].re + N at 16 bits removes the term from the strongest user, whose stored diagonal lies at 16,384 to 32,767: E = 0, diagonals 30,000 and 5,000, v = 255 give 32,767 for both
      - v * 2^7 is added to the unscaled diagonal of T0 and T0L before E is taken, so the largest loaded diagonal is stored as in the base and no saturation acts
-     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n``, ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
-     - passed: ``make ci-eco``
+     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n`` (4 lanes), ``k6n`` (3 lanes, diagonals in both column groups), ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
+     - passed with the start value in the lanes: ``make eco-detector`` at 4 and 3 lanes, the model self-checks and all 13 bench runs on the RTL (Verilator, outside the sign-off command); ``make noise-start-bad`` fails as it must
    * - EN2, ER6
      - high
      - DL is factored from T0L in the spare words, which the adder on the ``u_chol`` read path never sees, so symbol 21 and through back substitution every symbol differ from the model
-     - The term is added where T0L is formed, as its diagonal scratch words are written, so DL carries it
+     - The lane that sums a diagonal entry of T0 starts its accumulator 0 from the term. T0L[k][k] is the sum of that accumulator's eight snapshots after n = 15 less its seven sums after n = 30 of beams 0 to 6, so it carries the term once and DL has it. An RTL assertion stops a run in which another task issues to a lane whose diagonal flag is set
      - generator check that the term changes symbol 21 of both fields of slot 3 in ``noise``; bench run ``noise`` against every symbol of the model; Gram unit bench checks every T0L word
-     - passed: ``make ci-eco``
+     - passed with the start value in the lanes: ``make eco-detector``, bench runs ``noise`` and ``noise_zf`` on the RTL, no assertion fired
    * - EN3
      - medium
      - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
-     - No shifter and no 16-bit saturating add: two adds of v * 2^7 in the Gram task, 16 flops, about 109 cells counted in a table (specification, section 12.3)
+     - No shifter and no add. The term is the start value of the lanes' diagonal sums: 8 gates on bits 7 to 14 of each lane's accumulator operand, a select gate a lane, and three flags in the Gram task. 19 flops and about 91 cells with the register and copy as built in run 24 (specification, section 12.3). The adds of the second form on the peak and the scratch write took 212 cells in run 24
      - cell count of the gate-level patch of the second change
-     - open: the patch is written by layout from this count
+     - open: the gate-level patch of this form is not yet written
    * - EN4
      - medium
      - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
-     - The adds sit on single-cycle Gram paths away from the pivot loop and the diagonal load, with no timing exception
+     - The only timed path of the base that the change lengthens is the lanes' accumulator operand, bits 7 to 14, with 1.52 to 2.93 ns of setup slack at ss in the routed base of run 18. One more gate leaves at least 1.1 ns. The copy's flops are placed beside the lanes, and the flags come from flops, so no add and no long wire sits on the path. No timing exception
      - timing sign-off of the revision with both changes
-     - open: not run
+     - open: slack read on the base layout only. The second form missed by 12.1 ns in run 24
    * - EN5, ER1, ER2
      - high
      - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
@@ -231,7 +231,7 @@ The table lists every finding with its fix and its cover.
    * - EN10, ER10
      - low
      - The scan chain lengths of the revision with both changes are not given
-     - 8 flops join chain 16 on ``cfg_clk`` (352) and 8 join the ``core_clk`` chains
+     - 8 flops join chain 16 on ``cfg_clk`` (352) and 11 join the ``core_clk`` chains (the copy's 8 and the Gram's 3 flags)
      - scan-shift simulation of the revision's placed netlist
      - open: not run
    * - ER3
@@ -249,7 +249,7 @@ The table lists every finding with its fix and its cover.
    * - ER5
      - medium
      - The copy's clock leaf is not given, and a gated leaf would never load it
-     - The copy is in the sequencer on the ungated ``core_clk`` tree, and the register on ``cfg_clk``
+     - The copy is in the sequencer on the ungated ``core_clk`` tree, placed beside the lanes, and the register on ``cfg_clk``. The three diagonal flags are on ``gram_clk``, which runs while the Gram is busy, and return to zero before it stops
      - the gate-level patch and the revision's sign-off
      - open
    * - ER8
@@ -324,6 +324,12 @@ The table lists every finding with its fix and its cover.
      - Each is to be shown equal to the design for every input, or caught by a test
      - ``make mutant-sweep-110`` and ``mutant-sweep-110-bad``, ``make mutant-equiv``, all outside CI
      - open: 110 shown equal by comparing every input that it acts on (run 22). The equivalence check gave no answer for 104 and 110 within its budget, so 104 rests on reasoning. For 94 it found ``task_user`` apart from the mutant with the module's inputs free, a witness not yet worked through (Aytosa-BFJD top-level testbench, section 6)
+   * - V7
+     - medium
+     - In the patch of the second change, case ``k6`` of the detector unit benches had lost its codes, so case generation failed and ``make eco-detector`` ran no unit run at all. The noise cases ran only at 4 lanes: at the block's 3 lanes the bench turned ``k8n`` into a case ``k6n`` that did not exist, so the second column group of the diagonal was never checked there. ``make pivot-bound-bad`` looked for its message outside the folder that the unit runs write, so it failed with the bound broken
+     - Case ``k6`` has its codes again, ``k6n`` (v = 255, six users) is generated, ``make eco-detector`` runs at 4 and at 3 lanes, and ``make noise-start-bad`` (lanes that start every sum from zero) must fail on ``k6n``. The message is looked for in the 4-lane folder
+     - ``make eco-detector``, ``make noise-start-bad`` and ``make pivot-bound-bad`` in ``make ci-eco``
+     - passed
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data
