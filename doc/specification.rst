@@ -702,11 +702,11 @@ Change  Instance                Registers added and nets changed                
 2       ``u_sequencer``         ``detector_noise[7:0]`` on ``core_clk``, reset asynchronously by    16
                                 the core reset, loaded from ``noise_variance_q`` when
                                 ``slot_cfg`` loads (``slot_first`` with the next mode not idle)
-2       ``u_task_gram``         ``diagonal_lane[2:0]`` on ``gram_clk``, reset asynchronously by      9
+2       ``u_task_gram``         ``diagonal_lane[2:0]`` on ``gram_clk``, reset asynchronously by      9 (10)
                                 the core reset. Bit l is set one cycle after ``op_cursor`` names a
                                 valid pass whose row is the column l + 3 ``op_cursor.group`` of
                                 lane l. New output to the lanes
-2       ``g_lane[l].u_lane``    no register. For bits 7 to 14 of ``base_re``, the accumulator's     27
+2       ``g_lane[l].u_lane``    no register. For bits 7 to 14 of ``base_re``, the accumulator's     27 (27)
         (l = 0, 1, 2)           operand, the multiplexer output (zero when ``first`` is set) is
                                 ORed with ``detector_noise`` AND ``first`` AND NOT ``acc`` AND
                                 ``diagonal_lane[l]``. Changed in function: the D inputs of
@@ -715,7 +715,9 @@ Change  Instance                Registers added and nets changed                
 
 The second change adds 19 flops and about 84 cells in all by this count, or
 91 with the register and the copy as run 24 built them (38 and 17 cells),
-before any buffer that placement adds. The eight flops of ``u_regs`` join
+before any buffer that placement adds. A synthesis of the last two rows alone
+gave 37 cells: 24 AND-OR gates, 3 select gates, 3 flops and 7 gates of
+the flags. The eight flops of ``u_regs`` join
 chain 16 on ``cfg_clk``, which then has 352 flops, and the eleven on
 ``core_clk`` (three of them on ``gram_clk``) join the nearest ``core_clk``
 chains, which then have 11 flops more between them. The lanes' operand path
