@@ -332,7 +332,7 @@ FORCE:
 # Clock tree, routing and the final layout
 # ==============================================================================
 
-.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad
+.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad noise-start-slack
 
 CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
@@ -454,6 +454,14 @@ diagonal-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/diagonal_slack.tcl
 	    $(PNR) $(PNR_LOG) $(BUILD_DIR)/diagonal/run.log flow/diagonal_slack.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/diagonal/run.log; exit 1; }
 	python3 scripts/diagonal_slack.py $(BUILD_DIR)/diagonal/diagonal_load.rpt --min-ns 3.0
+
+# Setup slack at the lanes' operand bits that ECO 2 extends, read on the base
+noise-start-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/noise_start_slack.tcl
+	@mkdir -p $(BUILD_DIR)/noise_start
+	STAGE_DIR=$(BUILD_DIR)/noise_start START_DB=$(BUILD_DIR)/route/$(DESIGN).odb SPEF=$(BUILD_DIR)/route/$(DESIGN).spef \
+	    $(PNR) $(PNR_LOG) $(BUILD_DIR)/noise_start/run.log flow/noise_start_slack.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/noise_start/run.log; exit 1; }
+	cat $(BUILD_DIR)/noise_start/noise_start.rpt
 
 # A report of 2.95 ns must fail.
 diagonal-slack-bad:
