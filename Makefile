@@ -585,8 +585,8 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad pivot-bound-bad noise-copy-bad \
-        eco-cases-same ci-eco
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad \
+        noise-copy-bad eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
 ECO_SRC  := build/eco/src
@@ -648,6 +648,23 @@ noise-start-bad: eco-src
 	    BUILD_DIR=$(abspath build/eco/noise_start/bench) ./run.sh gram_tb)
 	grep -l "FAIL" build/eco/noise_start/bench/lanes3/gram_tb.k6n*.log
 
+# A diagonal flag that stays set once the Gram has run must meet the next
+# task's operations and stop the bench on the assertion that guards it.
+NOISE_FLAG_DIR = build/eco/noise_flag
+
+noise-flag-bad: eco-src
+	rm -rf $(NOISE_FLAG_DIR)
+	mkdir -p $(NOISE_FLAG_DIR)
+	cp -r $(ECO_SRC)/rtl $(NOISE_FLAG_DIR)/rtl
+	sed -i "s/^\( *diagonal_lane\[l\] <= \).*/\11'b1;/" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
+	grep -q "diagonal_lane\[l\] <= 1'b1;" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --assert --top-module bfjd_tb \
+	    -Mdir $(NOISE_FLAG_DIR)/obj models/*.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v \
+	    $(subst $(ECO_SRC)/rtl,$(NOISE_FLAG_DIR)/rtl,$(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')) \
+	    > $(NOISE_FLAG_DIR)/build.log 2>&1
+	! $(NOISE_FLAG_DIR)/obj/Vbfjd_tb +test=first_cycle +cases=$(ECO_SRC)/tests/cases > $(NOISE_FLAG_DIR)/run.log 2>&1
+	grep -q "takes another task's operation while it holds a Gram diagonal" $(NOISE_FLAG_DIR)/run.log
+
 # Two more registers in the pivot unit must break the bench's bound of 8
 # cycles on the pivot path.
 pivot-bound-bad: eco-src
@@ -679,7 +696,7 @@ eco-cases-same: eco1-src eco-src
 	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
 	@echo "every case of the first change is equal with both changes"
 
-ci-eco: eco1-ties eco-detector noise-start-bad pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
+ci-eco: eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
 # ECOs on the routed base

@@ -185,7 +185,7 @@ The table lists every finding with its fix and its cover.
      - DL is factored from T0L in the spare words, which the adder on the ``u_chol`` read path never sees, so symbol 21 and through back substitution every symbol differ from the model
      - The lane that sums a diagonal entry of T0 starts its accumulator 0 from the term. T0L[k][k] is the sum of that accumulator's eight snapshots after n = 15 less its seven sums after n = 30 of beams 0 to 6, so it carries the term once and DL has it. An RTL assertion stops a run in which another task issues to a lane whose diagonal flag is set
      - generator check that the term changes symbol 21 of both fields of slot 3 in ``noise``; bench run ``noise`` against every symbol of the model; Gram unit bench checks every T0L word
-     - passed with the start value in the lanes: ``make eco-detector``, bench runs ``noise`` and ``noise_zf`` on the RTL, no assertion fired
+     - passed with the start value in the lanes: ``make eco-detector``, bench runs ``noise`` and ``noise_zf`` on the RTL with no assertion fired, and ``make noise-flag-bad`` (a flag that stays set) stops the bench on the assertion
    * - EN3
      - medium
      - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
