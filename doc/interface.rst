@@ -77,10 +77,14 @@ must be held low in functional operation.
 A data field is 352 beats. The first beat of a field has ``ant_tuser[0]`` set.
 The first beat of DF1 (``ant_tuser[1:0]`` = ``01``) starts a slot and defines
 the slot time T. Beats of one field follow each other at least 8 cycles apart.
-At the TD-SCDMA chip rate they are 60 or 61 cycles apart. The midamble and the
-guard period carry no beats. There is no ``ant_tready``. A beat is ignored
-while the core domain is in reset, during the weight initialization after a
-core reset, and while the core is not running (section 5).
+At the TD-SCDMA chip rate they are 60 or 61 cycles apart. The first beats of
+the DF1s of two consecutive slots must be at least 48,000 cycles apart (52,650
+at the chip rate), because in the revision with both changes the detector's
+copy of ``NOISE_VARIANCE`` is loaded at a slot start and must not change while
+the Gram of the slot before runs (specification, section 12.2). The midamble
+and the guard period carry no beats. There is no ``ant_tready``. A beat is
+ignored while the core domain is in reset, during the weight initialization
+after a core reset, and while the core is not running (section 5).
 
 The combiner reloads its weight file from ``u_wgt`` in 69 cycles (64 reads
 and the read pipeline). It does so when the weight initialization after a
@@ -339,8 +343,9 @@ Base with both changes       as the first change, and ``NOISE_VARIANCE`` at 0x01
 write with ``axil_wstrb[0]`` clear leaves it unchanged. A write and a read of
 it accepted at one edge return the value before the write. The core takes it
 at each slot start at which ``COMMIT`` is set, into the detector's own copy
-(section 6 gives the edge), so a write during slot s is first used by the
-Gram of the next served slot. Both fields of a slot are detected with the
+(section 6 gives the edge). A write whose handshake edge is T + 1 or earlier
+is used by the slot that starts at T, and one at T + 2 or later is first used
+by the next served slot. Both fields of a slot are detected with the
 value of that slot. No register tells the base from the revision with the
 first change: they differ only in the soft symbols of a beam sum that falls
 exactly on a half, which the combiner's tie vectors show.

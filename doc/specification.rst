@@ -535,7 +535,7 @@ Every flop is a scan flop. There are 16 chains on ``core_clk`` (1,332 or
 1,333 flops each) and one on ``cfg_clk`` (344 flops), stitched by location
 after the first global placement and shifted at 20 MHz in ``shift`` mode. No
 chain ends on the first stage of a reset synchronizer. The second late change
-adds 8 flops to the ``cfg_clk`` chain (352) and 8 to the ``core_clk`` chains
+adds 8 flops to the ``cfg_clk`` chain (352) and 11 to the ``core_clk`` chains
 (section 12.3). Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper, with the
 test enable driven by ``scan_en`` or ``test_mode``. The lanes, the combiner
@@ -617,9 +617,10 @@ is aligned to the diagonal's block exponent by that same rounding: it carries
 the weight 2^(7 - E) in the stored words, as every Gram entry carries
 2^(-E). Because E is taken after the term is added, the largest loaded
 diagonal (below 2^30) is stored from 16,384 to 32,767 with at most one bit
-lost to saturation, as in the base, so no user loses its term. Where v * 2^7 is less than half of the
-last stored bit (E of 9 or more and v below 2^(E - 8)), the stored diagonal
-may not change. The entries off the diagonal, the imaginary parts, T1 and the
+lost to saturation, as in the base. Where v * 2^7 is less than one stored
+bit (E of 8 or more and v below 2^(E - 7)), the stored diagonal may not
+change, and the largest diagonal may lose up to one stored bit of the term
+to saturation. The entries off the diagonal, the imaginary parts, T1 and the
 factorization of section 3.10 are unchanged. With v = 0 the stored words, E
 and the soft symbols are those of the revision with the first change alone,
 bit for bit.
@@ -647,12 +648,17 @@ on the first term of the pass. T0L[k][k] is formed from snapshots of the same
 sum, as the sum of the eight snapshots after n = 15 less the sums after
 n = 30 of beams 0 to 6, so it carries the term once, as T0[k][k] does. The
 comparison that finds the largest diagonal for E and the scratch words of the
-early passes see the loaded sums and need no add of their own. The Gram task
-tells each lane, by a flag that it registers from its pass order, whether the
-lane holds the diagonal entry of the pass that issues. The flag is set about
-9 cycles before the first term of a step reaches the accumulator and holds
-until the step ends. An assertion in the RTL checks that no other task
-issues to a lane while its flag is set. Nothing of this is on the pivot path,
+early passes see the loaded sums and need no add of their own. The T1 sums
+run in accumulator 1, which always starts from zero. The Gram task tells each
+lane, by a flag that it registers from its pass order, whether the lane holds
+the diagonal entry of the pass that issues. The flag is set about 9 cycles
+before the first term of a step reaches the accumulator and holds until the
+step ends. It clears on the edge after the last step, when the pass order
+names no valid pass. The Gram is then still busy with its drain, fix-up and
+finish, so ``gram_clk`` runs for that edge (its gate is enabled by the
+start, busy and done of the Gram), and every flag is zero while the Gram is
+idle. Assertions in the RTL check that no other task issues to a lane while
+its flag is set, and that every flag is clear when the Gram reports done. Nothing of this is on the pivot path,
 which keeps its 7 of 8 cycles (section 3.10).
 
 The core reads ``NOISE_VARIANCE`` through the detector's own copy. The copy is
@@ -662,9 +668,10 @@ samples the first beat of DF1 at the ``ant_`` port (T + 2). A write whose
 handshake edge (the edge at which ``axil_awready``, ``axil_wready`` and both
 valid signals are high) is T + 1 or earlier is used by that slot. A write at
 T + 2 or later is used by the next served slot. The Gram of a slot ends by
-about cycle 47,000 of its slot even with late estimates (section 7), so the
-copy never changes while a Gram runs, and an assertion in the RTL checks this
-at every load. Both fields of a slot are detected with that slot's v. The
+about cycle 47,000 of its slot even with late estimates (section 7), and the
+interface requires the next slot's DF1 to start at least 48,000 cycles after
+this one's, so the copy never changes while a Gram runs. An assertion in the
+RTL checks this at every load. Both fields of a slot are detected with that slot's v. The
 copy's eight flops are in the sequencer, on the ungated ``core_clk`` tree.
 
 A cfg reset clears ``NOISE_VARIANCE`` to 0. A core reset clears the copy to 0,
@@ -710,22 +717,31 @@ Change  Instance                Registers added and nets changed                
         (l = 0, 1, 2)           operand, the multiplexer output (zero when ``first`` is set) is
                                 ORed with ``detector_noise`` AND ``first`` AND NOT ``acc`` AND
                                 ``diagonal_lane[l]``. Changed in function: the D inputs of
-                                ``accumulator_re[0]``, ``accumulator_re[1]`` and ``result_re``
+                                ``accumulator_re[0]`` and ``result_re`` (an acc 1 sum never
+                                takes the term)
 ======  ======================  ==================================================================  ==========
 
 The second change adds 19 flops and about 84 cells in all by this count, or
 91 with the register and the copy as run 24 built them (38 and 17 cells),
 before any buffer that placement adds. A synthesis of the last two rows alone
-gave 37 cells: 24 AND-OR gates, 3 select gates, 3 flops and 7 gates of
-the flags. The eight flops of ``u_regs`` join
-chain 16 on ``cfg_clk``, which then has 352 flops, and the eleven on
-``core_clk`` (three of them on ``gram_clk``) join the nearest ``core_clk``
-chains, which then have 11 flops more between them. The lanes' operand path
-is the only timed path of the base that the change lengthens. In the routed
-base of run 18 at ss, bits 7 to 14 of
-``base_re`` keep 1.52 to 2.93 ns of setup slack, and one more gate (about
-0.4 ns) leaves at least 1.1 ns. The copy and the flags reach that gate from
-flops of their own, so their wires to the lanes must stay short: the copy's
-flops are placed beside the lanes, where its load from the sequencer has about
-5 ns to spare. No timing exception is needed. The slack of the changed layout
-is that of the revision's own timing sign-off.
+gave 37 cells: 24 AND-OR gates, 3 select gates, 3 flops and 7 gates of the
+flags. The eight flops of ``u_regs`` join chain 16 on ``cfg_clk``, which then
+has 352 flops, and the eleven on ``core_clk`` (three of them on ``gram_clk``)
+join the nearest ``core_clk`` chains, which then have 11 flops more between
+them.
+
+Two timed paths of the base are lengthened. The register's decode and read
+multiplexer on ``cfg_clk`` are built as in run 24, whose worst ``cfg_clk``
+setup slack was +3.157 ns at ss. The other is the lanes' operand. In the
+routed base of run 18, bits 7 to 14 of ``base_re`` keep 1.52 to 2.93 ns of
+setup slack at ss, and one more gate (about 0.4 ns) leaves at least 1.1 ns.
+The copy and the flags reach that gate from flops of their own, so their
+wires to the lanes must stay short. The copy's flops are placed beside the
+lanes on an ungated ``core_clk`` leaf (such leaves lie within 100 um of the
+lanes' centre), where its load from the sequencer has about 5 ns to spare,
+and each flag on the ``gram_clk`` leaf nearest its lane (within 200 um). At
+ff the same operand nets have 0.53 to 0.56 ns of hold slack, and the clocks
+of the lanes, of those ``core_clk`` leaves and of the Gram reach their flops
+within 0.05 ns of each other, so the new paths need no hold buffer. No
+timing exception is needed. The slack of the changed layout is that of the
+revision's own timing sign-off.
