@@ -648,8 +648,9 @@ noise-start-bad: eco-src
 	    BUILD_DIR=$(abspath build/eco/noise_start/bench) ./run.sh gram_tb)
 	grep -l "FAIL" build/eco/noise_start/bench/lanes3/gram_tb.k6n*.log
 
-# A diagonal flag that stays set once the Gram has run must meet the next
-# task's operations and stop the bench on the assertion that guards it.
+# A diagonal flag that stays set once the Gram has run must fire both
+# assertions that guard the flags: at the Gram's done, and when the next task
+# issues to its lane. The run goes on past the first error to see both.
 NOISE_FLAG_DIR = build/eco/noise_flag
 
 noise-flag-bad: eco-src
@@ -662,7 +663,9 @@ noise-flag-bad: eco-src
 	    -Mdir $(NOISE_FLAG_DIR)/obj models/*.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v \
 	    $(subst $(ECO_SRC)/rtl,$(NOISE_FLAG_DIR)/rtl,$(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')) \
 	    > $(NOISE_FLAG_DIR)/build.log 2>&1
-	! $(NOISE_FLAG_DIR)/obj/Vbfjd_tb +test=first_cycle +cases=$(ECO_SRC)/tests/cases > $(NOISE_FLAG_DIR)/run.log 2>&1
+	! $(NOISE_FLAG_DIR)/obj/Vbfjd_tb +test=first_cycle +cases=$(ECO_SRC)/tests/cases +verilator+error+limit+2 \
+	    > $(NOISE_FLAG_DIR)/run.log 2>&1
+	grep -q "Gram done with diagonal flags .* set" $(NOISE_FLAG_DIR)/run.log
 	grep -q "takes another task's operation while it holds a Gram diagonal" $(NOISE_FLAG_DIR)/run.log
 
 # Two more registers in the pivot unit must break the bench's bound of 8

@@ -17,7 +17,9 @@ which changed the plan and were reviewed the same way. V1 to V6 are cases of
 the interface and the testbench found after the RTL freeze. The second late
 change was reviewed the same way from its specification, which added EN1 to
 EN10 (numbers and timing) and ER1 to ER15 (registers, clocking, reset and
-testability). The plan and the specification carry every fix below. The
+testability). Its third form, in which the term is the start value of the
+lanes' diagonal sums, was reviewed the same way and added ES1 to ES7. The
+plan and the specification carry every fix below. The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -219,7 +221,7 @@ The table lists every finding with its fix and its cover.
    * - EN8, ER12
      - low
      - A nonzero v can leave every stored word unchanged at a large E, so a test that changes v can pass without the copy ever loading
-     - The condition is stated (E of 9 or more and v below 2^(E - 8)). The noise cases run at E = 5, and the generator checks that v changes every symbol of slot 3
+     - The condition is stated (E of 8 or more and v below 2^(E - 7), corrected by ES2). The noise cases run at E = 5, and the generator checks that v changes every symbol of slot 3
      - generator check in ``tests/cases/generate.py``
      - passed
    * - EN9, ER7
@@ -288,6 +290,48 @@ The table lists every finding with its fix and its cover.
      - The interface says the next served slot
      - bench run ``noise`` (the write during slot 2 is used from slot 3)
      - passed
+   * - ES1
+     - medium
+     - Nothing was said to clear ``diagonal_lane`` when the Gram ends, and the last step of every Gram holds a diagonal (lane 2 at K = 6). If ``gram_clk`` stopped first, the flag would stay set, the next task's acc 0 sums on that lane would take v * 2^7 (a zero covariance entry stored as 8 at v = 255) and the weights would change
+     - The rule is stated: the flag clears on the edge after the last step, when the pass order names no valid pass. The Gram is then still busy with its drain, fix-up and finish, and ``gram_clk`` is enabled by its start, busy and done, so that edge comes. A second assertion checks that every flag is clear when the Gram reports done
+     - both assertions in every bench run; ``make noise-flag-bad`` (a flag that stays set) must fire both
+     - passed: 13 bench runs on the RTL with no assertion fired, and both fire in the bad copy
+   * - ES2
+     - low
+     - The stored diagonal can stay unchanged for any term below one stored bit, not only below half of one (E = 8, v = 1: rnd(1,000,320, 8) = rnd(1,000,448, 8) = 3,908), and at E = 7 the largest user can lose its whole term to saturation
+     - The specification states the condition as E of 8 or more and v below 2^(E - 7), and that the largest diagonal may lose up to one stored bit of the term to saturation. The bit-true formulas and the model are unchanged
+     - none: a statement about rounding, whose formulas the model self-checks cover
+     - fixed in the text
+   * - ES3
+     - low
+     - The test section said 8 flops join the ``core_clk`` chains, the netlist table 11
+     - The test section says 11
+     - scan-shift simulation of the revision's layout
+     - open: not run on this form
+   * - ES4
+     - low
+     - The interface said a write during slot s is first used by the next served slot, against the T + 1 rule of the same documents (a write at T is used by slot s)
+     - The interface gives the T + 1 and T + 2 rule in both places
+     - bench run ``noise`` (0x40 accepted at T_2 + 1 is used by slot 2)
+     - passed
+   * - ES5
+     - low
+     - The netlist table listed ``accumulator_re[1]`` as changed in function, which it is not, because an acc 1 sum never takes the term
+     - The table lists ``accumulator_re[0]`` and ``result_re`` only
+     - equivalence of the revision's layout with the patched sources
+     - open: not run on this form
+   * - ES6
+     - low
+     - The register's decode and read multiplexer on ``cfg_clk`` also lengthen a base path, and hold at ff on the new flop-to-lane paths was not stated
+     - The specification names the ``cfg_clk`` slack of run 24 (+3.157 ns at ss), whose register logic is the same, and the hold slack of the operand nets at ff in run 18 (0.53 to 0.56 ns) with the clock arrivals of the leaves involved within 0.05 ns, so no hold buffer is expected
+     - timing sign-off of the revision
+     - open: read on the base layout only (run 26 and a hold read at ff)
+   * - ES7
+     - low
+     - The interface did not bound the spacing of slot starts, so a legal early DF1 (first beat at cycle 40,000) would reload the copy during a Gram and fire the assertion
+     - The interface requires the first beats of consecutive DF1s to be at least 48,000 cycles apart (52,650 at the chip rate)
+     - the copy's assertion in every bench run, ``make noise-copy-bad``
+     - passed: every bench run keeps 52,650 cycles. The bench does not check the new rule as a stimulus rule
    * - V1
      - low
      - A field of 351 beats leaves ``ant_rx`` counting at 351, and the interface gave no outcome for it, so two mutants of the last-chip term (29 and 107 of the sign-off draw) survived
