@@ -438,7 +438,7 @@ FORCE:
 # Clock tree, routing and the final layout
 # ==============================================================================
 
-.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad
+.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad noise-start-slack
 
 CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
@@ -560,6 +560,14 @@ diagonal-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/diagonal_slack.tcl
 	    $(PNR) $(PNR_LOG) $(BUILD_DIR)/diagonal/run.log flow/diagonal_slack.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/diagonal/run.log; exit 1; }
 	python3 scripts/diagonal_slack.py $(BUILD_DIR)/diagonal/diagonal_load.rpt --min-ns 3.0
+
+# Setup slack at the lanes' operand bits that ECO 2 extends, read on the base
+noise-start-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/noise_start_slack.tcl
+	@mkdir -p $(BUILD_DIR)/noise_start
+	STAGE_DIR=$(BUILD_DIR)/noise_start START_DB=$(BUILD_DIR)/route/$(DESIGN).odb SPEF=$(BUILD_DIR)/route/$(DESIGN).spef \
+	    $(PNR) $(PNR_LOG) $(BUILD_DIR)/noise_start/run.log flow/noise_start_slack.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/noise_start/run.log; exit 1; }
+	cat $(BUILD_DIR)/noise_start/noise_start.rpt
 
 # A report of 2.95 ns must fail.
 diagonal-slack-bad:
@@ -683,7 +691,8 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same ci-eco
+.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad \
+        noise-copy-bad eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
 ECO_SRC  := build/eco/src
@@ -728,9 +737,42 @@ eco1-ties: eco1-src
 	$(MAKE) -C $(ECO1_SRC)/tb/unit/combiner ties-bad
 
 # The Gram unit bench with its noise cases, and the Cholesky unit bench, on
-# the revision with both changes
+# the revision with both changes, at 4 lanes and at the block's 3
 eco-detector: eco-src
 	cd $(ECO_SRC)/tb/unit/detector && BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
+	cd $(ECO_SRC)/tb/unit/detector && LANES=3 BUILD_DIR=$(abspath build/eco/unit/detector) ./run.sh gram_tb cholesky_tb
+
+# Lanes whose sums start from zero must fail the Gram unit bench on a noise
+# case with six users on 3 lanes, whose diagonals lie in both column groups.
+noise-start-bad: eco-src
+	rm -rf build/eco/noise_start
+	mkdir -p build/eco/noise_start
+	cp -r $(ECO_SRC)/rtl build/eco/noise_start/rtl
+	sed -i "s/^\( *assign start_re = \).*/\1'0;/" build/eco/noise_start/rtl/lane.sv
+	grep -q "assign start_re = '0;" build/eco/noise_start/rtl/lane.sv
+	! (cd $(ECO_SRC)/tb/unit/detector && LANES=3 RTL_DIR=$(abspath build/eco/noise_start/rtl) \
+	    BUILD_DIR=$(abspath build/eco/noise_start/bench) ./run.sh gram_tb)
+	grep -l "FAIL" build/eco/noise_start/bench/lanes3/gram_tb.k6n*.log
+
+# A diagonal flag that stays set once the Gram has run must fire both
+# assertions that guard the flags: at the Gram's done, and when the next task
+# issues to its lane. The run goes on past the first error to see both.
+NOISE_FLAG_DIR = build/eco/noise_flag
+
+noise-flag-bad: eco-src
+	rm -rf $(NOISE_FLAG_DIR)
+	mkdir -p $(NOISE_FLAG_DIR)
+	cp -r $(ECO_SRC)/rtl $(NOISE_FLAG_DIR)/rtl
+	sed -i "s/^\( *diagonal_lane\[l\] <= \).*/\11'b1;/" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
+	grep -q "diagonal_lane\[l\] <= 1'b1;" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --assert --top-module bfjd_tb \
+	    -Mdir $(NOISE_FLAG_DIR)/obj models/*.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v \
+	    $(subst $(ECO_SRC)/rtl,$(NOISE_FLAG_DIR)/rtl,$(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')) \
+	    > $(NOISE_FLAG_DIR)/build.log 2>&1
+	! $(NOISE_FLAG_DIR)/obj/Vbfjd_tb +test=first_cycle +cases=$(ECO_SRC)/tests/cases +verilator+error+limit+2 \
+	    > $(NOISE_FLAG_DIR)/run.log 2>&1
+	grep -q "Gram done with diagonal flags .* set" $(NOISE_FLAG_DIR)/run.log
+	grep -q "takes another task's operation while it holds a Gram diagonal" $(NOISE_FLAG_DIR)/run.log
 
 # Two more registers in the pivot unit must break the bench's bound of 8
 # cycles on the pivot path.
@@ -743,7 +785,7 @@ pivot-bound-bad: eco-src
 	grep -q "out_valid <= valid_6;" build/eco/pivot_late/rtl/pivot.sv
 	! (cd $(ECO_SRC)/tb/unit/detector && RTL_DIR=$(abspath build/eco/pivot_late/rtl) \
 	    BUILD_DIR=$(abspath build/eco/pivot_late/bench) ./run.sh cholesky_tb)
-	grep -l "pivot path of column" build/eco/pivot_late/bench/*.log
+	grep -l "pivot path of column" build/eco/pivot_late/bench/lanes4/*.log
 
 # The sequencer's unit bench with stub Grams of 40,000 cycles runs a Gram
 # across a slot start, so the assertion that guards the noise-variance copy
@@ -763,7 +805,7 @@ eco-cases-same: eco1-src eco-src
 	    diff -r -q $(ECO1_SRC)/tests/cases/$$case $(ECO_SRC)/tests/cases/$$case || exit 1; done
 	@echo "every case of the first change is equal with both changes"
 
-ci-eco: eco1-ties eco-detector pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
+ci-eco: eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
 # ECOs on the routed base

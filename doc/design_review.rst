@@ -13,12 +13,14 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
 plan added cases R1 to R5, and the first runs of the design added C1 to C5,
-which changed the plan and were reviewed the same way. V1 to V7 are cases of
+which changed the plan and were reviewed the same way. V1 to V8 are cases of
 the interface and the testbench found after the RTL freeze. The second late
 change was reviewed the same way from its specification, which added EN1 to
 EN10 (numbers and timing) and ER1 to ER15 (registers, clocking, reset and
-testability). The plan and the specification carry every fix below, except for
-V7, which found a fault in the frozen RTL and has no fix yet. The
+testability). Its third form, in which the term is the start value of the
+lanes' diagonal sums, was reviewed the same way and added ES1 to ES7. The
+plan and the specification carry every fix below, except for V7, which found
+a fault in the frozen RTL and has no fix yet. The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -114,7 +116,7 @@ The table lists every finding with its fix and its cover.
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
      - E spans 16 places and is held for the slot. The variance is aligned once a slot
      - ECO 2 cell count and the ECO revision's sign-off run
-     - failed in run 24: the change adds 212 cells against 150, and the term on the scratch write word misses setup by 12.1 ns at ss, because it is added behind the word's next value
+     - failed in run 24 with the term added to the peak and the scratch write word: 212 cells against 150, and setup missed by 12.1 ns at ss, because the add sat behind the word's next value. The patch now starts the lanes' diagonal sums from the term (EN3, EN4), which has not yet been built in the layout
    * - R1
      - high
      - The next DF1 overwrites DF2 chips that the matched filter still has to read (four passes a pair)
@@ -179,26 +181,26 @@ The table lists every finding with its fix and its cover.
      - high
      - The saturation of M[j][j].re + N at 16 bits removes the term from the strongest user, whose stored diagonal lies at 16,384 to 32,767: E = 0, diagonals 30,000 and 5,000, v = 255 give 32,767 for both
      - v * 2^7 is added to the unscaled diagonal of T0 and T0L before E is taken, so the largest loaded diagonal is stored as in the base and no saturation acts
-     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n``, ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
-     - passed: ``make ci-eco``
+     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n`` (4 lanes), ``k6n`` (3 lanes, diagonals in both column groups), ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
+     - passed with the start value in the lanes: ``make eco-detector`` at 4 and 3 lanes, the model self-checks and all 13 bench runs on the RTL (Verilator, outside the sign-off command); ``make noise-start-bad`` fails as it must
    * - EN2, ER6
      - high
      - DL is factored from T0L in the spare words, which the adder on the ``u_chol`` read path never sees, so symbol 21 and through back substitution every symbol differ from the model
-     - The term is added where T0L is formed, as its diagonal scratch words are written, so DL carries it
+     - The lane that sums a diagonal entry of T0 starts its accumulator 0 from the term. T0L[k][k] is the sum of that accumulator's eight snapshots after n = 15 less its seven sums after n = 30 of beams 0 to 6, so it carries the term once and DL has it. An RTL assertion stops a run in which another task issues to a lane whose diagonal flag is set
      - generator check that the term changes symbol 21 of both fields of slot 3 in ``noise``; bench run ``noise`` against every symbol of the model; Gram unit bench checks every T0L word
-     - passed: ``make ci-eco``
+     - passed with the start value in the lanes: ``make eco-detector``, bench runs ``noise`` and ``noise_zf`` on the RTL with no assertion fired, and ``make noise-flag-bad`` (a flag that stays set) stops the bench on the assertion
    * - EN3
      - medium
      - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
-     - No shifter and no 16-bit saturating add: two adds of v * 2^7 in the Gram task, 16 flops, about 109 cells counted in a table (specification, section 12.3)
+     - No shifter and no add. The term is the start value of the lanes' diagonal sums: 8 gates on bits 7 to 14 of each lane's accumulator operand, a select gate a lane, and three flags in the Gram task. 19 flops and about 91 cells with the register and copy as built in run 24 (specification, section 12.3). The adds of the second form on the peak and the scratch write took 212 cells in run 24
      - cell count of the gate-level patch of the second change
-     - open: the patch is written by layout from this count
+     - open: the gate-level patch of this form is not yet written
    * - EN4
      - medium
      - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
-     - The adds sit on single-cycle Gram paths away from the pivot loop and the diagonal load, with no timing exception
+     - The only timed path of the base that the change lengthens is the lanes' accumulator operand, bits 7 to 14, with 1.52 to 2.93 ns of setup slack at ss in the routed base of run 18. One more gate leaves at least 1.1 ns. The copy's flops are placed beside the lanes, and the flags come from flops, so no add and no long wire sits on the path. No timing exception
      - timing sign-off of the revision with both changes
-     - open: not run
+     - open: slack read on the base layout only. The second form missed by 12.1 ns in run 24
    * - EN5, ER1, ER2
      - high
      - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
@@ -220,7 +222,7 @@ The table lists every finding with its fix and its cover.
    * - EN8, ER12
      - low
      - A nonzero v can leave every stored word unchanged at a large E, so a test that changes v can pass without the copy ever loading
-     - The condition is stated (E of 9 or more and v below 2^(E - 8)). The noise cases run at E = 5, and the generator checks that v changes every symbol of slot 3
+     - The condition is stated (E of 8 or more and v below 2^(E - 7), corrected by ES2). The noise cases run at E = 5, and the generator checks that v changes every symbol of slot 3
      - generator check in ``tests/cases/generate.py``
      - passed
    * - EN9, ER7
@@ -232,7 +234,7 @@ The table lists every finding with its fix and its cover.
    * - EN10, ER10
      - low
      - The scan chain lengths of the revision with both changes are not given
-     - 8 flops join chain 16 on ``cfg_clk`` (352) and 8 join the ``core_clk`` chains
+     - 8 flops join chain 16 on ``cfg_clk`` (352) and 11 join the ``core_clk`` chains (the copy's 8 and the Gram's 3 flags)
      - scan-shift simulation of the revision's placed netlist
      - open: not run
    * - ER3
@@ -250,7 +252,7 @@ The table lists every finding with its fix and its cover.
    * - ER5
      - medium
      - The copy's clock leaf is not given, and a gated leaf would never load it
-     - The copy is in the sequencer on the ungated ``core_clk`` tree, and the register on ``cfg_clk``
+     - The copy is in the sequencer on the ungated ``core_clk`` tree, placed beside the lanes, and the register on ``cfg_clk``. The three diagonal flags are on ``gram_clk``, which runs while the Gram is busy, and return to zero before it stops
      - the gate-level patch and the revision's sign-off
      - open
    * - ER8
@@ -289,6 +291,48 @@ The table lists every finding with its fix and its cover.
      - The interface says the next served slot
      - bench run ``noise`` (the write during slot 2 is used from slot 3)
      - passed
+   * - ES1
+     - medium
+     - Nothing was said to clear ``diagonal_lane`` when the Gram ends, and the last step of every Gram holds a diagonal (lane 2 at K = 6). If ``gram_clk`` stopped first, the flag would stay set, the next task's acc 0 sums on that lane would take v * 2^7 (a zero covariance entry stored as 8 at v = 255) and the weights would change
+     - The rule is stated: the flag clears on the edge after the last step, when the pass order names no valid pass. The Gram is then still busy with its drain, fix-up and finish, and ``gram_clk`` is enabled by its start, busy and done, so that edge comes. A second assertion checks that every flag is clear when the Gram reports done
+     - both assertions in every bench run; ``make noise-flag-bad`` (a flag that stays set) must fire both
+     - passed: 13 bench runs on the RTL with no assertion fired, and both fire in the bad copy
+   * - ES2
+     - low
+     - The stored diagonal can stay unchanged for any term below one stored bit, not only below half of one (E = 8, v = 1: rnd(1,000,320, 8) = rnd(1,000,448, 8) = 3,908), and at E = 7 the largest user can lose its whole term to saturation
+     - The specification states the condition as E of 8 or more and v below 2^(E - 7), and that the largest diagonal may lose up to one stored bit of the term to saturation. The bit-true formulas and the model are unchanged
+     - none: a statement about rounding, whose formulas the model self-checks cover
+     - fixed in the text
+   * - ES3
+     - low
+     - The test section said 8 flops join the ``core_clk`` chains, the netlist table 11
+     - The test section says 11
+     - scan-shift simulation of the revision's layout
+     - open: not run on this form
+   * - ES4
+     - low
+     - The interface said a write during slot s is first used by the next served slot, against the T + 1 rule of the same documents (a write at T is used by slot s)
+     - The interface gives the T + 1 and T + 2 rule in both places
+     - bench run ``noise`` (0x40 accepted at T_2 + 1 is used by slot 2)
+     - passed
+   * - ES5
+     - low
+     - The netlist table listed ``accumulator_re[1]`` as changed in function, which it is not, because an acc 1 sum never takes the term
+     - The table lists ``accumulator_re[0]`` and ``result_re`` only
+     - equivalence of the revision's layout with the patched sources
+     - open: not run on this form
+   * - ES6
+     - low
+     - The register's decode and read multiplexer on ``cfg_clk`` also lengthen a base path, and hold at ff on the new flop-to-lane paths was not stated
+     - The specification names the ``cfg_clk`` slack of run 24 (+3.157 ns at ss), whose register logic is the same, and the hold slack of the operand nets at ff in run 18 (0.53 to 0.56 ns) with the clock arrivals of the leaves involved within 0.05 ns, so no hold buffer is expected
+     - timing sign-off of the revision
+     - open: read on the base layout only (run 26 and a hold read at ff)
+   * - ES7
+     - low
+     - The interface did not bound the spacing of slot starts, so a legal early DF1 (first beat at cycle 40,000) would reload the copy during a Gram and fire the assertion
+     - The interface requires the first beats of consecutive DF1s to be at least 48,000 cycles apart (52,650 at the chip rate)
+     - the copy's assertion in every bench run, ``make noise-copy-bad``
+     - passed: every bench run keeps 52,650 cycles. The bench does not check the new rule as a stimulus rule
    * - V1
      - low
      - A field of 351 beats leaves ``ant_rx`` counting at 351, and the interface gave no outcome for it, so two mutants of the last-chip term (29 and 107 of the sign-off draw) survived
@@ -331,6 +375,12 @@ The table lists every finding with its fix and its cover.
      - None in the frozen RTL. A fix would count in ``outstanding`` only results of the task's own kinds, or start the per-user task only after the lanes have drained
      - a probe run on the ``workload`` case with ``sym_tready`` low from T_2 + 10,300 (run 22), not yet a bench run
      - open: 5 of 43 release times between T_2 + 21,340 and T_2 + 21,424 hang the block (run 22)
+   * - V8
+     - medium
+     - In the patch of the second change, case ``k6`` of the detector unit benches had lost its codes, so case generation failed and ``make eco-detector`` ran no unit run at all. The noise cases ran only at 4 lanes: at the block's 3 lanes the bench turned ``k8n`` into a case ``k6n`` that did not exist, so the second column group of the diagonal was never checked there. ``make pivot-bound-bad`` looked for its message outside the folder that the unit runs write, so it failed with the bound broken
+     - Case ``k6`` has its codes again, ``k6n`` (v = 255, six users) is generated, ``make eco-detector`` runs at 4 and at 3 lanes, and ``make noise-start-bad`` (lanes that start every sum from zero) must fail on ``k6n``. The message is looked for in the 4-lane folder
+     - ``make eco-detector``, ``make noise-start-bad`` and ``make pivot-bound-bad`` in ``make ci-eco``
+     - passed
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

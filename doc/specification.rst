@@ -535,7 +535,7 @@ Every flop is a scan flop. There are 16 chains on ``core_clk`` (1,332 or
 1,333 flops each) and one on ``cfg_clk`` (344 flops), stitched by location
 after the first global placement and shifted at 20 MHz in ``shift`` mode. No
 chain ends on the first stage of a reset synchronizer. The second late change
-adds 8 flops to the ``cfg_clk`` chain (352) and 8 to the ``core_clk`` chains
+adds 8 flops to the ``cfg_clk`` chain (352) and 11 to the ``core_clk`` chains
 (section 12.3). Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper, with the
 test enable driven by ``scan_en`` or ``test_mode``. The lanes, the combiner
@@ -617,9 +617,10 @@ is aligned to the diagonal's block exponent by that same rounding: it carries
 the weight 2^(7 - E) in the stored words, as every Gram entry carries
 2^(-E). Because E is taken after the term is added, the largest loaded
 diagonal (below 2^30) is stored from 16,384 to 32,767 with at most one bit
-lost to saturation, as in the base, so no user loses its term. Where v * 2^7 is less than half of the
-last stored bit (E of 9 or more and v below 2^(E - 8)), the stored diagonal
-may not change. The entries off the diagonal, the imaginary parts, T1 and the
+lost to saturation, as in the base. Where v * 2^7 is less than one stored
+bit (E of 8 or more and v below 2^(E - 7)), the stored diagonal may not
+change, and the largest diagonal may lose up to one stored bit of the term
+to saturation. The entries off the diagonal, the imaginary parts, T1 and the
 factorization of section 3.10 are unchanged. With v = 0 the stored words, E
 and the soft symbols are those of the revision with the first change alone,
 bit for bit.
@@ -640,12 +641,25 @@ equal power that is uncorrelated between beams. Otherwise it is an
 approximation, which the channel estimator that supplies the estimate must
 take into account.
 
-The term is added in the Gram task, at two places. Every diagonal entry of T0
-and T0L is formed in an early pass and written as an unrounded scratch word
-before E is known, and the term is added to the real word of each as it is
-written. The comparison that finds the largest diagonal for E adds it once to
-the largest. Neither place is on the pivot path, which keeps its 7 of 8
-cycles (section 3.10).
+The term is the start value of the diagonal sums. Each diagonal entry of T0
+is summed over the eight beams of its pass in accumulator 0 of the lane that
+holds its column, and that accumulator starts from v * 2^7 in place of zero
+on the first term of the pass. T0L[k][k] is formed from snapshots of the same
+sum, as the sum of the eight snapshots after n = 15 less the sums after
+n = 30 of beams 0 to 6, so it carries the term once, as T0[k][k] does. The
+comparison that finds the largest diagonal for E and the scratch words of the
+early passes see the loaded sums and need no add of their own. The T1 sums
+run in accumulator 1, which always starts from zero. The Gram task tells each
+lane, by a flag that it registers from its pass order, whether the lane holds
+the diagonal entry of the pass that issues. The flag is set about 9 cycles
+before the first term of a step reaches the accumulator and holds until the
+step ends. It clears on the edge after the last step, when the pass order
+names no valid pass. The Gram is then still busy with its drain, fix-up and
+finish, so ``gram_clk`` runs for that edge (its gate is enabled by the
+start, busy and done of the Gram), and every flag is zero while the Gram is
+idle. Assertions in the RTL check that no other task issues to a lane while
+its flag is set, and that every flag is clear when the Gram reports done. Nothing of this is on the pivot path,
+which keeps its 7 of 8 cycles (section 3.10).
 
 The core reads ``NOISE_VARIANCE`` through the detector's own copy. The copy is
 loaded together with the shadow registers, at every slot start at which
@@ -654,9 +668,10 @@ samples the first beat of DF1 at the ``ant_`` port (T + 2). A write whose
 handshake edge (the edge at which ``axil_awready``, ``axil_wready`` and both
 valid signals are high) is T + 1 or earlier is used by that slot. A write at
 T + 2 or later is used by the next served slot. The Gram of a slot ends by
-about cycle 47,000 of its slot even with late estimates (section 7), so the
-copy never changes while a Gram runs, and an assertion in the RTL checks this
-at every load. Both fields of a slot are detected with that slot's v. The
+about cycle 47,000 of its slot even with late estimates (section 7), and the
+interface requires the next slot's DF1 to start at least 48,000 cycles after
+this one's, so the copy never changes while a Gram runs. An assertion in the
+RTL checks this at every load. Both fields of a slot are detected with that slot's v. The
 copy's eight flops are in the sequencer, on the ungated ``core_clk`` tree.
 
 A cfg reset clears ``NOISE_VARIANCE`` to 0. A core reset clears the copy to 0,
@@ -694,20 +709,39 @@ Change  Instance                Registers added and nets changed                
 2       ``u_sequencer``         ``detector_noise[7:0]`` on ``core_clk``, reset asynchronously by    16
                                 the core reset, loaded from ``noise_variance_q`` when
                                 ``slot_cfg`` loads (``slot_first`` with the next mode not idle)
-2       ``u_task_gram``         no register. The real word of a scratch write (``write_word``       61 (170)
-                                for ``job_half`` clear) takes ``job_value[31:0]`` plus v * 2^7
-                                when the job is T0 or T0L and its column is the row
-                                (``scratch_diagonal``). The D input of ``exponent[3:0]`` takes
-                                the bit length of ``peak`` plus v * 2^7 (``peak_loaded``) in
-                                place of ``peak``. New input from ``u_sequencer.detector_noise``
+2       ``u_task_gram``         ``diagonal_lane[2:0]`` on ``gram_clk``, reset asynchronously by      9 (10)
+                                the core reset. Bit l is set one cycle after ``op_cursor`` names a
+                                valid pass whose row is the column l + 3 ``op_cursor.group`` of
+                                lane l. New output to the lanes
+2       ``g_lane[l].u_lane``    no register. For bits 7 to 14 of ``base_re``, the accumulator's     27 (27)
+        (l = 0, 1, 2)           operand, the multiplexer output (zero when ``first`` is set) is
+                                ORed with ``detector_noise`` AND ``first`` AND NOT ``acc`` AND
+                                ``diagonal_lane[l]``. Changed in function: the D inputs of
+                                ``accumulator_re[0]`` and ``result_re`` (an acc 1 sum never
+                                takes the term)
 ======  ======================  ==================================================================  ==========
 
-The second change adds 16 flops and about 109 cells in all. The eight flops
-of ``u_regs`` join chain 16 on ``cfg_clk``, which then has 352 flops, and
-the eight of ``u_sequencer`` join the nearest ``core_clk`` chains, which then
-have 8 flops more between them. The two adds sit on single-cycle paths of the
-Gram task: from the pass result registers through the job multiplexer to
-``chol_req.wdata``, and from ``peak`` through the bit length to
-``exponent``. They do not touch the diagonal-load stage of the factorization,
-whose 3 ns of reserved setup slack is no longer needed. Their slack is that
-of the revision's own timing sign-off, which has not been run.
+The second change adds 19 flops and about 84 cells in all by this count, or
+91 with the register and the copy as run 24 built them (38 and 17 cells),
+before any buffer that placement adds. A synthesis of the last two rows alone
+gave 37 cells: 24 AND-OR gates, 3 select gates, 3 flops and 7 gates of the
+flags. The eight flops of ``u_regs`` join chain 16 on ``cfg_clk``, which then
+has 352 flops, and the eleven on ``core_clk`` (three of them on ``gram_clk``)
+join the nearest ``core_clk`` chains, which then have 11 flops more between
+them.
+
+Two timed paths of the base are lengthened. The register's decode and read
+multiplexer on ``cfg_clk`` are built as in run 24, whose worst ``cfg_clk``
+setup slack was +3.157 ns at ss. The other is the lanes' operand. In the
+routed base of run 18, bits 7 to 14 of ``base_re`` keep 1.52 to 2.93 ns of
+setup slack at ss, and one more gate (about 0.4 ns) leaves at least 1.1 ns.
+The copy and the flags reach that gate from flops of their own, so their
+wires to the lanes must stay short. The copy's flops are placed beside the
+lanes on an ungated ``core_clk`` leaf (such leaves lie within 100 um of the
+lanes' centre), where its load from the sequencer has about 5 ns to spare,
+and each flag on the ``gram_clk`` leaf nearest its lane (within 200 um). At
+ff the same operand nets have 0.53 to 0.56 ns of hold slack, and the clocks
+of the lanes, of those ``core_clk`` leaves and of the Gram reach their flops
+within 0.05 ns of each other, so the new paths need no hold buffer. No
+timing exception is needed. The slack of the changed layout is that of the
+revision's own timing sign-off.
