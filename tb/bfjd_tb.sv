@@ -726,6 +726,27 @@ module bfjd_tb;
     check_counters();
   endtask
 
+  // sym_tready low from T_2 + 10,300 across the solve of slot 1 DF2, raised
+  // at +release (T_2 + 21,346 by default) just before DF1 is ready. The tail
+  // of that field is dropped and counted, and the block serves slots 2 and 3.
+  task automatic run_stall_hang();
+    int release_at;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    symbol_drop_field = 2 * 1 + 1;
+    if (!$value$plusargs("release=%d", release_at))
+      release_at = 21346;
+    start_slots(cycle + 2000, 5);
+    wait_slot(2, 10300);
+    sym_tready = 1'b0;
+    wait_slot(2, release_at);
+    sym_tready = 1'b1;
+    wait_outputs(3);
+    if (symbols_dropped == 0)
+      fail("no symbol was dropped while sym_tready was held low");
+    check_counters();
+  endtask
+
   // cfg reset near the end of slot 1, set 1 written across T_2
   task automatic run_cfg_reset();
     logic [31:0] value;
@@ -966,6 +987,7 @@ module bfjd_tb;
       "fullscale":   run_fullscale();
       "zero_user":   run_zero_user();
       "late":        run_late();
+      "stall_hang":  run_stall_hang();
       "cfg_reset":   run_cfg_reset();
       "core_reset":  run_core_reset();
       "first_cycle": run_first_cycle();

@@ -209,6 +209,17 @@ def build_cases():
     case.synthesize()
     cases.append(case)
 
+    # stall_hang: the workload stimulus, with the testbench holding sym_tready
+    # low across the solve of slot 1 DF2, whose tail is dropped. The held
+    # solve delays the per-user stage of slot 2, which serves users 0 to 3 in
+    # time. Users 4 and 5 are modelled as late, though the testbench offers
+    # their estimates on time.
+    rng = np.random.default_rng(101)
+    case = Case("stall_hang", "SRRRr", 1, [default_config(rng, 8)], unpredictable={"DROPPED_SYMBOLS"})
+    case.slots[2].timing = [bs.ON_TIME] * 4 + [bs.LATE] * 4
+    case.synthesize()
+    cases.append(case)
+
     # cfg_reset
     rng = np.random.default_rng(106)
     first = default_config(rng, 6)
