@@ -241,6 +241,31 @@ bench-load-bad:
 	@echo "bench-load-bad: a field begun 560 cycles after the core reset is refused"
 
 # ==============================================================================
+# Known misses of the base RTL
+# ==============================================================================
+
+.PHONY: bench-stall-hang
+
+STALL_DIR     := $(BUILD_DIR)/bench_stall_hang
+STALL_RELEASE ?= 21346
+STALL_LOG      = $(STALL_DIR)/release_$(STALL_RELEASE).log
+
+# The top-level bench on the RTL, with sym_tready held across the solve of a
+# DF2 and raised at T_2 + STALL_RELEASE. The base revision hangs there (design
+# review, finding V7), so this target fails until the RTL is fixed and stays
+# outside ci and the sign-off bench runs.
+bench-stall-hang: $(STALL_DIR)/obj/Vbfjd_tb
+	$< +test=stall_hang +release=$(STALL_RELEASE) > $(STALL_LOG) 2>&1 || true
+	grep -v "^-" $(STALL_LOG) | tail -n 8
+	grep -q "^BENCH PASS" $(STALL_LOG)
+
+$(STALL_DIR)/obj/Vbfjd_tb: $(RTL_FILES) $(BENCH_FILES) models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                           models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v
+	mkdir -p $(STALL_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module bfjd_tb -Mdir $(STALL_DIR)/obj \
+	    $(filter-out $(BENCH_FILES),$^) $(BENCH_FILES) > $(STALL_DIR)/build.log 2>&1 || { tail -20 $(STALL_DIR)/build.log; exit 1; }
+
+# ==============================================================================
 # Mutants that no test tells from the design
 # ==============================================================================
 
