@@ -145,6 +145,22 @@ field that has not been sent whole is abandoned, and every symbol of it that has
 not left is counted in ``DROPPED_SYMBOLS``. The consumer therefore must accept
 a field's symbols within its substitution window.
 
+A DF2 solve held back past T + 12,400 also delays the per-user stage of the
+slot. Users that it has not served at the estimate deadline (section 6) keep
+their weights and effective channels from the last slot that served them, as
+with late estimates, and the slot is flagged and counted in
+``LATE_ESTIMATES``.
+
+The base revision has a known fault in this case (Aytosa-BFJD design review,
+finding V7). When ``sym_tready`` holds back the solve of a DF2 until the matched
+filter of the next DF1 is due, and rises a few cycles before, the solve can be
+abandoned with work still in the lanes. The block then hangs in the per-user
+stage of the slot, sends no further weights or symbols, and serves slots again
+only after a core reset. In the ``workload`` case of the testbench, with
+``sym_tready`` low from T + 10,300, 8 of 43 release times between T + 21,340
+and T + 21,424 hang the block. Until the RTL is fixed, the consumer must not
+hold ``sym_tready`` low past the substitution window of a DF2.
+
 2.5 AXI4-Lite
 -------------
 
@@ -305,8 +321,8 @@ Estimates incomplete at cycle 26,000       The users not yet served keep their w
                                            from the last slot that served them. The slot is flagged and
                                            counted in ``LATE_ESTIMATES``
 New weight vector while ``wgt_`` busy      The new vector is dropped and counted
-Next field's matched filter due while a    The rest of the field is dropped and counted
-field's symbols are held back
+Next field's matched filter due while a    The rest of the field is dropped and counted. The base revision
+field's symbols are held back              can hang when a DF2 is released just before (section 2.4)
 First beat of a field during the           Not allowed (section 2.1). The chips would be combined with
 weight-file load                           weights of two sets
 DF2 first beat after a core reset that     Taken while ``COMMIT`` is set, written, never detected (section 4)

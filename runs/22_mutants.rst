@@ -150,5 +150,6 @@ times between T_2 + 21,340 and T_2 + 21,424::
     HAZARD stray result to task_user at T2 + 21429
     HAZARD end: stage 1, user state 2, outstanding 63, stray 1
 
-Five of the 43 release times hung the block this way. The RTL is frozen, so
+Eight of the 43 release times hung the block this way (T_2 + 21,346 and
+every 10 cycles after it to T_2 + 21,416). The RTL is frozen, so
 the fault is listed as finding V7 of the design review and stays open.
