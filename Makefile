@@ -834,7 +834,7 @@ $(BASE_ROUTE).spef: $(BASE_ROUTE).odb ;
 
 # Arguments: script, stage folder, start database, start parasitics
 define eco_stage
-	STAGE_DIR=$(2) START_DB=$(3) SPEF=$(4) PART_NETLIST=$(ECO_DIR)/part/eco2_noise.v \
+	STAGE_DIR=$(2) START_DB=$(3) SPEF=$(4) PART_NETLIST=$(ECO_DIR)/part/eco2_diagonal.v \
 	SCAN_CHAINS=$(BUILD_DIR)/place/scan_chains.txt $(PNR) $(PNR_LOG) $(2)/run.log $(1) \
 	    > /dev/null 2>&1 || { tail -20 $(2)/run.log; exit 1; }
 	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(2)/changes.rpt
@@ -864,19 +864,19 @@ $(ECO1_DIR)/final/$(DESIGN).spef: $(ECO1_DIR)/final/$(DESIGN).odb ;
 $(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
 
-# The gate of the ECO 2 noise term is synthesized as a module of its own.
-$(ECO_DIR)/part/inputs.sha: flow/eco2_noise.sv flow/eco2_noise.sdc tools/synth_part.tcl FORCE
+# The next value of the ECO 2 diagonal flags is synthesized as a module of its own.
+$(ECO_DIR)/part/inputs.sha: flow/eco2_diagonal.sv flow/eco2_diagonal.sdc tools/synth_part.tcl FORCE
 	$(stamp)
 
-$(ECO_DIR)/part/eco2_noise.v: $(ECO_DIR)/part/inputs.sha
-	PART_TOP=eco2_noise PART_FILES=flow/eco2_noise.sv PART_SDC=flow/eco2_noise.sdc \
+$(ECO_DIR)/part/eco2_diagonal.v: $(ECO_DIR)/part/inputs.sha
+	PART_TOP=eco2_diagonal PART_FILES=flow/eco2_diagonal.sv PART_SDC=flow/eco2_diagonal.sdc \
 	PART_NETLIST=$@ SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    $(SYNTH_PART) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep FLOW-040 $(@D)/synth.log
 
 # ECO 2 starts from ECO 1's final database and its parasitics.
 $(ECO_DIR)/final/inputs.sha: $(ECO1_DIR)/final/$(DESIGN).odb $(ECO1_DIR)/final/$(DESIGN).spef \
-                             $(ECO_DIR)/part/eco2_noise.v $(BUILD_DIR)/place/scan_chains.txt \
+                             $(ECO_DIR)/part/eco2_diagonal.v $(BUILD_DIR)/place/scan_chains.txt \
                              flow/eco2.tcl $(ECO_FLOW) FORCE
 	$(stamp)
 

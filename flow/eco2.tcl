@@ -107,125 +107,67 @@ set ready_q [block_register u_sequencer.ready_q]
 dict set ports slot_start [pin_net [block_register u_ant_rx.slot_start] Q]
 dict set ports chip_valid [pin_net [block_register u_ant_rx.chip_valid] Q]
 dict set ports ready_q    [pin_net $ready_q Q]
-dict set ports core_reset [pin_net $ready_q RESET_B]
 
-# Writer and fix-up state of the Gram task, the gate's inputs. Bits 3 to 7
-# of the result cursor are group, row and late.
-foreach {port register width} {
-    job job 4  users users 4  state state 3
-    fix_kind fix_kind 2  fix_lane fix_lane 3  fix_row fix_row 3  fix_phase fix_phase 4
-} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-        dict set ports "$port\[$bit\]" [pin_net [block_register "u_task_gram.$register\[$bit\]"] Q]
-    }
-}
-foreach name {job_half t1_ready full_ready} {
-    dict set ports $name [pin_net [block_register u_task_gram.$name] Q]
-}
-dict set ports group [pin_net [block_register {u_task_gram.result_cursor[3]}] Q]
+# Pass cursor of the Gram task: bit 8 is valid, bits 4 to 6 the row and
+# bit 3 the column group.
+set op_valid [block_register {u_task_gram.op_cursor[8]}]
+dict set ports valid [pin_net $op_valid Q]
+dict set ports group [pin_net [block_register {u_task_gram.op_cursor[3]}] Q]
 for {set bit 0} {$bit < 3} {incr bit} {
-    dict set ports "row\[$bit\]" [pin_net [block_register "u_task_gram.result_cursor\[[expr {$bit + 4}]\]"] Q]
+    dict set ports "row\[$bit\]" [pin_net [block_register "u_task_gram.op_cursor\[[expr {$bit + 4}]\]"] Q]
 }
-dict set ports late [pin_net [block_register {u_task_gram.result_cursor[7]}] Q]
 
 # ==============================================================================
-# The peak's loads in the exponent logic
+# Accumulator operand of each lane
 # ==============================================================================
 
-# The exponent takes the bit length of the peak through logic of its own.
-# Each pin of that logic on a copy of peak bit 15 to 31 moves to the loaded
-# bit of the same polarity. Bits below 15 cannot change the clamped exponent
-# and keep the peak's own bits.
-proc cone_cells {d_pins} {
-    set cells [dict create]
-    set front [lmap iterm $d_pins { $iterm getNet }]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isSequential]} continue
-                if {[dict exists $cells [$inst getName]]} continue
-                dict set cells [$inst getName] $inst
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-                }
-            }
-        }
-        set front $next
-    }
-    return $cells
-}
-
-# Cells whose outputs reach only the cone and its registers
-proc exclusive_cells {cells registers} {
-    set exclusive [dict create]
-    foreach name [dict keys $cells] { dict set exclusive $name 1 }
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach name [dict keys $exclusive] {
-            foreach iterm [[dict get $cells $name] getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                foreach load [[$iterm getNet] getITerms] {
-                    if {[$load isOutputSignal]} continue
-                    set load_name [[$load getInst] getName]
-                    if {![dict exists $exclusive $load_name] && $load_name ni $registers} {
-                        dict unset exclusive $name
-                        set changed 1
-                        break
-                    }
-                }
-                if {![dict exists $exclusive $name]} break
-            }
-        }
-    }
-    return $exclusive
-}
-
-set exponent_pins {}
-set exponent_registers {}
-for {set bit 0} {$bit < 4} {incr bit} {
-    set flop [block_register "u_task_gram.exponent\[$bit\]"]
-    lappend exponent_pins [$flop findITerm D]
-    lappend exponent_registers [$flop getName]
-}
-set cone [cone_cells $exponent_pins]
-set exclusive [exclusive_cells $cone $exponent_registers]
-puts "eco2: exponent cone of [dict size $cone] cells, [dict size $exclusive] of its own"
-
-set peak_pins {}
-set inverted_bits {}
-for {set bit 15} {$bit < 32} {incr bit} {
-    set copies [signal_copies [pin_net [block_register "u_task_gram.peak\[$bit\]"] Q]]
-    set count 0
-    dict for {net_name polarity} $copies {
-        foreach iterm [[$block findNet $net_name] getITerms] {
+# The operand multiplexer of bit i gives zero on a sum's first term and is the
+# one cell that reads both accumulators' bit i, behind buffers or not. Its
+# output is the operand, or its complement where synthesis built an a22oi.
+proc copy_loads {net} {
+    set cells {}
+    dict for {name polarity} [signal_copies $net] {
+        if {$polarity} continue
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {![dict exists $exclusive [[$iterm getInst] getName]]} continue
-            lappend peak_pins $bit $iterm $polarity
-            if {$polarity && $bit ni $inverted_bits} { lappend inverted_bits $bit }
-            incr count
+            lappend cells [[$iterm getInst] getName]
         }
     }
-    if {!$count} { error "eco2: peak bit $bit reaches no pin of the exponent logic" }
-}
-for {set bit 7} {$bit < 32} {incr bit} {
-    dict set ports p$bit [pin_net [block_register "u_task_gram.peak\[$bit\]"] Q]
+    lsort -unique $cells
 }
 
-# ==============================================================================
-# The real word of the scratch write
-# ==============================================================================
-
-# Bits 0 to 31 of the Cholesky request are its write word. Bits 7 to 31 take
-# the term behind the request's own next value, since that value is the
-# writer's low word whenever the gate lets the term through.
-for {set bit 7} {$bit < 32} {incr bit} {
-    lassign [next_value "u_task_gram.chol_req\[$bit\]" word_next_$bit] old new
-    dict set ports w$bit $old
-    dict set ports d$bit $new
+set lanes 3
+set operands {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach {field bit} {first 10 acc 8} {
+        dict set ports ${field}_$lane [pin_net [block_register "g_lane\[$lane\].u_lane.control_term\[$bit\]"] Q]
+    }
+    for {set bit 7} {$bit <= 14} {incr bit} {
+        set first  [copy_loads [pin_net [block_register "g_lane\[$lane\].u_lane.accumulator_re\[0\]\[$bit\]"] Q]]
+        set second [copy_loads [pin_net [block_register "g_lane\[$lane\].u_lane.accumulator_re\[1\]\[$bit\]"] Q]]
+        set shared {}
+        foreach name $first {
+            set inst [$block findInst $name]
+            if {$name in $second && ![[$inst getMaster] isSequential]} { lappend shared $inst }
+        }
+        if {[llength $shared] != 1} { error "eco2: lane $lane bit $bit has [llength $shared] operand cells" }
+        set cell [lindex $shared 0]
+        set master [[$cell getMaster] getName]
+        if {[string match *__a22o_* $master]} {
+            set output X
+            set inverted 0
+        } elseif {[string match *__a22oi_* $master]} {
+            set output Y
+            set inverted 1
+        } else {
+            error "eco2: operand cell [$cell getName] of lane $lane bit $bit is a $master"
+        }
+        set old [pin_net $cell $output]
+        dict set ports operand_old_${lane}_$bit $old
+        dict set ports operand_new_${lane}_$bit [split_loads $old eco2_net_operand_${lane}_$bit]
+        lappend operands $lane $bit $cell $inverted
+        puts "eco2: lane $lane bit $bit operand [$cell getName] ($master)"
+    }
 }
 
 # ==============================================================================
@@ -260,83 +202,90 @@ for {set bit 0} {$bit < 8} {incr bit} {
         noise_flop_$bit   sdfxtp_1  {D noise_next_$bit Q noise$bit}
         rdata_$bit        a21o_1    {A1 read_five A2 noise$bit B1 rdata_old$bit X rdata_new$bit}
         copy_next_$bit    mux2_1    {A0 copy$bit A1 noise$bit S copy_load X copy_next_$bit}
-        copy_flop_$bit    sdfrtp_1  {D copy_next_$bit Q copy$bit RESET_B core_reset}
+        copy_flop_$bit    sdfrtp_4  {D copy_next_$bit Q copy$bit}
     }]
 }
 
-# Loaded peak: the carry out of bits 7 to 14, then an increment of bits 15
-# to 31. The carry out of bit 31 is dropped, as bit lengths stop there.
-set exponent_cells {
-    carry_8         and2_1    {A p7 B copy0 X carry_8}
+# Diagonal flag and select of each lane, then one gate a bit that ORs the
+# copy into the operand when the select is set. The operand is zero then,
+# being a first term's. A complemented operand takes the complemented gate.
+set lane_cells {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    append lane_cells [subst {
+        flag_$lane     sdfrtp_1  {D flag_next\\\[$lane\\\] Q flag_$lane}
+        select_$lane   and3b_1   {A_N acc_$lane B first_$lane C flag_$lane X select_$lane}
+    }]
 }
-for {set bit 8} {$bit < 15} {incr bit} {
+foreach {lane bit cell inverted} $operands {
     set term [expr {$bit - 7}]
-    append exponent_cells [subst {
-        carry_[expr {$bit + 1}]  maj3_1  {A p$bit B copy$term C carry_$bit X carry_[expr {$bit + 1}]}
-    }]
-}
-for {set bit 15} {$bit < 31} {incr bit} {
-    append exponent_cells [subst {
-        loaded_$bit  ha_1  {A p$bit B carry_$bit SUM loaded_$bit COUT carry_[expr {$bit + 1}]}
-    }]
-}
-append exponent_cells {
-    loaded_31       xor2_1    {A p31 B carry_31 X loaded_31}
-}
-foreach bit $inverted_bits {
-    append exponent_cells [subst {
-        loaded_inverted_$bit  inv_1  {A loaded_$bit Y loaded_inverted_$bit}
-    }]
-}
-
-# Real word plus the gated term, whose bits 0 to 7 are the word's 7 to 14
-set word_cells {
-    word_7          ha_1      {A w7 B term\[0\] SUM d7 COUT word_carry_8}
-}
-for {set bit 8} {$bit < 15} {incr bit} {
-    set term [expr {$bit - 7}]
-    append word_cells [subst {
-        word_$bit  fa_1  {A w$bit B term\\\[$term\\\] CIN word_carry_$bit SUM d$bit COUT word_carry_[expr {$bit + 1}]}
-    }]
-}
-for {set bit 15} {$bit < 31} {incr bit} {
-    append word_cells [subst {
-        word_$bit  ha_1  {A w$bit B word_carry_$bit SUM d$bit COUT word_carry_[expr {$bit + 1}]}
-    }]
-}
-append word_cells {
-    word_31         xor2_1    {A w31 B word_carry_31 X d31}
+    if {$inverted} {
+        append lane_cells [subst {
+            operand_${lane}_$bit  a21boi_1  {A1 select_$lane A2 copy$term B1_N operand_old_${lane}_$bit Y operand_new_${lane}_$bit}
+        }]
+    } else {
+        append lane_cells [subst {
+            operand_${lane}_$bit  a21o_1    {A1 select_$lane A2 copy$term B1 operand_old_${lane}_$bit X operand_new_${lane}_$bit}
+        }]
+    }
 }
 
 set control [add_cells eco2 $control_cells $ports]
 for {set bit 0} {$bit < 8} {incr bit} {
     dict set ports copy$bit [$block findNet eco2_net_copy$bit]
-    dict set ports "noise\[$bit\]" [dict get $ports copy$bit]
-    dict set ports "term\[$bit\]" [odb::dbNet_create $block "eco2_net_term_$bit"]
 }
-set exponent [add_cells eco2_exponent $exponent_cells $ports]
-set word [add_cells eco2_word $word_cells $ports]
-
-# The gate that lets the term into the word, from synthesis
-set gate [add_cells eco2_gate [read_part $::env(PART_NETLIST)] $ports]
-
-# Exponent pins onto the loaded bits
-foreach {bit iterm polarity} $peak_pins {
-    set name [expr {$polarity ? "eco2_exponent_net_loaded_inverted_$bit" : "eco2_exponent_net_loaded_$bit"}]
-    $iterm disconnect
-    $iterm connect [$block findNet $name]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    dict set ports "flag_next\[$lane\]" [odb::dbNet_create $block eco2_net_flag_next_$lane]
 }
-puts "eco2: [expr {[llength $peak_pins] / 3}] exponent pins moved, bits $inverted_bits also inverted"
+set lane_gates [add_cells eco2_lane $lane_cells $ports]
 
-set eco_cells [concat $control $exponent $word $gate]
-puts "eco2: [llength $control] control, [llength $exponent] exponent, [llength $word] word and [llength $gate] gate cells added"
+# The next value of the flags, from synthesis
+set decode [add_cells eco2_diagonal [read_part $::env(PART_NETLIST)] $ports]
+
+set eco_cells [concat $control $lane_gates $decode]
+puts "eco2: [llength $control] register and copy, [llength $lane_gates] lane and [llength $decode] decode cells added"
 
 # ==============================================================================
 # Placement, clock leaves and scan chains
 # ==============================================================================
 
 place_near_cone $eco_cells
+
+# The copy drives the lanes' gates and is loaded once a slot, so each copy
+# flop and its load mux stand among the three gates of its bit and not at the
+# sequencer. Each lane's select and flag stand among that lane's gates.
+proc place_at {inst point} {
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set gates [lmap lane {0 1 2} { $block findInst eco2_lane_operand_${lane}_[expr {$bit + 7}] }]
+    place_at [$block findInst eco2_copy_flop_$bit] [mean_place $gates]
+    place_at [$block findInst eco2_copy_next_$bit] [mean_place $gates]
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set gates {}
+    for {set bit 7} {$bit <= 14} {incr bit} { lappend gates [$block findInst eco2_lane_operand_${lane}_$bit] }
+    place_at [$block findInst eco2_lane_select_$lane] [mean_place $gates]
+    place_at [$block findInst eco2_lane_flag_$lane] [mean_place $gates]
+}
 legalize_new_cells $eco_cells
+
+# The synchronized core reset, from the nearest buffer of its tree
+proc buffer_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} { return $net }
+        set net [pin_net $driver A]
+    }
+    error "eco2: net [$net getName] has no root within 32 buffers"
+}
+set core_reset [buffer_root [pin_net $ready_q RESET_B]]
+if {[$core_reset getName] ne [[buffer_root [pin_net $op_valid RESET_B]] getName]} {
+    error "eco2: the sequencer and the Gram have different resets"
+}
 
 set new_flops {}
 foreach inst $eco_cells {
@@ -344,10 +293,20 @@ foreach inst $eco_cells {
 }
 set chain_places {}
 foreach inst $new_flops {
-    set reference [expr {[string match eco2_noise_flop_* [$inst getName]] ? $write_ready : $ready_q}]
+    set name [$inst getName]
+    if {[string match eco2_noise_flop_* $name]} {
+        set reference $write_ready
+    } elseif {[string match eco2_lane_flag_* $name]} {
+        set reference $op_valid
+    } else {
+        set reference $ready_q
+    }
+    if {[$inst findITerm RESET_B] ne "NULL"} {
+        [$inst findITerm RESET_B] connect [nearest_copy $core_reset {*}[centre $inst]]
+    }
     set next [join_leaf_and_chain $inst $reference $flops]
-    lappend chain_places [$inst getName] $next
-    puts "eco2: [$inst getName] on [[pin_net $inst CLK] getName], ahead of $next"
+    lappend chain_places $name $next
+    puts "eco2: $name at [centre $inst] on [[pin_net $inst CLK] getName], ahead of $next"
 }
 check_cells $eco_cells
 
@@ -376,9 +335,18 @@ close $channel
 # ==============================================================================
 
 repair_design
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -few_cells -skip_pin_swap \
+
+# The start's worst setup slack is 0.30 ns at ss, so this margin repairs
+# only paths of the change that would end below it.
+set eco2_setup_margin 0.30
+repair_timing -setup -setup_margin $eco2_setup_margin -few_cells -skip_pin_swap \
     -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_size_down
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
+
+# The new cfg_clk flops met hold at ff by only 9 ps without a margin. No
+# end of the start lies under 50 ps at either corner, so this margin pads
+# only the paths of the change.
+set eco2_hold_margin 0.05
+repair_timing -hold -hold_margin $eco2_hold_margin -hold_missed_only
 
 set added [cells_since $start_cells]
 legalize_new_cells $added
@@ -407,6 +375,68 @@ if {[check_antennas -report_file $out_dir/antenna_first.rpt]} {
         -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 }
 check_antennas -report_file $out_dir/antenna.rpt
+
+# ==============================================================================
+# Routed slew and load
+# ==============================================================================
+
+# The copy's inputs and load cross about 2.9 mm from the registers and the
+# sequencer to the lanes, and their routed slew came out up to 11 % above
+# the estimate that repair worked from. Each driver of a net over its limit
+# is made at least twice as strong, which adds no cell, and its nets are
+# routed again.
+proc stronger_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master all function size]} { return "" }
+    foreach candidate {2 4 8 12 16} {
+        if {$candidate < 2 * $size || $candidate < 4 && [string match *buf* $function]} continue
+        set stronger [[ord::get_db] findMaster ${function}_$candidate]
+        if {$stronger ne "NULL"} { return $stronger }
+    }
+    return ""
+}
+
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $out_dir/routed_first.spef
+read_spef  $out_dir/routed_first.spef
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_first.rpt
+
+set channel [open $out_dir/electrical_first.rpt]
+set report [read $channel]
+close $channel
+set drivers [dict create]
+foreach {all pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $report] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set resized {}
+if {[dict size $drivers]} { global_route -start_incremental }
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+        puts "eco2: no stronger cell for $name, left over its limit"
+        continue
+    }
+    puts "eco2: $name to [$master getName]"
+    $inst swapMaster $master
+    lappend resized $inst
+}
+
+if {[llength $resized]} {
+    legalize_new_cells $resized
+    puts "eco2: wires of [unroute_nets_of $resized] nets removed again"
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
+    detailed_route -output_drc $out_dir/drc.rpt \
+        -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+    if {[check_antennas -report_file $out_dir/antenna_second.rpt]} {
+        repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+        detailed_route -output_drc $out_dir/drc.rpt \
+            -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+    }
+    check_antennas -report_file $out_dir/antenna.rpt
+}
 
 # ==============================================================================
 # Fill
@@ -447,9 +477,10 @@ extract_parasitics -ext_model_file $RCX_RULES
 write_spef $out_dir/$DESIGN_NAME.spef
 read_spef  $out_dir/$DESIGN_NAME.spef
 report_corner_slacks $out_dir/slack.rpt $corners
-report_checks -path_delay max -through [get_pins eco2_exponent_*/*] -digits 3 > $out_dir/exponent_path.rpt
-report_checks -path_delay max -through [get_pins eco2_word_*/*] -digits 3 > $out_dir/word_path.rpt
-report_checks -path_delay max -through [get_pins eco2_gate_*/*] -digits 3 > $out_dir/gate_path.rpt
+report_checks -path_delay max -through [get_pins {eco2_lane_operand_*/X eco2_lane_operand_*/Y}] -digits 3 > $out_dir/operand_path.rpt
+report_checks -path_delay max -to [get_pins eco2_lane_flag_*/D] -digits 3 > $out_dir/flag_path.rpt
+report_checks -path_delay max -to [get_pins eco2_copy_flop_*/D] -digits 3 > $out_dir/copy_path.rpt
+report_checks -path_delay min -through [get_pins eco2_*/*] -digits 3 > $out_dir/hold_path.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt

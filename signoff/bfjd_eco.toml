@@ -28,8 +28,8 @@ gds   = "build/eco/final/bfjd.gds"
 [frozen]
 start  = "build/eco1/final/bfjd.def"
 keep   = ["clock_tree", "ports", "pins", "outline"]
-except = ["eco2_noise_flop_*", "eco2_copy_flop_*"]
-reason = "ECO 2 adds the noise-variance register and the detector's copy of it on existing clock leaves"
+except = ["eco2_noise_flop_*", "eco2_copy_flop_*", "eco2_lane_flag_*"]
+reason = "ECO 2 adds the noise-variance register, the detector's copy of it and the Gram's diagonal flags on existing clock leaves"
 
 [[goal]]
 figure = "cells_added"
