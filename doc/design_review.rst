@@ -116,7 +116,7 @@ The table lists every finding with its fix and its cover.
      - Aligning the noise variance over an unbounded exponent does not fit the 3 ns kept
      - E spans 16 places and is held for the slot. The variance is aligned once a slot
      - ECO 2 cell count and the ECO revision's sign-off run
-     - failed in run 24 with the term added to the peak and the scratch write word: 212 cells against 150, and setup missed by 12.1 ns at ss, because the add sat behind the word's next value. The patch now starts the lanes' diagonal sums from the term (EN3, EN4), which has not yet been built in the layout
+     - failed in run 24 with the term added to the peak and the scratch write word: 212 cells against 150, and setup missed by 12.1 ns at ss, because the add sat behind the word's next value. The patch now starts the lanes' diagonal sums from the term (EN3, EN4). Run 28 built it in the layout: 140 cells added and setup +0.289 ns at ss in the flow's own timing after extraction. The revision's sign-off has not been run on it
    * - R1
      - high
      - The next DF1 overwrites DF2 chips that the matched filter still has to read (four passes a pair)
@@ -194,13 +194,13 @@ The table lists every finding with its fix and its cover.
      - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
      - No shifter and no add. The term is the start value of the lanes' diagonal sums: 8 gates on bits 7 to 14 of each lane's accumulator operand, a select gate a lane, and three flags in the Gram task. 19 flops and about 91 cells with the register and copy as built in run 24 (specification, section 12.3). The adds of the second form on the peak and the scratch write took 212 cells in run 24
      - cell count of the gate-level patch of the second change
-     - open: the gate-level patch of this form is not yet written
+     - run 28: the change is 93 cells (19 flops), and 140 are added with 28 repair buffers, 5 hold buffers and 14 antenna cells, 1 moved, by the script's change report. The sign-off goals have not been run on it
    * - EN4
      - medium
      - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
      - The only timed path of the base that the change lengthens is the lanes' accumulator operand, bits 7 to 14, with 1.52 to 2.93 ns of setup slack at ss in the routed base of run 18. One more gate leaves at least 1.1 ns. The copy's flops are placed beside the lanes, and the flags come from flops, so no add and no long wire sits on the path. No timing exception
      - timing sign-off of the revision with both changes
-     - open: slack read on the base layout only. The second form missed by 12.1 ns in run 24
+     - run 28, flow's own timing after extraction: the worst path of the layout runs through the gate of lane 2 bit 13 at +0.289 ns at ss (the start's worst was +0.300 ns), and the new gate takes 0.237 ns of it. By that path and the gate's delay, the operand kept about 0.5 ns on the rebuilt base, not the 1.52 ns read on run 18. Hold +0.068 ns at ff. The revision's timing sign-off has not been run
    * - EN5, ER1, ER2
      - high
      - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
