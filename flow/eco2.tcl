@@ -136,6 +136,28 @@ proc copy_loads {net} {
     lsort -unique $cells
 }
 
+# Combinational cells within a few levels ahead of a register's D pin
+proc d_cone {flop levels} {
+    set cells [dict create]
+    set front [list [pin_net $flop D]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] || [dict exists $cells [$inst getName]]} continue
+                dict set cells [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return $cells
+}
+
 set lanes 3
 set operands {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -152,6 +174,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         }
         if {[llength $shared] != 1} { error "eco2: lane $lane bit $bit has [llength $shared] operand cells" }
         set cell [lindex $shared 0]
+        set register [block_register "g_lane\[$lane\].u_lane.accumulator_re\[0\]\[$bit\]"]
+        if {![dict exists [d_cone $register 6] [$cell getName]]} {
+            error "eco2: operand cell [$cell getName] of lane $lane bit $bit is not in the D cone of its accumulator"
+        }
         set master [[$cell getMaster] getName]
         if {[string match *__a22o_* $master]} {
             set output X
