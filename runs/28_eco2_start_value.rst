@@ -18,8 +18,10 @@ and resizes 2. The layout and its GDS took about 3 minutes.
 ===============
 
 The operand cells are found by query, as the one cell that reads bit i of
-both ``accumulator_re`` registers of a lane through buffers. In this layout
-they are the same 24 cells that run 26 named. Bit 8 of lanes 1 and 2 is an
+both ``accumulator_re`` registers of a lane through buffers, and the script
+stops unless that cell lies in the D cone of ``accumulator_re[0][i]`` within
+six levels (3 to 5 in this layout). They are the same 24 cells that run 26
+named. Bit 8 of lanes 1 and 2 is an
 ``a22oi`` whose output is the operand's complement, so those two bits take
 an ``a21boi`` in place of the ``a21o``. The flags' next value (8 cells) is a
 synthesis of the decode alone, and the register and the copy are built as in
