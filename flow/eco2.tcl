@@ -202,7 +202,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # Register 5 on cfg_clk, with its synchronous reset, its write and read
 # decode, and the responses; then the detector's copy on core_clk, taken at
-# the start of a served or synchronizing slot.
+# the start of a served or synchronizing slot. Each copy flop is of drive 4,
+# since it feeds a gate in all three lanes.
 set control_cells {
     write_fire      and3_1    {A write_ready B awvalid C wvalid X write_fire}
     write_high      nor4_1    {A aw5 B aw6 C aw7 D aw8 Y write_high}
@@ -296,7 +297,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 legalize_new_cells $eco_cells
 
-# The synchronized core reset, from the nearest buffer of its tree
+# Root of the synchronized core reset. Each new reset pin takes the buffer of
+# its tree that lies nearest.
 proc buffer_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver ""
