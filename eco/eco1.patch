@@ -171,10 +171,10 @@ index b0183ca..17a8572 100644
    always_comb begin
      if (high) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index f0d50d6..1cd4d4b 100644
+index 99c3c77..7cecc7f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -190,9 +190,20 @@ says (section 3.3), and prints the mean error of the unsaturated beam chips in
+@@ -192,9 +192,20 @@ says (section 3.3), and prints the mean error of the unsaturated beam chips in
  units of their last bit, over all values (``round_bias_lsb``) and over the
  exact ties alone (``round_tie_bias_lsb``). These are the bench's own figures.
  The design's beam chips reach the ports only through the soft symbols, which
@@ -199,7 +199,7 @@ index f0d50d6..1cd4d4b 100644
  In ``workload`` every field's 132 symbols leave within 1,272 cycles: DF1 from
  T + 40,272 and DF2 of the previous slot from T + 11,224. The eleven runs reach
 diff --git a/tb/bfjd_tb.sv b/tb/bfjd_tb.sv
-index abe754a..d71be98 100644
+index 9d7d221..b4dee1a 100644
 --- a/tb/bfjd_tb.sv
 +++ b/tb/bfjd_tb.sv
 @@ -591,9 +591,17 @@ module bfjd_tb;
@@ -1236,6 +1236,378 @@ index 552f5d3..5a7eeb5 100644
  0190003fafc1a
  01920fbe80402
  01940fb75fbe1
+diff --git a/tests/cases/stall_hang/symbols.hex b/tests/cases/stall_hang/symbols.hex
+index b429628..1d4d3ab 100644
+--- a/tests/cases/stall_hang/symbols.hex
++++ b/tests/cases/stall_hang/symbols.hex
+@@ -269,9 +269,9 @@
+ 01275045ffbf7
+ 01295f9b5f812
+ 012b508a7f8f3
+-01214fbccfba2
++01214fbccfba1
+ 01234fb7703be
+-0125403f503f1
++0125403f503ef
+ 01274fb6b04af
+ 01294fa08f7f3
+ 012b40720f95e
+@@ -366,26 +366,26 @@
+ 01285062a053e
+ 012a5fbbbf61a
+ 0120403e4045b
+-01224fc23045e
++01224fc23045d
+ 01244fc16fc7a
+ 01264fc5afbb6
+ 01284f91c068f
+ 012a4f9bdf7d4
+-012030416fc31
+-0122303ce0409
+-0124303f5048c
+-0126303d3046c
+-01283fcb00641
++012030415fc31
++0122303cd040a
++0124303f2048c
++0126303d5046c
++01283fc940641
+ 012a30929fc14
+-01202fc15040a
++01202fc14040a
+ 01222fc58fc17
+-01242fc33fc63
++01242fc34fc63
+ 0126203acfc1e
+-0128208c70544
+-012a20b56fa6f
+-01201fc080445
++0128208c1054a
++012a20b3bfa6a
++01201fc080447
+ 0122104020436
+-01241fbfc03f2
++01241fbfc03f3
+ 01261fc480428
+ 012810840065d
+ 012a10c7cfa60
+@@ -407,9 +407,9 @@
+ 01374fbd8fbf5
+ 01394fc2ff830
+ 013b407e3f934
+-0131303ea0461
++0131303ea0460
+ 0133303ef0427
+-013530396fc0c
++013530394fc0b
+ 01373fbc0fc3d
+ 01393fab60937
+ 013b3054c0bf3
+@@ -419,9 +419,9 @@
+ 01372fb8f03da
+ 013920749079d
+ 013b208170a3a
+-01311fbdafbff
+-01331fc63fc37
+-01351fc04fba0
++01311fbdafbfe
++01331fc62fc37
++01351fc05fba0
+ 01371047cfb4d
+ 0139103990883
+ 013b1f9340673
+@@ -437,8 +437,8 @@
+ 0136f03d7fc2e
+ 0138ffa95f799
+ 013af07aef939
+-0130e03d9fc44
+-0132efbc7fc0f
++0130e03d8fc44
++0132efbc7fc12
+ 0134e0406041e
+ 0136efbb3fc6e
+ 0138efa6d0975
+@@ -455,15 +455,15 @@
+ 0136c0426040f
+ 0138cf7770819
+ 013acf5bc0837
+-0130b0460042c
+-0132b044303f8
++0130b0461042d
++0132b044303f9
+ 0134b047503f8
+ 0136b0462fbca
+ 0138b053e064c
+ 013abf803078f
+ 0130a041503d2
+-0132afbdf03e5
+-0134afc5b0387
++0132afbdd03e6
++0134afc5e0387
+ 0136afc7b03f2
+ 0138a04b8f69c
+ 013aafae8f40d
+@@ -487,11 +487,11 @@
+ 013a70cb6f9b2
+ 01306fbae03e1
+ 0132603bc03b9
+-01346036cfc18
++01346036bfc18
+ 01366fbe003e2
+ 01386f998fc45
+ 013a6054c0a05
+-01305fbb2038e
++01305fbb0038e
+ 01325fbb8fc0f
+ 01345fc1c03b5
+ 01365fc73fc3f
+@@ -499,20 +499,20 @@
+ 013a5f7b4f5e0
+ 0130403c303e2
+ 01324fc3403eb
+-0134403a00427
+-0136403bdfbcd
++0134403a20424
++0136403bdfbca
+ 01384f81afb21
+-013a4f39905ab
++013a4f39405ab
+ 0130304300456
+-0132303dd0409
+-01343fc4ffcc0
+-01363fbfc0401
++0132303dd0407
++01343fc4ffcc1
++01363fbfc0404
+ 01383fccc0447
+ 013a3096dfb66
+-0130203f7042b
+-01322fbe2fc2d
++0130203f8042b
++01322fbe3fc2d
+ 013420428fc2c
+-0136204930461
++0136204930462
+ 01382f6be04c8
+ 013a2f96ef8ab
+ 01301fc09fbaf
+@@ -529,46 +529,46 @@
+ 017a0f59c07c6
+ 0181503edfbed
+ 0183503ee0402
+-01855fc7003ee
++01855fc7003ec
+ 01875fbad0488
+ 018950409fc05
+ 018b5fc090403
+ 01814fbf7fc0f
+-01834fc01040b
+-0185403ddfbbc
+-0187404690406
++01834fc010408
++0185403dffbbc
++0187404680406
+ 01894040f03e4
+ 018b4040f03fa
+-0181303f20406
+-01833fc0efbf3
++0181303f10406
++01833fc0efbf4
+ 01853fc07fb86
+-0187304520462
++0187304520463
+ 0189303ff040f
+ 018b3040303f9
+ 01812fbfafbf4
+ 01832fc04fc20
+ 01852fc6b03eb
+ 01872fbe10462
+-01892fc0803e7
+-018b2fc0303ec
++01892fc0803eb
++018b2fc0003ec
+ 01811040303f2
+ 0183103e9040d
+ 01851fc01fc63
+-01871fb8afb93
+-0189103f40402
++01871fb8afb92
++0189103f503ff
+ 018b1fc1a03fd
+ 01810fbf7fbfa
+ 01830fc0703d7
+ 01850fbb40369
+ 01870047d043f
+-01890fc0b040c
+-018b0fbf303f5
++01890fc0b0409
++018b0fbf303f6
+ 0180f03e50403
+ 0182f03f8fc11
+ 0184ffc6bfbae
+ 0186ffb9b0489
+-0188ffbf7fc12
+-018affc0dfbef
++0188ffbf5fc10
++018affc10fbef
+ 0180efc0b0406
+ 0182e03fafbf5
+ 0184e04010493
+@@ -602,33 +602,33 @@
+ 01809fbf1fbed
+ 01829fbe903ea
+ 01849fc0afc52
+-01869fbd2fbb8
++01869fbd1fbb8
+ 0188903f7fc09
+ 018a9fc10fc03
+-01808041ffc14
+-01828fc0bfbfa
++01808041cfc14
++01828fc09fbfc
+ 0184803ff0391
+ 018680479046a
+ 01888040c0419
+ 018a8fbe403f2
+ 0180703fefc18
+ 01827fc0dfc0d
+-01847fc0efc9b
++01847fc0efc9a
+ 01867fb96fbd5
+-0188703f7fbf8
+-018a7fc2403f8
+-01806fc21fc25
+-018260410fbfd
+-01846041ffba7
+-01866047d044a
+-018860425fc09
+-018a6fbec03f5
++0188703f5fbf8
++018a7fc2403f5
++01806fc21fc22
++01826040efbfd
++01846041efba7
++0186604800449
++018860425fc05
++018a6fbf003f3
+ 0180503e903db
+ 01825fc10fbf5
+-01845fbfc044c
++01845fbfd044c
+ 01865fb9cfc21
+-01885fbf40401
+-018a5042303fa
++01885fbf50401
++018a5042303fc
+ 01804fc00fbe0
+ 0182403e303de
+ 01844fc38fc44
+@@ -677,24 +677,24 @@
+ 0197304560428
+ 01993fc12fbef
+ 019b303fcfbed
+-0191203f40401
+-0193203ff03eb
+-0195203dafb8d
+-01972043103f6
+-01992fc0ffc0c
++0191203f20403
++0193203ff03ed
++0195203d8fb8e
++01972043203f6
++01992fc0ffc09
+ 019b203e9fc22
+ 0191103df03ee
+ 01931fc08fc0d
+ 01951fc07fc8a
+ 01971fbbcfc34
+ 0199103db03fe
+-019b1fc1dfbed
+-01910fc0503fb
++019b1fc1afbed
++01910fc0503fd
+ 019300407fc06
+ 0195003d003c2
+ 01970044e0469
+ 01990041b03fd
+-019b0fbf0fbf9
++019b0fbf0fbf7
+ 0190f03fe0407
+ 0192ffc080404
+ 0194ffbae03ac
+@@ -709,30 +709,30 @@
+ 019ae0403fbe6
+ 0190d0406fbed
+ 0192dfc1503df
+-0194dfb9cfc04
+-0196d0434fb80
++0194dfb9cfc05
++0196d0432fb80
+ 0198d0401fbf2
+-019adfbf7fc06
++019adfbf7fc08
+ 0190c03f8fbf7
+ 0192cfc1503f2
+-0194c0366043f
++0194c03660440
+ 0196c043bfb83
+-0198cfc13fbde
+-019acfbfa0403
++0198cfc18fbde
++019acfbfa0407
+ 0190b0401fc1c
+-0192b03fcfc0e
++0192b03fcfc0d
+ 0194b03b103a2
+ 0196b04130474
+ 0198bfc0503f7
+-019abfc0a040d
+-0190afbf1fc0e
+-0192a04120403
++019abfc08040d
++0190afbf3fc0e
++0192a04120402
+ 0194afbcafb95
+-0196a045d0481
++0196a045d0482
+ 0198a040bfc01
+-019aafbe903f5
++019aafbe903f3
+ 01909fbd103f4
+-01929fbe9fc07
++01929fbe9fc08
+ 019490409045f
+ 01969fbbbfb9b
+ 0198903e5fbea
+@@ -774,20 +774,20 @@
+ 019830412fbe1
+ 019a3fbf303f8
+ 01902fbf40412
+-0192203e6fc1a
++0192203e8fc1a
+ 019420457040e
+ 01962fbc1044f
+ 0198203eefc1c
+ 019a2fc08fbd9
+ 01901041203fe
+-01921fc0903f5
++01921fc0903f8
+ 01941fbd8035c
+-0196104580410
+-019810421fc18
+-019a103f3fc06
++01961045b0410
++019810421fc16
++019a103f6fc06
+ 0190003e9fbdd
+-0192003f3fc1e
++0192003f0fc1e
+ 01940046a0408
+-01960fb85047e
+-0198003f40406
++01960fb86047e
++0198003f40407
+ 01da004150401
 diff --git a/tests/cases/wgt_stall/symbols.hex b/tests/cases/wgt_stall/symbols.hex
 index 8f89577..cc14649 100644
 --- a/tests/cases/wgt_stall/symbols.hex
