@@ -12,7 +12,7 @@ Aytosa-BFJD design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with a failing case. A second review of the
-plan added cases R1 to R5, and the first runs of the design added C1 to C5,
+plan added cases R1 to R5, and the runs of the design added C1 to C9,
 which changed the plan and were reviewed the same way. V1 to V8 are cases of
 the interface and the testbench found after the RTL freeze. The second late
 change was reviewed the same way from its specification, which added EN1 to
@@ -177,6 +177,30 @@ The table lists every finding with its fix and its cover.
      - ``wgt_tready``, ``sym_tready`` and the AXI4-Lite inputs pass handshake and decode logic before their first flop. Every other input is registered first and every output leaves a flop. The port budgets are unchanged
      - sign-off timing of the port budgets at every corner
      - passed: slack check of run 17
+   * - C6
+     - medium
+     - The register comparison of run 18 found 165 of 21,671 registers unequal behind ``u_task_filter.line_valid``, an unpacked array of single bits that the comparison numbers from the other end, so the read pipeline was paired back to front
+     - ``line_valid`` is a packed vector, and the entry for moved registers is gone (an RTL change after the freeze, for this report)
+     - sign-off's register comparison with no ``[[retimed]]`` entry
+     - passed: 340 s on the placed netlist, every register proved, and run 25
+   * - C7
+     - medium
+     - The core was sized from each netlist's own cell area, so the netlist after C6 (852 um2 smaller) narrowed the die by 0.46 um and moved every met5 strap away from the power sources
+     - The core is sized from the cell area of the RTL freeze, so the outline stays that of the freeze
+     - ``make power-sources`` and the outline goal of the specified limits
+     - passed: run 25
+   * - C8
+     - medium
+     - Global routing ended 3,902 tracks over the reserve under the per-user result registers and the normalize step that reads them, while the detailed router ended clean, so an incremental route of a late change would start from a wrong picture
+     - The result cluster is placed at a density of 0.22, and the routing reserve is set from the detailed router's measured use
+     - global-route overflow in the run table
+     - open in part: 43 tracks on 41 gcell edges at the rim of the cluster after three attempts (runs 19 to 21, and the base of run 25)
+   * - C9
+     - high
+     - After C8 the SRAM clock pins on the macros' north edge joined leaves driven by ``clkbuf_4`` with five to seven registers, and those registers' clock slew at tt rose to 260 ps against 150
+     - A leaf that takes an SRAM clock pin gets ``clkbuf_16``
+     - sign-off clock slew at tt
+     - passed: run 25
    * - EN1
      - high
      - The saturation of M[j][j].re + N at 16 bits removes the term from the strongest user, whose stored diagonal lies at 16,384 to 32,767: E = 0, diagonals 30,000 and 5,000, v = 255 give 32,767 for both

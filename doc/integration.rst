@@ -68,13 +68,13 @@ macro and 3 mW for the 256 x 32 macro. The chip's grid budget must leave the
 block that 3%. The table gives the figures of the latest whole sign-off run.
 
 =====================================  ==========================================
-Figure (run 18)                        Value
+Figure (run 25)                        Value
 =====================================  ==========================================
-Power on the workload at tt            145.8 mW, 52.6 mW of it the SRAM macros
-Clock tree power                       39.3 mW
+Power on the workload at tt            142.5 mW, 52.6 mW of it the SRAM macros
+Clock tree power                       36.1 mW
 Leakage                                0.10 mW
-Static drop, VDD                       0.501% (9.01 mV) at ``u_df2``
-Static drop, VSS                       0.468% (8.43 mV) at ``u_df2``
+Static drop, VDD                       0.492% (8.86 mV) at ``u_df2``
+Static drop, VSS                       0.460% (8.28 mV) at ``u_df2``
 =====================================  ==========================================
 
 The workload is the testbench run ``workload`` at 12.82 ns and 25.64 ns. The
@@ -94,12 +94,13 @@ each clock at the block's registers.
 ========  ==========  ==========  ==========
 Clock     ss          tt          ff
 ========  ==========  ==========  ==========
-core_clk  5.054 ns    2.801 ns    1.866 ns
-cfg_clk   4.895 ns    2.672 ns    1.774 ns
+core_clk  4.752 ns    2.643 ns    1.757 ns
+cfg_clk   4.721 ns    2.580 ns    1.713 ns
 ========  ==========  ==========  ==========
 
-The figures are from run 18. The port registers of each clock lie within
-0.114 ns of their mean at every corner.
+The figures are sign-off's mean arrivals at the port registers in run 25.
+The port registers of each clock lie within 0.131 ns of their mean at every
+corner.
 
 Each reset is asserted asynchronously and released by a two-flop synchronizer
 in the block, so the chip may release it at any time. The interface
@@ -130,3 +131,42 @@ Pins                                              Edge   Layer
 
 The port budgets of the specification, section 11, assume a ``buf_2`` driver
 and 20 fF of load at each pin.
+
+6 Revisions
+===========
+
+The block is handed over in the revisions of the specification, section 12:
+the frozen base, the base with the first late change and the base with both.
+Each is built by its own make target from the base's routed database and has
+its own sign-off configuration (``signoff/bfjd.toml``, ``bfjd_eco1.toml`` and
+``bfjd_eco.toml``). The interface description, section 7, gives what differs
+at the ports and registers: the first change rounds the beam chips half to
+even, and the second adds ``NOISE_VARIANCE`` at AXI4-Lite address 0x014.
+
+The outline, the pins, the power grid, the macros and the clock buffers are
+the same in all three, so the abstract LEF is equal. The timing models
+differ, and with both changes the constraints name another ``cfg_clk``
+register as the reference pin of the AXI4-Lite port budgets, whose values
+are unchanged. ``make
+views-eco1`` and ``make views-eco`` write each revision's views into its
+``handoff`` folder, and ``views/eco1/`` and ``views/eco/`` hold the committed
+copies. The second change adds 8 flops to the ``cfg_clk`` chain (352 flops)
+and 11 to ``core_clk`` chains 1, 2, 4 and 11, so its scan-chain list differs.
+
+The table gives the figures of each revision from the layout's own timing
+after extraction and the project's checks. Only the base has passed the whole
+sign-off (run 25).
+
+================================  ==============  ==============  ==============
+Figure                            Base            With ECO 1      With both
+================================  ==============  ==============  ==============
+Cells added to the base                           102             242
+Setup at ss                       +1.056 ns       +0.300 ns       +0.289 ns
+Hold at ff                        +0.076 ns       +0.072 ns       +0.068 ns
+core_clk skew at ss (own check)   0.268 ns        0.268 ns        0.288 ns
+Sign-off                          run 25          not run         not run
+================================  ==============  ==============  ==============
+
+The base's figures are those of sign-off. The revisions' come from the
+layout's own reports, which read setup 0.1 to 0.2 ns higher than sign-off
+did on the first change in run 23.

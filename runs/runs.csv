@@ -20,6 +20,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 21,route,0.938,0.000,0.107,55,0,2936171,93534,21_routing_reserve.rst
 23,eco1 signoff subset,0.088,0.000,0.081,,0,2882455,93770,23_eco1.rst
 24,eco signoff subset,-12.116,-224.9,0.002,,0,,,24_eco2.rst
+25,signoff,1.056,0.000,0.076,43,0,2877453,93675,25_signoff_closed_base.rst
 26,eco2 slack read on run 18,,,,,,,,26_eco2_start_slack.rst
 27,eco1 own checks,0.300,0.000,0.072,,0,,,27_eco1_rebuilt_base.rst
 28,eco2 layout,0.289,0.000,0.068,,0,,,28_eco2_start_value.rst
