@@ -154,19 +154,19 @@ copies. The second change adds 8 flops to the ``cfg_clk`` chain (352 flops)
 and 11 to ``core_clk`` chains 1, 2, 4 and 11, so its scan-chain list differs.
 
 The table gives the figures of each revision from the layout's own timing
-after extraction and the project's checks. Only the base has passed the whole
-sign-off (run 25).
+after extraction and the project's checks. The base and the base with ECO 1
+have passed the whole sign-off (runs 25 and 29).
 
 ================================  ==============  ==============  ==============
 Figure                            Base            With ECO 1      With both
 ================================  ==============  ==============  ==============
 Cells added to the base                           102             242
-Setup at ss                       +1.056 ns       +0.300 ns       +0.289 ns
-Hold at ff                        +0.076 ns       +0.072 ns       +0.068 ns
+Setup at ss                       +1.056 ns       +0.203 ns       +0.289 ns
+Hold at ff                        +0.076 ns       +0.076 ns       +0.068 ns
 core_clk skew at ss (own check)   0.268 ns        0.268 ns        0.288 ns
-Sign-off                          run 25          not run         not run
+Sign-off                          run 25          run 29          not run
 ================================  ==============  ==============  ==============
 
-The base's figures are those of sign-off. The revisions' come from the
-layout's own reports, which read setup 0.1 to 0.2 ns higher than sign-off
-did on the first change in run 23.
+The figures of the base and of the first change are sign-off's. Those of
+both changes come from the layout's own reports, which read setup 0.1 ns
+higher than sign-off did on the first change (+0.300 against +0.203 ns).

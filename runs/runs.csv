@@ -24,3 +24,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 26,eco2 slack read on run 18,,,,,,,,26_eco2_start_slack.rst
 27,eco1 own checks,0.300,0.000,0.072,,0,,,27_eco1_rebuilt_base.rst
 28,eco2 layout,0.289,0.000,0.068,,0,,,28_eco2_start_value.rst
+29,eco1 signoff,0.203,0.000,0.076,,0,2878726,93800,29_signoff_eco1.rst

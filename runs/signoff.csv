@@ -16,3 +16,20 @@ bfjd,setup_slack_ns,1.05626
 bfjd,synth_cells,93669
 bfjd,timed_endpoints,94417
 bfjd,wire_length_um,6.86065e+06
+bfjd_eco1,bench_round_bias_lsb,0.000475
+bfjd_eco1,bench_round_tie_bias_lsb,0.029412
+bfjd_eco1,bench_slot_cycles,40443
+bfjd_eco1,bench_users,6
+bfjd_eco1,cell_area_um2,1.26532e+06
+bfjd_eco1,core_area_um2,5.66908e+06
+bfjd_eco1,die_area_um2,5.79803e+06
+bfjd_eco1,excepted_endpoints,11210
+bfjd_eco1,exceptions,13
+bfjd_eco1,hold_slack_ns,0.075629
+bfjd_eco1,max_delays_ns,12.82
+bfjd_eco1,period_ns,12.82
+bfjd_eco1,power_mw,142.474
+bfjd_eco1,setup_slack_ns,0.202855
+bfjd_eco1,synth_cells,93800
+bfjd_eco1,timed_endpoints,94417
+bfjd_eco1,wire_length_um,6.87226e+06
