@@ -205,14 +205,14 @@ The table lists every finding with its fix and its cover.
      - high
      - The saturation of M[j][j].re + N at 16 bits removes the term from the strongest user, whose stored diagonal lies at 16,384 to 32,767: E = 0, diagonals 30,000 and 5,000, v = 255 give 32,767 for both
      - v * 2^7 is added to the unscaled diagonal of T0 and T0L before E is taken, so the largest loaded diagonal is stored as in the base and no saturation acts
-     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n`` (4 lanes), ``k6n`` (3 lanes, diagonals in both column groups), ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench runs ``noise`` and ``noise_zf``
-     - passed with the start value in the lanes: ``make eco-detector`` at 4 and 3 lanes, the model self-checks and all 13 bench runs on the RTL (Verilator, outside the sign-off command); ``make noise-start-bad`` fails as it must
+     - model self-check of the loaded Gram (E taken after the term, every diagonal of T0 and T0L); Gram unit bench cases ``k8n`` (4 lanes), ``k6n`` (3 lanes, diagonals in both column groups), ``k3n`` and ``weak`` (E moves from 0 to 1) against the model; bench run ``noise`` (cases ``noise_zf`` and ``noise``)
+     - passed with the start value in the lanes: ``make eco-detector`` at 4 and 3 lanes, the model self-checks and all 12 bench runs on the RTL (Verilator, outside the sign-off command); ``make noise-start-bad`` fails as it must
    * - EN2, ER6
      - high
      - DL is factored from T0L in the spare words, which the adder on the ``u_chol`` read path never sees, so symbol 21 and through back substitution every symbol differ from the model
      - The lane that sums a diagonal entry of T0 starts its accumulator 0 from the term. T0L[k][k] is the sum of that accumulator's eight snapshots after n = 15 less its seven sums after n = 30 of beams 0 to 6, so it carries the term once and DL has it. An RTL assertion stops a run in which another task issues to a lane whose diagonal flag is set
      - generator check that the term changes symbol 21 of both fields of slot 3 in ``noise``; bench run ``noise`` against every symbol of the model; Gram unit bench checks every T0L word
-     - passed with the start value in the lanes: ``make eco-detector``, bench runs ``noise`` and ``noise_zf`` on the RTL with no assertion fired, and ``make noise-flag-bad`` (a flag that stays set) stops the bench on the assertion
+     - passed with the start value in the lanes: ``make eco-detector``, bench run ``noise`` (cases ``noise_zf`` and ``noise``) on the RTL with no assertion fired, and ``make noise-flag-bad`` (a flag that stays set) stops the bench on the assertion
    * - EN3
      - medium
      - The planned 110 cells do not add up: a 4-level shifter, a 16-bit add with saturation, gating, 17 flops and their enables come to 149 to 228 cells against the limit of 150
@@ -235,7 +235,7 @@ The table lists every finding with its fix and its cover.
      - medium
      - The sign of v is not given, and two's complement would make v = 0x80 a negative load that zeroes a user's symbols
      - v is unsigned, 0 to 255, in the specification and the register table
-     - bench run ``noise_zf`` with v = 255 in slot 1 against the model
+     - first half of bench run ``noise`` (case ``noise_zf``, v = 255 in slot 1) against the model
      - passed: ``make ci-eco``
    * - EN7
      - medium
@@ -320,7 +320,7 @@ The table lists every finding with its fix and its cover.
      - Nothing was said to clear ``diagonal_lane`` when the Gram ends, and the last step of every Gram holds a diagonal (lane 2 at K = 6). If ``gram_clk`` stopped first, the flag would stay set, the next task's acc 0 sums on that lane would take v * 2^7 (a zero covariance entry stored as 8 at v = 255) and the weights would change
      - The rule is stated: the flag clears on the edge after the last step, when the pass order names no valid pass. The Gram is then still busy with its drain, fix-up and finish, and ``gram_clk`` is enabled by its start, busy and done, so that edge comes. A second assertion checks that every flag is clear when the Gram reports done
      - both assertions in every bench run; ``make noise-flag-bad`` (a flag that stays set) must fire both
-     - passed: 13 bench runs on the RTL with no assertion fired, and both fire in the bad copy
+     - passed: 12 bench runs on the RTL with no assertion fired, and both fire in the bad copy
    * - ES2
      - low
      - The stored diagonal can stay unchanged for any term below one stored bit, not only below half of one (E = 8, v = 1: rnd(1,000,320, 8) = rnd(1,000,448, 8) = 3,908), and at E = 7 the largest user can lose its whole term to saturation
