@@ -470,11 +470,25 @@ module bfjd_tb;
   // Power-on
   // ===========================================================================
 
+  // Both resets are released for six core_clk cycles and asserted again, so
+  // that the outputs of the two synchronizers fall. From a random start a
+  // synchronizer can begin low, and the lanes, whose clocks are gated off in
+  // reset, would then keep their random pipeline state in simulation.
+  task automatic pulse_resets();
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    repeat (6) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (4) @(negedge core_clk);
+  endtask
+
   task automatic power_on(input int set, input logic commit);
     #1;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     repeat (4) @(negedge core_clk);
+    pulse_resets();
     armed = 1'b1;
     repeat (8) @(posedge core_clk);
     @(negedge cfg_clk);
@@ -883,6 +897,7 @@ module bfjd_tb;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     repeat (4) @(negedge core_clk);
+    pulse_resets();
     armed = 1'b1;
     u_chest.offer_users(0, 0, users);
     repeat (8) @(posedge core_clk);
