@@ -700,9 +700,9 @@ module sequencer_tb;
     check("slot 0 counted", 64'(slot_count), 64'(1));
     check("slot 0 parity", 64'(slot_parity), 64'(1'b0));
     check("slot 0 shadow", 64'(slot_cfg.users), 64'(4'd5));
-    wait_until(slot_marker(0) + 26990);
+    wait_until(slot_marker(0) + 26000);
     check("discard before cycle 26,000", 64'({estimates_discard, synchronizing}), 64'(2'b11));
-    wait_until(slot_marker(0) + 27010);
+    wait_until(slot_marker(0) + 26001);
     check("synchronized at cycle 26,000", 64'({estimates_discard, synchronizing}), 64'(2'b00));
     check("still running", 64'(running), 64'(1'b1));
     wait_until(slot_marker(1) - 10);
@@ -760,8 +760,8 @@ module sequencer_tb;
     wait (user_starts == 2);
     step();
     check("slot 2 user after DF2 solve", 64'(user_start_cycle - solve_done_cycle), 64'(2));
-    wait_until(slot_marker(2) + 27005);
-    check("slot 2 abort at the deadline", 64'(user_abort_cycle - slot_marker(2)), 64'(27001));
+    wait_until(slot_marker(2) + 26005);
+    check("slot 2 abort at the deadline", 64'(user_abort_cycle - slot_marker(2)), 64'(26001));
     check("slot 2 late estimates", 64'(late_estimates), 64'(1));
     check("slot 2 filter after abort", 64'(filter_start_cycle - user_done_cycle), 64'(2));
     check("slot 2 detector context", 64'(detector_cfg.users), 64'(4'd6));
@@ -839,10 +839,11 @@ module sequencer_tb;
     check("slot 6 DF2 flagged late", 64'(solve_flag), 64'(1'b1));
     solve_drop = 9'd0;
 
-    // Slot 7: the user task ends 3,000 cycles after its abort, so the DF1
-    // filter misses its latest start while DF2 has not begun
+    // Slot 7: the user task ends 3,573 cycles after its abort at the
+    // deadline, so the DF1 filter starts one cycle past its latest start
+    // (29,575, 650 cycles before chip 496) while DF2 has not begun
     set_times(0, 11000, 8000, 1500, 2000);
-    abort_delay = 3000;
+    abort_delay = 3573;
     wait (user_starts == 5);
     step();
     check("slot 7 user after slot 6 solve", 64'(user_start_cycle - solve_done_cycle), 64'(2));
@@ -850,7 +851,7 @@ module sequencer_tb;
     check("slot 7 counted", 64'(slot_count), 64'(7));
     wait (filter_starts == 9);
     step();
-    check("slot 7 filter 1 start", 64'(filter_start_cycle - slot_marker(7)), 64'(30004));
+    check("slot 7 filter 1 start", 64'(filter_start_cycle - slot_marker(7)), 64'(29577));
     check("slot 7 late filter by the slot timer", 64'(late_filter), 64'(2));
     check("slot 7 not late estimates", 64'(late_estimates), 64'(1));
     abort_delay = 0;
