@@ -177,12 +177,12 @@ congestion-picture: $(BUILD_DIR)/grt/$(DESIGN).odb
 # Unit benches
 # ==============================================================================
 
-.PHONY: unit unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field unit-index-bad
+.PHONY: unit unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field unit-sequencer unit-index-bad
 
 # The detector and filter benches run at the four lanes they were written for
 # and at the three of the block. Each bench also fails on a corrupted value.
 # The targets are independent, so make -j runs them side by side.
-unit: unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field
+unit: unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field unit-sequencer
 
 unit-detector-%:
 	LANES=$* tb/unit/detector/run.sh
@@ -192,6 +192,11 @@ unit-filter-%:
 
 unit-field:
 	$(MAKE) -C tb/unit/df_buffer run fail late
+
+# The corrupted-check runs of this bench take ten minutes, so CI runs it as
+# written only.
+unit-sequencer:
+	QUICK=1 BUILD_DIR=$(abspath $(BUILD_DIR)/unit_sequencer) tb/unit/integration/run.sh sequencer_tb
 
 # Copies of the RTL with one array index driven past its end, each of which
 # must stop its unit bench on the index check.
@@ -816,7 +821,7 @@ pivot-bound-bad: eco-src
 # across a slot start, so the assertion that guards the noise-variance copy
 # must fire.
 noise-copy-bad: eco-src
-	-cd $(ECO_SRC)/tb/unit/integration && QUICK=1 BUILD_DIR=$(abspath build/eco/noise_copy) ./run.sh sequencer_tb
+	cd $(ECO_SRC)/tb/unit/integration && QUICK=1 BUILD_DIR=$(abspath build/eco/noise_copy) ./run.sh sequencer_tb
 	! build/eco/noise_copy/sequencer_tb/Vsequencer_tb +gram_cycles=40000 > build/eco/noise_copy/long_gram.log 2>&1
 	grep -q "noise variance copied while the Gram" build/eco/noise_copy/long_gram.log
 
