@@ -405,6 +405,18 @@ The table lists every finding with its fix and its cover.
      - Case ``k6`` has its codes again, ``k6n`` (v = 255, six users) is generated, ``make eco-detector`` runs at 4 and at 3 lanes, and ``make noise-start-bad`` (lanes that start every sum from zero) must fail on ``k6n``. The message is looked for in the 4-lane folder
      - ``make eco-detector``, ``make noise-start-bad`` and ``make pivot-bound-bad`` in ``make ci-eco``
      - passed
+   * - V9
+     - medium
+     - From a random start a reset synchronizer can begin with its output low, so the bench's first reset gives it no falling edge. The lanes, whose clocks are gated off in reset, then keep random pipeline valid bits in event-driven simulation, their first results wrap ``outstanding`` in ``task_user`` and no weight or symbol leaves. Seeds 5, 7 and 9 of the RTL bench with random initial values failed every run; seeds 1 to 3 and all ones, which the sign-off gate-level runs use, passed. In silicon the asynchronous reset acts on its level, so the block is not affected
+     - The testbench releases both resets for six ``core_clk`` cycles at power-on and asserts them again, so both synchronizer outputs fall (Aytosa-BFJD top-level testbench, section 2)
+     - every bench run. A copy of the RTL with the reset taken off ``lane.valid_term`` still fails ``workload`` from 9 of 22 random starts with the pulse in place
+     - passed: the 11 runs from seeds 1 to 9, zeros and ones (121 of 121), ``workload`` from seeds 1 to 20, and the 12 runs of the revision with both changes from 8 starts (96 of 96), in Verilator outside the sign-off command; the sign-off gate-level check of the base on its synthesized and final netlists, 22 of 22
+   * - V10
+     - low
+     - The sequencer's unit bench still expected the plan's estimate deadline of 27,000 cycles in four checks after the specification and the RTL moved it to 26,000, so 4 of its 420 checks failed and the bench stayed outside ``make unit``. Slot 7's filter start at 29,004 was on time, so the late-filter path had no test
+     - The four expectations follow the specification (section 7): abort and synchronization at cycle 26,000, and slot 7's DF1 filter started at 29,577, one cycle past its latest start of 29,575
+     - ``make unit-sequencer`` in ``make unit``; copies of the sequencer with the estimate deadline one cycle earlier or later, or the filter's latest start one cycle later, fail the bench
+     - passed: 420 of 420, and each of the 420 checks fails when corrupted (``tb/unit/integration/run.sh sequencer_tb``, outside CI). A latest start moved one cycle earlier is not seen (Aytosa-BFJD top-level testbench, section 7)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data
