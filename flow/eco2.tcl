@@ -423,42 +423,69 @@ proc stronger_master {master} {
     return ""
 }
 
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $out_dir/routed_first.spef
-read_spef  $out_dir/routed_first.spef
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_first.rpt
+# Sign-off's extraction read four of the copy's repair-buffer nets 5 to 7 %
+# slower than this one, up to 1.60 ns against the limit of 1.5 (run 30), so
+# a net that drives or loads a cell of the change is held to 90 % of the
+# limit here.
+# A round makes each driver over its limit stronger and routes its nets
+# again, until no such net is left.
+set eco2_slew_limit 1.35
+set changed [dict create]
+foreach inst $added { dict set changed [$inst getName] 1 }
 
-set channel [open $out_dir/electrical_first.rpt]
-set report [read $channel]
-close $channel
-set drivers [dict create]
-foreach {all pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $report] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-}
-set resized {}
-if {[dict size $drivers]} { global_route -start_incremental }
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [stronger_master [[$inst getMaster] getName]]
-    if {$master eq ""} {
-        puts "eco2: no stronger cell for $name, left over its limit"
-        continue
-    }
-    puts "eco2: $name to [$master getName]"
-    $inst swapMaster $master
-    lappend resized $inst
-}
+for {set round 1} {$round <= 4} {incr round} {
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $out_dir/routed_$round.spef
+    read_spef  $out_dir/routed_$round.spef
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_$round.rpt
+    set_max_transition $eco2_slew_limit [current_design]
+    report_check_types -max_slew -violators > $out_dir/electrical_margin_$round.rpt
+    set_max_transition 1.5 [current_design]
 
-if {[llength $resized]} {
+    set drivers [dict create]
+    foreach file [list $out_dir/electrical_$round.rpt $out_dir/electrical_margin_$round.rpt] {
+        set channel [open $file]
+        set report [read $channel]
+        close $channel
+        foreach {all pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $report] {
+            set load [get_full_name [get_cells -of_objects [get_pins $pin]]]
+            set net [get_nets -of_objects [get_pins $pin]]
+            foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+                set name [get_full_name [get_cells -of_objects $driver]]
+                if {$file eq "$out_dir/electrical_$round.rpt" || [dict exists $changed $name]
+                    || [dict exists $changed $load]} {
+                    dict set drivers $name 1
+                }
+            }
+        }
+    }
+    puts "eco2: slew round $round, [dict size $drivers] drivers over their limit"
+    if {![dict size $drivers]} break
+
+    set resized {}
+    global_route -start_incremental
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [stronger_master [[$inst getMaster] getName]]
+        if {$master eq ""} {
+            puts "eco2: no stronger cell for $name, left over its limit"
+            continue
+        }
+        puts "eco2: $name to [$master getName]"
+        $inst swapMaster $master
+        lappend resized $inst
+    }
+    if {![llength $resized]} {
+        global_route -end_incremental
+        break
+    }
+
     legalize_new_cells $resized
     puts "eco2: wires of [unroute_nets_of $resized] nets removed again"
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
     detailed_route -output_drc $out_dir/drc.rpt \
         -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
-    if {[check_antennas -report_file $out_dir/antenna_second.rpt]} {
+    if {[check_antennas -report_file $out_dir/antenna_$round.rpt]} {
         repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
         detailed_route -output_drc $out_dir/drc.rpt \
             -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
@@ -512,4 +539,7 @@ report_checks -path_delay min -through [get_pins eco2_*/*] -digits 3 > $out_dir/
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+set_max_transition $eco2_slew_limit [current_design]
+report_check_types -max_slew -violators > $out_dir/electrical_margin.rpt
+set_max_transition 1.5 [current_design]
 report_clock_arrivals $out_dir/clock_arrivals.rpt $corners
