@@ -16,6 +16,25 @@ bfjd,setup_slack_ns,1.05626
 bfjd,synth_cells,93669
 bfjd,timed_endpoints,94417
 bfjd,wire_length_um,6.86065e+06
+bfjd_eco,bench_round_bias_lsb,0.000475
+bfjd_eco,bench_round_tie_bias_lsb,0.029412
+bfjd_eco,bench_slot_cycles,40443
+bfjd_eco,bench_symbol_mse_mmse,0.2286
+bfjd_eco,bench_symbol_mse_zf,0.2512
+bfjd_eco,bench_users,6
+bfjd_eco,cell_area_um2,1.26692e+06
+bfjd_eco,core_area_um2,5.66908e+06
+bfjd_eco,die_area_um2,5.79803e+06
+bfjd_eco,excepted_endpoints,11264
+bfjd_eco,exceptions,13
+bfjd_eco,hold_slack_ns,0.061053
+bfjd_eco,max_delays_ns,12.82
+bfjd_eco,period_ns,12.82
+bfjd_eco,power_mw,142.569
+bfjd_eco,setup_slack_ns,0.192285
+bfjd_eco,synth_cells,93468
+bfjd_eco,timed_endpoints,94515
+bfjd_eco,wire_length_um,6.9296e+06
 bfjd_eco1,bench_round_bias_lsb,0.000475
 bfjd_eco1,bench_round_tie_bias_lsb,0.029412
 bfjd_eco1,bench_slot_cycles,40443
