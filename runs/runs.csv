@@ -26,3 +26,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 28,eco2 layout,0.289,0.000,0.068,,0,,,28_eco2_start_value.rst
 29,eco1 signoff,0.203,0.000,0.076,,0,2878726,93800,29_signoff_eco1.rst
 30,eco2 signoff (slew miss),0.192,0.000,0.059,,0,2880252,93468,30_signoff_eco_slew.rst
+31,eco2 signoff,0.192,0.000,0.061,,0,2880321,93468,31_signoff_eco.rst
