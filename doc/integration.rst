@@ -153,20 +153,26 @@ views-eco1`` and ``make views-eco`` write each revision's views into its
 copies. The second change adds 8 flops to the ``cfg_clk`` chain (352 flops)
 and 11 to ``core_clk`` chains 1, 2, 4 and 11, so its scan-chain list differs.
 
-The table gives the figures of each revision from the layout's own timing
-after extraction and the project's checks. The base and the base with ECO 1
-have passed the whole sign-off (runs 25 and 29).
+The table gives sign-off's figures of each revision, each from a whole
+sign-off run from a clean checkout (runs 25, 29 and 31), and the core_clk
+skew of the project's own check.
 
 ================================  ==============  ==============  ==============
 Figure                            Base            With ECO 1      With both
 ================================  ==============  ==============  ==============
-Cells added to the base                           102             242
-Setup at ss                       +1.056 ns       +0.203 ns       +0.289 ns
-Hold at ff                        +0.076 ns       +0.076 ns       +0.068 ns
-core_clk skew at ss (own check)   0.268 ns        0.268 ns        0.288 ns
-Sign-off                          run 25          run 29          not run
+Cells added to the base                           102             232
+Setup at ss, func                 +1.056 ns       +0.203 ns       +0.192 ns
+Hold at ff, func                  +0.076 ns       +0.076 ns       +0.061 ns
+Hold at ff, shift                 +0.081 ns       +0.081 ns       +0.082 ns
+core_clk skew at ss (own check)   0.268 ns        0.268 ns        0.287 ns
+Port registers, core_clk at ss    0.131 ns        0.130 ns        0.133 ns
+Clock slew at tt                  110.86 ps       110.86 ps       148.68 ps
+Power on the workload at tt       142.5 mW        142.5 mW        142.6 mW
+Sign-off                          run 25          run 29          run 31
 ================================  ==============  ==============  ==============
 
-The figures of the base and of the first change are sign-off's. Those of
-both changes come from the layout's own reports, which read setup 0.1 ns
-higher than sign-off did on the first change (+0.300 against +0.203 ns).
+With both changes the worst hold at ff is on an AXI4-Lite input path, from
+``axil_wdata[2]`` to the noise-variance register, at +0.061 ns with the port
+budgets of the base. The clock slew at tt is that of one of the
+noise-variance copy flops, which hang on existing ``core_clk`` leaves, 1.3 ps
+inside the limit of 150 ps.
