@@ -27,7 +27,7 @@ SETTINGS   := flow/settings/design.tcl flow/checks.tcl
 export BUILD_DIR THREADS
 
 .PHONY: synth floorplan pdn scan place ci-flow equiv early check-floorplan \
-        check-floorplan-bad power-sources power-sources-bad picture congestion-picture ci FORCE
+        check-floorplan-bad power-sources power-sources-bad picture congestion-picture eco-picture ci FORCE
 .DELETE_ON_ERROR:
 
 # ==============================================================================
@@ -172,6 +172,17 @@ congestion-picture: $(BUILD_DIR)/grt/$(DESIGN).odb
 	    PICTURE=$(CONGESTION_PICTURE) WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit flow/picture.tcl > $(BUILD_DIR)/congestion_picture.log 2>&1
 	@test -s $(CONGESTION_PICTURE)
+
+# The final layout with both changes, the cells that each change added or
+# resized highlighted (the first in green, the second in yellow).
+ECO_PICTURE ?= runs/31_eco_cells.png
+
+eco-picture: eco
+	DEF=build/eco/final/$(DESIGN).def CHANGES="build/eco1/final/changes.rpt build/eco/final/changes.rpt" \
+	    PICTURE=$(ECO_PICTURE) WIDTH=1800 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit flow/eco_picture.tcl > build/eco/eco_picture.log 2>&1 \
+	    || { tail -20 build/eco/eco_picture.log; exit 1; }
+	@test -s $(ECO_PICTURE)
 
 # ==============================================================================
 # Unit benches

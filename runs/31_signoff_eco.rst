@@ -53,6 +53,14 @@ changes (21,690 registers), and the 12 bench runs passed on the synthesized
 and the final netlists from three random starts and from all ones. The
 recorded figures are in ``runs/signoff.csv``.
 
+The picture (``make eco-picture``, from this run's layout) shows the cells
+that each change added or resized, over the macros and the rows with the
+wiring left out: the first change's 131 in green and the second's 143 in
+yellow.
+
+.. image:: 31_eco_cells.png
+   :width: 600
+
 1 Figures
 =========
 
