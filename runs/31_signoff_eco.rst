@@ -98,6 +98,8 @@ clock tree requires, and that one stands about 90 um from its leaf buffer.
 As in runs 25 and 29: density in the DRC deck, the insides of the SRAM
 macros, and the macros' power, which counts at the specification's 5 and
 3 mW. The stalled symbol stream of finding V7 hangs this revision as it does
-the base. Global-route overflow was not read after the ECO's incremental
-route. The diagonal-load check reads the Cholesky task's load of the
+the base. The global-route overflow after the ECO's routing is not
+reported: the script's log gives 5 tracks over after the incremental route
+of the 239 rerouted nets, before the router reroutes the nets around them,
+and no figure after that. The diagonal-load check reads the Cholesky task's load of the
 diagonal, not the lanes' accumulator operand where ECO 2 adds its term.
