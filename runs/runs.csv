@@ -27,3 +27,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 29,eco1 signoff,0.203,0.000,0.076,,0,2878726,93800,29_signoff_eco1.rst
 30,eco2 signoff (slew miss),0.192,0.000,0.059,,0,2880252,93468,30_signoff_eco_slew.rst
 31,eco2 signoff,0.192,0.000,0.061,,0,2880321,93468,31_signoff_eco.rst
+32,release signoff bfjd,1.056,0.000,0.076,,0,2877453,93669,32_release.rst
+32,release signoff bfjd_eco1,0.203,0.000,0.076,,0,2878726,93800,32_release.rst
+32,release signoff bfjd_eco,0.192,0.000,0.061,,0,2880321,93468,32_release.rst
