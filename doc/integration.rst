@@ -155,7 +155,8 @@ and 11 to ``core_clk`` chains 1, 2, 4 and 11, so its scan-chain list differs.
 
 The table gives sign-off's figures of each revision, each from a whole
 sign-off run from a clean checkout (runs 25, 29 and 31), and the core_clk
-skew of the project's own check.
+skew of the project's own check. Run 32, the release sign-off of all three
+from one clean checkout, gave the same figures.
 
 ================================  ==============  ==============  ==============
 Figure                            Base            With ECO 1      With both
