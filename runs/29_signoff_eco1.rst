@@ -61,5 +61,7 @@ reading of +0.300 ns. Hold is the base's, on the ``chest_tdata[7]`` input.
 
 As in run 25: density in the DRC deck, the insides of the SRAM macros, and
 the macros' power, which counts at the specification's 5 and 3 mW. The
-stalled symbol stream of finding V7 hangs this revision as it does the base.
-Global-route overflow was not read after the ECO's incremental route.
+stalled symbol stream of finding V7 was run on the base RTL only, where it
+hangs the block; this revision's patch leaves the per-user task and the
+symbol output as they are. Global-route overflow was not read after the
+ECO's incremental route.
