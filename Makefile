@@ -260,7 +260,7 @@ bench-load-bad:
 # Known misses of the base RTL
 # ==============================================================================
 
-.PHONY: bench-stall-hang
+.PHONY: bench-stall-hang bench-stall-hang-eco
 
 STALL_DIR     := $(BUILD_DIR)/bench_stall_hang
 STALL_RELEASE ?= 21346
@@ -274,6 +274,13 @@ bench-stall-hang: $(STALL_DIR)/obj/Vbfjd_tb
 	$< +test=stall_hang +release=$(STALL_RELEASE) > $(STALL_LOG) 2>&1 || true
 	grep -v "^-" $(STALL_LOG) | tail -n 8
 	grep -q "^BENCH PASS" $(STALL_LOG)
+
+# The same case on the RTL with both late changes, whose patches leave the
+# per-user task and the symbol output as they are. It fails there too.
+bench-stall-hang-eco: eco-src
+	$(MAKE) bench-stall-hang STALL_DIR=build/eco/bench_stall_hang \
+	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
+	    BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')"
 
 $(STALL_DIR)/obj/Vbfjd_tb: $(RTL_FILES) $(BENCH_FILES) models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
                            models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v
