@@ -397,8 +397,8 @@ The table lists every finding with its fix and its cover.
      - high
      - ``sym_tready`` holds the solve of a DF2 until DF1 is ready and is raised just before, so the solve is abandoned with chains in the lanes. The per-user task starts 3 cycles later and takes their results, ``outstanding`` in ``task_user`` wraps to 63, and the block waits in its per-user stage until a core reset
      - None in the frozen RTL. A fix would count in ``outstanding`` only results of the task's own kinds, or start the per-user task only after the lanes have drained
-     - ``make bench-stall-hang``, bench run ``stall_hang`` on the ``workload`` stimulus with ``sym_tready`` low from T_2 + 10,300 to T_2 + 21,346, expecting the tail of slot 1 DF2 dropped and counted and slots 2 and 3 served. Outside CI and the sign-off bench runs, because it fails. Probe of 43 release times in run 22
-     - failing, a known miss: the block hangs and the run fails (Aytosa-BFJD top-level testbench, section 7). 8 of 43 release times between T_2 + 21,340 and T_2 + 21,424 hang the block (run 22). The fix is an RTL change for the next revision of the base, with this test as its reason
+     - ``make bench-stall-hang``, bench run ``stall_hang`` on the ``workload`` stimulus with ``sym_tready`` low from T_2 + 10,300 to T_2 + 21,346, expecting the tail of slot 1 DF2 dropped and counted and slots 2 and 3 served. ``make bench-stall-hang-eco`` plays the same case on the RTL with both late changes. Outside CI and the sign-off bench runs, because it fails. Probe of 43 release times in run 22
+     - failing, a known miss: the block hangs and the run fails (Aytosa-BFJD top-level testbench, section 7). 8 of 43 release times between T_2 + 21,340 and T_2 + 21,424 hang the block (run 22). The RTL with both late changes fails the case alike, with the weights packet of slot 2, user 0, never leaving. The fix is an RTL change for the next revision of the base, with this test as its reason
    * - V8
      - medium
      - In the patch of the second change, case ``k6`` of the detector unit benches had lost its codes, so case generation failed and ``make eco-detector`` ran no unit run at all. The noise cases ran only at 4 lanes: at the block's 3 lanes the bench turned ``k8n`` into a case ``k6n`` that did not exist, so the second column group of the diagonal was never checked there. ``make pivot-bound-bad`` looked for its message outside the folder that the unit runs write, so it failed with the bound broken

@@ -97,9 +97,8 @@ clock tree requires, and that one stands about 90 um from its leaf buffer.
 
 As in runs 25 and 29: density in the DRC deck, the insides of the SRAM
 macros, and the macros' power, which counts at the specification's 5 and 3
-mW. The stalled symbol stream of finding V7 was run on the base RTL only,
-where it hangs the block; this revision's patches leave the per-user task and
-the symbol output as they are. The global-route overflow after the ECO's
+mW. The stalled symbol stream of finding V7 hangs this revision as it does
+the base (``make bench-stall-hang-eco``, outside the sign-off bench runs). The global-route overflow after the ECO's
 routing is not reported: the script's log gives 5 tracks over after the
 incremental route of the 239 rerouted nets, before the router reroutes the
 nets around them, and no figure after that. The diagonal-load check reads the

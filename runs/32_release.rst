@@ -88,7 +88,8 @@ and 29 had not, and their figures are unchanged.
 As in runs 25, 29 and 31: density in the DRC deck, the insides of the SRAM
 macros, and the macros' power, which counts at the specification's 5 and
 3 mW. Finding V7, a hang of the frozen RTL under a legal stall of the symbol
-stream, is outside the sign-off bench runs because it fails on the base
-RTL; it was not run on the revisions, whose patches leave the per-user task
-and the symbol output as they are. The diagonal-load check reads the Cholesky task's load of
+stream, is outside the sign-off bench runs because it fails: ``make
+bench-stall-hang`` on the base RTL and ``make bench-stall-hang-eco`` on the
+RTL with both changes end alike, with the weights packet of slot 2, user 0,
+never leaving. The diagonal-load check reads the Cholesky task's load of
 the diagonal, not the lanes' accumulator operand where ECO 2 adds its term.
