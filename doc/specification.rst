@@ -745,3 +745,63 @@ of the lanes, of those ``core_clk`` leaves and of the Gram reach their flops
 within 0.05 ns of each other, so the new paths need no hold buffer. No
 timing exception is needed. The slack of the changed layout is that of the
 revision's own timing sign-off.
+
+13 Stall fix
+============
+
+The revisions of release 1.1 add one change to the base and to the base with
+both changes: the results of an abandoned solve are dropped before any task
+can take them. The table lists the two revisions.
+
+===========================  ================  ==============================================
+Revision                     Configuration     Difference
+===========================  ================  ==============================================
+Base with the fix            ``bfjd_fix``      the base, with the flush of section 13.2
+Both changes with the fix    ``bfjd_eco_fix``  the base with both changes, with the flush
+===========================  ================  ==============================================
+
+13.1 Fault
+----------
+
+The sequencer abandons a solve in two places (section 7): a DF1 solve once
+DF2 is ready and the latest start of DF2's matched filter has come or the
+next field has begun, and a DF2 solve once the next slot's DF1 is ready. The
+solve then stops issuing, clears its own pipeline and reports done in the
+next cycle. Operations that it issued in the last LANE_LATENCY cycles are
+still in the lanes. Results reach every task whose busy flag is set, and the
+next task (the per-user task after a DF2 solve, or a matched filter) can be
+busy three cycles after the abort. It then takes up to three results that
+are not its own. The per-user task counts its outstanding results, so the
+count wraps and the task never drains, and the block stops in its per-user
+stage until a core reset (design review, finding V7). A matched filter would
+take them as results of its own.
+
+An abort finds operations in the lanes only while the solve is issuing. A
+solve held long enough by ``sym_tready`` has stopped, so the fault needs a
+release shortly before the abort: in the testbench's ``workload`` case the
+block hung for release times between T + 21,340 and T + 21,424 of the slot
+whose DF1 ends the held DF2 solve.
+
+13.2 Flush
+----------
+
+A 3-bit counter on ``core_clk``, reset asynchronously by the core reset, is
+loaded with LANE_LATENCY (6) in the cycle in which the sequencer's
+``solve_abort`` is set, and then counts down to zero. While it is not zero,
+the valid bit of every lane result is cleared before the results are routed
+to the tasks. The solve's last operation can be in the lanes in the abort
+cycle itself, so its result comes at the latest LANE_LATENCY cycles later,
+the last cycle of the flush.
+
+A task that starts after the abort issues its first operation one cycle
+after its start at the earliest, and its result comes LANE_LATENCY cycles
+later, after the flush has ended. The flush therefore drops only the solve's
+results, on the condition that no other task has an operation in the lanes
+when the solve is abandoned. The sequencer runs the lane tasks one at a time,
+and an assertion in the RTL checks the condition at every abort: no other
+task issued an operation in the abort cycle or in the LANE_LATENCY - 1
+cycles before it.
+
+The fix adds 3 flops and about 10 gates. It changes no port, register,
+counter or cycle of normal operation: a flush starts only at an abort, and
+without the fault the results that it drops reach no task.
