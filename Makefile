@@ -739,7 +739,7 @@ four-state-bad:
 # Late changes: patched copies of the sources
 # ==============================================================================
 
-.PHONY: eco1-src eco-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad \
+.PHONY: eco1-src eco-src fix-src eco-fix-src eco1-bench eco-bench eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad \
         noise-copy-bad eco-cases-same ci-eco
 
 ECO1_SRC := build/eco1/src
@@ -761,6 +761,16 @@ eco1-src:
 
 eco-src:
 	$(call eco_tree,$(ECO_SRC),eco/eco1.patch eco/eco2.patch)
+
+# Release 1.1: the stall fix on the base and on both changes
+FIX_SRC     := build/fix/src
+ECO_FIX_SRC := build/eco_fix/src
+
+fix-src:
+	$(call eco_tree,$(FIX_SRC),eco/fix.patch)
+
+eco-fix-src:
+	$(call eco_tree,$(ECO_FIX_SRC),eco/eco1.patch eco/eco2.patch eco/fix.patch)
 
 # A revision's committed configuration is used where it exists. Otherwise
 # the bench checks run from the base configuration with the revision's
