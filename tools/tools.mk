@@ -26,6 +26,11 @@ PNR_LOG        = -log
 
 SIM            = poppy sim
 
+# Compiles a bench to a binary in two states, for the unit benches and the
+# top-level bench's own targets. Jobs, top module, assertions and the build
+# folder are given at each use. The Makefile exports it to the unit scripts.
+BENCH_SIM      = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
