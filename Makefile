@@ -24,7 +24,7 @@ MACRO_LIBS := $(SRAMS:%=$(BUILD_DIR)/views/%.lib)
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings/design.tcl flow/checks.tcl
 
-export BUILD_DIR THREADS
+export BUILD_DIR THREADS BENCH_SIM
 
 .PHONY: synth floorplan pdn scan place ci-flow equiv early check-floorplan \
         check-floorplan-bad power-sources power-sources-bad picture congestion-picture eco-picture ci FORCE
@@ -247,7 +247,7 @@ STANDIN_DIR = $(BUILD_DIR)/bench_load_bad
 # after the core reset, inside the weight-file load, must stop on that rule.
 bench-load-bad:
 	mkdir -p $(STANDIN_DIR)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module bfjd_tb -Mdir $(STANDIN_DIR)/obj \
+	$(BENCH_SIM) -j 3 --top-module bfjd_tb -Mdir $(STANDIN_DIR)/obj \
 	    $(filter-out tb/bfjd_tb.sv,$(BENCH_FILES)) tb/selftest/bfjd.sv tb/bfjd_tb.sv > $(STANDIN_DIR)/build.log 2>&1
 	$(STANDIN_DIR)/obj/Vbfjd_tb +test=first_cycle > $(STANDIN_DIR)/lead600.log 2>&1
 	grep -q "^BENCH PASS" $(STANDIN_DIR)/lead600.log
@@ -285,7 +285,7 @@ bench-stall-hang-eco: eco-src
 $(STALL_DIR)/obj/Vbfjd_tb: $(RTL_FILES) $(BENCH_FILES) models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
                            models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v
 	mkdir -p $(STALL_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module bfjd_tb -Mdir $(STALL_DIR)/obj \
+	$(BENCH_SIM) -j 2 --top-module bfjd_tb -Mdir $(STALL_DIR)/obj \
 	    $(filter-out $(BENCH_FILES),$^) $(BENCH_FILES) > $(STALL_DIR)/build.log 2>&1 || { tail -20 $(STALL_DIR)/build.log; exit 1; }
 
 # ==============================================================================
@@ -344,7 +344,7 @@ mutant-witness-94: tests/cases/mutants/94.sed $(WITNESS)
 	sed -f $< rtl/task_user.sv | sed 's/^module task_user$$/module task_user_mutant/' > $(WITNESS_DIR)/task_user_mutant.sv
 	! cmp -s rtl/task_user.sv $(WITNESS_DIR)/task_user_mutant.sv
 	$(WITNESS_INPUTS) $(WITNESS) $(WITNESS_DIR)/frames.hex $(WITNESS_PORTS)
-	verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module task_user_witness_tb -Mdir $(WITNESS_DIR)/obj \
+	$(BENCH_SIM) -j 1 --top-module task_user_witness_tb -Mdir $(WITNESS_DIR)/obj \
 	    $(USER_FILES) $(WITNESS_DIR)/task_user_mutant.sv tb/mutants/task_user_witness_tb.sv > $(WITNESS_DIR)/build.log 2>&1
 	$(WITNESS_DIR)/obj/Vtask_user_witness_tb +witness=$(WITNESS_DIR)/frames.hex | tee $(WITNESS_DIR)/run.log
 	grep -q "^WITNESS PARTS" $(WITNESS_DIR)/run.log
@@ -411,7 +411,7 @@ define mutant_sim
 	mkdir -p $(4)
 	sed -f $(1) rtl/$(2).sv | sed 's/^module $(2)$$/module $(2)_mutant/' > $(4)/$(2)_mutant.sv
 	! cmp -s rtl/$(2).sv $(4)/$(2)_mutant.sv
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(2)_mutant_tb -Mdir $(4)/obj \
+	$(BENCH_SIM) -j 2 --top-module $(2)_mutant_tb -Mdir $(4)/obj \
 	    $(3) $(4)/$(2)_mutant.sv tb/mutants/lane_echo.sv tb/mutants/$(2)_mutant_tb.sv > $(4)/build.log 2>&1
 	$(4)/obj/V$(2)_mutant_tb > $(4)/run.log 2>&1 || true
 	grep -v "^-" $(4)/run.log
@@ -440,7 +440,7 @@ define pivot_sweep
 	mkdir -p $(2)
 	sed -f $(1) rtl/pivot.sv | sed 's/^module pivot (/module pivot_mutated (/' > $(2)/pivot_mutated.sv
 	! cmp -s rtl/pivot.sv $(2)/pivot_mutated.sv
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module pivot_mutant_tb -Mdir $(2)/obj \
+	$(BENCH_SIM) -j 2 --top-module pivot_mutant_tb -Mdir $(2)/obj \
 	    $(PIVOT_FILES) $(2)/pivot_mutated.sv tb/unit/pivot/mutant_tb.sv > $(2)/build.log 2>&1
 	$(2)/obj/Vpivot_mutant_tb > $(2)/run.log 2>&1 || true
 endef
@@ -823,7 +823,7 @@ noise-flag-bad: eco-src
 	cp -r $(ECO_SRC)/rtl $(NOISE_FLAG_DIR)/rtl
 	sed -i "s/^\( *diagonal_lane\[l\] <= \).*/\11'b1;/" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
 	grep -q "diagonal_lane\[l\] <= 1'b1;" $(NOISE_FLAG_DIR)/rtl/task_gram.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --assert --top-module bfjd_tb \
+	$(BENCH_SIM) -j $(THREADS) --assert --top-module bfjd_tb \
 	    -Mdir $(NOISE_FLAG_DIR)/obj models/*.v tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v \
 	    $(subst $(ECO_SRC)/rtl,$(NOISE_FLAG_DIR)/rtl,$(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')) \
 	    > $(NOISE_FLAG_DIR)/build.log 2>&1

@@ -225,7 +225,7 @@ diff --git a/tb/unit/combiner/Makefile b/tb/unit/combiner/Makefile
 index a70eae1..acac1dd 100644
 --- a/tb/unit/combiner/Makefile
 +++ b/tb/unit/combiner/Makefile
-@@ -9,7 +9,7 @@ RTL     := $(addprefix $(ROOT)/rtl/,bfjd_pkg.sv beam_round.sv combiner_csa.sv \
+@@ -15,7 +15,7 @@ RTL     := $(addprefix $(ROOT)/rtl/,bfjd_pkg.sv beam_round.sv combiner_csa.sv \
  BENCH   := wgt_memory.sv tb_combiner.sv
  SEED    ?= 1
  
@@ -234,7 +234,7 @@ index a70eae1..acac1dd 100644
  
  run: $(BUILD)/obj/Vtb_combiner
  	python3 generate.py --out $(BUILD)/good --seed $(SEED)
-@@ -20,6 +20,16 @@ fail: $(BUILD)/obj/Vtb_combiner
+@@ -26,6 +26,16 @@ fail: $(BUILD)/obj/Vtb_combiner
  	python3 generate.py --out $(BUILD)/bad --seed $(SEED) --corrupt
  	! $(BUILD)/obj/Vtb_combiner +data=$(BUILD)/bad
  
@@ -243,7 +243,7 @@ index a70eae1..acac1dd 100644
 +	mkdir -p $(BUILD)/half_up
 +	sed 's/(sticky || quotient\[0\])/1'"'"'b1/' $(ROOT)/rtl/beam_round.sv > $(BUILD)/half_up/beam_round.sv
 +	grep -q "half && 1'b1" $(BUILD)/half_up/beam_round.sv
-+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Mdir $(BUILD)/half_up/obj --top-module tb_combiner \
++	$(BENCH_SIM) --timescale 1ns/1ps -j 2 -Mdir $(BUILD)/half_up/obj --top-module tb_combiner \
 +	    waivers.vlt $(subst $(ROOT)/rtl/beam_round.sv,$(BUILD)/half_up/beam_round.sv,$(RTL)) $(BENCH) > $(BUILD)/half_up/build.log
 +	python3 generate.py --out $(BUILD)/good --seed $(SEED)
 +	! $(BUILD)/half_up/obj/Vtb_combiner +data=$(BUILD)/good

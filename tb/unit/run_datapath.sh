@@ -7,6 +7,7 @@
 # an expected value corrupted.
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}
@@ -34,7 +35,7 @@ for unit in "${units[@]}"; do
     status=1
     continue
   fi
-  if ! verilator --binary --timing -j 2 --top-module "${unit}_tb" -Mdir "$out/obj" \
+  if ! $BENCH_SIM -j 2 --top-module "${unit}_tb" -Mdir "$out/obj" \
        ${sources[$unit]} "$here/$unit/${unit}_tb.sv" > "$out/build.log" 2>&1; then
     echo "$unit: build failed, see $out/build.log"
     status=1

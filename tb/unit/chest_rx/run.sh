@@ -4,11 +4,12 @@
 # -----------------------------------------------------------------------------
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/chest_rx
 mkdir -p "$build"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIM -j 2 \
   --top-module tb_chest_rx --Mdir "$build/obj" -o tb_chest_rx \
   "$root/rtl/chest_rx.sv" "$root/tb/unit/chest_rx/tb_chest_rx.sv" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"

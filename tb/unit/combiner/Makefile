@@ -3,6 +3,12 @@
 # -----------------------------------------------------------------------------
 
 ROOT    := $(abspath ../../..)
+
+# Bench simulator, from the top Makefile or else its tool settings
+ifndef BENCH_SIM
+include $(ROOT)/tools/tools.mk
+endif
+
 BUILD   := $(ROOT)/build/unit/combiner
 RTL     := $(addprefix $(ROOT)/rtl/,bfjd_pkg.sv beam_round.sv combiner_csa.sv \
              combiner_tree.sv combiner_antenna.sv combiner.sv ant_rx.sv)
@@ -26,7 +32,7 @@ lint:
 
 $(BUILD)/obj/Vtb_combiner: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Mdir $(BUILD)/obj --top-module tb_combiner waivers.vlt $(RTL) $(BENCH)
+	$(BENCH_SIM) --timescale 1ns/1ps -j 2 -Mdir $(BUILD)/obj --top-module tb_combiner waivers.vlt $(RTL) $(BENCH)
 
 clean:
 	rm -rf $(BUILD)

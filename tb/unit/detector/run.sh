@@ -7,6 +7,7 @@
 # when its expected value is corrupted.
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 lanes=${LANES:-4}
@@ -68,7 +69,7 @@ fi
 status=0
 for bench in "${benches[@]}"; do
   out="$build/$bench"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$here" -GLANES="$lanes" \
+  if ! $BENCH_SIM -j 2 -I"$here" -GLANES="$lanes" \
        --top-module "$bench" -Mdir "$out" ${sources[$bench]} > "$out.build.log" 2>&1; then
     echo "$bench: build failed, see $out.build.log"
     status=1

@@ -3,6 +3,12 @@
 # -----------------------------------------------------------------------------
 
 ROOT    := $(abspath ../../..)
+
+# Bench simulator, from the top Makefile or else its tool settings
+ifndef BENCH_SIM
+include $(ROOT)/tools/tools.mk
+endif
+
 BUILD   ?= $(ROOT)/build/unit/df_buffer
 RTL_DIR ?= $(ROOT)/rtl
 RTL     := $(addprefix $(RTL_DIR)/,bfjd_pkg.sv combiner_csa.sv combiner_tree.sv \
@@ -33,7 +39,7 @@ lint:
 
 $(BUILD)/obj/Vtb_df_buffer: $(RTL) $(MODELS) $(BENCH)
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Mdir $(BUILD)/obj --top-module tb_df_buffer waivers.vlt $(RTL) $(MODELS) $(BENCH)
+	$(BENCH_SIM) --timescale 1ns/1ps -j 2 -Mdir $(BUILD)/obj --top-module tb_df_buffer waivers.vlt $(RTL) $(MODELS) $(BENCH)
 
 clean:
 	rm -rf $(BUILD)

@@ -7,6 +7,7 @@
 # QUICK=1 leaves out the corrupted runs and says so.
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/integration}
@@ -26,7 +27,7 @@ fi
 status=0
 for bench in "${benches[@]}"; do
   out="$build/$bench"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$here" \
+  if ! $BENCH_SIM -j 2 -I"$here" \
        --top-module "$bench" -Mdir "$out" ${sources[$bench]} > "$out.build.log" 2>&1; then
     echo "$bench: build failed, see $out.build.log"
     status=1

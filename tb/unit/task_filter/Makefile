@@ -3,6 +3,12 @@
 # -----------------------------------------------------------------------------
 
 ROOT    := $(abspath ../../..)
+
+# Bench simulator, from the top Makefile or else its tool settings
+ifndef BENCH_SIM
+include $(ROOT)/tools/tools.mk
+endif
+
 BUILD   ?= $(ROOT)/build/unit/task_filter
 RTL_DIR ?= $(ROOT)/rtl
 RTL     := $(addprefix $(RTL_DIR)/,bfjd_pkg.sv combiner_csa.sv combiner_tree.sv \
@@ -56,7 +62,7 @@ lint:
 
 $(SIM): $(RTL) $(MODELS) $(LANE_FILES) index_check.sv tb_task_filter.sv
 	mkdir -p $(OBJ)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal $(LANE_DEFS) -GLANES=$(LANES) -Mdir $(OBJ) \
+	$(BENCH_SIM) --timescale 1ns/1ps -j 2 $(LANE_DEFS) -GLANES=$(LANES) -Mdir $(OBJ) \
 	  --top-module tb_task_filter waivers.vlt $(RTL) $(MODELS) $(LANE_FILES) index_check.sv tb_task_filter.sv
 
 clean:

@@ -8,6 +8,7 @@
 # LANES=n sets the lane count.
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench=$root/tb/unit/task_user
 lanes=${LANES:-4}
@@ -24,7 +25,7 @@ if [ "${LANE:-rtl}" = bench ]; then
   lane_files="$bench/lane.sv"
 fi
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIM -j 2 \
   --top-module tb_task_user -GLANES=$lanes --Mdir "$build/obj" -o tb_task_user \
   "$root/rtl/bfjd_pkg.sv" $lane_files "$root/rtl/normalize.sv" \
   "$root/rtl/user_bank.sv" "$root/rtl/user_results.sv" "$root/rtl/task_user.sv" \

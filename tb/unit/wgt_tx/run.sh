@@ -4,11 +4,12 @@
 # -----------------------------------------------------------------------------
 
 set -u
+: "${BENCH_SIM:?not set, run through make or take it from tools/tools.mk}"
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/wgt_tx
 mkdir -p "$build"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIM -j 2 \
   --top-module tb_wgt_tx --Mdir "$build/obj" -o tb_wgt_tx \
   "$root/rtl/wgt_tx.sv" "$root/tb/unit/wgt_tx/tb_wgt_tx.sv" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"
