@@ -192,13 +192,15 @@ eco-picture: eco
 
 # The detector and filter benches run at the four lanes they were written for
 # and at the three of the block. Each bench also fails on a corrupted value.
-# The targets are independent, so make -j runs them side by side.
+# The targets are independent, so make -j runs them side by side. They are
+# phony, and make looks up no pattern rule for a phony target, so the lane
+# counts are listed as static patterns.
 unit: unit-detector-4 unit-detector-3 unit-filter-4 unit-filter-3 unit-field unit-sequencer
 
-unit-detector-%:
-	LANES=$* tb/unit/detector/run.sh
+unit-detector-4 unit-detector-3: unit-detector-%:
+	LANES=$* BUILD_DIR=$(abspath $(BUILD_DIR)/unit_detector) tb/unit/detector/run.sh
 
-unit-filter-%:
+unit-filter-4 unit-filter-3: unit-filter-%:
 	$(MAKE) -C tb/unit/task_filter run fail LANES=$*
 
 unit-field:
