@@ -7,6 +7,12 @@ include tools/tools.mk
 DESIGN     := bfjd
 BUILD_DIR  ?= build/$(DESIGN)
 THREADS    ?= 8
+
+# The layout repeats exactly only at a fixed thread count, and the committed
+# views and the recorded runs were made at 6. THREADS sets only the
+# simulations, synthesis and sign-off jobs.
+LAYOUT_THREADS := 6
+
 RTL_FILES  ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 NETLIST    ?= $(BUILD_DIR)/synth/$(DESIGN).v
 DESIGN_KEY  = $(if $(wildcard design.json),$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))'))
