@@ -17,7 +17,9 @@ SYNTH_PART     = gatesyn tools/synth_part.tcl
 # ==============================================================================
 
 # Runs one flow script in OpenROAD's commands; the log follows as an argument.
-PNR            = laypnr -threads $(THREADS) -no_splash -exit
+# The scripts read their thread count from THREADS, which is set here to the
+# layout's own count so that a simulation's THREADS never reaches them.
+PNR            = THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PNR_LOG        = -log
 
 # ==============================================================================
