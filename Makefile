@@ -481,6 +481,7 @@ ci:
 	$(MAKE) power-sources-bad
 	$(MAKE) clock-skew-bad
 	$(MAKE) diagonal-slack-bad
+	$(MAKE) operand-slack-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
@@ -494,7 +495,8 @@ FORCE:
 # Clock tree, routing and the final layout
 # ==============================================================================
 
-.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad noise-start-slack
+.PHONY: cts grt route final signoff clock-skew clock-skew-bad diagonal-slack diagonal-slack-bad noise-start-slack \
+        eco-operand-slack operand-slack-bad
 
 CELL_GDS   := $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS  := $(SRAMS:%=$(PDK_LIBS)/sky130_sram_macros/gds/%.gds)
@@ -629,6 +631,27 @@ noise-start-slack: $(BUILD_DIR)/route/$(DESIGN).odb flow/noise_start_slack.tcl
 diagonal-slack-bad:
 	! python3 scripts/diagonal_slack.py tests/cases/diagonal_load_bad.rpt --min-ns 3.0
 
+# With the second change the diagonal's term joins at the lanes' accumulator
+# operand, and the output of each inserted gate keeps 1.1 ns of setup slack at
+# ss. A miss whose key (revision/lane_operand) stands in signoff/pending is
+# reported as open and does not stop the flow. Argument: revision folder
+define operand_slack
+	@mkdir -p $(1)/lane_operand
+	STAGE_DIR=$(1)/lane_operand START_DB=$(1)/final/$(DESIGN).odb SPEF=$(1)/final/$(DESIGN).spef \
+	    $(PNR) $(PNR_LOG) $(1)/lane_operand/run.log flow/noise_start_slack.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(1)/lane_operand/run.log; exit 1; }
+	python3 scripts/diagonal_slack.py $(1)/lane_operand/lane_operand.rpt --stage "lane operand" \
+	    --pins 24 --inserted 24 --min-ns 1.1 --pending signoff/pending --key $(DESIGN)_$(notdir $(1))/lane_operand
+endef
+
+eco-operand-slack: build/eco/final/$(DESIGN).odb flow/noise_start_slack.tcl
+	$(call operand_slack,build/eco)
+
+# A report whose worst inserted gate has 1.05 ns must fail.
+operand-slack-bad:
+	! python3 scripts/diagonal_slack.py tests/cases/lane_operand_bad.rpt --stage "lane operand" \
+	    --pins 24 --inserted 24 --min-ns 1.1
+
 # ==============================================================================
 # Sign-off of the base and both revisions
 # ==============================================================================
@@ -665,16 +688,24 @@ signoff-eco: eco1
 	$(MAKE) eco-checks
 	$(MAKE) signoff-run-eco
 
-# Checks of a revision's final layout and netlist: core_clk skew, the slack
-# of the diagonal load, a shift through every chain and the four-state run of
-# its RTL. Arguments: revision folder, chain list, design file
-define revision_checks
-	python3 scripts/clock_skew.py $(1)/final/clock_arrivals.rpt --clock core_clk --limit-ns 0.7
+# The Cholesky task's load of the diagonal keeps 3 ns in the revisions
+# without the second change. Argument: revision folder
+define diagonal_slack
 	@mkdir -p $(1)/diagonal
 	STAGE_DIR=$(1)/diagonal START_DB=$(1)/final/$(DESIGN).odb SPEF=$(1)/final/$(DESIGN).spef \
 	    $(PNR) $(PNR_LOG) $(1)/diagonal/run.log flow/diagonal_slack.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(1)/diagonal/run.log; exit 1; }
 	python3 scripts/diagonal_slack.py $(1)/diagonal/diagonal_load.rpt --min-ns 3.0
+endef
+
+# Checks of a revision's final layout and netlist: core_clk skew, the slack
+# of the diagonal load, a shift through every chain and the four-state run of
+# its RTL. Arguments: revision folder, chain list, design file, and operand
+# for a revision with the second change, whose diagonal load is the lanes'
+# operand
+define revision_checks
+	python3 scripts/clock_skew.py $(1)/final/clock_arrivals.rpt --clock core_clk --limit-ns 0.7
+	$(if $(filter operand,$(4)),$(call operand_slack,$(1)),$(call diagonal_slack,$(1)))
 	python3 scripts/scan_shift.py --netlist $(1)/final/$(DESIGN).v --chains $(2) \
 	    --liberty $(TYPICAL_LIB) $(MODEL_ARGS) --work $(1)/scan_shift_final \
 	    --run "$(call SIM_RUN,$(1)/scan_shift_final/files.f,scan_shift_tb,1)"
@@ -699,7 +730,7 @@ eco1-checks: eco1-src
 
 eco-checks: eco-src
 	$(MAKE) eco eco-layout eco-equiv
-	$(call revision_checks,build/eco,build/eco/final/scan_chains.txt,$(ECO_SRC)/design.json)
+	$(call revision_checks,build/eco,build/eco/final/scan_chains.txt,$(ECO_SRC)/design.json,operand)
 	$(MAKE) views-eco
 
 signoff-run-base:

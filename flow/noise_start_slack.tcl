@@ -30,7 +30,8 @@ read_spef $::env(SPEF)
 # ==============================================================================
 
 # The operand multiplexer of bit i is the one cell that reads both
-# accumulators' bit i. ECO 2 adds a gate behind its output.
+# accumulators' bit i. ECO 2 adds a gate behind its output, and where the
+# layout has that gate its output is the operand that the adder reads.
 proc loads_of {pattern} {
     set pin [get_pins -quiet $pattern]
     if {[llength $pin] != 1} { error "noise start: no single pin for $pattern" }
@@ -43,6 +44,8 @@ proc loads_of {pattern} {
 
 set out [open $out_dir/noise_start.rpt w]
 set worst ""
+set worst_pin ""
+set inserted 0
 for {set lane 0} {$lane < 3} {incr lane} {
     for {set bit 7} {$bit <= 14} {incr bit} {
         set first  [loads_of "g_lane\[$lane\].u_lane.accumulator_re\[0\]\[$bit\]\$_DFF*/Q"]
@@ -54,13 +57,33 @@ for {set lane 0} {$lane < 3} {incr lane} {
         if {[llength $shared] != 1} { error "noise start: lane $lane bit $bit has [llength $shared] operand cells" }
         set cell [get_cells $shared]
         set pin [get_pins -of_objects $cell -filter "direction==output"]
+
+        set gate [get_cells -quiet "eco2_lane_operand_${lane}_$bit"]
+        if {[llength $gate] == 1} {
+            if {[lsearch -exact [loads_of [get_full_name $pin]] [get_full_name $gate]] < 0} {
+                error "noise start: [get_full_name $gate] does not read the operand of lane $lane bit $bit"
+            }
+            set cell $gate
+            set pin [get_pins -of_objects $cell -filter "direction==output"]
+            incr inserted
+        }
+
         set slack [get_property $pin slack_max]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-        puts $out [format "lane %d  bit %2d  %-12s %-24s slack %.3f ns" $lane $bit $shared \
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin $pin
+        }
+        puts $out [format "lane %d  bit %2d  %-24s %-24s slack %.3f ns" $lane $bit [get_full_name $cell] \
             [get_property $cell ref_name] $slack]
     }
 }
 puts $out [format "operand bits 7 to 14  worst setup slack %.3f ns at ss" $worst]
+
+set summary [open $out_dir/lane_operand.rpt w]
+puts $summary [format "lane operand  pins 24  inserted %d  worst setup slack %.3f ns at ss  pin %s" \
+    $inserted $worst [get_full_name $worst_pin]]
+close $summary
+report_checks -path_delay max -through $worst_pin -digits 3 > $out_dir/lane_operand_path.rpt
 
 # ==============================================================================
 # Shadow load that also loads the detector's copy
