@@ -325,6 +325,21 @@ module bfjd_tb;
       held_df1_symbols <= held_df1_symbols + 1;
 
   // ===========================================================================
+  // Symbols of the held-back field that left, counted at the port
+  // ===========================================================================
+
+  // A DF1 symbol leaves in its own slot and a DF2 symbol in the next. The
+  // runs that use this count release their hold within that slot.
+  int held_field_left;
+
+  initial held_field_left = 0;
+
+  always @(posedge core_clk)
+    if (armed && sym_tvalid && sym_tready && symbol_drop_field >= 0
+        && 2 * (slot_now - int'(sym_tuser[8])) + int'(sym_tuser[8]) == symbol_drop_field)
+      held_field_left <= held_field_left + 1;
+
+  // ===========================================================================
   // Weight packets that left, by slot, user and antenna
   // ===========================================================================
 
@@ -358,6 +373,10 @@ module bfjd_tb;
   endfunction
 
   task automatic load_case();
+    // df1_stall plays the workload case and expects its outputs, apart from
+    // the field that it holds back
+    if (test == "df1_stall" && case_dir.len() > test.len())
+      case_dir = {case_dir.substr(0, case_dir.len() - test.len() - 1), "workload"};
     for (int i = 0; i < 64; i++)
       config_words[i] = '0;
     for (int i = 0; i < 4; i++)
@@ -743,6 +762,8 @@ module bfjd_tb;
   // sym_tready low from T_2 + 10,300 across the solve of slot 1 DF2, raised
   // at +release (T_2 + 21,346 by default) just before DF1 is ready. The tail
   // of that field is dropped and counted, and the block serves slots 2 and 3.
+  // With +hold_weights the run also holds wgt_tready in slot 1 as wgt_stall
+  // does, so that one run covers both output streams.
   task automatic run_stall_hang();
     int release_at;
     power_on(0, 1'b1);
@@ -751,6 +772,8 @@ module bfjd_tb;
     if (!$value$plusargs("release=%d", release_at))
       release_at = 21346;
     start_slots(cycle + 2000, 5);
+    if ($test$plusargs("hold_weights"))
+      hold_weights(1);
     wait_slot(2, 10300);
     sym_tready = 1'b0;
     wait_slot(2, release_at);
@@ -758,7 +781,79 @@ module bfjd_tb;
     wait_outputs(3);
     if (symbols_dropped == 0)
       fail("no symbol was dropped while sym_tready was held low");
+    if ($test$plusargs("hold_weights") && weights_dropped == 0)
+      fail("no weight vector was dropped while wgt_tready was held low");
     check_counters();
+    check_held_field(users_of(0));
+  endtask
+
+  // DROPPED_SYMBOLS must equal the symbols of the held field that never left
+  task automatic check_held_field(input int users);
+    int never_left;
+    never_left = users * SYMBOLS - held_field_left;
+    $display("held field %0d: %0d of %0d symbols left, %0d never left", symbol_drop_field, held_field_left,
+             users * SYMBOLS, never_left);
+    u_axil.read_expect(REG_DROPPED_SYMBOLS, never_left, 32'hFFFF_FFFF, "DROPPED_SYMBOLS against the held field");
+  endtask
+
+  // A status line that the run cannot predict is left out, as the case
+  // files of stall runs do. The drop counters are still held to the
+  // scoreboards' counts.
+  task automatic unlist_status(input logic [11:0] address);
+    for (int i = 0; i < 16; i++)
+      if (status_lines[i] !== '1 && status_lines[i][43:32] == address)
+        status_lines[i] = '1;
+  endtask
+
+  // sym_tready low from T_1 + 39,000 across the solve of slot 1 DF1, raised
+  // at +release (T_1 + 51,950 by default), shortly before the solve is
+  // abandoned for DF2's matched filter at T_1 + 51,994. The tail of that
+  // field is dropped and counted, and every other output is the workload's.
+  task automatic run_df1_stall();
+    int release_at;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    symbol_drop_field = 2 * 1;
+    unlist_status(REG_DROPPED_SYMBOLS);
+    if (!$value$plusargs("release=%d", release_at))
+      release_at = 51950;
+    start_slots(cycle + 2000, 5);
+    wait_slot(1, 39000);
+    sym_tready = 1'b0;
+    wait_slot(1, release_at);
+    sym_tready = 1'b1;
+    wait_outputs(3);
+    check_counters();
+    check_held_field(users_of(0));
+  endtask
+
+  // USERS of set 1 written during slot 1, so slot 2 serves fewer users than
+  // slot 1, and set 0's written back during slot 2. With +release the run
+  // also holds sym_tready across the solve of slot 1 DF2 as stall_hang does,
+  // so the task after the abandoned solve is the per-user task of the
+  // smaller slot, which still serves all its users in time.
+  task automatic run_fewer_users();
+    int release_at;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    est_on_time[2] = users_of(1);
+    start_slots(cycle + 2000, 5);
+    wait_slot(1, 30000);
+    write_config(1, 0, 0);
+    if ($value$plusargs("release=%d", release_at)) begin
+      symbol_drop_field = 2 * 1 + 1;
+      unlist_status(REG_DROPPED_SYMBOLS);
+      wait_slot(2, 10300);
+      sym_tready = 1'b0;
+      wait_slot(2, release_at);
+      sym_tready = 1'b1;
+    end
+    wait_slot(2, 30000);
+    write_config(0, 0, 0);
+    wait_outputs(3);
+    check_counters();
+    if (symbol_drop_field >= 0)
+      check_held_field(users_of(0));
   endtask
 
   // cfg reset near the end of slot 1, set 1 written across T_2
@@ -938,21 +1033,26 @@ module bfjd_tb;
     check_counters();
   endtask
 
-  // wgt_tready low for 3,000 cycles from the fourth beat of slot 1's first packet
-  task automatic run_wgt_stall();
+  // wgt_tready low for 3,000 cycles from the fourth beat of the slot's first packet
+  task automatic hold_weights(input int slot);
     longint start_count;
-    power_on(0, 1'b1);
-    plan_all(4, users_of(0));
-    weight_drop_slot = 1;
-    start_slots(cycle + 2000, 4);
-    wait_slot(1, 0);
+    weight_drop_slot = slot;
+    wait_slot(slot, 0);
     start_count = wgt_beats;
-    while (wgt_beats < start_count + 3 && cycle < slot_start(1) + 27000)
+    while (wgt_beats < start_count + 3 && cycle < slot_start(slot) + 27000)
       @(posedge core_clk);
     @(negedge core_clk);
     wgt_tready = 1'b0;
     wait_cycle(cycle + 3000);
     wgt_tready = 1'b1;
+  endtask
+
+  // wgt_tready low for 3,000 cycles from the fourth beat of slot 1's first packet
+  task automatic run_wgt_stall();
+    power_on(0, 1'b1);
+    plan_all(4, users_of(0));
+    start_slots(cycle + 2000, 4);
+    hold_weights(1);
     wait_outputs(2);
     if (weights_dropped == 0)
       fail("no weight vector was dropped while wgt_tready was held low");
@@ -1003,6 +1103,8 @@ module bfjd_tb;
       "zero_user":   run_zero_user();
       "late":        run_late();
       "stall_hang":  run_stall_hang();
+      "df1_stall":   run_df1_stall();
+      "fewer_users": run_fewer_users();
       "cfg_reset":   run_cfg_reset();
       "core_reset":  run_core_reset();
       "first_cycle": run_first_cycle();

@@ -103,6 +103,64 @@ def scaled(estimates, factor):
 
 
 # =============================================================================
+# Beam sums halfway between two values
+# =============================================================================
+
+
+def combiner_inputs(case):
+    """Weights and shifts of every combined field, slot by slot, DF1 first."""
+    inputs = []
+    combine = bm.combiner
+
+    def recording(chips, weights, shifts, *arguments, **options):
+        inputs.append((np.array(weights, dtype=np.int64), [int(s) for s in shifts]))
+        return combine(chips, weights, shifts, *arguments, **options)
+
+    bm.combiner = recording
+    try:
+        bs.run(case.slots)
+    finally:
+        bm.combiner = combine
+    assert len(inputs) == 2 * len(case.slots), f"{case.name}: a slot not combined twice"
+    return inputs
+
+
+def halfway_chips(chips, weights, shifts):
+    """Chips with a beam sum exactly halfway between two rounded values."""
+    sums = bm.cmul(bm.conj(weights)[None, :, :, :], chips[:, None, :, :]).sum(axis=2)
+    found = np.zeros(len(chips), dtype=bool)
+    for beam, shift in enumerate(shifts):
+        if shift > 0:
+            low = sums[:, beam, :] & ((1 << shift) - 1)
+            found |= (low == 1 << (shift - 1)).any(axis=-1)
+    return np.flatnonzero(found)
+
+
+def remove_ties(case):
+    """Move single chip parts by one step until no beam sum lies halfway.
+
+    The first change rounds such sums half to even, so a case without them
+    expects the same outputs in every revision.
+    """
+    inputs = combiner_inputs(case)
+    moved = 0
+    for index, slot in enumerate(case.slots):
+        for field in range(2):
+            weights, shifts = inputs[2 * index + field]
+            chips = slot.chips[field]
+            for attempt in range(bm.ANTENNAS * 2):
+                ties = halfway_chips(chips, weights, shifts)
+                if len(ties) == 0:
+                    break
+                antenna, part = attempt % bm.ANTENNAS, attempt // bm.ANTENNAS
+                for chip in ties:
+                    chips[chip, antenna, part] += -1 if chips[chip, antenna, part] > 0 else 1
+                moved += len(ties)
+            assert len(halfway_chips(chips, weights, shifts)) == 0, f"{case.name}: ties left"
+    return moved
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 
@@ -215,7 +273,8 @@ def build_cases():
     # time. Users 4 and 5 are modelled as late, though the testbench offers
     # their estimates on time.
     rng = np.random.default_rng(101)
-    case = Case("stall_hang", "SRRRr", 1, [default_config(rng, 8)], unpredictable={"DROPPED_SYMBOLS"})
+    case = Case("stall_hang", "SRRRr", 1, [default_config(rng, 8)],
+                unpredictable={"DROPPED_SYMBOLS", "DROPPED_WEIGHTS"})
     case.slots[2].timing = [bs.ON_TIME] * 4 + [bs.LATE] * 4
     case.synthesize()
     cases.append(case)
@@ -257,6 +316,19 @@ def build_cases():
     case = Case("idle_parity", "SIISRr", 10, [default_config(rng, 8)])
     case.synthesize()
     assert not np.array_equal(case.slots[4].estimates, case.slots[2].estimates)
+    cases.append(case)
+
+    # fewer_users: USERS 3 in slot 2 between slots of 8, served as 6. Its chips
+    # give no beam sum halfway between two values, so the expected files hold
+    # for both roundings of the combiner.
+    rng = np.random.default_rng(112)
+    full = default_config(rng, 8)
+    fewer = bs.Config(users=3, codes=list(full.codes))
+    case = Case("fewer_users", "SRRRr", 12, [full, fewer])
+    case.use_config(2, fewer)
+    case.use_config(3, full)
+    case.synthesize()
+    remove_ties(case)
     cases.append(case)
 
     # short_field: the DF2 of synchronization slot 0 stops after 351 beats and
