@@ -6,17 +6,20 @@ The patch applies with no fuzz to the base sources (revision bfjd_fix) and,
 unchanged, to the sources with eco/eco1.patch and eco/eco2.patch applied
 (revision bfjd_eco_fix), because neither change touches its lines.
 
+The sign-off bench takes at most twelve runs, and the revision with both
+changes has twelve. The stalled-stream run therefore takes the place of
+wgt_stall and holds wgt_tready in slot 1 as that run does, so one run
+covers both output streams. The design.json hunk has one line of context
+on each side, because the line after it differs between the two trees.
+
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -86,6 +86,7 @@
-       "+test=fullscale",
-       "+test=zero_user",
-       "+test=late",
-+      "+test=stall_hang",
-       "+test=cfg_reset",
-       "+test=core_reset",
+@@ -91,3 +91,3 @@
        "+test=first_cycle",
+-      "+test=wgt_stall",
++      "+test=stall_hang +hold_weights",
+       "+test=idle_parity",
 diff --git a/rtl/bfjd.sv b/rtl/bfjd.sv
 --- a/rtl/bfjd.sv
 +++ b/rtl/bfjd.sv
