@@ -76,4 +76,8 @@ set_false_path -hold -to [get_ports $functional -filter "direction == output"]
 # Resets
 # ==============================================================================
 
+# The reset ports keep their functional bound of one core_clk period here. With
+# test_mode set they drive every flop's reset past the synchronizers, and the
+# bound lets the tester release a reset 12.82 ns before a shift edge, where one
+# taken from the shift period would ask for 50 ns.
 source [file join $constraints resets.sdc]
