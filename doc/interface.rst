@@ -143,27 +143,55 @@ counted in ``DROPPED_WEIGHTS``. A packet in progress is never cut.
 Back substitution solves a field from symbol 21 down to symbol 0. Each symbol
 block leaves as soon as it is solved, users 0 to K-1 in order, with
 ``sym_tlast`` on user K-1 of symbol 0. ``sym_tuser[9]`` is set for every symbol
-of a flagged field (section 4 of the specification). ``sym_tready`` low holds
-back the substitution. When the matched filter of the next field must start, a
-field that has not been sent whole is abandoned, and every symbol of it that has
-not left is counted in ``DROPPED_SYMBOLS``. The consumer therefore must accept
-a field's symbols within its substitution window.
+of a flagged field (section 4 of the specification).
+``sym_tready`` low holds back the substitution, which stops once ``sym_tx``
+holds one block row and the next is solved. The block never waits for
+``sym_tready`` past a field's deadline, the edge at which the next field's
+matched filter must start. The table gives the deadlines of the revisions of
+release 1.1 at the chip rate, counted from the slot time T of the slot in
+which they fall.
 
-A DF2 solve held back past T + 12,400 also delays the per-user stage of the
-slot. Users that it has not served at the estimate deadline (section 6) keep
-their weights and effective channels from the last slot that served them, as
-with late estimates, and the slot is flagged and counted in
-``LATE_ESTIMATES``.
+=========================  ============  ==============================================
+Field held                 Deadline      Reached
+=========================  ============  ==============================================
+DF1 of the slot at T       T + 51,994    if the slot's DF2 is whole. After a DF2 cut
+                                         short, 35 cycles after the next first beat
+DF2 of the slot before T   T + 21,424    35 cycles after the last beat of DF1 of the
+                                         next served slot. An idle or synchronization
+                                         slot has none, and the field waits
+=========================  ============  ==============================================
 
-The base revision has a known fault in this case (Aytosa-BFJD design review,
-finding V7). When ``sym_tready`` holds back the solve of a DF2 until the matched
-filter of the next DF1 is due, and rises a few cycles before, the solve can be
-abandoned with work still in the lanes. The block then hangs in the per-user
-stage of the slot, sends no further weights or symbols, and serves slots again
-only after a core reset. In the ``workload`` case of the testbench, with
-``sym_tready`` low from T + 10,300, 8 of 43 release times between T + 21,340
-and T + 21,424 hang the block. Until the RTL is fixed, the consumer must not
-hold ``sym_tready`` low past the substitution window of a DF2.
+At the deadline the field is abandoned. The beat presented on ``sym_`` at that
+edge stays until it is taken, every later symbol of the field is dropped and
+counted in ``DROPPED_SYMBOLS``, and the field sends no ``sym_tlast``. When
+``sym_tready`` rises before the deadline, the substitution goes on at about
+9.63 cycles a symbol and is abandoned at the deadline if it has not finished.
+So, for any release time, the symbols of a held field leave in their order up
+to one point, the count of those after it is added to ``DROPPED_SYMBOLS``, and
+no other field changes. While a stall lasts, each later field is abandoned at
+its own deadline with all of its symbols dropped, because the first field's
+beat holds the port.
+
+A DF2 held past T + 12,400 also delays the per-user stage of the slot at T,
+which begins as the substitution ends. Users whose estimates are not complete
+at cycle 26,000 keep their weights and effective channels from the last slot
+that served them (section 5), and the slot is flagged and counted in
+``LATE_ESTIMATES``. After a DF2 abandoned at its deadline, 4 of 6 users are
+served at 8 iteration steps (the testbench's ``stall_hang`` run). Every slot
+whose DF1 begins after ``sym_tready`` rises is served in full, so the block
+returns to full service at the first slot start after a stall ends. The
+specification (section 13.3) gives every case in which work is abandoned.
+
+The revisions of release 1.0 (``bfjd``, ``bfjd_eco1`` and ``bfjd_eco``) do not
+clear the lanes when a substitution is abandoned (Aytosa-BFJD design review,
+finding V7). When ``sym_tready`` rises a few cycles before a DF2's deadline,
+the block can hang in its per-user stage until a core reset. In the
+``workload`` case of the testbench, with ``sym_tready`` low from T + 10,300, 8
+of 43 release times between T + 21,340 and T + 21,424 hang it. When
+``sym_tready`` rises in the last 900 cycles before a DF1's deadline, the DF2
+that follows can be detected with wrong symbols and no flag. With these
+revisions the consumer must accept every field's symbols within its
+substitution window.
 
 2.5 AXI4-Lite
 -------------
@@ -235,9 +263,11 @@ Event                     Outcome
                           the configuration loaded at its start, both of its fields detected, and the
                           next slot is idle.
 ``core_rst_n`` alone      Every stream port stops: ``chest_tready``, ``wgt_tvalid`` and ``sym_tvalid``
-                          are low and ``ant_`` beats are ignored. Status registers read their reset
-                          values. Configuration registers keep their contents. The detector's copy of
-                          ``NOISE_VARIANCE`` is cleared to 0, which no port shows.
+                          are low and ``ant_`` beats are ignored. A beat presented on ``wgt_`` or
+                          ``sym_`` is withdrawn, and neither it nor the rest of its packet or field
+                          is counted. Status registers read their reset values. Configuration
+                          registers keep their contents. The detector's copy of ``NOISE_VARIANCE``
+                          is cleared to 0, which no port shows.
 End of a core reset       The block writes unit beams (weight 256 + 0j on antenna k of beam k) into
                           both weight sets and clears ``u_cov``. No port accepts a transfer until this
                           is done (512 cycles). The data-field map restarts at S = 1. The block then
@@ -325,8 +355,10 @@ Estimates incomplete at cycle 26,000       The users not yet served keep their w
                                            from the last slot that served them. The slot is flagged and
                                            counted in ``LATE_ESTIMATES``
 New weight vector while ``wgt_`` busy      The new vector is dropped and counted
-Next field's matched filter due while a    The rest of the field is dropped and counted. The base revision
-field's symbols are held back              can hang when a DF2 is released just before (section 2.4)
+Next field's matched filter due while a    The beat presented stays and every later symbol of the field is
+field's symbols are held back              dropped and counted, for any release time (section 2.4). The
+                                           revisions of release 1.0 can hang or detect the next DF2 wrong
+                                           when ``sym_tready`` rises just before the deadline
 First beat of a field during the           Not allowed (section 2.1). The chips would be combined with
 weight-file load                           weights of two sets
 DF2 first beat after a core reset that     Taken while ``COMMIT`` is set, written, never detected (section 4)
@@ -336,9 +368,10 @@ ended in mid-slot
 7 Revisions
 ===========
 
-The block is handed over in three revisions (specification, section 12).
-Their ports, stream framing, reset outcomes and timing are the same. The table
-lists what differs at the ports and registers.
+Release 1.0 has three revisions (specification, section 12), and release 1.1
+adds two with the stall fix (specification, section 13). Their ports, stream
+framing, reset outcomes and timing are the same. The table lists what differs
+at the ports and registers.
 
 ===========================  ======================================================================
 Revision                     Difference seen at the ports and registers
@@ -353,6 +386,11 @@ Base with both changes       as the first change, and ``NOISE_VARIANCE`` at 0x01
                              except those at 0x014 equals that of the first change, bit for bit.
                              Otherwise the soft symbols are those of the MMSE equalizer, wherever
                              the term changes a stored diagonal (specification, section 12.2)
+Base with the fix            as the base, except when ``sym_tready`` rises shortly before a field's
+(``bfjd_fix``)               deadline. A field abandoned then drops only its own later symbols,
+                             and the block neither hangs nor changes another field (section 2.4)
+Both changes with the fix    as the base with both changes, with the same difference as the base
+(``bfjd_eco_fix``)           with the fix
 ===========================  ======================================================================
 
 ``NOISE_VARIANCE`` follows the rules of the other configuration registers. A

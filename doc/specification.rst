@@ -805,3 +805,121 @@ cycles before it.
 The fix adds 3 flops and about 10 gates. It changes no port, register,
 counter or cycle of normal operation: a flush starts only at an abort, and
 without the fault the results that it drops reach no task.
+
+13.3 Abandoned work
+-------------------
+
+The sequencer runs the lane tasks one at a time in the order of section 6 and
+starts a task only after the one before it has reported done. Every task but
+the substitution runs to its end. The per-user task, the matched filter, the
+Gram and the Cholesky task count or wait for their own results and report
+done only after the last one has left the lanes, so none of their operations
+is in the lanes when the next task starts. The substitution is the only task
+that is abandoned with operations in the lanes, and the flush of section 13.2
+drops their results. This section gives what the revisions of release 1.1 do
+in every case in which work is abandoned or cut short.
+
+A substitution waits for nothing but ``sym_tready``, and it has a deadline at
+which the next field's matched filter must start. The table gives the
+deadline of each field, counted from the slot time T of the slot in which it
+falls (the edge that samples the first beat of DF1).
+
+======================  ============  ===================================================
+Field held              Deadline      Condition
+======================  ============  ===================================================
+DF1 of the slot at T    T + 51,994    the slot's DF2 is complete, 35 cycles after its last
+                                      beat. A DF2 cut short completes only at the next
+                                      first beat, and the deadline is then 35 cycles later
+DF2 of the slot before  T + 21,424    35 cycles after the last beat of DF1, in the next
+                                      slot that is served. Idle and synchronization slots
+                                      have no deadline, and the substitution waits
+======================  ============  ===================================================
+
+At its deadline the substitution stops and its field is abandoned. The beat
+presented on ``sym_`` at that edge stays until it is taken. Every later symbol
+of the field is dropped and counted in ``DROPPED_SYMBOLS``, and the field ends
+without ``sym_tlast``. A held substitution stops after one block row is in
+``sym_tx`` and the next is solved. When ``sym_tready`` rises before the
+deadline, the substitution goes on at its usual rate of 9.63 cycles a symbol
+(1,271 cycles for the 132 symbols of 6 users in the ``workload`` run) and is
+abandoned at the deadline if it has not finished. For any release time the
+symbols of a held field therefore leave in their order up to one point, every
+symbol after it is counted, and no other field is changed.
+
+The table gives the outcome of each case. The counters and the flag bit
+``sym_tuser[9]`` are those of the interface description, section 3.
+
+=============================  ===========================================================  ====================
+Case                           Outcome                                                      Counted in
+=============================  ===========================================================  ====================
+``sym_tready`` low across a    The rest of the field is dropped at T + 51,994. The DF2's    ``DROPPED_SYMBOLS``
+DF1's substitution             matched filter starts on time, by T + 51,997, and every
+                               slot is served
+``sym_tready`` low across a    The rest of the field is dropped at its deadline. The        ``DROPPED_SYMBOLS``,
+DF2's substitution             per-user stage of slot T begins as the substitution ends,    ``LATE_ESTIMATES``
+                               at T + 21,427 after one abandoned at its deadline. Users     and the flag on both
+                               whose estimates are not complete by cycle 26,000 are late.   fields of a late slot
+                               A stage that begins at T + 21,427 serves users 0 to 3 of 6
+                               at 8 steps (the ``stall_hang`` run). The DF1 chain of a
+                               late slot ends by about T + 47,400 and is not late
+``sym_tready`` low across      Each field is abandoned at its own deadline. Every field     as above, for every
+several fields                 after the first loses all of its symbols, because the        field and slot
+                               first field's beat holds the port. Every slot whose
+                               per-user stage follows an abandoned DF2 is late
+A DF2 held while the next      The substitution waits for ``sym_tready`` until the next     as the DF2 row
+slots are idle or              served slot's DF1 is ready, and its symbols leave whole
+synchronize                    if ``sym_tready`` rises first
+A field cut short (outside     The field is closed by the next first beat. Its matched      ``LATE_FILTER`` and
+the interface)                 filter starts late, and its symbols are flagged and not      the flag
+                               defined. No task is abandoned, apart from a held DF1
+                               substitution whose DF2 is cut short
+Estimates late or missing      At cycle 26,000 the per-user task takes no further user.     ``LATE_ESTIMATES``
+                               It finishes the user in progress if that user's estimates    and the flag on both
+                               are complete and drains its own lane results before it       fields
+                               reports done. Late users keep their weights and effective
+                               channels and send no weights
+``wgt_tready`` low             The block never waits for ``wgt_``. A vector whose first     ``DROPPED_WEIGHTS``
+                               weight reaches ``wgt_tx`` before the packet held there has
+                               left is dropped whole. The block uses the new weights
+                               whether they leave or not
+Fewer users than the slot      The new count applies to the per-user stage from the slot    none
+before                         start and to detection from DF1's matched filter. The DF2
+                               of the slot before is detected, sent and, if held, counted
+                               with its own count. Users at and above the new count keep
+                               their weights and effective channels and are not late
+Configuration written,         The slot in progress and the DF2 of the slot before finish   none
+``COMMIT`` cleared or cfg      with the configuration loaded at their start. No task is
+reset during a slot            abandoned. A cleared ``COMMIT`` makes the next slot idle
+Core reset in a slot           Every task stops at once. The lanes, the flush counter,      none
+                               ``sym_tx`` and ``wgt_tx`` are cleared, so results in flight
+                               and a beat presented on a stream port are lost. The
+                               status counters read zero, and the slots that follow are
+                               as the interface description, section 4, gives
+=============================  ===========================================================  ====================
+
+Once ``sym_tready`` is high, no task waits for it. The beat presented leaves
+at the first edge with ``sym_tready`` high, and a held substitution ends after
+its remaining symbols or at its deadline, whichever comes first. A DF1 held by
+a stall is abandoned by T + 51,994, so the DF2's matched filter starts on
+time. A DF2 held by a stall that ends before the next slot's first DF1 beat
+ends within the length of one substitution (2,776 cycles at 6 users), long
+before the per-user stage of that slot must begin, and it holds none of that
+slot's work. Every slot whose
+DF1 begins after ``sym_tready`` rises is thus served in full. All of its users
+are served, none of its symbols is dropped, and no flag or counter moves
+because of the stall. Its weights and soft symbols can still differ from those
+of a run without the stall, because users that a late slot did not serve start
+from older weights. The block returns to full service at the first slot start
+after a stall ends, at most one slot (52,650 cycles at the chip rate) later,
+and it serves every slot that ``COMMIT`` selects while the stall lasts.
+
+This bound holds for whole fields. A field of which not even the first beat
+arrives is outside the interface, and the block does not recover from it
+without a core reset. When a DF1 is missing, or a DF2 is missing while a stall
+holds the DF1's substitution past the next slot start, the sequencer keeps the
+ready mark of a field that it has not used and runs one field out of step.
+After a missing DF1 every later DF1 is abandoned as soon as its substitution
+starts, and every DF2 is detected before it is complete. After a missing DF2
+the same happens with the fields exchanged. Each slot then adds a whole field
+to ``DROPPED_SYMBOLS`` and one to ``LATE_FILTER``, which tells software to
+apply a core reset.
