@@ -60,8 +60,9 @@ A scenario is a list of slots played from T_0, slot s starting at
 T_s = T_0 + 52,650 s. Each slot holds the configuration that is committed at
 its start, whether ``COMMIT`` is set, the estimates of all 8 users, the
 timing class of each user's estimates, the antenna chips of both fields, and
-optionally the cycle of a core reset within it. The estimate stream is built
-as the testbench offers it: the first K users of a slot in user order, from
+optionally the cycle of a core reset within it, a stall of ``sym_tready`` that
+holds one of its fields, and a stall of ``wgt_tready``. The estimate stream is
+built as the testbench offers it: the first K users of a slot in user order, from
 T_s - 4,000 when on time and from T_s + 28,000 when late, and not at all when
 missing. Beats queue behind any that the block has not taken.
 
@@ -98,21 +99,24 @@ have already left.
 
 The table relates the results of ``bfjd_slot.run`` to the ports.
 
-==================  ======================  =================================================
-Result              Port                    Content
-==================  ======================  =================================================
-``weights``         ``wgt_``                one beat per antenna, served users in order, slot by slot
-``symbols``         ``sym_``                per field, symbol 21 down to 0, users 0 to K-1
-``fields``          none                    slot, field, slot class, S, flag and E of each field
-``status``          AXI4-Lite               ``SLOT_COUNT`` to ``DROPPED_WEIGHTS`` at the end
-``beams``           none (``u_df0`` to 2)   Y of every field written, before the address map
-``soft``            none                    x of every detected field, as 16-bit integers
-==================  ======================  =================================================
+====================  ======================  =================================================
+Result                Port                    Content
+====================  ======================  =================================================
+``weights``           ``wgt_``                one beat per antenna, served users in order, slot by slot
+``symbols``           ``sym_``                per field, symbol 21 down to 0, users 0 to K-1
+``fields``            none                    slot, field, slot class, S, flag and E of each field
+``status``            AXI4-Lite               ``SLOT_COUNT`` to ``DROPPED_WEIGHTS`` at the end
+``beams``             none (``u_df0`` to 2)   Y of every field written, before the address map
+``soft``              none                    x of every detected field, as 16-bit integers
+``held``              ``sym_``                dropped symbols and end of every field a stall holds
+``dropped_weights``   ``wgt_``                users whose vectors a weight stall drops, by slot
+====================  ======================  =================================================
 
 Fields leave in slot order, DF1 before DF2. Outputs of a slot marked partial
-are left out, because the testbench stops before they are due. The model
-assumes that ``wgt_tready`` and ``sym_tready`` never hold back the block long
-enough to drop anything, and that every matched filter starts in time.
+are left out, because the testbench stops before they are due. Unless a slot
+names a stall, the model assumes that ``wgt_tready`` and ``sym_tready`` never
+hold back the block long enough to drop anything. It assumes that every
+matched filter starts in time.
 
 3.4 Scenarios the model refuses
 -------------------------------
@@ -121,9 +125,10 @@ Some outcomes depend on the timing of the RTL rather than on the
 specification. The model raises ``ScenarioError`` for an estimate offered
 between a served slot's start and its cycle 26,000, for an estimate offered
 within 1,000 cycles of the end of a synchronization, for a user set with
-fewer than 128 distinct estimates, for a core reset outside cycles 26,000 to
-43,000 of a slot, and for a served slot in which a user that has never been
-served since the core reset must be detected. It also refuses a field cut
+fewer than 128 distinct estimates, for a core reset outside the window from
+cycle 26,000 of a slot to its first DF1 symbol, and for a served slot in which
+a user that has never been served since the core reset must be detected.
+Section 3.5 gives the refusals of a stall. It also refuses a field cut
 short outside a synchronization slot, a slot with ``COMMIT`` clear after a
 DF2 cut short, and a core reset that ends within 200 cycles of the point
 where the weight initialization would meet the DF2's first beat.
@@ -134,6 +139,70 @@ the model writes that DF2 with the unit beams and the next S (S = 1) and
 does not detect it, as the interface states. ``short_field`` names a field
 whose last beat is not sent, which changes no output of a synchronization
 slot.
+
+3.5 Stalls and abandoned work
+-----------------------------
+
+A slot's ``stall`` holds one of its fields from the moment ``sym_tready``
+falls, after ``taken`` of the field's symbols have been taken, to its
+``release``, counted from the start of that slot. The model follows the
+specification, section 13.3. Each field is abandoned at its deadline if the
+stall lasts that long. The first field keeps the beat that it presents, every
+later field loses all of its symbols, and each dropped symbol is counted. A DF2
+held past its usual end delays the per-user stage of the next served slot,
+which then serves only the users whose estimate sets are complete by the
+cutoff, with the beats that the block discards counted in. A slot's
+``weight_stall`` gives the cycles at which ``wgt_tready`` falls and rises.
+The table lists the functions that carry these rules.
+
+=====================  ===========  ====================================================
+Function               Section      Result
+=====================  ===========  ====================================================
+``symbol_order``       13.3         (symbol, user) of a field in the order they leave
+``abandoned_symbols``  13.3         symbols dropped when a field is abandoned
+``held_rest``          13.3         cycles that a held substitution needs after release
+``held_field``         13.3         dropped symbols and end of one held field
+``slot_kinds``         interface 5  class of every slot as its start samples it
+``solve_deadline``     13.3         deadline of a field's substitution
+``plan_stalls``        13.3         held fields and delayed per-user stages of a scenario
+``weight_packets``     13.3         vectors that ``wgt_tx`` sends and drops
+=====================  ===========  ====================================================
+
+Where a deadline, a cutoff or a packet falls near a release, the outcome turns
+on the RTL's timing at 3 lanes, which the model takes from the constants
+below. The deadlines are those of the specification. The other constants were
+measured in the testbench's runs on the fixed RTL, as the runs named give them.
+
+======================  =========  ===========================================================
+Constant                Value      Source
+======================  =========  ===========================================================
+``DF1_SOLVE_DEADLINE``  51,994     specification, section 13.3
+``DF2_SOLVE_DEADLINE``  21,424     specification, section 13.3
+``SYMBOL_CYCLES``       9.63       ``workload``, 1,271 cycles for the 132 symbols of a field
+``NOMINAL_DF2_END``     12,500     ``workload``, last DF2 symbol at T + 12,495
+``STAGE_LEAD``          3          ``stall_hang``, per-user stage at T + 21,427
+``STAGE_AFTER_SYNC``    3          ``workload``, per-user stage of slot 1 at T + 3
+``SET_LEAD``            3          ``workload``, first set complete at T + 134
+``USER_CYCLES``         752        ``workload`` (1,136 cycles a user at 8 steps), ``fields``
+``STEP_CYCLES``         32         (1,072 at 6 steps) and ``cfg_reset`` (1,040 at 5 steps)
+``PUSH_CYCLES``         300        ``workload`` (556 cycles at 8 steps) and ``fields`` (492)
+``PACKET_LEAD``         9          ``wgt_tx``, push of antenna 7 and the output register
+``ESTIMATE_CUTOFF``     26,002     sequencer deadline at its cycle 26,000
+``DF1_FIRST_SYMBOL``    27,697 to  ``workload`` (6 users), ``fields`` (5), ``zero_user`` (4),
+                        40,272     ``first_cycle`` (2), and the ``workload`` stimulus at 1 and
+                                   3 users, which is not kept as a case
+======================  =========  ===========================================================
+
+The model raises ``ScenarioError`` where these figures cannot decide: a
+release that ends a substitution within 60 cycles of its deadline, a user
+whose set is complete within 60 cycles of the cutoff, a vector that reaches
+``wgt_tx`` within 60 cycles of the end of the packet held, a weight stall in a
+slot whose per-user stage start is not known to the cycle, a stall that a core
+reset interrupts, and a stall of a field that is not detected. A release
+between those 60 cycles and the deadline abandons the field with a count that
+depends on how far the substitution gets, so ``held`` gives its dropped
+symbols as None and ``DROPPED_SYMBOLS`` reads None. A field with no beat at
+all is not modelled.
 
 4 Antenna chips
 ===============
@@ -213,6 +282,11 @@ a rule that a wrong model breaks: the reciprocal square root against
 Gram within 4 x 10^-3 of full scale, zero-forcing output against the sent
 symbols within 0.1 of a symbol for one user on a single path and for four
 users on three paths, and the data-field map as a permutation with the
-release and write orders agreeing over 6 consecutive fields. A parametrized
-negative test feeds every check a broken input and requires it to fail with
-its own message. The last run gave 42 passed.
+release and write orders agreeing over 6 consecutive fields. The slot
+checks include one for each case of the specification, section 13.3: fields
+held past and released before their deadlines, a stall across several fields
+and idle slots, fewer users than the slot before, a weight stall, late
+estimates and the core-reset window, and that every slot that starts after a
+release is served in full. A parametrized negative test feeds every check a
+broken input and requires it to fail with its own message. The last run gave
+62 passed in about 5 seconds.

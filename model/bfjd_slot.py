@@ -5,6 +5,7 @@
 """Port-level model of bfjd, slot by slot (specification, sections 3 to 7;
 interface, sections 2 to 5)."""
 
+import math
 from dataclasses import dataclass, field as dataclass_field
 
 import numpy as np
@@ -110,7 +111,9 @@ class Slot:
     played only until the previous slot's DF2 has left, so none of its
     outputs is expected. retag: beats sent with another user in chest_tuser,
     {(user, position in send order): user sent}. short_field: field (0 or 1)
-    whose last beat is not sent, or None.
+    whose last beat is not sent, or None. stall: a Stall of one of the
+    slot's fields, or None. weight_stall: (fall, rise) of wgt_tready low,
+    cycles from the slot start, or None.
     """
 
     config: Config
@@ -123,6 +126,18 @@ class Slot:
     partial: bool = False
     retag: dict = dataclass_field(default_factory=dict)
     short_field: int = None
+    stall: "Stall" = None
+    weight_stall: tuple = None
+
+
+@dataclass
+class Stall:
+    """sym_tready low after `taken` symbols of the slot's `field` have been
+    taken, until `release`, in cycles from the slot start."""
+
+    field: int
+    taken: int
+    release: int
 
 
 @dataclass
@@ -157,6 +172,8 @@ class Result:
     beams: dict = dataclass_field(default_factory=dict)
     status: dict = dataclass_field(default_factory=dict)
     late: dict = dataclass_field(default_factory=dict)
+    held: dict = dataclass_field(default_factory=dict)
+    dropped_weights: dict = dataclass_field(default_factory=dict)
 
 
 # =============================================================================
@@ -259,6 +276,182 @@ def _offered(beat, offer):
 
 
 # =============================================================================
+# Abandoned work
+# =============================================================================
+
+# Cycle from the slot start at which a held substitution is abandoned: a
+# DF1's in its own slot, a DF2's in the next served slot, when that slot's
+# DF1 is ready for its matched filter
+DF1_SOLVE_DEADLINE = 51994
+DF2_SOLVE_DEADLINE = 21424
+
+# Timing of the RTL at 3 lanes, from the testbench runs on the fixed RTL.
+# A resumed substitution takes SYMBOL_CYCLES a symbol. The per-user stage
+# begins STAGE_LEAD cycles after an abandoned substitution and 3 cycles into
+# a slot that follows a synchronization. A user's set is complete SET_LEAD
+# cycles after its last beat, and each later user costs its beats plus
+# USER_CYCLES + STEP_CYCLES per iteration step. The weights of a user reach
+# wgt_tx PUSH_CYCLES + STEP_CYCLES per step after its set is complete, and
+# the packet's first beat is presented PACKET_LEAD cycles later.
+SYMBOL_CYCLES = 9.63
+STAGE_LEAD = 3
+STAGE_AFTER_SYNC = 3
+SET_LEAD = 3
+USER_CYCLES = 752
+STEP_CYCLES = 32
+PUSH_CYCLES = 300
+PACKET_LEAD = 9
+ESTIMATE_CUTOFF = 26002
+NOMINAL_DF2_END = 12500
+TIMING_MARGIN = 60
+
+# First DF1 symbol of a served slot by user count, the end of the window in
+# which a core reset loses the whole slot
+DF1_FIRST_SYMBOL = {1: 27697, 2: 28530, 3: 29413, 4: 37160, 5: 38581, 6: 40272}
+
+
+@dataclass
+class HeldField:
+    """Outcome of a field whose symbols sym_tready holds back.
+
+    dropped: (symbol, user) pairs dropped and counted, in output order, or
+    None when the count depends on how far the substitution gets. end:
+    earliest and latest cycle at which the substitution ends, absolute.
+    abandoned: the substitution is stopped at its deadline.
+    """
+
+    dropped: list
+    end: tuple
+    abandoned: bool
+
+
+def symbol_order(users):
+    """(symbol, user) of a field in the order the symbols leave."""
+    return [(m, k) for m in range(bm.SYMBOLS - 1, -1, -1) for k in range(users)]
+
+
+def abandoned_symbols(users, presented):
+    """Symbols dropped when a field is abandoned with `presented` of them
+    taken or on the port."""
+    return symbol_order(users)[presented:]
+
+
+def held_rest(users, taken):
+    """Cycles a held substitution needs once sym_tready rises: it stops with
+    one row in sym_tx and the next solved."""
+    left = max(0, bm.SYMBOLS * users - taken - 2 * users)
+    return math.ceil(SYMBOL_CYCLES * left)
+
+
+def held_field(users, taken, release, deadline, presents=True):
+    """Outcome of a field held from `taken` symbols until `release`.
+
+    presents: the field's next beat reaches the port, which holds for the
+    first field of a stall only. deadline is None where no served slot
+    follows, so the field waits for the release.
+    """
+    if deadline is None or release < deadline:
+        finish = release + held_rest(users, taken)
+        if deadline is None or finish <= deadline - TIMING_MARGIN:
+            return HeldField([], (finish - TIMING_MARGIN, finish + TIMING_MARGIN), False)
+        if finish < deadline + TIMING_MARGIN:
+            raise ScenarioError(f"release at {release} ends the substitution next to its deadline")
+        return HeldField(None, (deadline, deadline), True)
+    return HeldField(abandoned_symbols(users, taken + 1 if presents else 0), (deadline, deadline), True)
+
+
+def slot_kinds(slots):
+    """Class of each slot as its start samples it (interface, section 5)."""
+    kinds, synchronize = [], True
+    for slot in slots:
+        if not slot.commit:
+            kinds.append(IDLE)
+            synchronize = True
+        elif synchronize:
+            kinds.append(SYNCHRONIZING)
+            synchronize = False
+        else:
+            kinds.append(SERVED)
+        if slot.core_reset is not None:
+            synchronize = True
+    return kinds
+
+
+def solve_deadline(kinds, index, field):
+    """Absolute deadline of the substitution of a served slot's field."""
+    if field == 0:
+        return index * SLOT_CYCLES + DF1_SOLVE_DEADLINE
+    for following in range(index + 1, len(kinds)):
+        if kinds[following] == SERVED:
+            return following * SLOT_CYCLES + DF2_SOLVE_DEADLINE
+    return None
+
+
+def plan_stalls(slots, kinds):
+    """Held fields and delayed per-user stages of every stall.
+
+    The first field keeps the beat it presents. Every later field whose
+    deadline passes before the release loses all of its symbols, because
+    that beat holds the port. A DF2 held past its nominal end delays the
+    per-user stage of the next served slot, given as (earliest, latest)
+    cycle from that slot's start.
+    """
+    held, stages = {}, {}
+    fields = [(index, field) for index, kind in enumerate(kinds) if kind == SERVED for field in (0, 1)]
+    for index, slot in enumerate(slots):
+        stall = slot.stall
+        if stall is None:
+            continue
+        if kinds[index] != SERVED:
+            raise ScenarioError(f"slot {index}: a stall of a field that is not detected")
+        release = index * SLOT_CYCLES + stall.release
+        first = fields.index((index, stall.field))
+        for position in range(first, len(fields)):
+            held_index, field = fields[position]
+            if any(slots[s].core_reset is not None for s in range(held_index, len(slots))
+                   if s * SLOT_CYCLES <= release):
+                raise ScenarioError(f"slot {held_index}: a stall across a core reset")
+            users = slots[held_index].config.served_users
+            deadline = solve_deadline(kinds, held_index, field)
+            taken = stall.taken if position == first else 0
+            outcome = held_field(users, taken, release, deadline, presents=position == first)
+            held[(held_index, field)] = outcome
+            if field == 1 and deadline is not None:
+                following = deadline // SLOT_CYCLES
+                start = following * SLOT_CYCLES
+                stages[following] = (outcome.end[0] - start + STAGE_LEAD,
+                                     max(outcome.end[1] - start, NOMINAL_DF2_END) + STAGE_LEAD)
+            if not outcome.abandoned or outcome.dropped is None:
+                break
+    return held, stages
+
+
+def weight_packets(pushes, fall, rise):
+    """Vectors sent and dropped by wgt_tx with wgt_tready low from fall to rise.
+
+    pushes: cycle at which antenna 0 of each vector reaches wgt_tx. A packet
+    takes one beat a cycle while wgt_tready is high, from PACKET_LEAD cycles
+    after its push. A vector that arrives before the packet held has left is
+    dropped whole.
+    """
+    sent, dropped = [], []
+    free = -math.inf
+    for vector, push in enumerate(pushes):
+        if abs(push - free) < TIMING_MARGIN:
+            raise ScenarioError(f"vector {vector} arrives next to the end of the packet held")
+        if push < free:
+            dropped.append(vector)
+            continue
+        sent.append(vector)
+        first = push + PACKET_LEAD
+        if first + bm.ANTENNAS <= fall or first >= rise:
+            free = first + bm.ANTENNAS
+        else:
+            free = rise + bm.ANTENNAS - max(0, fall - first)
+    return sent, dropped
+
+
+# =============================================================================
 # Block model
 # =============================================================================
 
@@ -279,6 +472,9 @@ class Block:
         self.queue = offered_queue(slots)
         self.position = 0
         self.result = Result()
+        self.kinds = slot_kinds(slots)
+        self.held, self.stages = plan_stalls(slots, self.kinds)
+        self.result.held = self.held
         self.reset()
 
     def reset(self):
@@ -304,20 +500,32 @@ class Block:
                 raise ScenarioError(f"estimate offered at {offer}, next to the deadline")
             self.position += 1
 
-    def load_users(self, slot_index, users):
-        """Estimates of the users served in a slot, in user order (2.2)."""
+    def load_users(self, slot_index, users, stage=None):
+        """Estimates of the users served in a slot, in user order (2.2).
+
+        stage: earliest and latest start of a per-user stage that a held
+        substitution delays, in cycles from the slot start. A user is then
+        served when its set is complete by the cutoff, and the beats that
+        the block takes before the cutoff leave the queue. Returns the users
+        loaded and the cycle from the slot start at which each set is
+        complete (empty without a stage).
+        """
         start = slot_index * SLOT_CYCLES
         deadline = start + ESTIMATE_DEADLINE
         parity = slot_index & 1
+        steps = self.slots[slot_index].config.iteration_count
         loaded = {}
+        complete = {}
+        taken = 0
         for user in range(users):
             values = {}
+            first = self.position
             while True:
                 if self.position == len(self.queue):
-                    return loaded
+                    return loaded, complete
                 beat = self.queue[self.position]
                 if beat.offer >= deadline:
-                    return loaded
+                    return loaded, complete
                 if beat.offer > start:
                     raise ScenarioError(f"estimate offered at {beat.offer}, inside the loading window")
                 self.position += 1
@@ -328,11 +536,23 @@ class Block:
                     break
             if len(values) != USER_BEATS:
                 raise ScenarioError(f"user {user} of slot {slot_index} sends {len(values)} estimates")
+            if stage is not None:
+                beats = self.position - first
+                period = user * (USER_CYCLES + STEP_CYCLES * steps)
+                early = stage[0] + SET_LEAD + taken + beats + period
+                late = stage[1] + SET_LEAD + taken + beats + period
+                if early >= ESTIMATE_CUTOFF + TIMING_MARGIN:
+                    self.position = first + max(0, min(beats, ESTIMATE_CUTOFF - (early + late) // 2 + beats))
+                    return loaded, complete
+                if late > ESTIMATE_CUTOFF - TIMING_MARGIN:
+                    raise ScenarioError(f"user {user} of slot {slot_index} completes next to the cutoff")
+                taken += beats
+                complete[user] = early
             h = np.zeros((bm.ANTENNAS, bm.TAPS, 2), dtype=np.int64)
             for (a, w), value in values.items():
                 h[a, w] = value
             loaded[user] = h
-        return loaded
+        return loaded, complete
 
     # -------------------------------------------------------------------------
     # Slot
@@ -360,7 +580,7 @@ class Block:
                 self.first_served = False
             self.result.kinds.append(kind)
             if slot.core_reset is not None:
-                if not ESTIMATE_DEADLINE < slot.core_reset < 43000:
+                if not ESTIMATE_DEADLINE < slot.core_reset < DF1_FIRST_SYMBOL[slot.config.served_users]:
                     raise ScenarioError("core reset outside the window the model predicts")
                 self.result.symbols = [s for s in self.result.symbols if s[0] != index]
                 for record in self.result.fields:
@@ -369,6 +589,7 @@ class Block:
                 self.reset()
                 if self.takes_df2_after_reset(slot):
                     self.write_orphan_df2(index, slot)
+        assert self.result.kinds == self.kinds, "slot classes differ from their plan"
         self.result.status = dict(self.counters)
         return self.result
 
@@ -431,7 +652,23 @@ class Block:
         """A served slot: users, weights, effective channels, detection."""
         config = slot.config
         users = config.served_users
-        loaded = self.load_users(index, users)
+        stage = self.stages.get(index)
+        if stage is None and slot.weight_stall is not None:
+            if index == 0 or self.kinds[index - 1] != SYNCHRONIZING:
+                raise ScenarioError(f"slot {index}: per-user stage start unknown for a weight stall")
+            stage = (STAGE_AFTER_SYNC, STAGE_AFTER_SYNC)
+        loaded, complete = self.load_users(index, users, stage)
+        dropped_vectors = set()
+        if slot.weight_stall is not None:
+            if stage[0] != stage[1]:
+                raise ScenarioError(f"slot {index}: per-user stage start uncertain for a weight stall")
+            order = sorted(complete)
+            pushes = [complete[user] + PUSH_CYCLES + STEP_CYCLES * config.iteration_count for user in order]
+            _, dropped = weight_packets(pushes, *slot.weight_stall)
+            dropped_vectors = {order[vector] for vector in dropped}
+            self.result.dropped_weights[index] = sorted(dropped_vectors)
+            if not slot.partial:
+                self.counters["DROPPED_WEIGHTS"] += len(dropped_vectors)
         shifts = config.beam_shifts
         new_weights = {}
         for user in sorted(loaded):
@@ -439,7 +676,7 @@ class Block:
             r16 = bm.covariance(h)
             new_weights[user] = bm.power_iteration(r16, self.weights[user], config.iteration_count)
             self.channels[user] = bm.effective_channels(h, self.weights, shifts, config.shift_g)
-            if not slot.partial:
+            if not slot.partial and user not in dropped_vectors:
                 for antenna in range(bm.ANTENNAS):
                     self.result.weights.append(
                         wgt_word(index, user, antenna, new_weights[user][antenna]))
@@ -460,11 +697,21 @@ class Block:
             self.result.soft[(index, field)] = x
             if slot.partial:
                 return
-            for symbol in range(bm.SYMBOLS - 1, -1, -1):
-                for user in range(users):
-                    last = symbol == 0 and user == users - 1
-                    self.result.symbols.append(
-                        (index, sym_word(index, field, symbol, user, flagged, last, x[user, symbol])))
+            held = self.held.get((index, field))
+            dropped = set()
+            if held is not None:
+                if held.dropped is None:
+                    self.counters["DROPPED_SYMBOLS"] = None
+                else:
+                    dropped = set(held.dropped)
+                    if self.counters["DROPPED_SYMBOLS"] is not None:
+                        self.counters["DROPPED_SYMBOLS"] += len(dropped)
+            for symbol, user in symbol_order(users):
+                if (symbol, user) in dropped:
+                    continue
+                last = symbol == 0 and user == users - 1
+                self.result.symbols.append(
+                    (index, sym_word(index, field, symbol, user, flagged, last, x[user, symbol])))
 
         self.write_fields(index, slot, SERVED, detect)
         for user, weights in new_weights.items():

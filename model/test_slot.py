@@ -101,6 +101,26 @@ def check_soft_symbols(result, slots, sent, tolerance=0.1):
     assert checked > 0, "no field detected"
 
 
+def check_held_field(words, slot, field, users, kept):
+    beats = [decode_symbol(word) for word in words
+             if word >> 43 == slot and (word >> 40) & 1 == field]
+    order = [(beat["symbol"], beat["user"]) for beat in beats]
+    assert order == bs.symbol_order(users)[:kept], \
+        f"slot {slot} DF{field + 1}: {len(order)} symbols left, expected the first {kept}"
+    assert sum(beat["last"] for beat in beats) == int(kept == users * bm.SYMBOLS), \
+        f"slot {slot} DF{field + 1}: tlast"
+
+
+def check_full_service(result, first):
+    """Every slot from `first` on serves all users and loses nothing."""
+    for index in range(first, len(result.kinds)):
+        assert not result.late.get(index), f"slot {index}: users {result.late.get(index)} late"
+        for field in range(2):
+            held = result.held.get((index, field))
+            assert held is None or held.dropped == [], f"slot {index} DF{field + 1}: symbols dropped"
+        assert not any(r.flagged for r in result.fields if r.slot == index), f"slot {index}: flagged"
+
+
 # =============================================================================
 # Positive checks
 # =============================================================================
@@ -182,7 +202,7 @@ def test_idle_resynchronizes():
 
 def test_core_reset_drops_slot():
     slots, _ = scenario(letters="SRSR")
-    slots[1].core_reset = 35000
+    slots[1].core_reset = 28000
     result = bs.run(slots)
     assert result.kinds == ["S", "R", "S", "R"]
     assert {decode_symbol(word)["slot"] for word in result.symbols} == {3}
@@ -239,6 +259,154 @@ def test_ambiguous_timing_refused():
 
 
 # =============================================================================
+# Abandoned work
+# =============================================================================
+
+S = bs.SLOT_CYCLES
+
+
+def with_stall(letters, users, slot, field, taken, release, configs=None):
+    slots, _ = scenario(letters=letters, users=users)
+    if configs is not None:
+        for index, config in configs.items():
+            slots[index].config = config
+    slots[slot].stall = bs.Stall(field=field, taken=taken, release=release)
+    return bs.run(slots)
+
+
+def test_abandoned_symbols_keep_presented_beat():
+    order = bs.symbol_order(3)
+    assert order[:4] == [(21, 0), (21, 1), (21, 2), (20, 0)]
+    assert bs.abandoned_symbols(3, 0) == order
+    assert bs.abandoned_symbols(3, 41) == order[41:]
+    assert bs.held_rest(6, 0) == 1156
+
+
+def test_df1_held_past_deadline():
+    result = with_stall("SRRR", 3, 1, 0, 10, 60000)
+    assert result.held[(1, 0)].abandoned
+    check_held_field(result.symbols, 1, 0, 3, 11)
+    check_held_field(result.symbols, 1, 1, 3, 66)
+    assert result.status["DROPPED_SYMBOLS"] == 55
+    assert result.kinds == ["S", "R", "R", "R"]
+    assert not result.late.get(2)
+
+
+def test_df1_released_before_deadline():
+    slots, _ = scenario(letters="SRRR")
+    reference = bs.run(copy.deepcopy(slots))
+    slots[1].stall = bs.Stall(field=0, taken=10, release=45000)
+    result = bs.run(slots)
+    assert result.symbols == reference.symbols
+    assert result.status == reference.status
+
+
+def test_df2_held_past_deadline():
+    result = with_stall("SRRRR", 6, 1, 1, 0, S + 30000)
+    check_held_field(result.symbols, 1, 1, 6, 1)
+    assert result.status["DROPPED_SYMBOLS"] == 131
+    assert result.late[2] == [4, 5]
+    assert result.status["LATE_ESTIMATES"] == 1
+    assert [r.slot for r in result.fields if r.flagged] == [1, 1, 2, 2]
+    assert [(word >> 27, (word >> 23) & 7) for word in result.weights[::8] if word >> 27 == 2] == \
+        [(2, 0), (2, 1), (2, 2), (2, 3)]
+    check_full_service(result, 3)
+
+
+def test_df2_released_before_deadline():
+    early = with_stall("SRRRR", 6, 1, 1, 0, S + 12000)
+    assert early.status["DROPPED_SYMBOLS"] == 0 and not early.late.get(2)
+    later = with_stall("SRRRR", 6, 1, 1, 0, S + 20000)
+    check_held_field(later.symbols, 1, 1, 6, 132)
+    assert later.late[2] == [5]
+
+
+def test_release_next_to_deadline():
+    with pytest.raises(bs.ScenarioError, match="next to its deadline"):
+        with_stall("SRRRR", 6, 1, 1, 0, S + 20262)
+    result = with_stall("SRRRR", 6, 1, 1, 0, S + 21200)
+    assert result.held[(1, 1)].dropped is None
+    assert result.status["DROPPED_SYMBOLS"] is None
+    assert result.late[2] == [4, 5]
+
+
+def test_stall_across_fields():
+    result = with_stall("SRRRRR", 6, 1, 0, 24, 3 * S + 5000)
+    dropped = {key: len(held.dropped) for key, held in result.held.items()}
+    assert dropped == {(1, 0): 107, (1, 1): 132, (2, 0): 132, (2, 1): 132, (3, 0): 132, (3, 1): 0}
+    assert result.status["DROPPED_SYMBOLS"] == 635
+    assert result.late[2] == [4, 5] and result.late[3] == [4, 5]
+    assert result.status["LATE_ESTIMATES"] == 2
+    assert result.kinds == ["S", "R", "R", "R", "R", "R"]
+    check_full_service(result, 4)
+
+
+def test_every_slot_after_release_served():
+    for release in (3 * S - 500, 3 * S + 15000, 3 * S + 30000, 3 * S + 52000):
+        result = with_stall("SRRRRR", 6, 1, 0, 0, release)
+        check_full_service(result, (S + release) // S + 1)
+
+
+def test_df2_held_across_idle_slots():
+    whole = with_stall("SRRISR", 3, 2, 1, 0, 2 * S + 20000)
+    check_held_field(whole.symbols, 2, 1, 3, 66)
+    assert whole.kinds == ["S", "R", "R", "I", "S", "R"]
+    late = with_stall("SRRISR", 6, 2, 1, 0, 3 * S + 30000)
+    assert late.status["DROPPED_SYMBOLS"] == 131
+    assert late.late[5] == [4, 5]
+
+
+def test_fewer_users_keep_own_count():
+    slots, _ = scenario(letters="SRRRR", users=6)
+    fewer = copy.deepcopy(slots[3].config)
+    fewer.users = 3
+    result = with_stall("SRRRR", 6, 2, 1, 0, 2 * S + 30000, configs={3: fewer, 4: fewer})
+    dropped = {key: len(held.dropped) for key, held in result.held.items()}
+    assert dropped == {(2, 1): 131, (3, 0): 66, (3, 1): 66, (4, 0): 0}
+    assert not result.late.get(3) and not result.late.get(4)
+    assert [(word >> 23) & 7 for word in result.weights[::8] if word >> 27 == 3] == [0, 1, 2]
+
+
+def test_weight_stall_drops_vectors():
+    slots, _ = scenario(letters="SRRR")
+    reference = bs.run(copy.deepcopy(slots))
+    push = bs.STAGE_AFTER_SYNC + bs.SET_LEAD + bs.USER_BEATS + bs.PUSH_CYCLES + 8 * bs.STEP_CYCLES
+    fall = push + bs.PACKET_LEAD + 3
+    slots[1].weight_stall = (fall, fall + 3000)
+    result = bs.run(slots)
+    assert result.dropped_weights[1] == [1, 2]
+    assert result.status["DROPPED_WEIGHTS"] == 2
+    assert [(word >> 27, (word >> 23) & 7) for word in result.weights[::8]] == \
+        [(1, 0), (2, 0), (2, 1), (2, 2), (3, 0), (3, 1), (3, 2)]
+    assert result.symbols == reference.symbols
+
+
+def test_weight_stall_needs_known_stage():
+    slots, _ = scenario(letters="SRRR")
+    slots[2].weight_stall = (1000, 4000)
+    with pytest.raises(bs.ScenarioError, match="stage start unknown"):
+        bs.run(slots)
+
+
+def test_late_estimates_drop_nothing(late):
+    _, _, result = late
+    assert result.status["DROPPED_SYMBOLS"] == 0
+    check_symbol_framing(result.symbols, 4)
+
+
+def test_core_reset_after_first_symbol_refused():
+    slots, _ = scenario(letters="SRSR")
+    slots[1].core_reset = bs.DF1_FIRST_SYMBOL[3] + 100
+    with pytest.raises(bs.ScenarioError, match="core reset outside"):
+        bs.run(slots)
+    slots, _ = scenario(letters="SRRSR")
+    slots[1].stall = bs.Stall(field=1, taken=0, release=S + 30000)
+    slots[2].core_reset = 27000
+    with pytest.raises(bs.ScenarioError, match="across a core reset"):
+        bs.run(slots)
+
+
+# =============================================================================
 # Negative checks
 # =============================================================================
 
@@ -255,8 +423,14 @@ def skipped(records):
     return records
 
 
+def held_run():
+    return with_stall("SRRRR", 6, 1, 1, 0, S + 30000)
+
+
 NEGATIVE = {
     "framing": (lambda run: check_symbol_framing(swapped(run[2].symbols), 3), "symbol order"),
+    "held_field": (lambda run: check_held_field(run[2].symbols, 2, 0, 3, 60), "symbols left"),
+    "full_service": (lambda run: check_full_service(held_run(), 2), "late"),
     "scales": (lambda run: check_scales(skipped(run[2].fields)), "S ="),
     "soft_symbols": (lambda run: check_soft_symbols(
         run[2], run[0], {k: bm.conj(v) for k, v in run[1].items()}), "soft symbols"),
