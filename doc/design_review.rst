@@ -19,8 +19,11 @@ change was reviewed the same way from its specification, which added EN1 to
 EN10 (numbers and timing) and ER1 to ER15 (registers, clocking, reset and
 testability). Its third form, in which the term is the start value of the
 lanes' diagonal sums, was reviewed the same way and added ES1 to ES7. The
+hand-off review of release 1.0, one ``make signoff`` of a clean checkout run
+as a new user would, added H1 to H7, and the work on them found H8. The
 plan and the specification carry every fix below, except for V7, which found
-a fault in the frozen RTL and has no fix yet. The
+a fault in the frozen RTL and has no fix yet, and H3, whose margin the layout
+with both changes misses. The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -223,14 +226,14 @@ The table lists every finding with its fix and its cover.
      - medium
      - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
      - The only timed path of the base that the change lengthens is the lanes' accumulator operand, bits 7 to 14, with 1.52 to 2.93 ns of setup slack at ss in the routed base of run 18. One more gate leaves at least 1.1 ns. The copy's flops are placed beside the lanes, and the flags come from flops, so no add and no long wire sits on the path. No timing exception
-     - timing sign-off of the revision with both changes
-     - run 28, flow's own timing after extraction: the worst path of the layout runs through the gate of lane 2 bit 13 at +0.289 ns at ss (the start's worst was +0.300 ns), and the new gate takes 0.237 ns of it. By that path and the gate's delay, the operand kept about 0.5 ns on the rebuilt base, not the 1.52 ns read on run 18. Hold +0.068 ns at ff. The revision's timing sign-off has not been run
+     - timing sign-off of the revision with both changes, and the project's check of the inserted gates at 1.1 ns (``make eco-operand-slack``, in ``make eco-checks``)
+     - failing, a known miss (H3): 0.289 ns at the gate of lane 2, bit 13, with 12 of the 24 gates under 1.1 ns (run 35). The same operand has 1.549 ns on the layout of the first change. The gate takes 0.237 ns, and lane 2's ``acc`` flop, which now also drives the select gate 522 um away, is about 1 ns slower with its inverter. Sign-off's setup slack of the revision is +0.192 ns at ss (runs 31 and 35), hold +0.061 ns at ff
    * - EN5, ER1, ER2
      - high
      - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
      - The deferral and its flop are removed. The copy loads with the shadow registers, and an assertion in the sequencer fails if it loads while a Gram runs
      - the assertion in every bench run; the sequencer unit bench, whose stub tasks run a Gram across a slot start, must make it fail (``make noise-copy-bad``)
-     - passed: no bench run fires it, and the unit bench does
+     - passed: no bench run fires it, and the unit bench does. It acts only while the core reset is released (H4), and ``make noise-copy-bad`` still fires it (run 35)
    * - EN6
      - medium
      - The sign of v is not given, and two's complement would make v = 0x80 a negative load that zeroes a user's symbols
@@ -320,7 +323,7 @@ The table lists every finding with its fix and its cover.
      - Nothing was said to clear ``diagonal_lane`` when the Gram ends, and the last step of every Gram holds a diagonal (lane 2 at K = 6). If ``gram_clk`` stopped first, the flag would stay set, the next task's acc 0 sums on that lane would take v * 2^7 (a zero covariance entry stored as 8 at v = 255) and the weights would change
      - The rule is stated: the flag clears on the edge after the last step, when the pass order names no valid pass. The Gram is then still busy with its drain, fix-up and finish, and ``gram_clk`` is enabled by its start, busy and done, so that edge comes. A second assertion checks that every flag is clear when the Gram reports done
      - both assertions in every bench run; ``make noise-flag-bad`` (a flag that stays set) must fire both
-     - passed: 12 bench runs on the RTL with no assertion fired, and both fire in the bad copy
+     - passed: 12 bench runs on the RTL with no assertion fired, and both fire in the bad copy. Both act only while the core reset is released (H4), and ``make noise-flag-bad`` still fires both (run 35)
    * - ES2
      - low
      - The stored diagonal can stay unchanged for any term below one stored bit, not only below half of one (E = 8, v = 1: rnd(1,000,320, 8) = rnd(1,000,448, 8) = 3,908), and at E = 7 the largest user can lose its whole term to saturation
@@ -417,6 +420,54 @@ The table lists every finding with its fix and its cover.
      - The four expectations follow the specification (section 7): abort and synchronization at cycle 26,000, and slot 7's DF1 filter started at 29,577, one cycle past its latest start of 29,575
      - ``make unit-sequencer`` in ``make unit``; copies of the sequencer with the estimate deadline one cycle earlier or later, or the filter's latest start one cycle later, fail the bench
      - passed: 420 of 420, and each of the 420 checks fails when corrupted (``tb/unit/integration/run.sh sequencer_tb``, outside CI). A latest start moved one cycle earlier is not seen (Aytosa-BFJD top-level testbench, section 7)
+   * - H1
+     - low
+     - The README gave the release command's 2 hours 51 minutes without the machine, and the same command took 4 hours 48 minutes on another 15-core machine with an empty home folder
+     - The README gives the time with the machine it was measured on (15 cores, 47 GiB) and asks for about 5 hours elsewhere
+     - README, section 4
+     - fixed in the text (run 35)
+   * - H2
+     - medium
+     - ``THREADS`` defaulted to 8, while the committed views and runs 25 to 32 were made at 6, and the layout repeats exactly only at a fixed thread count, so ``make signoff`` as typed could build other views than the committed ones
+     - The layout's thread count is set once (``LAYOUT_THREADS``, 6) and every layout session takes it, whatever ``THREADS`` is. ``THREADS`` sets the simulations, synthesis and sign-off jobs
+     - a rebuild of the three layouts with ``THREADS=8``, compared with the former DEFs and with the committed views
+     - passed: the same DEF at every stage and all 18 committed views equal (run 35)
+   * - H3
+     - medium
+     - The project's diagonal-load check timed the Cholesky task's load of the diagonal, but the second change adds v * 2^7 at the lanes' accumulator operand (``base_re`` bits 7 to 14), where the specification (section 12.3) keeps at least 1.1 ns
+     - The revisions with the second change check the output of each of the 24 inserted gates against 1.1 ns, and the other revisions keep the Cholesky task's load at 3 ns. A miss stands in ``signoff/pending`` and is reported as open
+     - ``make eco-operand-slack`` (in ``make eco-checks``); ``make operand-slack-bad`` in CI, a report with 1.05 ns that must fail
+     - failing, a known miss: 0.289 ns on the layout with both changes (run 35, EN4). The failing case fails as it must
+   * - H4
+     - low
+     - The three assertions of the second change were judged in every cycle, those of a core reset included, while the flags, the copy and the stage are still being cleared
+     - Each assertion acts only while the core reset is released. Assertions carry no logic, so the netlist is unchanged
+     - ``make noise-flag-bad`` and ``make noise-copy-bad``, a synthesis of the patched RTL
+     - passed: both cases fire their assertions, and the patched RTL gives the same netlist as before (run 35)
+   * - H5
+     - low
+     - The base's cell count was 93,669 in sign-off and 93,675 in the synthesis log, with the six cells unexplained
+     - The six are the SRAM macros, which synthesis counts and sign-off's ``synth_cells`` does not. No cell is removed
+     - sign-off's size check of the synthesized netlist and a count of its instances
+     - explained in the README (run 35)
+   * - H6
+     - low
+     - The bench simulator's command line and options were repeated in the Makefile and in nine unit scripts and makefiles
+     - One make variable, ``BENCH_SIM`` in the tool settings, exported by the Makefile. A unit script run by hand without it stops with a message
+     - ``make unit``, ``make bench-load-bad`` and each unit script
+     - passed (run 35)
+   * - H7
+     - low
+     - The README's shift slack (+6.495 ns) was the setup item, while sign-off's figure ``setup_slack_shift_ss_100C_1v60_ns`` is the recovery of ``core_rst_n`` at +1.326 ns, timed by the reset ports' bound of 12.82 ns
+     - The README table gives both. The shift constraints say why the reset ports keep the functional period's bound
+     - sign-off's slack check of each revision
+     - passed: recovery +1.326, +1.326 and +0.690 ns, setup +6.495, +6.495 and +6.471 ns at ss (run 35)
+   * - H8
+     - medium
+     - ``make unit``, and so CI, ran neither the detector nor the matched-filter unit benches. Their targets were phony pattern rules, for which make looks up no rule, so each did nothing and passed
+     - The lane counts are static patterns of the two targets
+     - ``make unit``
+     - passed: the detector benches at 4 and 3 lanes with every corrupted check seen to fail, and the filter benches at 4 and 3 lanes with their failing case (run 35)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data
