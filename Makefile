@@ -297,6 +297,129 @@ $(STALL_DIR)/obj/Vbfjd_tb: $(RTL_FILES) $(BENCH_FILES) models/sky130_sram_2kbyte
 	    $(filter-out $(BENCH_FILES),$^) $(BENCH_FILES) > $(STALL_DIR)/build.log 2>&1 || { tail -20 $(STALL_DIR)/build.log; exit 1; }
 
 # ==============================================================================
+# Stall fix benches
+# ==============================================================================
+
+.PHONY: bench-stall bench-stall-eco-fix bench-stall-sweep bench-stall-sweep-base stall-assert-bad \
+        mutant-fix mutant-fix-load mutant-fix-load-df2 mutant-fix-mask mutant-fix-mask-short mutant-fix-drop
+
+STALL_WORK   := build/stall
+BENCH_MODELS := models/sky130_sram_2kbyte_1rw1r_32x512_8.v models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                tb/unit/integration/sky130_fd_sc_hd__sdlclkp_4.v
+TREE_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(1)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# The bench of a source tree with its assertions live, and a copy of the
+# tree's cases, so that a later make fix-src cannot pull them from under a
+# sweep. Arguments: source tree, bench folder, build threads, files
+define tree_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(1)/tests/cases $(2)/cases
+	$(BENCH_SIM) -j $(3) --assert --top-module bfjd_tb -Mdir $(2)/obj $(BENCH_MODELS) $(4) \
+	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# Arguments: bench folder, plusargs, log name
+define tree_run
+	$(1)/obj/Vbfjd_tb $(2) +cases=$(1)/cases > $(1)/$(3).log 2>&1 || true
+	grep -v "^-" $(1)/$(3).log | tail -n 4
+	grep -q "^BENCH PASS" $(1)/$(3).log
+endef
+
+# The V7 case at its default release time on each revision of release 1.1
+bench-stall: fix-src
+	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/fix,3,$(call TREE_FILES,$(FIX_SRC)))
+	$(call tree_run,$(STALL_WORK)/fix,+test=stall_hang,stall_hang)
+
+bench-stall-eco-fix: eco-fix-src
+	$(call tree_bench,$(ECO_FIX_SRC),$(STALL_WORK)/eco_fix,3,$(call TREE_FILES,$(ECO_FIX_SRC)))
+	$(call tree_run,$(STALL_WORK)/eco_fix,+test=stall_hang,stall_hang)
+
+# Every release time of the V7 window, T_2 + 21,200 to 21,600, also with
+# slot 2 at fewer users. The DF1 window, T_1 + 50,600 to 52,100, spans the
+# releases after which a held DF1 solve still issues when it is abandoned at
+# the latest DF2 filter start less 8 cycles (T_1 + 51,994).
+V7_FIRST    := 21200
+V7_LAST     := 21600
+DF1_FIRST   := 50600
+DF1_LAST    := 52100
+SWEEP_JOBS  ?= 6
+SWEEP        = python3 scripts/release_sweep.py --jobs $(SWEEP_JOBS)
+
+# Arguments: revision, bench folder, summary file
+define release_sweeps
+	$(SWEEP) --label $(1) --bench $(2)/obj/Vbfjd_tb --cases $(2)/cases --summary $(3) --logs $(2)/failed \
+	    --test stall_hang --first $(V7_FIRST) --last $(V7_LAST) || touch $(2)/failed.flag
+	$(SWEEP) --label $(1) --bench $(2)/obj/Vbfjd_tb --cases $(2)/cases --summary $(3) --logs $(2)/failed \
+	    --test fewer_users --first $(V7_FIRST) --last $(V7_LAST) || touch $(2)/failed.flag
+	$(SWEEP) --label $(1) --bench $(2)/obj/Vbfjd_tb --cases $(2)/cases --summary $(3) --logs $(2)/failed \
+	    --test df1_stall --first $(DF1_FIRST) --last $(DF1_LAST) || touch $(2)/failed.flag
+endef
+
+SWEEP_HEADER := revision       run          first   last  runs failed  dropped
+
+bench-stall-sweep: fix-src eco-fix-src
+	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/sweep_fix,6,$(call TREE_FILES,$(FIX_SRC)))
+	$(call tree_bench,$(ECO_FIX_SRC),$(STALL_WORK)/sweep_eco_fix,6,$(call TREE_FILES,$(ECO_FIX_SRC)))
+	echo "$(SWEEP_HEADER)" > $(STALL_WORK)/sweep.txt
+	$(call release_sweeps,bfjd_fix,$(STALL_WORK)/sweep_fix,$(STALL_WORK)/sweep.txt)
+	$(call release_sweeps,bfjd_eco_fix,$(STALL_WORK)/sweep_eco_fix,$(STALL_WORK)/sweep.txt)
+	cat $(STALL_WORK)/sweep.txt
+	test ! -e $(STALL_WORK)/sweep_fix/failed.flag
+	test ! -e $(STALL_WORK)/sweep_eco_fix/failed.flag
+
+# The same sweeps on the base RTL of release 1.0, which hangs in part of the
+# V7 window. Like bench-stall-hang, this target fails.
+bench-stall-sweep-base:
+	$(call tree_bench,.,$(STALL_WORK)/sweep_base,6,$(RTL_FILES) $(BENCH_FILES))
+	echo "$(SWEEP_HEADER)" > $(STALL_WORK)/sweep_base.txt
+	$(call release_sweeps,bfjd,$(STALL_WORK)/sweep_base,$(STALL_WORK)/sweep_base.txt)
+	cat $(STALL_WORK)/sweep_base.txt
+	test ! -e $(STALL_WORK)/sweep_base/failed.flag
+
+# A copy of the fixed RTL whose sequencer holds solve_abort once it is set,
+# so that the abort meets the per-user task's operations. The flush's
+# assertion must stop the V7 run.
+ASSERT_RTL := $(STALL_WORK)/assert_bad_rtl
+
+stall-assert-bad: fix-src
+	rm -rf $(ASSERT_RTL)
+	cp -r $(FIX_SRC)/rtl $(ASSERT_RTL)
+	sed -i '/^      solve_abort    <= 1.b0;$$/{N;s/^      solve_abort    <= 1.b0;\n$$/\n/}' $(ASSERT_RTL)/sequencer.sv
+	test $$(diff $(FIX_SRC)/rtl/sequencer.sv $(ASSERT_RTL)/sequencer.sv | grep -c '^<') -eq 1
+	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/assert_bad,3,$(subst $(FIX_SRC)/rtl/,$(ASSERT_RTL)/,$(call TREE_FILES,$(FIX_SRC))))
+	! $(STALL_WORK)/assert_bad/obj/Vbfjd_tb +test=stall_hang +cases=$(STALL_WORK)/assert_bad/cases \
+	    > $(STALL_WORK)/assert_bad/stall_hang.log 2>&1
+	grep -m 1 "solve abandoned [0-9]* cycles after another task's lane operation" $(STALL_WORK)/assert_bad/stall_hang.log
+
+# Mutants of the fix, each on a copy of the fixed RTL, and the bench run
+# that must fail with it. Outside CI.
+FIX_MUTANTS                := load load-df2 mask mask-short drop
+MUTANT_FIX_FILE_load       := bfjd.sv
+MUTANT_FIX_RUN_load        := +test=stall_hang
+MUTANT_FIX_FILE_load-df2   := bfjd.sv
+MUTANT_FIX_RUN_load-df2    := +test=df1_stall
+MUTANT_FIX_FILE_mask       := bfjd.sv
+MUTANT_FIX_RUN_mask        := +test=stall_hang
+MUTANT_FIX_FILE_mask-short := bfjd.sv
+MUTANT_FIX_RUN_mask-short  := +test=stall_hang +release=21347
+MUTANT_FIX_FILE_drop       := task_solve.sv
+MUTANT_FIX_RUN_drop        := +test=late
+
+mutant-fix: $(FIX_MUTANTS:%=mutant-fix-%)
+
+$(FIX_MUTANTS:%=mutant-fix-%): mutant-fix-%: fix-src
+	rm -rf $(STALL_WORK)/mutant_rtl_$*
+	cp -r $(FIX_SRC)/rtl $(STALL_WORK)/mutant_rtl_$*
+	sed -i -f tests/cases/mutants/fix_$(subst -,_,$*).sed $(STALL_WORK)/mutant_rtl_$*/$(MUTANT_FIX_FILE_$*)
+	! cmp -s $(FIX_SRC)/rtl/$(MUTANT_FIX_FILE_$*) $(STALL_WORK)/mutant_rtl_$*/$(MUTANT_FIX_FILE_$*)
+	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/mutant_$*,3,$(subst $(FIX_SRC)/rtl/,$(STALL_WORK)/mutant_rtl_$*/,$(call TREE_FILES,$(FIX_SRC))))
+	! $(STALL_WORK)/mutant_$*/obj/Vbfjd_tb $(MUTANT_FIX_RUN_$*) +cases=$(STALL_WORK)/mutant_$*/cases \
+	    > $(STALL_WORK)/mutant_$*/run.log 2>&1
+	! grep -q "^BENCH PASS" $(STALL_WORK)/mutant_$*/run.log
+	grep -m 1 "^BENCH FAIL" $(STALL_WORK)/mutant_$*/run.log
+
+# ==============================================================================
 # Mutants that no test tells from the design
 # ==============================================================================
 
