@@ -806,9 +806,10 @@ module bfjd_tb;
   endtask
 
   // sym_tready low from T_1 + 39,000 across the solve of slot 1 DF1, raised
-  // at +release (T_1 + 51,950 by default), shortly before the solve is
-  // abandoned for DF2's matched filter at T_1 + 51,994. The tail of that
-  // field is dropped and counted, and every other output is the workload's.
+  // at +release (T_1 + 51,986 by default), so that the solve issues again
+  // when it is abandoned for DF2's matched filter at T_1 + 51,994. The tail
+  // of that field is dropped and counted, and every other output is the
+  // workload's.
   task automatic run_df1_stall();
     int release_at;
     power_on(0, 1'b1);
@@ -816,7 +817,7 @@ module bfjd_tb;
     symbol_drop_field = 2 * 1;
     unlist_status(REG_DROPPED_SYMBOLS);
     if (!$value$plusargs("release=%d", release_at))
-      release_at = 51950;
+      release_at = 51986;
     start_slots(cycle + 2000, 5);
     wait_slot(1, 39000);
     sym_tready = 1'b0;
