@@ -227,7 +227,7 @@ The table lists every finding with its fix and its cover.
      - The 3 ns of the diagonal-load stage cannot hold a 16-bit ripple add with saturation, and the path from the exponent and the copy through the shifter has no budget
      - The only timed path of the base that the change lengthens is the lanes' accumulator operand, bits 7 to 14, with 1.52 to 2.93 ns of setup slack at ss in the routed base of run 18. One more gate leaves at least 1.1 ns. The copy's flops are placed beside the lanes, and the flags come from flops, so no add and no long wire sits on the path. No timing exception
      - timing sign-off of the revision with both changes, and the project's check of the inserted gates at 1.1 ns (``make eco-operand-slack``, in ``make eco-checks``)
-     - failing, a known miss (H3): 0.289 ns at the gate of lane 2, bit 13, with 12 of the 24 gates under 1.1 ns (run 35). The same operand has 1.549 ns on the layout of the first change. The gate takes 0.237 ns, and lane 2's ``acc`` flop, which now also drives the select gate 522 um away, is about 1 ns slower with its inverter. Sign-off's setup slack of the revision is +0.192 ns at ss (runs 31 and 35), hold +0.061 ns at ff
+     - failing, a known miss (H3): 0.289 ns at the gate of lane 2, bit 13, with 11 of the 24 gates under 1.1 ns (run 35). The same operand has 1.549 ns on the layout of the first change. The gate takes 0.237 ns, and lane 2's ``acc`` flop, which now also drives the select gate 522 um away, is about 1 ns slower with its inverter. Sign-off's setup slack of the revision is +0.192 ns at ss (runs 31 and 35), hold +0.061 ns at ff
    * - EN5, ER1, ER2
      - high
      - The deferred load of the copy can never happen by the schedule's own cycle counts, so it is untestable, and if it did it would take a value never committed
