@@ -326,14 +326,22 @@ define tree_run
 	grep -q "^BENCH PASS" $(1)/$(3).log
 endef
 
-# The V7 case at its default release time on each revision of release 1.1
+# The V7 case on each revision of release 1.1, at its default release time
+# and at T_2 + 21,347, where the solve's last result comes in the flush's last
+# cycle, and the DF1 case at its default
+define stall_runs
+	$(call tree_run,$(1),+test=stall_hang,stall_hang)
+	$(call tree_run,$(1),+test=stall_hang +release=21347,stall_hang_21347)
+	$(call tree_run,$(1),+test=df1_stall,df1_stall)
+endef
+
 bench-stall: fix-src
 	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/fix,3,$(call TREE_FILES,$(FIX_SRC)))
-	$(call tree_run,$(STALL_WORK)/fix,+test=stall_hang,stall_hang)
+	$(call stall_runs,$(STALL_WORK)/fix)
 
 bench-stall-eco-fix: eco-fix-src
 	$(call tree_bench,$(ECO_FIX_SRC),$(STALL_WORK)/eco_fix,3,$(call TREE_FILES,$(ECO_FIX_SRC)))
-	$(call tree_run,$(STALL_WORK)/eco_fix,+test=stall_hang,stall_hang)
+	$(call stall_runs,$(STALL_WORK)/eco_fix)
 
 # Every release time of the V7 window, T_2 + 21,200 to 21,600, also with
 # slot 2 at fewer users. The DF1 window, T_1 + 50,600 to 52,100, spans the
