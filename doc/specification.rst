@@ -785,13 +785,19 @@ whose DF1 ends the held DF2 solve.
 13.2 Flush
 ----------
 
-A 3-bit counter on ``core_clk``, reset asynchronously by the core reset, is
-loaded with LANE_LATENCY (6) in the cycle in which the sequencer's
-``solve_abort`` is set, and then counts down to zero. While it is not zero,
-the valid bit of every lane result is cleared before the results are routed
-to the tasks. The solve's last operation can be in the lanes in the abort
-cycle itself, so its result comes at the latest LANE_LATENCY cycles later,
-the last cycle of the flush.
+The sequencer's ``solve_abort`` is a registered pulse of one cycle, set only
+while a substitution is running and at most once for each substitution. The
+cycle in which it is set is the abort cycle A. A 3-bit counter on
+``core_clk``, reset asynchronously by the core reset, is loaded with
+LANE_LATENCY (6) at the edge that ends cycle A, so it holds 6 in cycle A + 1
+and 1 in cycle A + 6, and then stays at zero. While it is not zero, the valid
+bit of every lane result is cleared before the results are routed to the
+tasks. An operation is issued in the cycle in which it is at the lanes'
+inputs, and the lanes return the result of every operation, whatever its
+kind, LANE_LATENCY cycles later. The solve's last operation can be issued in
+cycle A itself, because it was registered in cycle A - 1, so its result comes
+in cycle A + 6 at the latest, the last cycle of the flush. A result that
+comes in cycle A still reaches the substitution, which ignores it.
 
 A task that starts after the abort issues its first operation one cycle
 after its start at the earliest, and its result comes LANE_LATENCY cycles
