@@ -795,13 +795,15 @@ operand-slack-bad:
 SIGNOFF_THREADS ?= 12
 SIGNOFF_JOBS    ?= 1
 
-# Every layout and check from a clean build, then the three sign-off runs
+# All five layouts from a clean build, then the own checks and sign-off runs
+# of the two hand-off revisions of release 1.1. The targets below keep the
+# configurations of release 1.0.
 signoff:
-	rm -rf $(BUILD_DIR) build/eco1 build/eco build/signoff build/signoff-eco1 build/signoff-eco
-	$(MAKE) base-checks
-	$(MAKE) eco1-checks
-	$(MAKE) eco-checks
-	$(MAKE) -j $(SIGNOFF_JOBS) signoff-run-base signoff-run-eco1 signoff-run-eco
+	rm -rf $(BUILD_DIR) build/eco1 build/eco build/fix build/eco_fix build/signoff-fix build/signoff-eco-fix
+	$(MAKE) final eco1 eco
+	$(MAKE) fix-checks
+	$(MAKE) eco-fix-checks
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-run-fix signoff-run-eco-fix
 
 # One revision alone, with its own checks
 signoff-base:
@@ -1155,3 +1157,145 @@ eco-scan-shift: $(ECO_DIR)/final/$(DESIGN).odb
 	python3 scripts/scan_shift.py --netlist $(ECO_DIR)/final/$(DESIGN).v \
 	    --chains $(ECO_DIR)/final/scan_chains.txt --liberty $(TYPICAL_LIB) $(MODEL_ARGS) \
 	    --work $(ECO_DIR)/scan_shift --run "$(call SIM_RUN,$(ECO_DIR)/scan_shift/files.f,scan_shift_tb,1)"
+
+# ==============================================================================
+# Stall fix on the routed base and on both ECOs
+# ==============================================================================
+
+.PHONY: fix eco-fix fix-synth eco-fix-synth fix-equiv eco-fix-equiv fix-layout eco-fix-layout \
+        fix-checks eco-fix-checks views-fix views-eco-fix views-commit-fix eco-fix-clock-slew \
+        fix-picture signoff-fix signoff-eco-fix signoff-run-fix signoff-run-eco-fix
+
+FIX_DIR     := build/fix
+ECO_FIX_DIR := build/eco_fix
+FIX_RTL      = $(call SOURCE_FILES,$(FIX_SRC))
+ECO_FIX_RTL  = $(call SOURCE_FILES,$(ECO_FIX_SRC))
+
+# ECO 2 writes its parasitics and chain list beside its final database.
+$(ECO_DIR)/final/$(DESIGN).spef $(ECO_DIR)/final/scan_chains.txt: $(ECO_DIR)/final/$(DESIGN).odb ;
+
+# Arguments: stage folder, start database, start parasitics, start chain list
+define fix_stage
+	STAGE_DIR=$(1) START_DB=$(2) SPEF=$(3) SCAN_CHAINS=$(4) \
+	    $(PNR) $(PNR_LOG) $(1)/run.log flow/fix.tcl > /dev/null 2>&1 || { tail -20 $(1)/run.log; exit 1; }
+	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(1)/changes.rpt
+	@cat $(1)/slack.rpt
+endef
+
+fix:     $(FIX_DIR)/final/$(DESIGN).gds
+eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).gds
+
+# On the base the fix starts where ECO 1 does, from the routed database.
+$(FIX_DIR)/final/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef $(BUILD_DIR)/place/scan_chains.txt \
+                             flow/fix.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+$(FIX_DIR)/final/$(DESIGN).odb: $(FIX_DIR)/final/inputs.sha
+	$(call fix_stage,$(@D),$(BASE_ROUTE).odb,$(BASE_ROUTE).spef,$(BUILD_DIR)/place/scan_chains.txt)
+
+$(FIX_DIR)/final/$(DESIGN).gds: $(FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
+	$(call eco_gds,$(@D))
+
+# With both ECOs it starts from ECO 2's final database.
+$(ECO_FIX_DIR)/final/inputs.sha: $(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/final/$(DESIGN).spef \
+                                 $(ECO_DIR)/final/scan_chains.txt flow/fix.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+$(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
+	$(call fix_stage,$(@D),$(ECO_DIR)/final/$(DESIGN).odb,$(ECO_DIR)/final/$(DESIGN).spef,$(ECO_DIR)/final/scan_chains.txt)
+
+$(ECO_FIX_DIR)/final/$(DESIGN).gds: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
+	$(call eco_gds,$(@D))
+
+# Synthesis of each patched source tree, for sign-off's equivalence and as
+# the guide of the proof below. Run fix-src or eco-fix-src first.
+fix-synth:
+	$(MAKE) synth BUILD_DIR=$(FIX_DIR) RTL_FILES="$(FIX_RTL)"
+
+eco-fix-synth:
+	$(MAKE) synth BUILD_DIR=$(ECO_FIX_DIR) RTL_FILES="$(ECO_FIX_RTL)"
+
+# Each fixed revision's final netlist against its patched RTL
+fix-equiv: $(FIX_DIR)/final/$(DESIGN).odb fix-synth
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(FIX_RTL)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	CLOCK_PORTS="$(CLOCK_PORTS)" RESET_PORTS="$(RESET_PORTS)" \
+	    $(EQUIV) $(FIX_DIR)/final/$(DESIGN).v $(FIX_DIR)/equiv $(FIX_DIR)/synth/stages
+
+eco-fix-equiv: $(ECO_FIX_DIR)/final/$(DESIGN).odb eco-fix-synth
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(ECO_FIX_RTL)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	CLOCK_PORTS="$(CLOCK_PORTS)" RESET_PORTS="$(RESET_PORTS)" \
+	    $(EQUIV) $(ECO_FIX_DIR)/final/$(DESIGN).v $(ECO_FIX_DIR)/equiv $(ECO_FIX_DIR)/synth/stages
+
+# Macros and supply shapes of each fixed layout against its start
+fix-layout: $(FIX_DIR)/final/$(DESIGN).odb
+	$(ECO_LAYOUT) $(BASE_ROUTE).def $(FIX_DIR)/final/$(DESIGN).def
+
+eco-fix-layout: $(ECO_FIX_DIR)/final/$(DESIGN).odb
+	$(ECO_LAYOUT) $(ECO_DIR)/final/$(DESIGN).def $(ECO_FIX_DIR)/final/$(DESIGN).def
+
+# Worst register clock pin slew at tt, with sign-off's extraction rules, on
+# ECO 2's layout and on the fixed one
+SLEW_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# Arguments: final folder, report folder
+define clock_slew
+	@mkdir -p $(2)
+	STAGE_DIR=$(2) START_DB=$(1)/$(DESIGN).odb TYPICAL_LIB=$(TYPICAL_LIB) RC_RULES=$(SLEW_RC) \
+	    $(PNR) $(PNR_LOG) $(2)/run.log flow/clock_slew.tcl > /dev/null 2>&1 || { tail -20 $(2)/run.log; exit 1; }
+	@head -3 $(2)/clock_slew.rpt
+endef
+
+eco-fix-clock-slew: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/clock_slew.tcl
+	$(call clock_slew,$(ECO_DIR)/final,$(ECO_FIX_DIR)/clock_slew/start)
+	$(call clock_slew,$(ECO_FIX_DIR)/final,$(ECO_FIX_DIR)/clock_slew/final)
+
+# Each fixed revision's own checks, then its hand-off views
+fix-checks: fix-src
+	$(MAKE) fix fix-layout fix-equiv
+	$(call revision_checks,$(FIX_DIR),$(FIX_DIR)/final/scan_chains.txt,$(FIX_SRC)/design.json)
+	$(MAKE) views-fix
+
+eco-fix-checks: eco-fix-src
+	$(MAKE) eco-fix eco-fix-layout eco-fix-equiv eco-fix-clock-slew
+	$(call revision_checks,$(ECO_FIX_DIR),$(ECO_FIX_DIR)/final/scan_chains.txt,$(ECO_FIX_SRC)/design.json,operand)
+	$(MAKE) views-eco-fix
+
+views-fix: $(FIX_DIR)/final/$(DESIGN).gds flow/views.tcl $(SDC_FILES)
+	$(call handoff_views,$(FIX_DIR)/final,$(FIX_DIR)/handoff)
+
+views-eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).gds flow/views.tcl $(SDC_FILES)
+	$(call handoff_views,$(ECO_FIX_DIR)/final,$(ECO_FIX_DIR)/handoff)
+
+# The fixed revisions' views are committed in views/fix/ and views/eco_fix/.
+views-commit-fix: views-fix views-eco-fix
+	mkdir -p views/fix views/eco_fix
+	cp $(COMMITTED_VIEWS:%=$(FIX_DIR)/handoff/%) views/fix/
+	cp $(COMMITTED_VIEWS:%=$(ECO_FIX_DIR)/handoff/%) views/eco_fix/
+
+# The final layout with both ECOs and the fix, the fix's added and resized
+# cells highlighted
+FIX_PICTURE ?= runs/34_fix_cells.png
+
+fix-picture: eco-fix
+	DEF=$(ECO_FIX_DIR)/final/$(DESIGN).def CHANGES="$(ECO_FIX_DIR)/final/changes.rpt" \
+	    PICTURE=$(FIX_PICTURE) WIDTH=1800 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit flow/eco_picture.tcl > $(ECO_FIX_DIR)/fix_picture.log 2>&1 \
+	    || { tail -20 $(ECO_FIX_DIR)/fix_picture.log; exit 1; }
+	@test -s $(FIX_PICTURE)
+
+# One fixed revision alone, with its own checks
+signoff-fix: route
+	rm -rf $(FIX_DIR) build/signoff-fix
+	$(MAKE) fix-checks
+	$(MAKE) signoff-run-fix
+
+signoff-eco-fix: eco
+	rm -rf $(ECO_FIX_DIR) build/signoff-eco-fix
+	$(MAKE) eco-fix-checks
+	$(MAKE) signoff-run-eco-fix
+
+signoff-run-fix:
+	signoff run signoff/$(DESIGN)_fix.toml -j $(SIGNOFF_THREADS) --out build/signoff-fix $(RECORD)
+
+signoff-run-eco-fix:
+	signoff run signoff/$(DESIGN)_eco_fix.toml -j $(SIGNOFF_THREADS) --out build/signoff-eco-fix $(RECORD)
