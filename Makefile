@@ -618,6 +618,7 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
 	$(MAKE) ci-eco
+	$(MAKE) -j 2 bench-stall bench-stall-eco-fix
 	$(MAKE) eco-layout-bad
 
 FORCE:
