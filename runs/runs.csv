@@ -30,6 +30,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 32,release signoff bfjd,1.056,0.000,0.076,,0,2877453,93669,32_release.rst
 32,release signoff bfjd_eco1,0.203,0.000,0.076,,0,2878726,93800,32_release.rst
 32,release signoff bfjd_eco,0.192,0.000,0.061,,0,2880321,93468,32_release.rst
+33,stall sweep bfjd_fix and bfjd_eco_fix (RTL bench),,,,,,,,33_stall_sweep.rst
+34,fix layout bfjd_fix,0.394,0.000,0.066,0,0,,,34_fix_layout.rst
+34,fix layout bfjd_eco_fix,0.280,0.000,0.063,,0,,,34_fix_layout.rst
 35,slack check bfjd (layout at 6 threads),1.056,0.000,0.076,,,,93669,35_handoff_review.rst
 35,slack check bfjd_eco1,0.203,0.000,0.076,,,,,35_handoff_review.rst
 35,slack check bfjd_eco and lane operand,0.192,0.000,0.061,,,,,35_handoff_review.rst
