@@ -22,8 +22,10 @@ lanes' diagonal sums, was reviewed the same way and added ES1 to ES7. The
 hand-off review of release 1.0, one ``make signoff`` of a clean checkout run
 as a new user would, added H1 to H7, and the work on them found H8. The
 plan and the specification carry every fix below, except for V7, which found
-a fault in the frozen RTL and has no fix yet, and H3, whose margin the layout
-with both changes misses. The
+a fault of the 1.0 RTL that the stall fix of release 1.1 removes, and H3,
+whose margin the layout with both changes misses. The design of the stall fix
+was reviewed the same way from the requirements and the specification alone,
+which added SF1 to SF7, and specifying its outcomes added SF8 and SF9. The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -399,9 +401,9 @@ The table lists every finding with its fix and its cover.
    * - V7
      - high
      - ``sym_tready`` holds the solve of a DF2 until DF1 is ready and is raised just before, so the solve is abandoned with chains in the lanes. The per-user task starts 3 cycles later and takes their results, ``outstanding`` in ``task_user`` wraps to 63, and the block waits in its per-user stage until a core reset
-     - None in the frozen RTL. A fix would count in ``outstanding`` only results of the task's own kinds, or start the per-user task only after the lanes have drained
-     - ``make bench-stall-hang``, bench run ``stall_hang`` on the ``workload`` stimulus with ``sym_tready`` low from T_2 + 10,300 to T_2 + 21,346, expecting the tail of slot 1 DF2 dropped and counted and slots 2 and 3 served. ``make bench-stall-hang-eco`` plays the same case on the RTL with both late changes. Outside CI and the sign-off bench runs, because it fails. Probe of 43 release times in run 22
-     - failing, a known miss: the block hangs and the run fails (Aytosa-BFJD top-level testbench, section 7). 8 of 43 release times between T_2 + 21,340 and T_2 + 21,424 hang the block (run 22). The RTL with both late changes fails the case alike, with the weights packet of slot 2, user 0, never leaving. The fix is an RTL change for the next revision of the base, with this test as its reason
+     - None in the 1.0 revisions. The 1.1 revisions drop the results of an abandoned solve for the 6 cycles after the abort (specification, section 13.2)
+     - ``make bench-stall`` and ``make bench-stall-eco-fix`` (in CI and, as ``stall_hang``, in the bench runs of both 1.1 configurations), ``make bench-stall-sweep`` over every release time from T_2 + 21,200 to T_2 + 21,600. ``make bench-stall-hang`` and ``make bench-stall-hang-eco`` keep the case on the 1.0 RTL and fail
+     - passed on both 1.1 revisions, 0 of 401 release times failing on each (run 33). Failing on the 1.0 revisions, a known miss: 66 of the 401 release times hang the block (run 33)
    * - V8
      - medium
      - In the patch of the second change, case ``k6`` of the detector unit benches had lost its codes, so case generation failed and ``make eco-detector`` ran no unit run at all. The noise cases ran only at 4 lanes: at the block's 3 lanes the bench turned ``k8n`` into a case ``k6n`` that did not exist, so the second column group of the diagonal was never checked there. ``make pivot-bound-bad`` looked for its message outside the folder that the unit runs write, so it failed with the bound broken
@@ -468,6 +470,60 @@ The table lists every finding with its fix and its cover.
      - The lane counts are static patterns of the two targets
      - ``make unit``
      - passed: the detector benches at 4 and 3 lanes with every corrupted check seen to fail, and the filter benches at 4 and 3 lanes with their failing case (run 35)
+   * - SF1
+     - high
+     - The field of a held solve is abandoned while a beat is on ``sym_`` with ``sym_tready`` low. Counting that beat as dropped and withdrawing it would break the stream protocol, and keeping it would make the count one lower than the interface said. Neither the end of the field (``sym_tlast``) nor the unit of ``DROPPED_SYMBOLS`` was stated
+     - The beat presented stays until it is taken, every later symbol of the field is dropped and counted, one count a user-symbol beat, and the field ends without ``sym_tlast`` (specification, section 13.3)
+     - The stall bench runs check ``DROPPED_SYMBOLS`` against the held field's symbols less those that left at the port, at every release time, and the stream monitor checks that a stalled beat neither falls nor changes
+     - passed: 4,606 sweep runs of both 1.1 revisions (run 33)
+   * - SF2
+     - medium
+     - The interface description gave only the hang of the 1.0 revisions for a stalled ``sym_`` stream and did not list the 1.1 revisions
+     - Section 2.4, the table of section 6 and the revisions of section 7 give the stall outcome of the 1.1 revisions for any release time, and keep the 1.0 hang as a note
+     - ``make bench-stall-sweep``
+     - passed (run 33)
+   * - SF3
+     - medium
+     - The abort of a held DF2 was given as "DF1 ready", which no port shows, and nothing was said for a next slot that is idle or synchronizing
+     - Deadlines in cycles from the slot time: a held DF2 at T + 21,424 of the next served slot, 35 cycles after its DF1's last beat, and no deadline in idle and synchronization slots (specification, section 13.3)
+     - ``stall_hang`` sweep over the deadline. The idle and synchronization case was simulated once on a copy of the bench that was not kept
+     - passed for the sweep (run 33). The idle case has no bench run
+   * - SF4
+     - medium
+     - At 6 users on 3 lanes, estimates of the last user completed just before cycle 26,000 make the per-user stage end about 850 cycles later, so the DF1 chain can pass its substitution deadline at T + 51,994 with ``sym_tready`` high, and the solve is abandoned while it issues
+     - None in the RTL. In the 1.1 revisions the flush covers that abort, and the rest of the field is dropped and counted as for a stall. The estimate cutoff is not moved, because that changes the interface of both releases
+     - ``df1_stall`` sweep covers a DF1 solve abandoned while it issues. No bench run places a last estimate just before cycle 26,000
+     - open: the case is not simulated
+   * - SF5
+     - low
+     - The specification called a slot late when not every user was served by cycle 26,000, the interface description when some user's estimates were not complete then, and a user whose estimates complete before the cutoff is finished after it
+     - One rule, that of the interface description, section 5: a slot is late when some user's estimates are not complete by cycle 26,000. Section 4 of the specification refers to it
+     - bench run ``late``
+     - passed (run 33)
+   * - SF6
+     - low
+     - The flush's first and last cycles and the pulse width of ``solve_abort`` were not stated, and a flush that covered cycles A to A + 5 would let the result of an operation issued in the abort cycle reach the next task
+     - The flush covers cycles A + 1 to A + 6 after the abort cycle A, ``solve_abort`` is a one-cycle pulse of a running substitution, and every lane operation returns after LANE_LATENCY cycles (specification, section 13.2)
+     - ``stall_hang`` at T_2 + 21,347, whose last stale result falls in the flush's last cycle, kills the mutant with a flush one cycle short, and the RTL assertion checks every abort (``make stall-assert-bad``)
+     - passed (run 33)
+   * - SF7
+     - low
+     - The chain lengths of the 1.1 revisions were not given
+     - The 3 counter flops join ``core_clk`` chains 6, 7 and 8 (specification, section 10)
+     - scan shift through every chain of both 1.1 layouts
+     - passed (run 34)
+   * - SF8
+     - medium
+     - A data field of which not even the first beat arrives leaves the sequencer one field out of step, and the block drops a whole field and counts one late filter in every slot until a core reset
+     - None. A missing field is outside the interface, and section 13.3 of the specification states the outcome, so that software can apply a core reset when ``LATE_FILTER`` rises in every slot
+     - Simulated once on a copy of the bench that was not kept
+     - open: no bench run
+   * - SF9
+     - high
+     - A DF1 solve abandoned with operations in the lanes gives one of their results to the DF2's matched filter, whose symbols are then wrong and not flagged (1.0 revisions)
+     - The flush of the 1.1 revisions
+     - ``df1_stall`` in ``make bench-stall`` and ``make bench-stall-eco-fix``, and its sweep from T_1 + 50,600 to T_1 + 52,100 in ``make bench-stall-sweep``
+     - passed on both 1.1 revisions, 0 of 1,501 (run 33). Failing on the 1.0 RTL at 114 of 1,501 release times (``make bench-stall-sweep-base``, run 33)
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

@@ -297,7 +297,8 @@ its power iteration ends.
 
 * the field belongs to the first slot served after a core reset or after
   synchronization,
-* the slot's estimates were late (not every user served by cycle 26,000),
+* the slot's estimates were late (some user's estimates not complete by
+  cycle 26,000, the rule of the interface description, section 5),
 * the field's matched filter started after its deadline (section 7).
 
 5 Memories
@@ -536,7 +537,8 @@ Every flop is a scan flop. There are 16 chains on ``core_clk`` (1,332 or
 after the first global placement and shifted at 20 MHz in ``shift`` mode. No
 chain ends on the first stage of a reset synchronizer. The second late change
 adds 8 flops to the ``cfg_clk`` chain (352) and 11 to the ``core_clk`` chains
-(section 12.3). Clock gates are
+(section 12.3). The stall fix adds its 3 counter flops to ``core_clk`` chains
+6, 7 and 8, one each (section 13, run 34). Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper, with the
 test enable driven by ``scan_en`` or ``test_mode``. The lanes, the combiner
 and its weight file, the Gram, Cholesky and substitution tasks are gated.
@@ -778,9 +780,13 @@ take them as results of its own.
 
 An abort finds operations in the lanes only while the solve is issuing. A
 solve held long enough by ``sym_tready`` has stopped, so the fault needs a
-release shortly before the abort: in the testbench's ``workload`` case the
-block hung for release times between T + 21,340 and T + 21,424 of the slot
-whose DF1 ends the held DF2 solve.
+release shortly before the abort. In the testbench's ``workload`` case the
+1.0 RTL hangs at 66 of the 401 release times from T + 21,200 to T + 21,600
+of the slot whose DF1 ends the held DF2 solve, three in a row every 10
+cycles from T + 21,205 to T + 21,417. A DF1 solve abandoned the same way
+gives one of its results to the DF2's matched filter at 114 of 1,501 release
+times from T + 50,600 to T + 52,100, and that field's symbols are then wrong
+and not flagged (run 33).
 
 13.2 Flush
 ----------
