@@ -1197,13 +1197,31 @@ $(FIX_DIR)/final/$(DESIGN).odb: $(FIX_DIR)/final/inputs.sha
 $(FIX_DIR)/final/$(DESIGN).gds: $(FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
 
-# With both ECOs it starts from ECO 2's final database.
-$(ECO_FIX_DIR)/final/inputs.sha: $(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/final/$(DESIGN).spef \
-                                 $(ECO_DIR)/final/scan_chains.txt flow/fix.tcl $(ECO_FLOW) FORCE
+# With both ECOs it starts from ECO 2's final database, and the lane operand
+# repair then writes the final layout.
+$(ECO_FIX_DIR)/fix/inputs.sha: $(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/final/$(DESIGN).spef \
+                               $(ECO_DIR)/final/scan_chains.txt flow/fix.tcl $(ECO_FLOW) FORCE
 	$(stamp)
 
-$(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
+$(ECO_FIX_DIR)/fix/$(DESIGN).odb: $(ECO_FIX_DIR)/fix/inputs.sha
 	$(call fix_stage,$(@D),$(ECO_DIR)/final/$(DESIGN).odb,$(ECO_DIR)/final/$(DESIGN).spef,$(ECO_DIR)/final/scan_chains.txt)
+
+$(ECO_FIX_DIR)/fix/$(DESIGN).spef $(ECO_FIX_DIR)/fix/scan_chains.txt: $(ECO_FIX_DIR)/fix/$(DESIGN).odb ;
+
+$(ECO_FIX_DIR)/final/inputs.sha: $(ECO_FIX_DIR)/fix/$(DESIGN).odb $(ECO_FIX_DIR)/fix/$(DESIGN).spef \
+                                 $(ECO_FIX_DIR)/fix/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).odb \
+                                 flow/operand_repair.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+# The change report counts against ECO 2's final layout, the start of the
+# whole late change.
+$(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
+	STAGE_DIR=$(@D) START_DB=$(ECO_FIX_DIR)/fix/$(DESIGN).odb SPEF=$(ECO_FIX_DIR)/fix/$(DESIGN).spef \
+	SCAN_CHAINS=$(ECO_FIX_DIR)/fix/scan_chains.txt FROZEN_DEF=$(ECO_DIR)/final/$(DESIGN).def \
+	    $(PNR) $(PNR_LOG) $(@D)/run.log flow/operand_repair.tcl > /dev/null 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(@D)/changes.rpt
+	@tail -1 $(@D)/operand.rpt
+	@cat $(@D)/slack.rpt
 
 $(ECO_FIX_DIR)/final/$(DESIGN).gds: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
