@@ -101,11 +101,11 @@ global_route -start_incremental
 # ==============================================================================
 
 # ECO 2 hung each lane's select gate on the lane's acc and first flops
-# (control_term[8] and [10]), which stand 235 to 760 um from the gate. The
-# branch raised a flop's load from about 0.02 to 0.16 pF and its clock to Q
-# by up to 1 ns, on the flop's own paths into the operand multiplexers too.
-# A buffer beside the flop takes over every branch longer than 100 um, so
-# the flop drives its own loads again.
+# (control_term[8] and [10]), which stand 216 to 762 um from the gate. The
+# branch raised a flop's load to as much as 0.16 pF and its clock to Q by up
+# to 0.8 ns, on the flop's own paths into the operand multiplexers too. A
+# buffer beside the flop takes over every branch longer than 100 um, so the
+# flop drives only its own loads again.
 set branch_limit 100.0
 
 set buffers {}
@@ -141,8 +141,7 @@ check_cells $buffers
 # ==============================================================================
 
 # Each select gate drives the eight operand gates of its lane, 0.04 pF, and
-# as and3b_1 took 0.95 to 1.15 ns with a 0.6 ns output slew. The strongest
-# size of the same function drives them in about a third of that.
+# took 0.95 to 1.15 ns as and3b_1, so it takes the strongest size.
 set resized {}
 set select_master [[ord::get_db] findMaster sky130_fd_sc_hd__and3b_4]
 for {set lane 0} {$lane < 3} {incr lane} {
