@@ -36,3 +36,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 35,slack check bfjd (layout at 6 threads),1.056,0.000,0.076,,,,93669,35_handoff_review.rst
 35,slack check bfjd_eco1,0.203,0.000,0.076,,,,,35_handoff_review.rst
 35,slack check bfjd_eco and lane operand,0.192,0.000,0.061,,,,,35_handoff_review.rst
+36,operand repair bfjd_eco_fix,0.280,0.000,0.063,0,0,,,36_eco_fix_operand.rst
