@@ -52,3 +52,20 @@ bfjd_eco1,setup_slack_ns,0.202855
 bfjd_eco1,synth_cells,93800
 bfjd_eco1,timed_endpoints,94417
 bfjd_eco1,wire_length_um,6.87226e+06
+bfjd_fix,bench_round_bias_lsb,0.001188
+bfjd_fix,bench_round_tie_bias_lsb,0.5
+bfjd_fix,bench_slot_cycles,40443
+bfjd_fix,bench_users,6
+bfjd_fix,cell_area_um2,1.26453e+06
+bfjd_fix,core_area_um2,5.66908e+06
+bfjd_fix,die_area_um2,5.79803e+06
+bfjd_fix,excepted_endpoints,11216
+bfjd_fix,exceptions,13
+bfjd_fix,hold_slack_ns,0.076121
+bfjd_fix,max_delays_ns,12.82
+bfjd_fix,period_ns,12.82
+bfjd_fix,power_mw,142.473
+bfjd_fix,setup_slack_ns,0.447567
+bfjd_fix,synth_cells,94302
+bfjd_fix,timed_endpoints,94435
+bfjd_fix,wire_length_um,6.86318e+06
