@@ -2,9 +2,9 @@
 .. 37_signoff_fix.rst     Whole sign-off of the base with the stall fix
 .. -----------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run 37: whole sign-off of the base with the stall fix, PASS
-==========================================================
+===========================================================
 
 In a clean checkout of commit 74f1f8d, ``make signoff-fix SIGNOFF_THREADS=12
 RECORD=--record`` rebuilt the base from synthesis to its routed database,
