@@ -177,3 +177,51 @@ With both changes the worst hold at ff is on an AXI4-Lite input path, from
 budgets of the base. The clock slew at tt is that of one of the
 noise-variance copy flops, which hang on existing ``core_clk`` leaves, 1.3 ps
 inside the limit of 150 ps.
+
+7 Release 1.1
+=============
+
+Release 1.1 hands over two revisions: the base with the stall fix
+(``bfjd_fix``) and the base with both late changes and the stall fix
+(``bfjd_eco_fix``). A chip that integrated the base of release 1.0 takes
+``bfjd_fix`` in its place, and one that integrated the base with both changes
+takes ``bfjd_eco_fix``. Release 1.1 has no revision with the first change
+alone. Each is built from the layout of the release 1.0 revision that it
+replaces (``make fix``, ``make eco-fix``) and has its own sign-off
+configuration (``signoff/bfjd_fix.toml``, ``bfjd_eco_fix.toml``).
+
+The stall outcome is now specified, and a stalled symbol stream no longer
+hangs the block. When ``sym_tready`` holds a field's substitution past its
+deadline, the beat presented on ``sym_`` stays until it is taken, every later
+symbol of the field is dropped and counted in ``DROPPED_SYMBOLS``, and the
+field ends without ``sym_tlast``. The consumer may hold ``sym_tready`` low for
+any time, which release 1.0 did not allow, and the block returns to full
+service at the first slot start after the stall ends (interface description,
+section 2.4, and specification, section 13.3).
+
+The ports, registers, pins, outline, power grid, macros and clock buffers are
+those of the release 1.0 revision that each replaces. The committed abstract
+and constraints are equal to those of release 1.0 (``views/fix/`` against
+``views/``, ``views/eco_fix/`` against ``views/eco/``), and the timing models
+differ. The fix adds 3 flops to ``core_clk`` chains 6, 7 and 8, one each, so
+the scan-chain lists differ. ``make views-fix`` and ``make views-eco-fix``
+write each revision's views into its ``handoff`` folder.
+
+The table gives sign-off's figures of each revision of release 1.1, each from
+a whole sign-off run from a clean checkout.
+
+================================  ==================  ==================
+Figure                            ``bfjd_fix``        ``bfjd_eco_fix``
+================================  ==================  ==================
+Cells added, removed              13, 3               26, 3
+Cells moved, resized              26, 48              31, 32
+Setup at ss, func                 +0.448 ns           +0.196 ns
+Hold at ff, func                  +0.076 ns           +0.061 ns
+Hold at ff, shift                 +0.077 ns           +0.075 ns
+core_clk skew at ss (sign-off)    0.280 ns            0.288 ns
+Port registers, core_clk at ss    0.131 ns            0.133 ns
+Clock slew at tt                  110.86 ps           110.86 ps
+Static IR drop, VDD and VSS       0.492%, 0.460%      0.492%, 0.460%
+Power on the workload at tt       142.5 mW            142.6 mW
+Sign-off                          run 37              run 38
+================================  ==================  ==================
