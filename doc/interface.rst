@@ -186,8 +186,8 @@ The revisions of release 1.0 (``bfjd``, ``bfjd_eco1`` and ``bfjd_eco``) do not
 clear the lanes when a substitution is abandoned (Aytosa-BFJD design review,
 finding V7). When ``sym_tready`` rises a few cycles before a DF2's deadline,
 the block can hang in its per-user stage until a core reset. In the
-``workload`` case of the testbench, with ``sym_tready`` low from T + 10,300, 8
-of 43 release times between T + 21,340 and T + 21,424 hang it. When
+``workload`` case of the testbench, with ``sym_tready`` low from T + 10,300,
+66 of the 401 release times from T + 21,200 to T + 21,600 hang it (run 33). When
 ``sym_tready`` rises in the last 900 cycles before a DF1's deadline, the DF2
 that follows can be detected with wrong symbols and no flag. With these
 revisions the consumer must accept every field's symbols within its
