@@ -225,3 +225,7 @@ Static IR drop, VDD and VSS       0.492%, 0.460%      0.492%, 0.460%
 Power on the workload at tt       142.5 mW            142.6 mW
 Sign-off                          run 37              run 38
 ================================  ==================  ==================
+
+The release run of commit 8b3b4b6 (run 39) signed off both revisions again
+with the release bars and gave the same figures. That commit is release
+1.1.

@@ -39,3 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 36,operand repair bfjd_eco_fix,0.280,0.000,0.063,0,0,,,36_eco_fix_operand.rst
 37,signoff bfjd_fix (clean checkout 74f1f8d),0.448,0.000,0.076,,0,1264530,94302,37_signoff_fix.rst
 38,signoff bfjd_eco_fix (clean checkout b524018),0.196,0.000,0.061,,0,1267360,93693,38_signoff_eco_fix.rst
+39,release signoff bfjd_fix and bfjd_eco_fix (clean checkout 8b3b4b6),0.196,0.000,0.061,,0,,,39_release.rst
