@@ -328,11 +328,17 @@ endef
 
 # The V7 case on each revision of release 1.1, at its default release time
 # and at T_2 + 21,347, where the solve's last result comes in the flush's last
-# cycle, and the DF1 case at its default
+# cycle, and the DF1 case at its default. The short form of the abandon runs
+# follows: a DF2 held across idle and synchronization slots, a missing data
+# field, and the last user's set complete at T_2 + 25,999.
 define stall_runs
 	$(call tree_run,$(1),+test=stall_hang,stall_hang)
 	$(call tree_run,$(1),+test=stall_hang +release=21347,stall_hang_21347)
 	$(call tree_run,$(1),+test=df1_stall,df1_stall)
+	$(call tree_run,$(1),+test=held_idle,held_idle)
+	$(call tree_run,$(1),+test=missing_field +watchdog=473850,missing_field)
+	$(call tree_run,$(1),+test=late_last +offer=25870,late_last_25870)
+	grep -q "set complete at T + 25999" $(1)/late_last_25870.log
 endef
 
 bench-stall: fix-src
@@ -426,6 +432,148 @@ $(FIX_MUTANTS:%=mutant-fix-%): mutant-fix-%: fix-src
 	    > $(STALL_WORK)/mutant_$*/run.log 2>&1
 	! grep -q "^BENCH PASS" $(STALL_WORK)/mutant_$*/run.log
 	grep -m 1 "^BENCH FAIL" $(STALL_WORK)/mutant_$*/run.log
+
+# ==============================================================================
+# Abandoned work of the stall fix
+# ==============================================================================
+
+.PHONY: bench-abandon bench-abandon-fix bench-abandon-eco-fix bench-abandon-base late-sweep-bad
+
+# The probe is bound into the design for these benches only and prints the
+# lane operations and results around each solve abort. BENCH_FLUSH makes it
+# read the flush of the revisions of release 1.1.
+ABANDON_PROBE := tb/abandon_probe.sv
+ABANDON_TABLE := $(STALL_WORK)/abandon.txt
+
+# A run whose failure is recorded, for the base RTL, which is expected to
+# fail some. Arguments: bench folder, plusargs, log name
+define tree_run_kept
+	$(1)/obj/Vbfjd_tb $(2) +cases=$(1)/cases > $(1)/$(3).log 2>&1 || true
+	grep -v "^-" $(1)/$(3).log | tail -n 4
+	grep -q "^BENCH PASS" $(1)/$(3).log || echo $(3) >> $(1)/failed.txt
+endef
+
+# Every case of abandoned or cut-short work in section 13.3 of the
+# specification, each run kept with its log and a failure listed.
+# held_idle (SF3) holds slot 1 DF2 while slot 2 is idle and slot 3
+# synchronizes, released in slot 3 and in slot 2; missing_field (SF8) sends
+# no beat of slot 2 DF1 and ends with the prescribed core reset; late_last
+# (SF4) completes the last user's set at T_2 + 25,929. late_last
+# +release=51986 must show the DF1 solve of slot 2 abandoned at
+# T_2 + 51,994 with operations in the lanes, and missing_field the DF1 solve
+# of slots 3 and 4 abandoned as it starts. Arguments: bench folder
+define abandon_runs
+	rm -rf $(1)/failed.txt $(1)/reject
+	$(call tree_run_kept,$(1),+test=held_idle,held_idle)
+	$(call tree_run_kept,$(1),+test=held_idle +release=30000,held_idle_30000)
+	$(call tree_run_kept,$(1),+test=missing_field +watchdog=473850,missing_field)
+	$(call tree_run_kept,$(1),+test=late_last,late_last)
+	$(call tree_run_kept,$(1),+test=late_last +release=51986,late_last_51986)
+	$(call tree_run_kept,$(1),+test=late,late)
+	$(call tree_run_kept,$(1),+test=short_field,short_field)
+	$(call tree_run_kept,$(1),+test=wgt_stall,wgt_stall)
+	$(call tree_run_kept,$(1),+test=cfg_reset,cfg_reset)
+	$(call tree_run_kept,$(1),+test=core_reset,core_reset)
+	$(call tree_run_kept,$(1),+test=fewer_users,fewer_users)
+	$(call tree_run_kept,$(1),+test=fewer_users +release=21346,fewer_users_21346)
+	$(call tree_run_kept,$(1),+test=stall_hang +hold_weights,stall_hang_hold_weights)
+	$(call tree_run_kept,$(1),+test=df1_stall,df1_stall)
+	$(call tree_run_kept,$(1),+test=stall_hang,stall_hang)
+	grep -q "slot 2, T + 51994): [1-9][0-9]* lane operations in flight" $(1)/late_last_51986.log \
+	    || echo late_last_51986_probe >> $(1)/failed.txt
+	grep -q "slot 3, T + [0-9]*): " $(1)/missing_field.log || echo missing_field_probe >> $(1)/failed.txt
+	grep -q "slot 4, T + [0-9]*): " $(1)/missing_field.log || echo missing_field_probe_4 >> $(1)/failed.txt
+	$(call range_rejects,$(1))
+endef
+
+# A plusarg outside the range that a run assumes stops it with a plain
+# message: df1_stall released in slot 2 would hold DF2 too, which its own
+# count of the held field leaves out. Argument: bench folder
+define range_rejects
+	mkdir -p $(1)/reject
+	$(foreach r,df1_stall:+release=60000 stall_hang:+release=30000 fewer_users:+release=21100 \
+	    late_last:+offer=25900 held_idle:+release=10000 missing_field:+reset_at=30000%+watchdog=473850, \
+	    ! $(1)/obj/Vbfjd_tb +test=$(word 1,$(subst :, ,$(r))) $(subst %, ,$(word 2,$(subst :, ,$(r)))) +cases=$(1)/cases \
+	        > $(1)/reject/$(word 1,$(subst :, ,$(r))).log 2>&1 || echo reject_$(word 1,$(subst :, ,$(r))) >> $(1)/failed.txt
+	grep -q "^BENCH FAIL .*outside .* the range that this run assumes" $(1)/reject/$(word 1,$(subst :, ,$(r))).log \
+	    || grep -q "^BENCH FAIL held_idle: release at T_2 + .* is outside slots 2 and 3" $(1)/reject/$(word 1,$(subst :, ,$(r))).log \
+	    || echo reject_$(word 1,$(subst :, ,$(r)))_message >> $(1)/failed.txt
+	)
+	grep -h "^BENCH FAIL" $(1)/reject/*.log
+endef
+
+# SF4: the last user's set of slot 2 completing at every 100th cycle from
+# T_2 + 24,000 and at each of the last 64 cycles before T_2 + 26,000, with
+# every user served and the DF1 chain's margin to T_2 + 51,994 in a table.
+# Arguments: revision, bench folder, summary file
+define late_sweep
+	python3 scripts/late_last_sweep.py --jobs $(SWEEP_JOBS) --label $(1) --bench $(2)/obj/Vbfjd_tb \
+	    --cases $(2)/cases --summary $(3) --table $(2)/late_last_sweep.txt --logs $(2)/late_failed \
+	    || echo late_last_sweep >> $(2)/failed.txt
+endef
+
+# One line per run: revision, run, outcome, and the drops that the
+# scoreboards counted. Arguments: revision, bench folder, table file
+define abandon_table
+	for log in $(2)/*.log; do \
+	    run=$$(basename $$log .log); test $$run = build && continue; \
+	    outcome=$$(grep -q "^BENCH PASS" $$log && echo pass || echo fail); \
+	    drops=$$(sed -n 's/^run [a-z_0-9]*: [0-9]* weight packets checked, \([0-9]*\) dropped; [0-9]* symbols checked, \([0-9]*\) dropped$$/\1 \2/p' $$log); \
+	    printf "%-14s %-26s %-5s %s\n" $(1) $$run $$outcome "$${drops:--}"; \
+	done >> $(3)
+endef
+
+ABANDON_HEADER := revision       run                        out   weights symbols dropped
+
+# One revision: build, the abandon runs, the SF4 sweep, and the tables.
+# Arguments: revision, source tree, bench folder
+define abandon_revision
+	$(call tree_bench,$(2),$(3),3,+define+BENCH_FLUSH $(call TREE_FILES,$(2)) $(ABANDON_PROBE))
+	$(call abandon_runs,$(3))
+	echo "$(ABANDON_HEADER)" > $(3)/abandon.txt
+	$(call abandon_table,$(1),$(3),$(3)/abandon.txt)
+	rm -f $(3)/late_sweep.txt
+	$(call late_sweep,$(1),$(3),$(3)/late_sweep.txt)
+	cat $(3)/abandon.txt $(3)/late_sweep.txt
+	test ! -e $(3)/failed.txt || { echo "failed:"; cat $(3)/failed.txt; exit 1; }
+endef
+
+bench-abandon-fix: fix-src
+	$(call abandon_revision,bfjd_fix,$(FIX_SRC),$(STALL_WORK)/abandon_fix)
+
+bench-abandon-eco-fix: eco-fix-src
+	$(call abandon_revision,bfjd_eco_fix,$(ECO_FIX_SRC),$(STALL_WORK)/abandon_eco_fix)
+
+# Both revisions of release 1.1, and one table of their runs. The second
+# revision runs even when the first fails.
+bench-abandon:
+	rm -f $(STALL_WORK)/abandon_fix.failed $(STALL_WORK)/abandon_eco_fix.failed
+	$(MAKE) bench-abandon-fix || touch $(STALL_WORK)/abandon_fix.failed
+	$(MAKE) bench-abandon-eco-fix || touch $(STALL_WORK)/abandon_eco_fix.failed
+	cat $(STALL_WORK)/abandon_fix/abandon.txt > $(ABANDON_TABLE)
+	tail -n +2 $(STALL_WORK)/abandon_eco_fix/abandon.txt >> $(ABANDON_TABLE)
+	cat $(STALL_WORK)/abandon_fix/late_sweep.txt $(STALL_WORK)/abandon_eco_fix/late_sweep.txt >> $(ABANDON_TABLE)
+	cat $(ABANDON_TABLE)
+	test ! -e $(STALL_WORK)/abandon_fix.failed && test ! -e $(STALL_WORK)/abandon_eco_fix.failed
+
+# The same on the base RTL of release 1.0, every run kept and the failures
+# listed. Like bench-stall-sweep-base, this target fails.
+bench-abandon-base:
+	$(call tree_bench,.,$(STALL_WORK)/abandon_base,3,$(RTL_FILES) $(BENCH_FILES) $(ABANDON_PROBE))
+	$(call abandon_runs,$(STALL_WORK)/abandon_base)
+	echo "$(ABANDON_HEADER)" > $(STALL_WORK)/abandon_base/abandon.txt
+	$(call abandon_table,bfjd,$(STALL_WORK)/abandon_base,$(STALL_WORK)/abandon_base/abandon.txt)
+	cat $(STALL_WORK)/abandon_base/abandon.txt
+	test ! -e $(STALL_WORK)/abandon_base/failed.txt || { echo "failed:"; cat $(STALL_WORK)/abandon_base/failed.txt; exit 1; }
+
+# The sweep script on a stand-in bench that completes one set a cycle
+# early, so that T + 25,999 is never reached: it must fail.
+late-sweep-bad:
+	rm -rf $(STALL_WORK)/late_sweep_bad && mkdir -p $(STALL_WORK)/late_sweep_bad
+	! python3 scripts/late_last_sweep.py --jobs 2 --label bad --bench tests/cases/late_sweep_bad.sh \
+	    --cases none --summary $(STALL_WORK)/late_sweep_bad/summary.txt \
+	    --table $(STALL_WORK)/late_sweep_bad/table.txt --logs $(STALL_WORK)/late_sweep_bad/logs
+	grep "completion cycles not reached: \[25999\]" $(STALL_WORK)/late_sweep_bad/summary.txt
 
 # ==============================================================================
 # Mutants that no test tells from the design

@@ -191,6 +191,10 @@ Constant                Value      Source
 ``DF1_FIRST_SYMBOL``    27,697 to  ``workload`` (6 users), ``fields`` (5), ``zero_user`` (4),
                         40,272     ``first_cycle`` (2), and the ``workload`` stimulus at 1 and
                                    3 users, which is not kept as a case
+``TIMED_OFFER_FROM``    24,000     first cycle at which a user offered inside the slot is
+                                   modelled (``late_last``)
+``OUT_OF_STEP_DF2_END`` 35,436,    last symbol of a DF2 detected one field out of step, at 3
+                        52,270     users (``missing_field``) and at 6
 ======================  =========  ===========================================================
 
 The model raises ``ScenarioError`` where these figures cannot decide: a
@@ -201,8 +205,17 @@ slot whose per-user stage start is not known to the cycle, a stall that a core
 reset interrupts, and a stall of a field that is not detected. A release
 between those 60 cycles and the deadline abandons the field with a count that
 depends on how far the substitution gets, so ``held`` gives its dropped
-symbols as None and ``DROPPED_SYMBOLS`` reads None. A field with no beat at
-all is not modelled.
+symbols as None and ``DROPPED_SYMBOLS`` reads None.
+
+A DF1 with no beat at all is modelled between two served slots (a slot
+marked ``missing_field``). That slot never starts and is not counted, and its
+DF2 is written but never used. Every later served slot then runs one field
+out of step, as section 13.3 gives: its DF1 is dropped whole and counted, and
+its DF2 is detected early, flagged and counted in ``LATE_FILTER``, with
+symbol values that the specification does not define. A core reset ends it,
+and the model checks that the reset falls after that DF2 has left. A missing
+DF2, and a missing field next to another event of the slot, are not
+modelled.
 
 4 Antenna chips
 ===============

@@ -34,6 +34,7 @@ MISSING = "missing"
 SERVED = "R"
 SYNCHRONIZING = "S"
 IDLE = "I"
+NOT_STARTED = "M"
 
 STATUS_REGISTERS = {
     "SLOT_COUNT": 0x104,
@@ -103,7 +104,8 @@ class Slot:
     """One slot of a scenario.
 
     commit: COMMIT as sampled at the slot start. timing: class of each
-    user's estimates (on time, late, missing). estimates: (8 users, 8
+    user's estimates (on time, late, missing, or the cycle from the slot
+    start at which the set is offered). estimates: (8 users, 8
     antennas, 16 taps, 2). chips: (2 fields, 352, 8 antennas, 2).
     core_reset: cycle from the slot start at which a core reset hits, or
     None. core_release: cycle from the slot start at which that reset ends,
@@ -113,7 +115,8 @@ class Slot:
     {(user, position in send order): user sent}. short_field: field (0 or 1)
     whose last beat is not sent, or None. stall: a Stall of one of the
     slot's fields, or None. weight_stall: (fall, rise) of wgt_tready low,
-    cycles from the slot start, or None.
+    cycles from the slot start, or None. missing_field: field (0) of which
+    no beat is sent, or None.
     """
 
     config: Config
@@ -128,6 +131,7 @@ class Slot:
     short_field: int = None
     stall: "Stall" = None
     weight_stall: tuple = None
+    missing_field: int = None
 
 
 @dataclass
@@ -160,6 +164,7 @@ class FieldRecord:
     flagged: bool
     exponent: int
     detected: bool
+    out_of_step: bool = False
 
 
 @dataclass
@@ -174,6 +179,7 @@ class Result:
     late: dict = dataclass_field(default_factory=dict)
     held: dict = dataclass_field(default_factory=dict)
     dropped_weights: dict = dataclass_field(default_factory=dict)
+    before_reset: dict = dataclass_field(default_factory=dict)
 
 
 # =============================================================================
@@ -252,12 +258,15 @@ def offered_queue(slots):
     """Beats in the order the estimate source offers them, with offer cycles.
 
     Each slot offers its first K users (K of the slot's configuration): on
-    time from T_s - 4,000, late from T_s + 28,000, missing never.
+    time from T_s - 4,000, late from T_s + 28,000, missing never, and a user
+    whose timing is a cycle from that cycle of the slot, after the on-time
+    users and before the late ones.
     """
     queue = []
     for index, slot in enumerate(slots):
         start = index * SLOT_CYCLES
         beats = slot_beats(slots, index)
+        timed = []
         late = []
         for user in range(slot.config.served_users):
             timing = slot.timing[user]
@@ -266,7 +275,9 @@ def offered_queue(slots):
                 queue += [_offered(beat, start + ON_TIME_OFFER) for beat in chosen]
             elif timing == LATE:
                 late += [_offered(beat, start + LATE_OFFER) for beat in chosen]
-        queue += late
+            elif isinstance(timing, int):
+                timed += [_offered(beat, start + timing) for beat in chosen]
+        queue += timed + late
     return queue
 
 
@@ -308,6 +319,16 @@ TIMING_MARGIN = 60
 # First DF1 symbol of a served slot by user count, the end of the window in
 # which a core reset loses the whole slot
 DF1_FIRST_SYMBOL = {1: 27697, 2: 28530, 3: 29413, 4: 37160, 5: 38581, 6: 40272}
+
+# A set offered inside the slot, while the per-user stage waits for it, is
+# complete SET_LEAD cycles after its last beat. It is modelled only from
+# TIMED_OFFER_FROM on, when the on-time users are long finished.
+TIMED_OFFER_FROM = 24000
+
+# Last symbol of the DF2 that a slot one field out of step detects early,
+# by user count (missing_field, 3 users; the workload stimulus at 6 users),
+# the start of the window in which a core reset keeps that slot's outputs
+OUT_OF_STEP_DF2_END = {3: 35436, 6: 52270}
 
 
 @dataclass
@@ -367,6 +388,8 @@ def slot_kinds(slots):
         if not slot.commit:
             kinds.append(IDLE)
             synchronize = True
+        elif slot.missing_field == 0:
+            kinds.append(NOT_STARTED)
         elif synchronize:
             kinds.append(SYNCHRONIZING)
             synchronize = False
@@ -473,6 +496,8 @@ class Block:
         self.position = 0
         self.result = Result()
         self.kinds = slot_kinds(slots)
+        if NOT_STARTED in self.kinds and any(slot.stall is not None for slot in slots):
+            raise ScenarioError("a stall in a scenario with a missing field")
         self.held, self.stages = plan_stalls(slots, self.kinds)
         self.result.held = self.held
         self.reset()
@@ -484,6 +509,7 @@ class Block:
         self.fields_written = 0
         self.synchronize = True
         self.first_served = False
+        self.out_of_step = False
         self.counters = {name: 0 for name in STATUS_REGISTERS}
 
     # -------------------------------------------------------------------------
@@ -520,6 +546,7 @@ class Block:
         for user in range(users):
             values = {}
             first = self.position
+            timed = None
             while True:
                 if self.position == len(self.queue):
                     return loaded, complete
@@ -527,7 +554,10 @@ class Block:
                 if beat.offer >= deadline:
                     return loaded, complete
                 if beat.offer > start:
-                    raise ScenarioError(f"estimate offered at {beat.offer}, inside the loading window")
+                    if stage is not None or beat.offer < start + TIMED_OFFER_FROM:
+                        raise ScenarioError(f"estimate offered at {beat.offer}, inside the loading window")
+                    if timed is None:
+                        timed = beat.offer - start - (self.position - first)
                 self.position += 1
                 if (beat.slot & 1) != parity or beat.user != user:
                     continue
@@ -536,6 +566,11 @@ class Block:
                     break
             if len(values) != USER_BEATS:
                 raise ScenarioError(f"user {user} of slot {slot_index} sends {len(values)} estimates")
+            if timed is not None:
+                done = timed + (self.position - first) + SET_LEAD
+                if done > ESTIMATE_CUTOFF - TIMING_MARGIN:
+                    raise ScenarioError(f"user {user} of slot {slot_index} completes at {done}, "
+                                        "next to or after the cutoff")
             if stage is not None:
                 beats = self.position - first
                 period = user * (USER_CYCLES + STEP_CYCLES * steps)
@@ -566,6 +601,9 @@ class Block:
                 self.synchronize = True
                 for field in range(2):
                     self.result.fields.append(FieldRecord(index, field, kind, 0, False, 0, False))
+            elif self.kinds[index] == NOT_STARTED:
+                kind = NOT_STARTED
+                self.skip_slot(index, slot)
             elif self.synchronize:
                 kind = SYNCHRONIZING
                 self.counters["SLOT_COUNT"] += 1
@@ -580,18 +618,56 @@ class Block:
                 self.first_served = False
             self.result.kinds.append(kind)
             if slot.core_reset is not None:
-                if not ESTIMATE_DEADLINE < slot.core_reset < DF1_FIRST_SYMBOL[slot.config.served_users]:
-                    raise ScenarioError("core reset outside the window the model predicts")
-                self.result.symbols = [s for s in self.result.symbols if s[0] != index]
-                for record in self.result.fields:
-                    if record.slot == index:
-                        record.detected = False
+                if kind == SERVED and self.out_of_step:
+                    self.check_reset_out_of_step(slot)
+                else:
+                    if not ESTIMATE_DEADLINE < slot.core_reset < DF1_FIRST_SYMBOL[slot.config.served_users]:
+                        raise ScenarioError("core reset outside the window the model predicts")
+                    self.result.symbols = [s for s in self.result.symbols if s[0] != index]
+                    for record in self.result.fields:
+                        if record.slot == index:
+                            record.detected = False
+                self.result.before_reset[index] = dict(self.counters)
                 self.reset()
                 if self.takes_df2_after_reset(slot):
                     self.write_orphan_df2(index, slot)
         assert self.result.kinds == self.kinds, "slot classes differ from their plan"
         self.result.status = dict(self.counters)
         return self.result
+
+    def skip_slot(self, index, slot):
+        """A DF1 of which no beat arrives (specification, section 13.3).
+
+        The slot never starts, so it is not counted, pulls no estimates and
+        computes no weights. Its DF2 is written and leaves a ready mark that
+        no task uses, and every later served slot runs one field out of step
+        until a core reset. Only a missing DF1 between two served slots is
+        modelled.
+        """
+        following = self.slots[index + 1] if index + 1 < len(self.slots) else None
+        if slot.missing_field != 0:
+            raise ScenarioError(f"slot {index}: only a missing DF1 is modelled")
+        if index == 0 or self.kinds[index - 1] != SERVED or self.out_of_step:
+            raise ScenarioError(f"slot {index}: a missing DF1 that does not follow a served slot")
+        if following is None or self.kinds[index + 1] != SERVED:
+            raise ScenarioError(f"slot {index}: a missing DF1 not followed by a served slot")
+        if slot.core_reset is not None or slot.short_field is not None or slot.weight_stall is not None:
+            raise ScenarioError(f"slot {index}: a missing DF1 with another event in the slot")
+        self.result.fields.append(FieldRecord(index, 0, NOT_STARTED, 0, False, 0, False))
+        self.result.beams[(index, 1)] = bm.combiner(slot.chips[1], self.weights, slot.config.beam_shifts)
+        record = FieldRecord(index, 1, NOT_STARTED, bm.df_scale(self.fields_written), False, 0, False)
+        self.fields_written += 1
+        self.result.fields.append(record)
+        self.out_of_step = True
+
+    def check_reset_out_of_step(self, slot):
+        """A core reset in a slot one field out of step is modelled once the
+        DF2 that the slot detects early has left, and before the next slot."""
+        end = OUT_OF_STEP_DF2_END.get(slot.config.served_users)
+        if end is None:
+            raise ScenarioError("out of step at a user count whose timing was not measured")
+        if not end + 1000 <= slot.core_reset < SLOT_CYCLES - 1000:
+            raise ScenarioError("core reset outside the window the model predicts")
 
     def check_short_field(self, index):
         """A field cut short is modelled only where no field is detected.
@@ -653,6 +729,8 @@ class Block:
         config = slot.config
         users = config.served_users
         stage = self.stages.get(index)
+        if self.out_of_step and slot.weight_stall is not None:
+            raise ScenarioError(f"slot {index}: a weight stall in a slot out of step")
         if stage is None and slot.weight_stall is not None:
             if index == 0 or self.kinds[index - 1] != SYNCHRONIZING:
                 raise ScenarioError(f"slot {index}: per-user stage start unknown for a weight stall")
@@ -694,6 +772,9 @@ class Block:
             record.flagged = flagged
             record.exponent = blocks["E"]
             record.detected = not slot.partial
+            if self.out_of_step:
+                detect_out_of_step(field, record)
+                return
             self.result.soft[(index, field)] = x
             if slot.partial:
                 return
@@ -712,6 +793,25 @@ class Block:
                 last = symbol == 0 and user == users - 1
                 self.result.symbols.append(
                     (index, sym_word(index, field, symbol, user, flagged, last, x[user, symbol])))
+
+        # One field out of step, the DF1's solve is abandoned as it starts,
+        # and the DF2's filter starts on the stale ready mark, late, before
+        # the DF2 is complete. Its symbols are flagged and their values are
+        # not defined, so they are listed as zero.
+        def detect_out_of_step(field, record):
+            if field == 1:
+                record.flagged = True
+                record.out_of_step = True
+            if slot.partial:
+                return
+            if field == 0:
+                self.counters["DROPPED_SYMBOLS"] += users * bm.SYMBOLS
+                return
+            self.counters["LATE_FILTER"] += 1
+            for symbol, user in symbol_order(users):
+                last = symbol == 0 and user == users - 1
+                self.result.symbols.append(
+                    (index, sym_word(index, field, symbol, user, True, last, (0, 0))))
 
         self.write_fields(index, slot, SERVED, detect)
         for user, weights in new_weights.items():

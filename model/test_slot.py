@@ -406,6 +406,49 @@ def test_core_reset_after_first_symbol_refused():
         bs.run(slots)
 
 
+def test_timed_offer_served_before_cutoff():
+    slots, _ = scenario(letters="SRRR", users=3)
+    reference = bs.run(copy.deepcopy(slots))
+    slots[2].timing = [bs.ON_TIME, bs.ON_TIME, 25000] + [bs.ON_TIME] * 5
+    result = bs.run(slots)
+    assert result.late[2] == []
+    assert result.symbols == reference.symbols
+    assert result.weights == reference.weights
+
+
+def test_timed_offer_next_to_cutoff_refused():
+    slots, _ = scenario(letters="SRRR", users=3)
+    slots[2].timing = [bs.ON_TIME, bs.ON_TIME, bs.ESTIMATE_CUTOFF - 150] + [bs.ON_TIME] * 5
+    with pytest.raises(bs.ScenarioError, match="next to or after the cutoff"):
+        bs.run(slots)
+    slots[2].timing = [bs.ON_TIME, bs.ON_TIME, 20000] + [bs.ON_TIME] * 5
+    with pytest.raises(bs.ScenarioError, match="inside the loading window"):
+        bs.run(slots)
+
+
+def test_missing_df1_out_of_step_until_reset():
+    slots, _ = scenario(letters="SRMRRSR")
+    slots[2].missing_field = 0
+    slots[4].core_reset = 45000
+    slots[4].core_release = 45200
+    result = bs.run(slots)
+    assert result.kinds == ["S", "R", "M", "R", "R", "S", "R"]
+    before = next(iter(result.before_reset.values()))
+    assert before["LATE_FILTER"] == 2
+    assert before["DROPPED_SYMBOLS"] == 2 * 3 * bm.SYMBOLS
+    flagged_df2 = [r.slot for r in result.fields if r.out_of_step]
+    assert flagged_df2 == [3, 4]
+    assert {decode_symbol(word)["slot"] for word in result.symbols} >= {6}
+
+
+def test_missing_df1_reset_before_df2_left_refused():
+    slots, _ = scenario(letters="SRMRSR")
+    slots[2].missing_field = 0
+    slots[3].core_reset = 30000
+    with pytest.raises(bs.ScenarioError, match="core reset outside"):
+        bs.run(slots)
+
+
 # =============================================================================
 # Negative checks
 # =============================================================================

@@ -28,6 +28,9 @@ module antenna_source #(
   // field 2s + f whose last beat is left out, or -1
   int           cut_field;
 
+  // field 2s + f of which no beat is sent, or -1
+  int           missing_field;
+
   initial begin
     tvalid        = 1'b0;
     tdata         = '0;
@@ -36,6 +39,7 @@ module antenna_source #(
     stray_pending = 1'b0;
     stray_user    = '0;
     cut_field     = -1;
+    missing_field = -1;
     for (int i = 0; i < MAX_SLOTS * SLOT_BEATS; i++)
       chips[i] = '0;
   end
@@ -82,6 +86,8 @@ module antenna_source #(
           index = chip - DF2_FIRST_CHIP;
         end
         if (2 * slot + field == cut_field && index == FIELD_CHIPS - 1)
+          due = 1'b0;
+        if (2 * slot + field == missing_field)
           due = 1'b0;
       end
     end

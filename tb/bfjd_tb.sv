@@ -771,6 +771,7 @@ module bfjd_tb;
     symbol_drop_field = 2 * 1 + 1;
     if (!$value$plusargs("release=%d", release_at))
       release_at = 21346;
+    check_release("stall_hang", release_at, 21200, 21600);
     start_slots(cycle + 2000, 5);
     if ($test$plusargs("hold_weights"))
       hold_weights(1);
@@ -805,6 +806,14 @@ module bfjd_tb;
         status_lines[i] = '1;
   endtask
 
+  // A run's expectations hold only over the release times that its sweep
+  // checked; a +release outside them stops the run before it starts.
+  task automatic check_release(input string run, input int release_at, input int first, input int last);
+    if (release_at < first || release_at > last)
+      fail($sformatf("%s: +release=%0d is outside %0d to %0d, the range that this run assumes",
+                     run, release_at, first, last));
+  endtask
+
   // sym_tready low from T_1 + 39,000 across the solve of slot 1 DF1, raised
   // at +release (T_1 + 51,986 by default), so that the solve issues again
   // when it is abandoned for DF2's matched filter at T_1 + 51,994. The tail
@@ -818,6 +827,7 @@ module bfjd_tb;
     unlist_status(REG_DROPPED_SYMBOLS);
     if (!$value$plusargs("release=%d", release_at))
       release_at = 51986;
+    check_release("df1_stall", release_at, 50600, 52100);
     start_slots(cycle + 2000, 5);
     wait_slot(1, 39000);
     sym_tready = 1'b0;
@@ -842,6 +852,7 @@ module bfjd_tb;
     wait_slot(1, 30000);
     write_config(1, 0, 0);
     if ($value$plusargs("release=%d", release_at)) begin
+      check_release("fewer_users", release_at, 21200, 21600);
       symbol_drop_field = 2 * 1 + 1;
       unlist_status(REG_DROPPED_SYMBOLS);
       wait_slot(2, 10300);
@@ -853,6 +864,181 @@ module bfjd_tb;
     write_config(0, 0, 0);
     wait_outputs(3);
     check_counters();
+    if (symbol_drop_field >= 0)
+      check_held_field(users_of(0));
+  endtask
+
+  // ===========================================================================
+  // Abandoned work without a deadline, a missing field and a late last user
+  // ===========================================================================
+
+  // sym_tready low from T_2 + 10,300 across the solve of slot 1 DF2, with
+  // slot 2 idle and slot 3 synchronizing, neither of which has a deadline for
+  // it. Raised at T_2 + release (T_3 + 30,000 by default). The field must
+  // leave whole within one substitution (2,776 cycles at 6 users), and slot 4,
+  // the first slot after the stall, must be served in full.
+  task automatic run_held_idle();
+    int     release_at;
+    longint released;
+    longint first_left;
+    longint last_left;
+    power_on(0, 1'b1);
+    plan_all(6, users_of(0));
+    if (!$value$plusargs("release=%d", release_at))
+      release_at = SLOT_CYCLES + 30000;
+    if (release_at <= 10300 || release_at >= 2 * SLOT_CYCLES - 4000)
+      fail($sformatf("held_idle: release at T_2 + %0d is outside slots 2 and 3", release_at));
+    start_slots(cycle + 2000, 6);
+    released = slot_start(2) + longint'(release_at);
+    fork
+      begin
+        wait_slot(2, -3000);
+        u_axil.write_ok(REG_CONTROL, 32'd0);
+        wait_slot(2, 100);
+        read_status_bit(0, 1'b0, "running");
+        wait_slot(3, -3000);
+        u_axil.write_ok(REG_CONTROL, 32'd1);
+      end
+      begin
+        wait_slot(2, 10300);
+        sym_tready = 1'b0;
+        wait_slot(2, release_at);
+        sym_tready = 1'b1;
+      end
+    join
+    wait_outputs(4);
+    check_counters();
+    first_left = u_symbols.first_cycle[2 * 1 + 1];
+    last_left  = u_symbols.last_cycle[2 * 1 + 1];
+    $display("held field 3: released at T_2 + %0d, symbols left from %0d to %0d cycles after the release",
+             release_at, first_left - released, last_left - released);
+    if (first_left < released || last_left - released > 2776)
+      fail($sformatf("slot 1 DF2 symbols left from %0d to %0d cycles after the release, expected within 2,776",
+                     first_left - released, last_left - released));
+    // Slot 3 synchronizes because slot 2 is idle, so slot 4 is the first
+    // slot that can be served after the stall, whichever slot it ends in.
+    if (u_symbols.first_cycle[2 * 4] < 0 || u_symbols.first_cycle[2 * 4 + 1] < 0)
+      fail("slot 4, the first slot served after the stall, was not served in full");
+    $display("stall ended at T_%0d + %0d, slot 4 served in full from T_4, %0d cycles later",
+             released >= slot_start(3) ? 3 : 2,
+             released - slot_start(released >= slot_start(3) ? 3 : 2), slot_start(4) - released);
+  endtask
+
+  // No beat of slot 2 DF1, so slot 2 never starts and its DF2 leaves a ready
+  // mark that no task uses. Slots 3 and 4 run one field out of step: each
+  // DF1 is abandoned as its solve starts and dropped whole, and each DF2 is
+  // detected before it is complete, counted in LATE_FILTER and flagged, with
+  // values that the specification does not define. At 3 users those symbols
+  // leave by T + 35,500. A core reset from T_4 + 45,000 to T_4 + 45,200
+  // restores full service: slot 5 synchronizes and slot 6 is served. The
+  // counters just before the reset must read as the model's
+  // reset_status.hex, one late filter and one dropped field for each slot.
+  logic [31:0] field_lines  [64];
+  logic [43:0] reset_status [16];
+
+  task automatic run_missing_field();
+    int reset_at;
+    int reset_cycles;
+    int watchdog;
+    power_on(0, 1'b1);
+    plan_all(8, users_of(0));
+    for (int i = 0; i < 64; i++)
+      field_lines[i] = '1;
+    for (int i = 0; i < 16; i++)
+      reset_status[i] = '1;
+    $readmemh({case_dir, "/fields.hex"}, field_lines);
+    $readmemh({case_dir, "/reset_status.hex"}, reset_status);
+    if (reset_status[0] === '1)
+      fail($sformatf("case %s: no counters in reset_status.hex", case_dir));
+    for (int i = 0; i < 64; i++)
+      if (field_lines[i] !== '1 && field_lines[i][23:20] == 4'd4)
+        u_symbols.free_data[2 * int'(field_lines[i][31:28]) + int'(field_lines[i][27:24])] = 1'b1;
+    if (!$value$plusargs("watchdog=%d", watchdog) || watchdog < 9 * SLOT_CYCLES)
+      fail($sformatf("missing_field plays eight slots and needs +watchdog=%0d or more", 9 * SLOT_CYCLES));
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = 45000;
+    if (reset_at < 37000 || reset_at > 51000)
+      fail($sformatf("missing_field: +reset_at=%0d is outside 37000 to 51000, the range that this run assumes",
+                     reset_at));
+    reset_cycles = 200;
+    u_ant.missing_field = 2 * 2;
+    start_slots(cycle + 2000, 8);
+
+    wait_slot(4, reset_at - 400);
+    for (int i = 0; i < 16; i++)
+      if (reset_status[i] !== '1)
+        u_axil.read_expect(reset_status[i][43:32], reset_status[i][31:0], 32'hFFFF_FFFF,
+                           $sformatf("status register 0x%03h before the core reset", reset_status[i][43:32]));
+    if (cycle >= slot_start(4) + longint'(reset_at))
+      fail("counters not read before the core reset");
+    wait_slot(4, reset_at);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_slot(4, reset_at + reset_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_slot(5, 100);
+    read_status_bit(1, 1'b1, "synchronizing");
+    wait_slot(6, 100);
+    read_status_bit(0, 1'b1, "running");
+    wait_outputs(6);
+    check_counters();
+  endtask
+
+  // Slot 2 with users 0 to 4 on time and user 5 offered from T_2 + offer
+  // (25,800 by default), so its set completes just before the estimate
+  // deadline and the per-user stage ends about a user later. Every output is
+  // the model's, and the run prints how far the DF1 chain of slot 2 ends from
+  // its solve deadline, T_2 + 51,994. With +release, sym_tready is also low
+  // from T_2 + 40,000 to T_2 + release, and the tail of slot 2 DF1 is dropped
+  // and counted as in df1_stall.
+  // The last user's set is complete at the edge that takes its last beat.
+  // Section 5 of the interface description serves a user whose set is
+  // complete by cycle 26,000; the case's outputs are those of a slot with
+  // every user served, so a run whose set completes outside 24,000 to
+  // 25,999 is outside the case and stops.
+  task automatic run_late_last();
+    int     offer;
+    int     release_at;
+    longint target;
+    longint completed;
+    int     beats;
+    beats = 128;
+    power_on(0, 1'b1);
+    plan_all(5, users_of(0));
+    est_on_time[2] = users_of(0) - 1;
+    if (!$value$plusargs("offer=%d", offer))
+      offer = 25800;
+    if (offer < 24000 - 2 * beats || offer > 26000 - beats)
+      fail($sformatf("late_last: +offer=%0d is outside %0d to %0d, the range that this run assumes",
+                     offer, 24000 - 2 * beats, 26000 - beats));
+    if ($value$plusargs("release=%d", release_at)) begin
+      symbol_drop_field = 2 * 2;
+      unlist_status(REG_DROPPED_SYMBOLS);
+    end
+    start_slots(cycle + 2000, 5);
+    wait_slot(2, offer);
+    target = u_chest.accepted + longint'(u_chest.waiting()) + longint'(beats);
+    u_chest.offer_users(2, users_of(0) - 1, 1);
+    while (u_chest.accepted < target)
+      @(negedge core_clk);
+    completed = cycle - slot_start(2);
+    $display("slot 2 user %0d: offered from T + %0d, set complete at T + %0d", users_of(0) - 1, offer,
+             completed);
+    if (completed < 24000 || completed > 25999)
+      fail($sformatf("late_last: the set completes at T + %0d, outside 24,000 to 25,999", completed));
+    if (symbol_drop_field >= 0) begin
+      wait_slot(2, 40000);
+      sym_tready = 1'b0;
+      wait_slot(2, release_at);
+      sym_tready = 1'b1;
+    end
+    wait_outputs(3);
+    check_counters();
+    if (u_symbols.last_cycle[2 * 2] >= 0)
+      $display("slot 2 DF1: symbols leave from T + %0d to T + %0d, %0d cycles before the solve deadline T + 51994",
+               u_symbols.first_cycle[2 * 2] - slot_start(2), u_symbols.last_cycle[2 * 2] - slot_start(2),
+               slot_start(2) + 51994 - u_symbols.last_cycle[2 * 2]);
     if (symbol_drop_field >= 0)
       check_held_field(users_of(0));
   endtask
@@ -1106,6 +1292,9 @@ module bfjd_tb;
       "stall_hang":  run_stall_hang();
       "df1_stall":   run_df1_stall();
       "fewer_users": run_fewer_users();
+      "held_idle":     run_held_idle();
+      "missing_field": run_missing_field();
+      "late_last":     run_late_last();
       "cfg_reset":   run_cfg_reset();
       "core_reset":  run_core_reset();
       "first_cycle": run_first_cycle();

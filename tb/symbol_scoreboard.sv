@@ -71,6 +71,13 @@ module symbol_scoreboard #(
   // one slot later when it was held back across a slot start.
   // ===========================================================================
 
+  // Fields whose symbol values are not defined, only their framing and flag
+  logic free_data [64];
+
+  initial
+    for (int i = 0; i < 64; i++)
+      free_data[i] = 1'b0;
+
   function automatic logic same_symbol(input int index, input logic [9:0] user_bits);
     return expected[index][40:32] == user_bits[8:0];
   endfunction
@@ -78,6 +85,9 @@ module symbol_scoreboard #(
   function automatic logic slot_plausible(input int index, input logic field);
     int lag;
     lag = slot - int'(field) - int'(expected[index][50:43]);
+    // a DF2 detected one field out of step leaves in its own slot
+    if (lag == -1 && field && field_of(index) < 64 && free_data[field_of(index)])
+      return 1'b1;
     return lag == 0 || lag == 1;
   endfunction
 
@@ -108,6 +118,8 @@ module symbol_scoreboard #(
         end
         next = found;
         got = {expected[next][50:43], tlast, tuser, tdata};
+        if (field_of(next) < 64 && free_data[field_of(next)])
+          got[31:0] = expected[next][31:0];
         if (got != expected[next])
           fail($sformatf("symbols: got %s, expected %s", describe(got), describe(expected[next])));
         else if (!slot_plausible(next, tuser[8]))

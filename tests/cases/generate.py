@@ -108,12 +108,15 @@ def scaled(estimates, factor):
 
 
 def combiner_inputs(case):
-    """Weights and shifts of every combined field, slot by slot, DF1 first."""
+    """Chips, weights and shifts of every field combined, in order.
+
+    The chips are the slot's own array, so a change to them changes the case.
+    """
     inputs = []
     combine = bm.combiner
 
     def recording(chips, weights, shifts, *arguments, **options):
-        inputs.append((np.array(weights, dtype=np.int64), [int(s) for s in shifts]))
+        inputs.append((chips, np.array(weights, dtype=np.int64), [int(s) for s in shifts]))
         return combine(chips, weights, shifts, *arguments, **options)
 
     bm.combiner = recording
@@ -121,7 +124,6 @@ def combiner_inputs(case):
         bs.run(case.slots)
     finally:
         bm.combiner = combine
-    assert len(inputs) == 2 * len(case.slots), f"{case.name}: a slot not combined twice"
     return inputs
 
 
@@ -142,21 +144,17 @@ def remove_ties(case):
     The first change rounds such sums half to even, so a case without them
     expects the same outputs in every revision.
     """
-    inputs = combiner_inputs(case)
     moved = 0
-    for index, slot in enumerate(case.slots):
-        for field in range(2):
-            weights, shifts = inputs[2 * index + field]
-            chips = slot.chips[field]
-            for attempt in range(bm.ANTENNAS * 2):
-                ties = halfway_chips(chips, weights, shifts)
-                if len(ties) == 0:
-                    break
-                antenna, part = attempt % bm.ANTENNAS, attempt // bm.ANTENNAS
-                for chip in ties:
-                    chips[chip, antenna, part] += -1 if chips[chip, antenna, part] > 0 else 1
-                moved += len(ties)
-            assert len(halfway_chips(chips, weights, shifts)) == 0, f"{case.name}: ties left"
+    for chips, weights, shifts in combiner_inputs(case):
+        for attempt in range(bm.ANTENNAS * 2):
+            ties = halfway_chips(chips, weights, shifts)
+            if len(ties) == 0:
+                break
+            antenna, part = attempt % bm.ANTENNAS, attempt // bm.ANTENNAS
+            for chip in ties:
+                chips[chip, antenna, part] += -1 if chips[chip, antenna, part] > 0 else 1
+            moved += len(ties)
+        assert len(halfway_chips(chips, weights, shifts)) == 0, f"{case.name}: ties left"
     return moved
 
 
@@ -168,8 +166,9 @@ def remove_ties(case):
 class Case:
     """A named slot sequence with its stimulus, built from fixed seeds."""
 
-    def __init__(self, name, letters, seed, configs, users=8, unpredictable=()):
+    def __init__(self, name, letters, seed, configs, users=8, unpredictable=(), reset_status=False):
         self.name = name
+        self.reset_status = reset_status
         self.letters = letters
         self.rng = np.random.default_rng(seed)
         self.channels = Channels(self.rng)
@@ -331,6 +330,39 @@ def build_cases():
     remove_ties(case)
     cases.append(case)
 
+    # held_idle: the workload's settings, with sym_tready held low across the
+    # solve of slot 1 DF2 and raised in synchronization slot 3, T_3 + 30,000.
+    # Idle slot 2 and slot 3 set no deadline, so the field leaves whole.
+    rng = np.random.default_rng(113)
+    case = Case("held_idle", "SRISRr", 13, [default_config(rng, 8)])
+    case.slots[1].stall = bs.Stall(field=1, taken=0, release=2 * bs.SLOT_CYCLES + 30000)
+    case.synthesize()
+    remove_ties(case)
+    cases.append(case)
+
+    # missing_field: no beat of slot 2 DF1 at 3 users, so slots 3 and 4 run
+    # one field out of step until a core reset at T_4 + 45,000, after the DF2
+    # that slot 4 detects early has left. The counters just before the reset
+    # are written as well.
+    rng = np.random.default_rng(114)
+    case = Case("missing_field", "SRMRRSRr", 14, [default_config(rng, 3)], reset_status=True)
+    case.slots[2].missing_field = 0
+    case.slots[4].core_reset = 45000
+    case.slots[4].core_release = 45200
+    case.synthesize()
+    remove_ties(case)
+    cases.append(case)
+
+    # late_last: slot 2 with user 5 offered from T_2 + 25,800, so its set is
+    # complete 70 cycles before the estimate deadline and the per-user stage
+    # ends about a user after it
+    rng = np.random.default_rng(115)
+    case = Case("late_last", "SRRRr", 15, [default_config(rng, 8)])
+    case.slots[2].timing = [bs.ON_TIME] * 5 + [25800] + [bs.ON_TIME] * 2
+    case.synthesize()
+    remove_ties(case)
+    cases.append(case)
+
     # short_field: the DF2 of synchronization slot 0 stops after 351 beats and
     # slot 1 is served as usual. A core reset in slot 2 ends before its DF2,
     # which is then taken with unit beams and S = 1 but never detected.
@@ -359,9 +391,11 @@ def write_hex(path, values, digits):
 
 def field_word(record):
     """{slot[7:0], field[3:0], kind[3:0], flag[3:0], E[3:0], S[11:0]}."""
-    kind = {bs.IDLE: 0, bs.SYNCHRONIZING: 1, bs.SERVED: 2}[record.kind]
+    kind = {bs.IDLE: 0, bs.SYNCHRONIZING: 1, bs.SERVED: 2, bs.NOT_STARTED: 5}[record.kind]
     if record.kind == bs.SERVED and not record.detected:
         kind = 3
+    if record.kind == bs.SERVED and record.detected and record.out_of_step:
+        kind = 4
     scale = 0 if record.kind == bs.IDLE else record.scale
     return ((record.slot << 28) | (record.field << 24) | (kind << 20)
             | (int(record.flagged) << 16) | (record.exponent << 12) | scale)
@@ -413,6 +447,12 @@ def write_case(case, folder):
               for name, address in bs.STATUS_REGISTERS.items()
               if name not in case.unpredictable]
     write_hex(folder / "status.hex", status, 11)
+
+    if case.reset_status:
+        assert len(result.before_reset) == 1, f"{case.name}: one core reset expected"
+        counters = next(iter(result.before_reset.values()))
+        before = [(address << 32) | counters[name] for name, address in bs.STATUS_REGISTERS.items()]
+        write_hex(folder / "reset_status.hex", before, 11)
 
     saturated = 0
     total = 0
