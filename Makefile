@@ -1232,6 +1232,7 @@ endef
 eco1: $(ECO1_DIR)/final/$(DESIGN).gds
 eco:  $(ECO_DIR)/final/$(DESIGN).gds
 
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
 $(ECO1_DIR)/final/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef flow/eco1.tcl $(ECO_FLOW) FORCE
 	$(stamp)
 
@@ -1242,6 +1243,7 @@ $(ECO1_DIR)/final/$(DESIGN).spef: $(ECO1_DIR)/final/$(DESIGN).odb ;
 
 $(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
+endif
 
 # The next value of the ECO 2 diagonal flags is synthesized as a module of its own.
 $(ECO_DIR)/part/inputs.sha: flow/eco2_diagonal.sv flow/eco2_diagonal.sdc tools/synth_part.tcl FORCE
@@ -1254,6 +1256,7 @@ $(ECO_DIR)/part/eco2_diagonal.v: $(ECO_DIR)/part/inputs.sha
 	@grep FLOW-040 $(@D)/synth.log
 
 # ECO 2 starts from ECO 1's final database and its parasitics.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_DIR)/final/inputs.sha: $(ECO1_DIR)/final/$(DESIGN).odb $(ECO1_DIR)/final/$(DESIGN).spef \
                              $(ECO_DIR)/part/eco2_diagonal.v $(BUILD_DIR)/place/scan_chains.txt \
                              flow/eco2.tcl $(ECO_FLOW) FORCE
@@ -1264,6 +1267,7 @@ $(ECO_DIR)/final/$(DESIGN).odb: $(ECO_DIR)/final/inputs.sha
 
 $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
+endif
 
 $(BUILD_DIR)/place/scan_chains.txt: $(BUILD_DIR)/place/$(DESIGN).odb ;
 
@@ -1334,6 +1338,9 @@ endef
 fix:     $(FIX_DIR)/final/$(DESIGN).gds
 eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).gds
 
+# A synthesis of a patched tree runs make with BUILD_DIR set to the
+# revision's folder, where these rules would repeat the base's.
+ifneq ($(BUILD_DIR),$(FIX_DIR))
 # On the base the fix starts where ECO 1 does, from the routed database.
 $(FIX_DIR)/final/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef $(BUILD_DIR)/place/scan_chains.txt \
                              flow/fix.tcl $(ECO_FLOW) FORCE
@@ -1344,6 +1351,7 @@ $(FIX_DIR)/final/$(DESIGN).odb: $(FIX_DIR)/final/inputs.sha
 
 $(FIX_DIR)/final/$(DESIGN).gds: $(FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
+endif
 
 # With both ECOs it starts from ECO 2's final database, and the lane operand
 # repair then writes the final layout.
@@ -1356,6 +1364,7 @@ $(ECO_FIX_DIR)/fix/$(DESIGN).odb: $(ECO_FIX_DIR)/fix/inputs.sha
 
 $(ECO_FIX_DIR)/fix/$(DESIGN).spef $(ECO_FIX_DIR)/fix/scan_chains.txt: $(ECO_FIX_DIR)/fix/$(DESIGN).odb ;
 
+ifneq ($(BUILD_DIR),$(ECO_FIX_DIR))
 $(ECO_FIX_DIR)/final/inputs.sha: $(ECO_FIX_DIR)/fix/$(DESIGN).odb $(ECO_FIX_DIR)/fix/$(DESIGN).spef \
                                  $(ECO_FIX_DIR)/fix/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).odb \
                                  flow/operand_repair.tcl $(ECO_FLOW) FORCE
@@ -1373,6 +1382,7 @@ $(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
 
 $(ECO_FIX_DIR)/final/$(DESIGN).gds: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
+endif
 
 # Synthesis of each patched source tree, for sign-off's equivalence and as
 # the guide of the proof below. Run fix-src or eco-fix-src first.
