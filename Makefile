@@ -1476,3 +1476,51 @@ signoff-run-fix:
 
 signoff-run-eco-fix:
 	signoff run signoff/$(DESIGN)_eco_fix.toml -j $(SIGNOFF_THREADS) --out build/signoff-eco-fix $(RECORD)
+
+# ==============================================================================
+# Power and timing of the 1.1 revisions, from sign-off's own groups
+# ==============================================================================
+
+.PHONY: power-fix power-eco-fix timing-fix timing-eco-fix
+
+# Each run writes its own folder, so they can run side by side with a
+# layout. Power is sign-off's workload activity at the typical corner.
+power-fix:
+	signoff run signoff/$(DESIGN)_fix.toml --only power -j 4 --out build/signoff-power-fix
+
+power-eco-fix: eco-fix-src
+	signoff run signoff/$(DESIGN)_eco_fix.toml --only power -j 4 --out build/signoff-power-eco-fix
+
+timing-fix:
+	signoff run signoff/$(DESIGN)_fix.toml --only timing -j 4 --out build/signoff-timing-fix
+
+timing-eco-fix: eco-fix-src
+	signoff run signoff/$(DESIGN)_eco_fix.toml --only timing -j 4 --out build/signoff-timing-eco-fix
+
+# ==============================================================================
+# Reset recovery in shift mode
+# ==============================================================================
+
+.PHONY: shift-recovery-fix shift-recovery-eco-fix shift-recovery-eco
+
+# Recovery of core_rst_n at ss to u_task_gram.job[0] and the worst reset pins.
+# SHIFT_SPEF names sign-off's ss parasitics (from make timing-fix or
+# timing-eco-fix) in place of the revision's own. Argument: revision folder
+define shift_recovery
+	@mkdir -p $(1)/shift_recovery
+	STAGE_DIR=$(1)/shift_recovery START_DB=$(1)/final/$(DESIGN).odb \
+	SPEF=$(or $(SHIFT_SPEF),$(1)/final/$(DESIGN).spef) \
+	    $(PNR) $(PNR_LOG) $(1)/shift_recovery/run.log flow/shift_recovery.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(1)/shift_recovery/run.log; exit 1; }
+	@cat $(1)/shift_recovery/shift_recovery.rpt
+endef
+
+shift-recovery-fix: $(FIX_DIR)/final/$(DESIGN).odb flow/shift_recovery.tcl
+	$(call shift_recovery,$(FIX_DIR))
+
+shift-recovery-eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/shift_recovery.tcl
+	$(call shift_recovery,$(ECO_FIX_DIR))
+
+# The layout with both ECOs before the fix, to place the change
+shift-recovery-eco: $(ECO_DIR)/final/$(DESIGN).odb flow/shift_recovery.tcl
+	$(call shift_recovery,$(ECO_DIR))
