@@ -1524,3 +1524,31 @@ shift-recovery-eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/shift_recovery.t
 # The layout with both ECOs before the fix, to place the change
 shift-recovery-eco: $(ECO_DIR)/final/$(DESIGN).odb flow/shift_recovery.tcl
 	$(call shift_recovery,$(ECO_DIR))
+
+# ==============================================================================
+# Power baseline of the 1.1 revisions
+# ==============================================================================
+
+.PHONY: power-baseline power-baseline-bad
+
+# Reads the folders of make power-fix and make power-eco-fix, which it does
+# not run again.
+POWER_RUNS := build/signoff-power-fix build/signoff-power-eco-fix
+POWER_BAD  := build/power_baseline_bad
+
+power-baseline:
+	python3 scripts/power_baseline.py $(POWER_RUNS) > build/power_baseline.txt \
+	    || { cat build/power_baseline.txt; exit 1; }
+	grep "power baseline" build/power_baseline.txt
+
+# A copy of the fix run with one line of instances.tsv cut short must fail.
+power-baseline-bad:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/power
+	ln -s $(abspath build/signoff-power-fix)/report.json $(abspath build/signoff-power-fix)/activity \
+	    $(abspath build/signoff-power-fix)/layout $(POWER_BAD)/
+	ln -s $(abspath build/signoff-power-fix)/power/clocks.log $(POWER_BAD)/power/
+	sed '1000s/\t[^\t]*$$//' build/signoff-power-fix/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	! python3 scripts/power_baseline.py $(POWER_BAD) > $(POWER_BAD)/run.log
+	cat $(POWER_BAD)/run.log
+	grep -q "^FAIL power baseline: unparsed line 1000 of" $(POWER_BAD)/run.log
