@@ -19,6 +19,14 @@ DESIGN_KEY  = $(if $(wildcard design.json),$(shell python3 -c 'import json; d = 
 CLOCK_PORTS = $(call DESIGN_KEY,c["port"] for c in d["clocks"])
 RESET_PORTS = $(call DESIGN_KEY,[d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])])
 
+# The kit and the flow scripts' sky130hd platform come from the machine
+ifeq ($(wildcard $(PDK_ROOT)/sky130A/libs.ref),)
+$(error PDK_ROOT must name the folder that holds sky130A, and is "$(PDK_ROOT)")
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/sky130hd),)
+$(error FLOW_HOME must name the flow folder that holds platforms/sky130hd, and is "$(FLOW_HOME)")
+endif
+
 PDK_LIBS   := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB   := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
@@ -743,14 +751,24 @@ mutant-equiv-%: tests/cases/mutants/%.sed $(RTL_FILES)
 # Continuous integration
 # ==============================================================================
 
-# Each unit bench builds on two threads.
-UNIT_JOBS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
+# CI runs three independent chains side by side, each writing its own
+# folders: sign-off's function checks, the layout flow through placement
+# with the checks that read it, and the benches of the units and of the
+# patched revisions. THREADS is shared out among them.
+CI_THREADS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 2 : 3 )))
+UNIT_JOBS  = 2
+
+.PHONY: ci ci-function ci-layout ci-benches
 
 ci:
 	python3 -m pytest -q model
-	$(MAKE) -j $(UNIT_JOBS) unit unit-index-bad bench-load-bad
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(MAKE) -j 3 --output-sync=target ci-function ci-layout ci-benches
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	    --out $(BUILD_DIR)/signoff-function
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -765,9 +783,13 @@ ci:
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
-	$(MAKE) ci-eco
-	$(MAKE) -j 2 bench-stall bench-stall-eco-fix
 	$(MAKE) eco-layout-bad
+
+ci-benches:
+	$(MAKE) -j $(UNIT_JOBS) unit unit-index-bad bench-load-bad
+	$(MAKE) ci-eco THREADS=4
+	$(MAKE) -j 2 bench-stall bench-stall-eco-fix
+	$(MAKE) late-sweep-bad
 
 FORCE:
 
@@ -1187,6 +1209,8 @@ eco-cases-same: eco1-src eco-src
 ci-eco: eco1-ties eco-detector noise-start-bad noise-flag-bad pivot-bound-bad noise-copy-bad eco-cases-same $(ECO_CONFIG)
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function
+
+# ==============================================================================
 # ECOs on the routed base
 # ==============================================================================
 
