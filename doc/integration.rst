@@ -229,3 +229,184 @@ Sign-off                          run 37              run 38
 The release run of commit 8b3b4b6 (run 39) signed off both revisions again
 with the release bars and gave the same figures. That commit is release
 1.1.
+
+Three later records measure the same layouts. Run 40 plays every abandon
+case of the specification, section 13.3, on the RTL of both revisions.
+Run 41 traces the shift-mode recovery of ``bfjd_eco_fix`` to five buffers in
+series on one reset branch, which a later layout should replace by a buffer
+beside ``u_task_gram``. Run 42 breaks the workload power down: the clock
+network takes about 104 of the 142.5 mW, and 58.7% of the ``core_clk`` flops
+are behind a clock gate.
+
+8 Build history
+===============
+
+This section keeps the detail of both releases that the README no longer
+gives.
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit f78239a. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and a
+change to the routed design is made as a late change on its database. The
+synthesized netlist of the frozen RTL has 93,534 standard cells of 991,811 um2
+and six SRAM macros of 1,613,405 um2. At 45% starting utilization the core
+needs 5,789,369 um2, or 4,501.4 x 1,286.1 um at 3.5:1. The core is 4,501.56 x
+1,259.36 um (3.57:1, 46.0% at the start), because its height is rounded down
+to the macros' routing grid, and the die is 4,521.80 x 1,282.24 um, or
+5,798,033 um2. The die area is a goal of the specified limits (specification,
+section 8), and the floorplan sizes the core from the cell area of the
+freeze, so that a later netlist keeps the outline.
+
+One RTL change followed the freeze. The register comparison of run 18 found
+the filter's read pipeline (``u_task_filter.line_valid``, an unpacked array of
+single bits) paired back to front, because the comparison numbers such an
+array's elements from the other end, and 165 registers behind it unequal. The
+bits are now a packed vector, and the comparison proves every register with
+no entry for moved registers. The netlist has 93,675 cells. That count of
+synthesis includes the six SRAM macros, while sign-off's ``synth_cells``
+counts the 93,669 standard cells alone, and its size check counts 92,889
+without the 778 buffers and 2 tie cells (run 35). No cell is removed between
+the two.
+
+8.2 Release 1.0
+---------------
+
+The late changes of the requirements are scripts on the routed base
+(``flow/eco1.tcl`` and ``flow/eco2.tcl``), with their RTL, model and test
+changes as patches in ``eco/``. ``make eco1`` applies the first to the base's
+routed database, and ``make eco`` the second to the first's final database.
+Each adds and connects its cells by query, places them beside their cones
+with the other cells locked, hangs each new flop on the nearest clock leaf of
+its clock and in the nearest scan chain, repairs the touched paths, routes
+them incrementally and writes the database, DEF, netlist and GDS. Their
+sign-off configurations are ``signoff/bfjd_eco1.toml`` and
+``signoff/bfjd_eco.toml``, each frozen against its start with goals of at
+most 150 cells added and 500 moved. ``make eco-picture`` (run 31) draws the
+final layout with both changes, the first change's cells in green and the
+second's in yellow (``runs/31_eco_cells.png``).
+
+Release 1.0 is commit a2454a3. In a clean checkout of it, with nothing
+pending, one ``make -k signoff THREADS=6 SIGNOFF_THREADS=12
+RECORD=--release`` rebuilt the base and both revisions, ran the project's
+checks on each and then the three whole sign-offs with ``--release`` (run 32).
+The command took 2 hours 51 minutes on a machine with 15 cores and 47 GiB of
+memory, and 4 hours 48 minutes on another 15-core machine with an empty home
+folder. The verdicts were:
+
+=====================  ==========================================================
+Configuration          Verdict (run 32)
+=====================  ==========================================================
+``bfjd``               SIGNOFF PASS: 31 passed; not applicable: frozen, levels, faults
+``bfjd_eco1``          SIGNOFF PASS: 32 passed; not applicable: levels, faults
+``bfjd_eco``           SIGNOFF PASS: 32 passed; not applicable: levels, faults
+=====================  ==========================================================
+
+The table gives the state of each configuration.
+
+=========================  ==============================================================
+Revision                   State
+=========================  ==============================================================
+Base (``bfjd``)            signed off in run 25 (commit fdfa118, recorded) and run 32
+                           (release); finding V7 open in the frozen RTL, fixed in
+                           ``bfjd_fix``
+Base with ECO 1            102 cells added, 4 moved; signed off in run 29 (commit d7e1b60,
+(``bfjd_eco1``)            recorded) and run 32 (release)
+Base with both             130 cells added, 1 moved; run 30 failed on four slews of the
+(``bfjd_eco``)             change's repair buffers; signed off in run 31 (commit e4aa4f3,
+                           recorded) and run 32 (release); the lanes' operand misses
+                           its 1.1 ns (pending)
+Base with the stall fix    13 cells added, 26 moved; signed off in run 37 (commit
+(``bfjd_fix``)             74f1f8d, recorded) and run 39 (release)
+Both changes with the      26 cells added, 31 moved against the layout with both
+stall fix                  changes; signed off in run 38 (commit b524018, recorded)
+(``bfjd_eco_fix``)         and run 39 (release)
+=========================  ==============================================================
+
+The next table gives the figures of the two release 1.0 configurations that
+the README's targets table once carried beside those of section 6.
+
+=====================================  ==========================  ==========================
+Figure                                 ``bfjd`` (run 25)           ``bfjd_eco`` (run 31)
+=====================================  ==========================  ==========================
+Bench runs                             11 of 11                    12 of 12
+Cells                                  93,669 standard cells       130 added to ECO 1, 1 moved
+Shift at ss, setup and recovery        +6.495, +1.326 ns (run 35)  +6.471, +0.690 ns (run 35)
+Diagonal load (own check)              4.044 ns                    0.289 ns at the operand
+core_clk skew (sign-off)               0.280 ns                    0.321 ns
+Global-route overflow                  43 tracks, 41 gcell edges   5 tracks after the
+                                                                   incremental route
+Coverage, lines and branches           98.68%, 97.52%              98.72%, 97.61%
+Mutants caught                         30 of 30, 17 of 20          30 of 30, 17 of 20
+=====================================  ==========================  ==========================
+
+Three points stayed open in release 1.0, and release 1.1 closes them in its
+revisions:
+
+* Finding V7: the frozen RTL hangs in its per-user stage, until a core
+  reset, when a stalled symbol stream is released shortly before the
+  solve's deadline (66 of the 401 release times from T_2 + 21,200 to
+  T_2 + 21,600, run 33). ``make bench-stall-hang`` plays that case on the
+  base RTL and ``make bench-stall-hang-eco`` on the RTL with both changes,
+  and both fail alike (the weights packet of slot 2, user 0, never leaves).
+* The clock slew at tt with both changes is 148.68 ps, 1.3 ps inside the
+  limit of 150 ps, at one of the noise-variance copy flops that hang on
+  existing ``core_clk`` leaves.
+* The lanes' accumulator operand, where the second change adds its term,
+  keeps 0.289 ns of setup slack at ss against the specification's 1.1 ns
+  (run 35). The gate takes 0.237 ns of that, and the rest is lost on the
+  lane's ``acc`` flop, which also drives the lane's select gate 522 um away.
+  The miss stands in ``signoff/pending``. In ``bfjd_eco_fix`` a buffer beside
+  each lane's ``acc`` and ``first`` flops drives the long branch to the
+  select gate, which is sized up, and the operand keeps 1.363 ns
+  (``flow/operand_repair.tcl``, run 36).
+
+8.3 Routing reserve
+-------------------
+
+Global routing of run 18 ended 3,902 tracks over the routing reserve under
+the per-user task's result registers and the normalize logic that reads them,
+while the detailed router ended clean. The flow now holds that cluster to a
+density of 0.22 in placement and sets the reserve from the detailed router's
+measured use (30, 25, 10 and 10% of the tracks of met1 to met4). The best of
+three attempts, run 21, left 55 tracks over the reserve, and the base of run
+25 leaves 43 on 41 gcell edges along the rim of the cluster, each one or two
+tracks over with free tracks left, while the router ends with no violation.
+The global router's rip-up rounds end there before the overflow is gone.
+
+8.4 Shift mode
+--------------
+
+In shift mode the worst max-type item at ss is the recovery of ``core_rst_n``
+at the flops' reset pins, which sign-off gives as
+``setup_slack_shift_ss_100C_1v60_ns``. It is timed by the reset ports' bound
+of one ``core_clk`` period (12.82 ns), which shift mode keeps, and so is the
+worst setup item, from ``cfg_rst_n``. Run 35 read both with sign-off's slack
+check on the layouts rebuilt at 6 threads, whose functional figures equal
+those of runs 25, 29 and 31. In ``bfjd_eco_fix`` the recovery falls from
++1.607 to +0.223 ns at ``u_task_gram.job[0]``, because the repairs of the
+second change and of the fix put five buffers in series on its reset branch
+(run 41, ``make shift-recovery-eco-fix``).
+
+8.5 CI and bench times
+----------------------
+
+``make ci`` took 20 minutes on 8 threads from a clean checkout of commit
+e4aa4f3, beside a whole sign-off, and 19 minutes with ``THREADS=6`` from a
+clean clone of commit c5928f6 once the stall benches joined it. ``.ci/run``
+took 20 minutes 44 seconds on a clean clone of commit 01be63c beside a whole
+sign-off, and 26 minutes 30 seconds on a clean clone of commit 6656214.
+``make ci-eco`` took 3.0 minutes on 3 threads before the 3-lane unit runs and
+the start-value and flag cases joined it, which took about 3.5 minutes more
+on 2 threads, most of it the bench build of the flag case. ``make
+bench-stall`` and ``make bench-stall-eco-fix`` took 109 s on 2 x 3 threads
+with the stall runs alone, and 2 min 3 s once the short abandon runs joined
+them (run 40).
+
+Outside CI, ``make bench-stall-hang`` and ``bench-stall-hang-eco`` fail on the
+RTL of release 1.0. The mutant checks of the testbench document, section 6
+(``make mutant-sim-94``, ``mutant-prove-104``, ``mutant-sweep-110`` and their
+failing cases), ``make bench-stall-sweep`` (run 33), ``bench-stall-sweep-base``,
+``bench-abandon`` and ``bench-abandon-base`` (run 40), ``stall-assert-bad``
+and ``mutant-fix`` run there too.

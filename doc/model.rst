@@ -173,29 +173,29 @@ on the RTL's timing at 3 lanes, which the model takes from the constants
 below. The deadlines are those of the specification. The other constants were
 measured in the testbench's runs on the fixed RTL, as the runs named give them.
 
-======================  =========  ===========================================================
-Constant                Value      Source
-======================  =========  ===========================================================
-``DF1_SOLVE_DEADLINE``  51,994     specification, section 13.3
-``DF2_SOLVE_DEADLINE``  21,424     specification, section 13.3
-``SYMBOL_CYCLES``       9.63       ``workload``, 1,271 cycles for the 132 symbols of a field
-``NOMINAL_DF2_END``     12,500     ``workload``, last DF2 symbol at T + 12,495
-``STAGE_LEAD``          3          ``stall_hang``, per-user stage at T + 21,427
-``STAGE_AFTER_SYNC``    3          ``workload``, per-user stage of slot 1 at T + 3
-``SET_LEAD``            3          ``workload``, first set complete at T + 134
-``USER_CYCLES``         752        ``workload`` (1,136 cycles a user at 8 steps), ``fields``
-``STEP_CYCLES``         32         (1,072 at 6 steps) and ``cfg_reset`` (1,040 at 5 steps)
-``PUSH_CYCLES``         300        ``workload`` (556 cycles at 8 steps) and ``fields`` (492)
-``PACKET_LEAD``         9          ``wgt_tx``, push of antenna 7 and the output register
-``ESTIMATE_CUTOFF``     26,002     sequencer deadline at its cycle 26,000
-``DF1_FIRST_SYMBOL``    27,697 to  ``workload`` (6 users), ``fields`` (5), ``zero_user`` (4),
-                        40,272     ``first_cycle`` (2), and the ``workload`` stimulus at 1 and
-                                   3 users, which is not kept as a case
-``TIMED_OFFER_FROM``    24,000     first cycle at which a user offered inside the slot is
-                                   modelled (``late_last``)
-``OUT_OF_STEP_DF2_END`` 35,436,    last symbol of a DF2 detected one field out of step, at 3
-                        52,270     users (``missing_field``) and at 6
-======================  =========  ===========================================================
+=======================  =========  ===========================================================
+Constant                 Value      Source
+=======================  =========  ===========================================================
+``DF1_SOLVE_DEADLINE``   51,994     specification, section 13.3
+``DF2_SOLVE_DEADLINE``   21,424     specification, section 13.3
+``SYMBOL_CYCLES``        9.63       ``workload``, 1,271 cycles for the 132 symbols of a field
+``NOMINAL_DF2_END``      12,500     ``workload``, last DF2 symbol at T + 12,495
+``STAGE_LEAD``           3          ``stall_hang``, per-user stage at T + 21,427
+``STAGE_AFTER_SYNC``     3          ``workload``, per-user stage of slot 1 at T + 3
+``SET_LEAD``             3          ``workload``, first set complete at T + 134
+``USER_CYCLES``          752        ``workload`` (1,136 cycles a user at 8 steps), ``fields``
+``STEP_CYCLES``          32         (1,072 at 6 steps) and ``cfg_reset`` (1,040 at 5 steps)
+``PUSH_CYCLES``          300        ``workload`` (556 cycles at 8 steps) and ``fields`` (492)
+``PACKET_LEAD``          9          ``wgt_tx``, push of antenna 7 and the output register
+``ESTIMATE_CUTOFF``      26,002     sequencer deadline at its cycle 26,000
+``DF1_FIRST_SYMBOL``     27,697 to  ``workload`` (6 users), ``fields`` (5), ``zero_user`` (4),
+                         40,272     ``first_cycle`` (2), and the ``workload`` stimulus at 1 and
+                                    3 users, which is not kept as a case
+``TIMED_OFFER_FROM``     24,000     first cycle at which a user offered inside the slot is
+                                    modelled (``late_last``)
+``OUT_OF_STEP_DF2_END``  35,436,    last symbol of a DF2 detected one field out of step, at 3
+                         52,270     users (``missing_field``) and at 6
+=======================  =========  ===========================================================
 
 The model raises ``ScenarioError`` where these figures cannot decide: a
 release that ends a substitution within 60 cycles of its deadline, a user

@@ -106,7 +106,20 @@ also play ``held_idle``, ``missing_field`` and ``late_last`` with the set
 complete at T_2 + 25,999. The two took 2 min 3 s side by side, against
 109 s before.
 
-3 Not covered
+3 Release 1.0
+=============
+
+``make bench-abandon-base`` plays the same runs on the base RTL of release
+1.0 and fails, as it must, on the five runs that abandon a solve with an
+operation in the lanes (findings V7 and SF9). The new runs pass there too::
+
+    late_last_51986     BENCH FAIL symbols: got slot 2 DF2 symbol 21 user 1 ... Q 1050, expected ... Q 1053
+    fewer_users_21346   BENCH FAIL weights: packet of slot 2 user 0 never left
+    stall_hang          BENCH FAIL weights: packet of slot 2 user 0 never left
+    stall_hang_hold_weights  BENCH FAIL weights: packet of slot 2 user 0 never left
+    df1_stall           BENCH FAIL symbols: got slot 1 DF2 symbol 21 user 2 ... Q -67, expected ... Q -65
+
+4 Not covered
 =============
 
 A DF2 held while the next slots synchronize after a core reset cannot be

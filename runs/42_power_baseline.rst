@@ -37,8 +37,8 @@ and so do a missing folder and a ``report.json`` whose total was raised by
 
 The workload is the testbench's sustained run at 6 users on the 3 lanes. It
 lasts 2,889.5 us, which is 225,391 core_clk cycles or 4.28 slot lengths, and
-it carries three slots of symbols (792 symbols, ``FIGURE slot_cycles
-40443``). Every figure below is an average over the whole run, start-up
+it carries three slots of symbols (792 symbols, and a busiest slot of
+40,443 cycles). Every figure below is an average over the whole run, start-up
 included. The lanes' enable is high for 121,621 cycles, which equals three
 busy slots of 40,443 cycles, so the duties below are about 0.7 times their
 values in a steady stream of slots. Sign-off's activity comes from a

@@ -40,3 +40,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 37,signoff bfjd_fix (clean checkout 74f1f8d),0.448,0.000,0.076,,0,1264530,94302,37_signoff_fix.rst
 38,signoff bfjd_eco_fix (clean checkout b524018),0.196,0.000,0.061,,0,1267360,93693,38_signoff_eco_fix.rst
 39,release signoff bfjd_fix and bfjd_eco_fix (clean checkout 8b3b4b6),0.196,0.000,0.061,,0,,,39_release.rst
+40,abandon bench runs bfjd_fix and bfjd_eco_fix (RTL),,,,,,,,40_abandon_benches.rst
+41,shift recovery trace bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,41_shift_recovery.rst
+42,power baseline bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,42_power_baseline.rst
