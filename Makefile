@@ -564,6 +564,48 @@ bench-abandon:
 	cat $(ABANDON_TABLE)
 	test ! -e $(STALL_WORK)/abandon_fix.failed && test ! -e $(STALL_WORK)/abandon_eco_fix.failed
 
+# Each new case alone on both revisions: SF3 (a DF2 held across idle and
+# synchronization slots), SF8 (a missing data field) and SF4 (the sweep of
+# the last user's set and the DF1 solve abandoned with it held)
+.PHONY: abandon-benches bench-held-idle bench-missing-field bench-late-last
+
+abandon-benches: fix-src eco-fix-src
+	$(call tree_bench,$(FIX_SRC),$(STALL_WORK)/abandon_fix,3,+define+BENCH_FLUSH $(call TREE_FILES,$(FIX_SRC)) $(ABANDON_PROBE))
+	$(call tree_bench,$(ECO_FIX_SRC),$(STALL_WORK)/abandon_eco_fix,3,+define+BENCH_FLUSH $(call TREE_FILES,$(ECO_FIX_SRC)) $(ABANDON_PROBE))
+
+# Arguments: bench folder, and revision for the sweep
+define held_idle_runs
+	$(call tree_run,$(1),+test=held_idle,held_idle)
+	$(call tree_run,$(1),+test=held_idle +release=30000,held_idle_30000)
+endef
+
+define missing_field_runs
+	$(call tree_run,$(1),+test=missing_field +watchdog=473850,missing_field)
+	grep "slot 3, T + [0-9]*): " $(1)/missing_field.log
+	grep "slot 4, T + [0-9]*): " $(1)/missing_field.log
+endef
+
+define late_last_runs
+	$(call tree_run,$(1),+test=late_last +release=51986,late_last_51986)
+	grep "slot 2, T + 51994): [1-9][0-9]* lane operations in flight" $(1)/late_last_51986.log
+	python3 scripts/late_last_sweep.py --jobs $(SWEEP_JOBS) --label $(2) --bench $(1)/obj/Vbfjd_tb \
+	    --cases $(1)/cases --summary $(STALL_WORK)/late_sweep.txt --table $(1)/late_last_sweep.txt --logs $(1)/late_failed
+endef
+
+bench-held-idle: abandon-benches
+	$(call held_idle_runs,$(STALL_WORK)/abandon_fix)
+	$(call held_idle_runs,$(STALL_WORK)/abandon_eco_fix)
+
+bench-missing-field: abandon-benches
+	$(call missing_field_runs,$(STALL_WORK)/abandon_fix)
+	$(call missing_field_runs,$(STALL_WORK)/abandon_eco_fix)
+
+bench-late-last: abandon-benches
+	rm -f $(STALL_WORK)/late_sweep.txt
+	$(call late_last_runs,$(STALL_WORK)/abandon_fix,bfjd_fix)
+	$(call late_last_runs,$(STALL_WORK)/abandon_eco_fix,bfjd_eco_fix)
+	cat $(STALL_WORK)/late_sweep.txt
+
 # The same on the base RTL of release 1.0, every run kept and the failures
 # listed. Like bench-stall-sweep-base, this target fails.
 bench-abandon-base:

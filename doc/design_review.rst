@@ -486,13 +486,13 @@ The table lists every finding with its fix and its cover.
      - medium
      - The abort of a held DF2 was given as "DF1 ready", which no port shows, and nothing was said for a next slot that is idle or synchronizing
      - Deadlines in cycles from the slot time: a held DF2 at T + 21,424 of the next served slot, 35 cycles after its DF1's last beat, and no deadline in idle and synchronization slots (specification, section 13.3)
-     - ``stall_hang`` sweep over the deadline, and ``held_idle`` with slot 1 DF2 held while slot 2 is idle and slot 3 synchronizes, released in slot 3 and in slot 2 (``make bench-abandon``, short form in ``make bench-stall``)
+     - ``stall_hang`` sweep over the deadline, and ``held_idle`` with slot 1 DF2 held while slot 2 is idle and slot 3 synchronizes, released in slot 3 and in slot 2 (``make bench-held-idle`` and ``bench-abandon``, short form in ``make bench-stall``)
      - passed for the sweep (run 33). ``held_idle`` passed on both 1.1 revisions: the field leaves whole within 1,160 cycles of the release and slot 4 is served in full (run 40)
    * - SF4
      - medium
      - At 6 users on 3 lanes, estimates of the last user completed just before cycle 26,000 make the per-user stage end about 850 cycles later, so the DF1 chain can pass its substitution deadline at T + 51,994 with ``sym_tready`` high, and the solve is abandoned while it issues
      - None in the RTL. In the 1.1 revisions the flush covers that abort, and the rest of the field is dropped and counted as for a stall. The estimate cutoff is not moved, because that changes the interface of both releases
-     - ``df1_stall`` sweep covers a DF1 solve abandoned while it issues. The ``late_last`` sweep completes the last user's set at every 100th cycle from 24,000 and at each of cycles 25,936 to 25,999 (84 runs a revision, ``make bench-abandon``)
+     - ``df1_stall`` sweep covers a DF1 solve abandoned while it issues. The ``late_last`` sweep completes the last user's set at every 100th cycle from 24,000 and at each of cycles 25,936 to 25,999 (84 runs a revision, ``make bench-late-last`` and ``bench-abandon``)
      - passed on both 1.1 revisions: every user served, nothing dropped or flagged, and the last DF1 symbol leaves at T + 47,145 at the latest, 4,849 cycles before T + 51,994 (run 40). The hazard does not arise at 6 users with the workload's settings
    * - SF5
      - low
@@ -516,7 +516,7 @@ The table lists every finding with its fix and its cover.
      - medium
      - A data field of which not even the first beat arrives leaves the sequencer one field out of step, and the block drops a whole field and counts one late filter in every slot until a core reset
      - None. A missing field is outside the interface, and section 13.3 of the specification states the outcome, so that software can apply a core reset when ``LATE_FILTER`` rises in every slot
-     - ``missing_field``: no beat of slot 2 DF1 at 3 users, slots 3 and 4 out of step, and the core reset of section 13.3 in slot 4 (``make bench-abandon``, short form in ``make bench-stall``)
+     - ``missing_field``: no beat of slot 2 DF1 at 3 users, slots 3 and 4 out of step, and the core reset of section 13.3 in slot 4 (``make bench-missing-field`` and ``bench-abandon``, short form in ``make bench-stall``)
      - passed on both 1.1 revisions: each DF1 of slots 3 and 4 abandoned as its solve starts and dropped whole, ``LATE_FILTER`` 2 and ``DROPPED_SYMBOLS`` 132 before the reset, slot 5 synchronizes and slot 6 is served in full (run 40)
    * - SF9
      - high

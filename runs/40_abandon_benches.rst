@@ -16,7 +16,10 @@ the RTL of both 1.1 revisions, each run kept with its log, and then the
 ``late_last`` sweep. The RTL, constraints and layouts are those of release
 1.1 (commit 8b3b4b6). The runs were made on the working tree of commit
 6656214 with these bench changes, on 15 cores, and the target took 4 min
-13 s with 6 sweep runs side by side.
+13 s with 6 sweep runs side by side. ``make bench-held-idle``,
+``bench-missing-field`` and ``bench-late-last`` run each new case alone on
+both revisions, and the three took 3 min 42 s together on the final
+Makefile, with the same results.
 
 1 Results
 =========
