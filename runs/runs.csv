@@ -43,3 +43,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 40,abandon bench runs bfjd_fix and bfjd_eco_fix (RTL),,,,,,,,40_abandon_benches.rst
 41,shift recovery trace bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,41_shift_recovery.rst
 42,power baseline bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,42_power_baseline.rst
+43,release signoff bfjd_fix and bfjd_eco_fix (clean checkout 8e84fcc),0.196,0.000,0.061,,0,,,43_release_check.rst
