@@ -1152,10 +1152,10 @@ FIX_SRC     := build/fix/src
 ECO_FIX_SRC := build/eco_fix/src
 
 fix-src:
-	$(call eco_tree,$(FIX_SRC),eco/fix.patch)
+	$(call eco_tree,$(FIX_SRC),eco/fix.patch eco/repair.patch)
 
 eco-fix-src:
-	$(call eco_tree,$(ECO_FIX_SRC),eco/eco1.patch eco/eco2.patch eco/fix.patch)
+	$(call eco_tree,$(ECO_FIX_SRC),eco/eco1.patch eco/eco2.patch eco/fix.patch eco/repair.patch)
 
 # A revision's committed configuration is used where it exists. Otherwise
 # the bench checks run from the base configuration with the revision's
