@@ -395,6 +395,260 @@ proc join_leaf_and_chain {flop reference flops} {
     return [$next getName]
 }
 
+# The root of a net up through its buffers, for the synchronized resets
+proc buffer_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} { return $net }
+        set net [pin_net $driver A]
+    }
+    error "eco: net [$net getName] has no root within 32 buffers"
+}
+
+# Hangs a new flop on the leaf of the reference flop's root whose buffer lies
+# nearest, which need not be the leaf of the flop ahead of it in its chain.
+proc hang_on_nearest_leaf {flop reference flops} {
+    set root ""
+    foreach entry $flops {
+        if {[lindex $entry 0] eq $reference} { set root [lindex $entry 2] }
+    }
+    lassign [centre $flop] x y
+    set best ""
+    set best_distance 0
+    set seen [dict create]
+    foreach entry $flops {
+        lassign $entry inst leaf leaf_root
+        if {$leaf_root ne $root || [dict exists $seen [$leaf getName]]} continue
+        dict set seen [$leaf getName] 1
+        set distance [driver_distance $leaf $x $y]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $best
+}
+
+# Adds step to the flop count of the chain that holds line index of a chain
+# list.
+proc step_chain_count {lines index step} {
+    for {set head $index} {$head >= 0} {incr head -1} {
+        if {[regexp {^chain (\d+) (\S+) (\d+) (.*)$} [lindex $lines $head] all chain clock count rest]} {
+            return [lreplace $lines $head $head "chain $chain $clock [expr {$count + $step}] $rest"]
+        }
+    }
+    error "eco: chain list line $index has no chain above it"
+}
+
+# Writes the chain list of the start with new flops inserted, each ahead of
+# the flop that join_leaf_and_chain returned for it (pairs of names), and with
+# removed flops dropped.
+proc write_chain_list {start file inserted removed} {
+    set channel [open $start]
+    set lines [split [string trimright [read $channel]] \n]
+    close $channel
+    foreach {name next} $inserted {
+        set name [string map {\\ ""} $name]
+        set next [string map {\\ ""} $next]
+        set index [lsearch -exact $lines "  $next"]
+        if {$index < 0} { error "eco: $next is in no chain of $start" }
+        set lines [linsert $lines $index "  $name"]
+        set lines [step_chain_count $lines $index 1]
+    }
+    foreach name $removed {
+        set name [string map {\\ ""} $name]
+        set index [lsearch -exact $lines "  $name"]
+        if {$index < 0} { error "eco: $name is in no chain of $start" }
+        set lines [lreplace $lines $index $index]
+        set lines [step_chain_count $lines [expr {$index - 1}] -1]
+    }
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+# ==============================================================================
+# Logic of the start
+# ==============================================================================
+
+# The gate behind a net through buffers and inverters, with the polarity of
+# the net against that gate's output (0 for the same)
+proc logic_source {net} {
+    set polarity 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "eco: net [$net getName] has no driving cell" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?buf_\d+$} $master]} {
+            set net [pin_net $driver A]
+        } elseif {[regexp {__((clk)?inv|bufinv)_\d+$} $master]} {
+            set net [pin_net $driver A]
+            set polarity [expr {!$polarity}]
+        } else {
+            return [list $driver $polarity]
+        }
+    }
+    error "eco: net [$net getName] has no gate within 32 buffers"
+}
+
+# Signal loads of a net; antenna diodes do not count.
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    concat $loads [$net getBTerms]
+}
+
+# Combinational cells whose outputs drive nothing
+proc unloaded_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [signal_loads $net]]} { set used 1 }
+        }
+        if {$outputs && !$used} { lappend cells $inst }
+    }
+    return $cells
+}
+
+# Names of the nets on a cell's signal pins
+proc cell_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+    return $names
+}
+
+# Removes the combinational cells that an edit left driving nothing, with the
+# antenna diodes on their nets, pass by pass up their cones. Cells in keep
+# drove nothing at the start and stay. Returns the names of the removed cells
+# and adds the nets that lost a pin to the list in nets_var.
+proc sweep_dead_cells {keep nets_var} {
+    upvar $nets_var touched
+    set block [ord::get_db_block]
+    set kept [dict create]
+    foreach name $keep { dict set kept $name 1 }
+    set removed {}
+    while {1} {
+        set dead {}
+        foreach inst [unloaded_cells] {
+            if {![dict exists $kept [$inst getName]]} { lappend dead $inst }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            lappend removed [$inst getName]
+            set nets [cell_nets $inst]
+            lappend touched {*}$nets
+            odb::dbInst_destroy $inst
+            foreach name $nets {
+                set net [$block findNet $name]
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {[string match *__diode_* [[$other getMaster] getName]]} {
+                        lappend removed [$other getName]
+                        odb::dbInst_destroy $other
+                    }
+                }
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+            }
+        }
+    }
+    return $removed
+}
+
+# ==============================================================================
+# Routed slew
+# ==============================================================================
+
+# A kit cell of the same function at least twice as strong
+proc stronger_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master all function size]} { return "" }
+    foreach candidate {2 4 8 12 16} {
+        if {$candidate < 2 * $size} continue
+        set stronger [[ord::get_db] findMaster ${function}_$candidate]
+        if {$stronger ne "NULL"} { return $stronger }
+    }
+    return ""
+}
+
+# Sign-off's extraction read long nets of ECO 2 5 to 7 % slower than the
+# flow's (run 30), so every net is held to 90 % of the slew limit. A round
+# makes each driver over it at least twice as strong, which adds no cell,
+# and routes its nets again.
+proc hold_routed_slew {prefix out_dir limit} {
+    global RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL ANTENNA_RATIO_MARGIN
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        extract_parasitics -ext_model_file $RCX_RULES
+        write_spef $out_dir/routed_$round.spef
+        read_spef  $out_dir/routed_$round.spef
+        set_max_transition $limit [current_design]
+        report_check_types -max_slew -violators > $out_dir/electrical_margin_$round.rpt
+        set_max_transition 1.5 [current_design]
+
+        set channel [open $out_dir/electrical_margin_$round.rpt]
+        set report [read $channel]
+        close $channel
+        set drivers [dict create]
+        foreach {all pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $report] {
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        puts "$prefix: slew round $round, [dict size $drivers] drivers over $limit ns"
+        if {![dict size $drivers]} break
+
+        set resized {}
+        global_route -start_incremental
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set master [stronger_master [[$inst getMaster] getName]]
+            if {$master eq ""} {
+                puts "$prefix: no stronger cell for $name"
+                continue
+            }
+            puts "$prefix: $name to [$master getName]"
+            $inst swapMaster $master
+            lappend resized $inst
+        }
+        if {![llength $resized]} {
+            global_route -end_incremental
+            break
+        }
+        legalize_new_cells $resized
+        unroute_nets_of $resized
+        global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
+        detailed_route -output_drc $out_dir/drc.rpt \
+            -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+        if {[check_antennas -report_file $out_dir/antenna_$round.rpt]} {
+            repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+            detailed_route -output_drc $out_dir/drc.rpt \
+                -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+        }
+        check_antennas -report_file $out_dir/antenna.rpt
+    }
+}
+
 # ==============================================================================
 # Change report
 # ==============================================================================

@@ -196,17 +196,6 @@ legalize_new_cells $fix_cells
 
 # Root of the synchronized core reset, up through its buffers. Each new reset
 # pin takes the buffer of that tree that lies nearest.
-proc buffer_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} { return $net }
-        set net [pin_net $driver A]
-    }
-    error "fix: net [$net getName] has no root within 32 buffers"
-}
 set core_reset [buffer_root [pin_net $abort RESET_B]]
 foreach register $results {
     if {[[buffer_root [pin_net $register RESET_B]] getName] ne [$core_reset getName]} {
@@ -216,30 +205,6 @@ foreach register $results {
 
 # The chain takes a new flop ahead of its nearest flop, and the clock the leaf
 # whose buffer lies nearest, which need not be that flop's.
-proc hang_on_nearest_leaf {flop reference flops} {
-    set root ""
-    foreach entry $flops {
-        if {[lindex $entry 0] eq $reference} { set root [lindex $entry 2] }
-    }
-    lassign [centre $flop] x y
-    set best ""
-    set best_distance 0
-    set seen [dict create]
-    foreach entry $flops {
-        lassign $entry inst leaf leaf_root
-        if {$leaf_root ne $root || [dict exists $seen [$leaf getName]]} continue
-        dict set seen [$leaf getName] 1
-        set distance [driver_distance $leaf $x $y]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set clock [$flop findITerm CLK]
-    $clock disconnect
-    $clock connect $best
-}
-
 set chain_places {}
 foreach inst $fix_cells {
     if {![[$inst getMaster] isSequential]} continue
@@ -252,25 +217,7 @@ foreach inst $fix_cells {
 }
 check_cells $fix_cells
 
-# Chain list of the start with the new flops in place
-set channel [open $::env(SCAN_CHAINS)]
-set lines [split [string trimright [read $channel]] \n]
-close $channel
-foreach {name next} $chain_places {
-    set next [string map {\\ ""} $next]
-    set index [lsearch -exact $lines "  $next"]
-    if {$index < 0} { error "fix: $next is in no chain of $::env(SCAN_CHAINS)" }
-    set lines [linsert $lines $index "  $name"]
-    for {set head $index} {$head >= 0} {incr head -1} {
-        if {[regexp {^chain (\d+) (\S+) (\d+) (.*)$} [lindex $lines $head] all chain clock count rest]} {
-            set lines [lreplace $lines $head $head "chain $chain $clock [expr {$count + 1}] $rest"]
-            break
-        }
-    }
-}
-set channel [open $out_dir/scan_chains.txt w]
-puts $channel [join $lines \n]
-close $channel
+write_chain_list $::env(SCAN_CHAINS) $out_dir/scan_chains.txt $chain_places {}
 
 # ==============================================================================
 # Flops of the late changes beside their leaf buffers
@@ -367,70 +314,8 @@ check_antennas -report_file $out_dir/antenna.rpt
 # Routed slew
 # ==============================================================================
 
-# Sign-off's extraction read long nets of ECO 2 5 to 7 % slower than this
-# one (run 30), so every net is held to 90 % of the slew limit, as in both
-# starts. A round makes each driver over it at least twice as strong, which
-# adds no cell, and routes its nets again.
-proc stronger_master {master} {
-    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master all function size]} { return "" }
-    foreach candidate {2 4 8 12 16} {
-        if {$candidate < 2 * $size} continue
-        set stronger [[ord::get_db] findMaster ${function}_$candidate]
-        if {$stronger ne "NULL"} { return $stronger }
-    }
-    return ""
-}
-
-set fix_slew_limit 1.35
-for {set round 1} {$round <= 3} {incr round} {
-    extract_parasitics -ext_model_file $RCX_RULES
-    write_spef $out_dir/routed_$round.spef
-    read_spef  $out_dir/routed_$round.spef
-    set_max_transition $fix_slew_limit [current_design]
-    report_check_types -max_slew -violators > $out_dir/electrical_margin_$round.rpt
-    set_max_transition 1.5 [current_design]
-
-    set channel [open $out_dir/electrical_margin_$round.rpt]
-    set report [read $channel]
-    close $channel
-    set drivers [dict create]
-    foreach {all pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $report] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
-    puts "fix: slew round $round, [dict size $drivers] drivers over $fix_slew_limit ns"
-    if {![dict size $drivers]} break
-
-    set resized {}
-    global_route -start_incremental
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        set master [stronger_master [[$inst getMaster] getName]]
-        if {$master eq ""} {
-            puts "fix: no stronger cell for $name"
-            continue
-        }
-        puts "fix: $name to [$master getName]"
-        $inst swapMaster $master
-        lappend resized $inst
-    }
-    if {![llength $resized]} {
-        global_route -end_incremental
-        break
-    }
-    legalize_new_cells $resized
-    unroute_nets_of $resized
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
-    detailed_route -output_drc $out_dir/drc.rpt \
-        -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
-    if {[check_antennas -report_file $out_dir/antenna_$round.rpt]} {
-        repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
-        detailed_route -output_drc $out_dir/drc.rpt \
-            -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
-    }
-    check_antennas -report_file $out_dir/antenna.rpt
-}
+# Every net is held to 90 % of the slew limit, as in both starts.
+hold_routed_slew fix $out_dir 1.35
 
 # ==============================================================================
 # Fill
@@ -477,7 +362,7 @@ report_checks -path_delay min -through [get_pins {fix_*/* flush_count*/*}] -digi
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
-set_max_transition $fix_slew_limit [current_design]
+set_max_transition 1.35 [current_design]
 report_check_types -max_slew -violators > $out_dir/electrical_margin.rpt
 set_max_transition 1.5 [current_design]
 report_clock_arrivals $out_dir/clock_arrivals.rpt $corners
