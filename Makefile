@@ -1157,6 +1157,27 @@ fix-src:
 eco-fix-src:
 	$(call eco_tree,$(ECO_FIX_SRC),eco/eco1.patch eco/eco2.patch eco/fix.patch eco/repair.patch)
 
+# The slot-timing unit bench runs on both delivered revisions, and must fail
+# on the stall fix without the slot-timing repair, on the cases that the
+# repair mends.
+SLOT_TIMING     := build/unit_slot_timing
+SLOT_TIMING_BAD := $(SLOT_TIMING)/bad
+
+.PHONY: unit-slot-timing unit-slot-timing-bad
+
+unit-slot-timing: fix-src eco-fix-src
+	BUILD_DIR=$(abspath $(SLOT_TIMING)/fix) tb/unit/slot_timing/run.sh $(FIX_SRC)
+	BUILD_DIR=$(abspath $(SLOT_TIMING)/eco_fix) tb/unit/slot_timing/run.sh $(ECO_FIX_SRC)
+
+unit-slot-timing-bad:
+	$(call eco_tree,$(SLOT_TIMING_BAD)/src,eco/fix.patch)
+	! BUILD_DIR=$(abspath $(SLOT_TIMING_BAD)/bench) tb/unit/slot_timing/run.sh $(SLOT_TIMING_BAD)/src \
+	    > $(SLOT_TIMING_BAD)/bench.log
+	grep -q '^CHECKS' $(SLOT_TIMING_BAD)/bench.log
+	grep -q '^case a slot 2 DF2: .*: FAIL$$' $(SLOT_TIMING_BAD)/bench.log
+	grep -q '^case 2 T+1 slot 3 DF1: .*: FAIL$$' $(SLOT_TIMING_BAD)/bench.log
+	grep -q '^case 3 N=1 slot 2 idles: .*: FAIL$$' $(SLOT_TIMING_BAD)/bench.log
+
 # A revision's committed configuration is used where it exists. Otherwise
 # the bench checks run from the base configuration with the revision's
 # limits and design file.
@@ -1390,8 +1411,11 @@ ECO_FIX_DIR := build/eco_fix
 FIX_RTL      = $(call SOURCE_FILES,$(FIX_SRC))
 ECO_FIX_RTL  = $(call SOURCE_FILES,$(ECO_FIX_SRC))
 
-# ECO 2 writes its parasitics and chain list beside its final database.
-$(ECO_DIR)/final/$(DESIGN).spef $(ECO_DIR)/final/scan_chains.txt: $(ECO_DIR)/final/$(DESIGN).odb ;
+# ECO 2 writes its parasitics, chain list and DEF beside its final database,
+# as the routed base does.
+$(ECO_DIR)/final/$(DESIGN).spef $(ECO_DIR)/final/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).def: \
+    $(ECO_DIR)/final/$(DESIGN).odb ;
+$(BASE_ROUTE).def: $(BASE_ROUTE).odb ;
 
 # Arguments: stage folder, start database, start parasitics, start chain list
 define fix_stage
@@ -1404,23 +1428,57 @@ endef
 fix:     $(FIX_DIR)/final/$(DESIGN).gds
 eco-fix: $(ECO_FIX_DIR)/final/$(DESIGN).gds
 
+# The slot-timing repair's gate logic is synthesized as a module of its own,
+# the same for both revisions.
+REPAIR_PART := build/repair/repair_slot.v
+REPAIR_FLOW := flow/repair.tcl $(REPAIR_PART) $(ECO_FLOW)
+
+build/repair/inputs.sha: flow/repair_slot.sv flow/repair_slot.sdc tools/synth_part.tcl FORCE
+	$(stamp)
+
+$(REPAIR_PART): build/repair/inputs.sha
+	PART_TOP=repair_slot PART_FILES=flow/repair_slot.sv PART_SDC=flow/repair_slot.sdc \
+	PART_NETLIST=$@ SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    $(SYNTH_PART) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep FLOW-040 $(@D)/synth.log
+
+# Arguments: stage folder, start database, start parasitics, start chain
+# list, and the DEF of the layout that the revision's late change started
+# from, against which its change report counts
+define repair_stage
+	STAGE_DIR=$(1) START_DB=$(2) SPEF=$(3) SCAN_CHAINS=$(4) FROZEN_DEF=$(5) PART_NETLIST=$(REPAIR_PART) \
+	    $(PNR) $(PNR_LOG) $(1)/run.log flow/repair.tcl > /dev/null 2>&1 || { tail -20 $(1)/run.log; exit 1; }
+	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(1)/changes.rpt
+	@cat $(1)/slack.rpt
+endef
+
 # A synthesis of a patched tree runs make with BUILD_DIR set to the
 # revision's folder, where these rules would repeat the base's.
 ifneq ($(BUILD_DIR),$(FIX_DIR))
-# On the base the fix starts where ECO 1 does, from the routed database.
-$(FIX_DIR)/final/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef $(BUILD_DIR)/place/scan_chains.txt \
-                             flow/fix.tcl $(ECO_FLOW) FORCE
+# On the base the stall fix starts where ECO 1 does, from the routed
+# database, and the slot-timing repair writes the final layout.
+$(FIX_DIR)/fix/inputs.sha: $(BASE_ROUTE).odb $(BASE_ROUTE).spef $(BUILD_DIR)/place/scan_chains.txt \
+                           flow/fix.tcl $(ECO_FLOW) FORCE
+	$(stamp)
+
+$(FIX_DIR)/fix/$(DESIGN).odb: $(FIX_DIR)/fix/inputs.sha
+	$(call fix_stage,$(@D),$(BASE_ROUTE).odb,$(BASE_ROUTE).spef,$(BUILD_DIR)/place/scan_chains.txt)
+
+$(FIX_DIR)/fix/$(DESIGN).spef $(FIX_DIR)/fix/scan_chains.txt: $(FIX_DIR)/fix/$(DESIGN).odb ;
+
+$(FIX_DIR)/final/inputs.sha: $(FIX_DIR)/fix/$(DESIGN).odb $(FIX_DIR)/fix/$(DESIGN).spef \
+                             $(FIX_DIR)/fix/scan_chains.txt $(BASE_ROUTE).def $(REPAIR_FLOW) FORCE
 	$(stamp)
 
 $(FIX_DIR)/final/$(DESIGN).odb: $(FIX_DIR)/final/inputs.sha
-	$(call fix_stage,$(@D),$(BASE_ROUTE).odb,$(BASE_ROUTE).spef,$(BUILD_DIR)/place/scan_chains.txt)
+	$(call repair_stage,$(@D),$(FIX_DIR)/fix/$(DESIGN).odb,$(FIX_DIR)/fix/$(DESIGN).spef,$(FIX_DIR)/fix/scan_chains.txt,$(BASE_ROUTE).def)
 
 $(FIX_DIR)/final/$(DESIGN).gds: $(FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))
 endif
 
-# With both ECOs it starts from ECO 2's final database, and the lane operand
-# repair then writes the final layout.
+# With both ECOs it starts from ECO 2's final database, the lane operand
+# repair follows, and the slot-timing repair writes the final layout.
 $(ECO_FIX_DIR)/fix/inputs.sha: $(ECO_DIR)/final/$(DESIGN).odb $(ECO_DIR)/final/$(DESIGN).spef \
                                $(ECO_DIR)/final/scan_chains.txt flow/fix.tcl $(ECO_FLOW) FORCE
 	$(stamp)
@@ -1431,20 +1489,30 @@ $(ECO_FIX_DIR)/fix/$(DESIGN).odb: $(ECO_FIX_DIR)/fix/inputs.sha
 $(ECO_FIX_DIR)/fix/$(DESIGN).spef $(ECO_FIX_DIR)/fix/scan_chains.txt: $(ECO_FIX_DIR)/fix/$(DESIGN).odb ;
 
 ifneq ($(BUILD_DIR),$(ECO_FIX_DIR))
-$(ECO_FIX_DIR)/final/inputs.sha: $(ECO_FIX_DIR)/fix/$(DESIGN).odb $(ECO_FIX_DIR)/fix/$(DESIGN).spef \
-                                 $(ECO_FIX_DIR)/fix/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).odb \
-                                 flow/operand_repair.tcl $(ECO_FLOW) FORCE
+$(ECO_FIX_DIR)/operand/inputs.sha: $(ECO_FIX_DIR)/fix/$(DESIGN).odb $(ECO_FIX_DIR)/fix/$(DESIGN).spef \
+                                   $(ECO_FIX_DIR)/fix/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).odb \
+                                   flow/operand_repair.tcl $(ECO_FLOW) FORCE
 	$(stamp)
 
-# The change report counts against ECO 2's final layout, the start of the
+# The change reports count against ECO 2's final layout, the start of the
 # whole late change.
-$(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
+$(ECO_FIX_DIR)/operand/$(DESIGN).odb: $(ECO_FIX_DIR)/operand/inputs.sha
 	STAGE_DIR=$(@D) START_DB=$(ECO_FIX_DIR)/fix/$(DESIGN).odb SPEF=$(ECO_FIX_DIR)/fix/$(DESIGN).spef \
 	SCAN_CHAINS=$(ECO_FIX_DIR)/fix/scan_chains.txt FROZEN_DEF=$(ECO_DIR)/final/$(DESIGN).def \
 	    $(PNR) $(PNR_LOG) $(@D)/run.log flow/operand_repair.tcl > /dev/null 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	@grep -E '^(added|moved|resized|removed) +[0-9]+$$' $(@D)/changes.rpt
 	@tail -1 $(@D)/operand.rpt
 	@cat $(@D)/slack.rpt
+
+$(ECO_FIX_DIR)/operand/$(DESIGN).spef $(ECO_FIX_DIR)/operand/scan_chains.txt: $(ECO_FIX_DIR)/operand/$(DESIGN).odb ;
+
+$(ECO_FIX_DIR)/final/inputs.sha: $(ECO_FIX_DIR)/operand/$(DESIGN).odb $(ECO_FIX_DIR)/operand/$(DESIGN).spef \
+                                 $(ECO_FIX_DIR)/operand/scan_chains.txt $(ECO_DIR)/final/$(DESIGN).def \
+                                 $(REPAIR_FLOW) FORCE
+	$(stamp)
+
+$(ECO_FIX_DIR)/final/$(DESIGN).odb: $(ECO_FIX_DIR)/final/inputs.sha
+	$(call repair_stage,$(@D),$(ECO_FIX_DIR)/operand/$(DESIGN).odb,$(ECO_FIX_DIR)/operand/$(DESIGN).spef,$(ECO_FIX_DIR)/operand/scan_chains.txt,$(ECO_DIR)/final/$(DESIGN).def)
 
 $(ECO_FIX_DIR)/final/$(DESIGN).gds: $(ECO_FIX_DIR)/final/$(DESIGN).odb flow/stream_gds.py $(MACRO_LEFS)
 	$(call eco_gds,$(@D))

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # The design file is that of the patched copy of the sources, which make
-# eco-fix-src writes from eco/eco1.patch, eco/eco2.patch and eco/fix.patch.
+# eco-fix-src writes from eco/eco1.patch, eco/eco2.patch, eco/fix.patch and
+# eco/repair.patch.
 include = ["signoff/bfjd_eco_fix.limits.toml", "signoff/bfjd.sources.toml"]
 design  = "build/eco_fix/src/design.json"
 patience = 3
@@ -24,13 +25,15 @@ gds   = "build/eco_fix/final/bfjd.gds"
 # ------------------------------------------------------------------------------
 
 # The new registers hang on existing clock leaves, which the clock tree's
-# comparison counts as new sinks. They carry the names that synthesis gives
-# the RTL's flush_count, so that equivalence pairs them by name.
+# comparison counts as new sinks, and the slot-timing repair removes the
+# expect_slot flop from its leaf. The new registers carry the names that
+# synthesis gives the RTL's flush_count, lead_count and lead_field, so that
+# equivalence pairs them by name.
 [frozen]
 start  = "build/eco/final/bfjd.def"
 keep   = ["clock_tree", "ports", "pins", "outline"]
-except = ["flush_count*"]
-reason = "the stall fix adds the lanes' flush counter on existing clock leaves"
+except = ["flush_count*", "u_sequencer.lead_count*", "u_sequencer.lead_field*", "u_sequencer.expect_slot*"]
+reason = "the stall fix adds the lanes' flush counter, and the slot-timing repair the filter's lead counter in place of expect_slot, on existing clock leaves"
 
 [[goal]]
 figure = "cells_added"

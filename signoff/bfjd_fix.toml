@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # The design file is that of the patched copy of the sources, which make
-# fix-src writes from eco/fix.patch.
+# fix-src writes from eco/fix.patch and eco/repair.patch.
 include = ["signoff/bfjd_fix.limits.toml", "signoff/bfjd.sources.toml"]
 design  = "build/fix/src/design.json"
 patience = 3
@@ -24,13 +24,15 @@ gds   = "build/fix/final/bfjd.gds"
 # ------------------------------------------------------------------------------
 
 # The new registers hang on existing clock leaves, which the clock tree's
-# comparison counts as new sinks. They carry the names that synthesis gives
-# the RTL's flush_count, so that equivalence pairs them by name.
+# comparison counts as new sinks, and the slot-timing repair removes the
+# expect_slot flop from its leaf. The new registers carry the names that
+# synthesis gives the RTL's flush_count, lead_count and lead_field, so that
+# equivalence pairs them by name.
 [frozen]
 start  = "build/bfjd/route/bfjd.def"
 keep   = ["clock_tree", "ports", "pins", "outline"]
-except = ["flush_count*"]
-reason = "the stall fix adds the lanes' flush counter on existing clock leaves"
+except = ["flush_count*", "u_sequencer.lead_count*", "u_sequencer.lead_field*", "u_sequencer.expect_slot*"]
+reason = "the stall fix adds the lanes' flush counter, and the slot-timing repair the filter's lead counter in place of expect_slot, on existing clock leaves"
 
 [[goal]]
 figure = "cells_added"
