@@ -160,7 +160,6 @@ if {[$source getName] ne [$commit getName] || $inverted} {
 if {[llength [signal_loads [pin_net $select_nand Y]]] != 1} { error "repair: the select's nand has other loads" }
 
 set select_net [pin_net $select Y]
-dict set ports commit [$block findNet $commit_input]
 dict set ports take_select $select_net
 puts "repair: select [$select getName] on [$select_net getName], nand [$select_nand getName]"
 lappend changed_nets {*}[cell_nets $select] {*}[cell_nets $select_nand]
@@ -254,13 +253,36 @@ dict set ports lead_field      [$block findNet u_sequencer.lead_field]
 dict set ports lead_field_next [$block findNet repair_net_lead_field_next]
 dict set ports late_event      [$block findNet repair_net_late_event]
 
+# The select's cells stand at the gate that reads the select in the antenna
+# port. The port registers lie 2.4 mm west of it, at the antenna pins, so each
+# input is taken from its copy nearest to that gate, behind the repeaters
+# that the port's own logic already uses, and not from a new branch. The
+# first-beat term leaves the port registers as a nand2 of the valid and
+# ant_tuser[0], and its copies are taken.
+set select_load [[lindex [signal_loads $select_net] 0] getInst]
+set select_place [centre $select_load]
+set select_ports $ports
+foreach port {port_user_1 chip_valid slot_start running ready_q} {
+    dict set select_ports $port [nearest_copy [dict get $ports $port] {*}$select_place]
+}
+set first_terms {}
+foreach iterm [[dict get $ports port_valid] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {__nand2_\d+$} [[$inst getMaster] getName]]} continue
+    set inputs [list [[pin_net $inst A] getName] [[pin_net $inst B] getName]]
+    if {[[dict get $ports port_user_0] getName] in $inputs} { lappend first_terms [pin_net $inst Y] }
+}
+if {[llength $first_terms] != 1} { error "repair: [llength $first_terms] nand2 gates of the port's valid and first flag" }
+dict set select_ports first_n [nearest_copy [lindex $first_terms 0] {*}$select_place]
+dict set select_ports commit [nearest_copy [pin_net $commit Q] {*}$select_place]
+
 set select_cells {
     slot_first     and2_1    {A slot_start B ready_q X slot_first}
     running_next   mux2_1    {A0 running A1 chip_valid S slot_first X running_next}
-    slot_beat      and3b_2   {A_N port_user_1 B port_valid C port_user_0 X slot_beat}
+    slot_beat      nor2_2    {A first_n B port_user_1 Y slot_beat}
     take_select    mux2_4    {A0 running_next A1 commit S slot_beat X take_select}
 }
-set select_logic [add_cells repair $select_cells $ports]
+set select_logic [add_cells repair $select_cells $select_ports]
 
 # The next values and the late event, from synthesis
 set logic [add_cells repair_slot [read_part $::env(PART_NETLIST)] $ports]
@@ -314,13 +336,9 @@ close $channel
 
 place_near_cone $repair_cells
 
-# The select's cells stand at the gate that reads the select in the antenna
-# port, beside the port's registers, whose outputs arrive last. The running
-# flag and ready_q come from the sequencer, early in the cycle.
-set select_load [[lindex [signal_loads $select_net] 0] getInst]
 foreach name {repair_slot_first repair_running_next repair_slot_beat repair_take_select} {
     set inst [$block findInst $name]
-    $inst setLocation {*}[centre $select_load]
+    $inst setLocation {*}$select_place
     $inst setPlacementStatus PLACED
 }
 legalize_new_cells $repair_cells
