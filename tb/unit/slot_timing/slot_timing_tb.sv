@@ -400,15 +400,11 @@ module slot_timing_tb;
     end
   endtask
 
-  // Beat j at the chip rate when span is 0, otherwise spread over span cycles
-  task automatic add_field(input int slot, input int field, input int first, input int beats, input int span);
+  // Beat j at the chip rate
+  task automatic add_field(input int slot, input int field, input int first, input int beats);
     int at;
     for (int j = 0; j < beats; j++) begin
-      if (span == 0) begin
-        at = first + (975 * (field * DF2_CHIP + j)) / 16 - field * DF2_START;
-      end else begin
-        at = first + (j * span) / (FIELD_CHIPS - 1);
-      end
+      at = first + (975 * (field * DF2_CHIP + j)) / 16 - field * DF2_START;
       if (beat_plan.exists(at) || at <= cycle + 1) begin
         collisions++;
       end
@@ -421,8 +417,8 @@ module slot_timing_tb;
 
   task automatic add_nominal_slot(output int slot, input int start);
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
-    add_field(slot, 1, start + DF2_START, FIELD_CHIPS, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
+    add_field(slot, 1, start + DF2_START, FIELD_CHIPS);
   endtask
 
   // Filter start of a field, or -1 if it has not started by the limit
@@ -636,24 +632,23 @@ module slot_timing_tb;
   // Cases
   // ===========================================================================
 
-  // Slots 2 onwards alike: DF1 at the chip rate, DF2 from df2_offset (at the
-  // chip rate, or spread over df2_span), the next DF1 length cycles later.
+  // Slots 2 onwards alike: DF1 at the chip rate, DF2 from df2_offset at the
+  // chip rate, the next DF1 length cycles later.
   // With last_idle, COMMIT is cleared before the DF1 after them.
-  task automatic run_slots(input string label, input int slots, input int df2_offset, input int df2_span,
-                           input int length, input bit late1, input bit late2, input bit last_idle);
+  task automatic run_slots(input string label, input int slots, input int df2_offset, input int length, input bit late1, input bit late2, input bit last_idle);
     int start;
     int slot;
     prologue(start);
     plan_prologue(label);
     for (int n = 0; n < slots; n++) begin
       add_slot(slot, start);
-      add_field(slot, 0, start, FIELD_CHIPS, 0);
-      add_field(slot, 1, start + df2_offset, FIELD_CHIPS, df2_span);
+      add_field(slot, 0, start, FIELD_CHIPS);
+      add_field(slot, 1, start + df2_offset, FIELD_CHIPS);
       plan_served(label, slot, late1, late2);
       start += length;
     end
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
     if (last_idle) begin
       commit_plan[start - 1] = 1'b0;
       plan_check(label, CHECK_IDLE, slot, 0, 0, 0);
@@ -677,12 +672,12 @@ module slot_timing_tb;
 
       // DF1's filter
       add_slot(slot, start);
-      add_field(slot, 0, start, FIELD_CHIPS, 0);
+      add_field(slot, 0, start, FIELD_CHIPS);
       wait_filter(slot, 0, start + 30000, filter);
       if (filter < 0) begin
         filter = start + 21424;
       end
-      add_field(slot, 1, filter + margin, FIELD_CHIPS, 0);
+      add_field(slot, 1, filter + margin, FIELD_CHIPS);
       plan_served(label, slot, pass == 1, 1'b0);
       start += SLOT;
 
@@ -696,7 +691,7 @@ module slot_timing_tb;
       start = filter + margin;
     end
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
     wait_after(start + SETTLE);
     plan_check(label, CHECK_TOTAL, slot, 2, cycle - 1, 0);
   endtask
@@ -738,7 +733,7 @@ module slot_timing_tb;
     start += SLOT;
 
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
     plan_check(label, CHECK_SYNC, slot, -1, -1, 0);
     wait_after(start + 100);
     plan_check(label, CHECK_TOTAL, slot, 0, cycle - 1, 0);
@@ -756,8 +751,8 @@ module slot_timing_tb;
     start += SLOT;
 
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
-    add_field(slot, 1, start + DF2_START, beats, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
+    add_field(slot, 1, start + DF2_START, beats);
     commit_plan[start + clear_offset] = 1'b0;
     plan_check(label, CHECK_SYNC, slot, FIELD_CHIPS, beats, 0);
     start += SLOT;
@@ -768,7 +763,7 @@ module slot_timing_tb;
     start += SLOT;
 
     add_slot(slot, start);
-    add_field(slot, 0, start, FIELD_CHIPS, 0);
+    add_field(slot, 0, start, FIELD_CHIPS);
     plan_check(label, CHECK_SYNC, slot, -1, -1, 0);
     wait_after(start + 100);
     plan_check(label, CHECK_TOTAL, slot, 0, cycle - 1, 0);
@@ -782,8 +777,7 @@ module slot_timing_tb;
   // last slot of case a meets a DF1 that is not taken.
   string lead_label     [6] = '{"4",       "a",       "b",       "c",       "d",       "e"};
   int    lead_slots     [6] = '{3,         3,         1,         1,         1,         1};
-  int    lead_df2       [6] = '{DF2_START, DF2_START, 21689,     DF2_START, DF2_START, 52560 - 21389};
-  int    lead_span      [6] = '{0,         0,         0,         0,         47793 - DF2_START, 0};
+  int    lead_df2       [6] = '{DF2_START, DF2_START, 21689,     DF2_START, 47793 - 21389, 52560 - 21389};
   int    lead_length    [6] = '{SLOT,      51726,     SLOT,      51914,     48000,     60000};
   bit    lead_late1     [6] = '{0,         0,         1,         0,         0,         0};
   bit    lead_late2     [6] = '{0,         1,         0,         1,         1,         0};
@@ -796,7 +790,7 @@ module slot_timing_tb;
 
   initial begin
     for (int c = 0; c < 6; c++) begin
-      run_slots(lead_label[c], lead_slots[c], lead_df2[c], lead_span[c], lead_length[c], lead_late1[c], lead_late2[c],
+      run_slots(lead_label[c], lead_slots[c], lead_df2[c], lead_length[c], lead_late1[c], lead_late2[c],
                 lead_last_idle[c]);
     end
     run_boundary("f");
