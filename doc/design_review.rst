@@ -25,7 +25,9 @@ plan and the specification carry every fix below, except for V7, which found
 a fault of the 1.0 RTL that the stall fix of release 1.1 removes, and H3,
 whose margin the layout with both changes misses. The design of the stall fix
 was reviewed the same way from the requirements and the specification alone,
-which added SF1 to SF7, and specifying its outcomes added SF8 and SF9. The
+which added SF1 to SF7, and specifying its outcomes added SF8 and SF9. Runs
+of the 1.1 revisions at the ports found ST1 to ST4, which release 1.2 mends
+in the RTL (ST1 to ST3) and in the interface description (ST4). The
 covering column gives the test or run that covers each finding, and the status
 column says whether it has passed, and in which run.
 
@@ -365,13 +367,13 @@ The table lists every finding with its fix and its cover.
    * - V1
      - low
      - A field of 351 beats leaves ``ant_rx`` counting at 351, and the interface gave no outcome for it, so two mutants of the last-chip term (29 and 107 of the sign-off draw) survived
-     - The interface states the outcome: in a synchronization slot nothing shows and the next slot is served as usual. In a served slot the field is flagged and counted late but its symbols are undefined, and a short DF2 moves the weight-file load into the next DF1 (12 wrong symbols without a flag in a trial run) and lets the next slot start with ``COMMIT`` clear. No RTL change: the front end must send whole fields
+     - The interface states the outcome: in a synchronization slot nothing shows and the next slot is served as usual. In a served slot the field is flagged and counted late but its symbols are undefined, and a short DF2 moves the weight-file load into the next DF1 (12 wrong symbols without a flag in a trial run). In the revisions of release 1.0 a short DF2 also lets the next slot start with ``COMMIT`` clear, while those of release 1.1 judge the next slot's first beat against ``COMMIT`` alone. No RTL change for the short field: the front end must send whole fields
      - bench run ``short_field``, sign-off mutant check
-     - passed: bench ``short_field``, mutants 29 and 107 caught (run 22). The served-slot outcomes were seen only in trial runs, and the start with ``COMMIT`` clear is read from the RTL, not run
+     - passed: bench ``short_field``, mutants 29 and 107 caught (run 22). The served-slot outcomes were seen only in trial runs, and the start with ``COMMIT`` clear of release 1.0 is read from the RTL, not run
    * - V2
      - medium
      - A core reset in mid-slot that ends before the slot's DF2, with ``COMMIT`` set: the interface did not say whether ``ant_rx`` takes the DF2, which opens a field outside any slot
-     - Stated: the DF2 is taken when its first beat follows the weight initialization, combined with unit beams and written with S = 1, and never detected. The next DF1 synchronizes and the slot after it is flagged
+     - Stated: the DF2 is never detected. The revisions of release 1.0 take it when its first beat follows the weight initialization, combine it with unit beams and write it with S = 1, and those of release 1.1 ignore it. The next DF1 synchronizes and the slot after it is flagged
      - bench run ``short_field`` (slot 2), model self-checks of the reset slot (``python3 -m pytest model``)
      - passed: bench ``short_field`` and the model self-checks
    * - V3
@@ -524,6 +526,31 @@ The table lists every finding with its fix and its cover.
      - The flush of the 1.1 revisions
      - ``df1_stall`` in ``make bench-stall`` and ``make bench-stall-eco-fix``, and its sweep from T_1 + 50,600 to T_1 + 52,100 in ``make bench-stall-sweep``
      - passed on both 1.1 revisions, 0 of 1,501 (run 33). Failing on the 1.0 RTL at 114 of 1,501 release times (``make bench-stall-sweep-base``, run 33)
+
+   * - ST1
+     - high
+     - A matched filter was judged late against the nominal chip-rate places of the next field (slot cycles 29,575 and 52,000). A next field whose first beat came in the 650 cycles after the start went unflagged and uncounted, with up to 40 of 132 symbols wrong (slots of 51,726 or 51,914 cycles, a DF2 from T + 21,689, DF2 ending at T + 47,793 in slots 48,000 apart), and a DF2 ending at T + 52,560 in a slot of 60,000 cycles was flagged although its filter led by 7,405 cycles
+     - Each start is judged against the next field's real first beat, taken or not: late when it comes before the start or less than 650 cycles after it (specification, section 7). A lead counter of 10 bits replaces the nominal comparisons, and an assertion checks that no substitution starts before the lead has ended
+     - ``slot_timing_tb`` cases a to f, with leads of 649 and 650 cycles for both fields (``make unit-slot-timing``, and ``unit-slot-timing-bad`` on the 1.1 RTL)
+     - passed on both 1.2 revisions, failing on the 1.1 RTL in every case (run 44)
+   * - ST2
+     - high
+     - ``COMMIT`` cleared by a write or a cfg reset whose edge is T + 1: the slot was counted and served, but ``ant_rx`` abandoned its DF1 after the first beat, and all 132 DF1 symbols were wrong and flagged
+     - Once a slot's first beat is taken, its other beats are taken from the cycle that decides the slot's mode, whatever ``COMMIT`` does (interface description, sections 5 and 6)
+     - ``slot_timing_tb`` case 2: clears at T - 1 and T idle the slot, at T + 1 and T + 2 serve it in full
+     - passed on both 1.2 revisions, failing on the 1.1 RTL at T + 1 (run 44)
+   * - ST3
+     - medium
+     - After a DF2 cut short in a running slot the next slot's first beat was taken with ``COMMIT`` clear, and that slot ran as served on whatever the registers held
+     - The first beat of every slot is judged against ``COMMIT`` alone (interface description, section 5). A DF2 after a mid-slot core reset is then ignored, which shows at no port
+     - ``slot_timing_tb`` case 3: DF2s of 1, 176 and 351 beats in a synchronization slot with ``COMMIT`` cleared
+     - passed on both 1.2 revisions, failing on the 1.1 RTL (run 44)
+   * - ST4
+     - low
+     - The interface description gave ``chest_tready`` around a set and after a core reset, the edges of the estimate cutoff, the beat spacing served, ``STATUS`` bit 1, the range of ``CODE_k``, ``SLOT_BUSY`` and the order of the estimates otherwise than the block behaves, or not at all
+     - Stated as the block behaves (interface description, sections 2.1 to 6). Beats of a field are 60 or 61 cycles apart, since one field of buffer and no ``ant_tready`` serve no other spacing
+     - reading of the RTL
+     - stated. The edges were read from the RTL and not played by a bench
 
 Findings that were checked and held: the macro area and the core at 45% and
 3.5:1, the slot length, the word counts of ``u_wgt``, ``u_cov`` and the data

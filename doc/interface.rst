@@ -76,15 +76,15 @@ must be held low in functional operation.
 
 A data field is 352 beats. The first beat of a field has ``ant_tuser[0]`` set.
 The first beat of DF1 (``ant_tuser[1:0]`` = ``01``) starts a slot and defines
-the slot time T. Beats of one field follow each other at least 8 cycles apart.
-At the TD-SCDMA chip rate they are 60 or 61 cycles apart. The first beats of
-the DF1s of two consecutive slots must be at least 48,000 cycles apart (52,650
-at the chip rate), because in the revision with both changes the detector's
-copy of ``NOISE_VARIANCE`` is loaded at a slot start and must not change while
-the Gram of the slot before runs (specification, section 12.2). The midamble
-and the guard period carry no beats. There is no ``ant_tready``. A beat is
-ignored while the core domain is in reset, during the weight initialization
-after a core reset, and while the core is not running (section 5).
+the slot time T. Beats of one field follow each other 60 or 61 cycles apart,
+at the TD-SCDMA chip rate. The first beats of the DF1s of two consecutive
+slots must be at least 48,000 cycles apart (52,650 at the chip rate), because
+in the revision with both changes the detector's copy of ``NOISE_VARIANCE`` is
+loaded at a slot start and must not change while the Gram of the slot before
+runs (specification, section 12.2). The midamble and the guard period carry
+no beats. There is no ``ant_tready``. A beat is ignored while the core domain
+is in reset, during the weight initialization after a core reset, and while
+the core is not running (section 5).
 
 The combiner reloads its weight file from ``u_wgt`` in 69 cycles (64 reads
 and the read pipeline). It does so when the weight initialization after a
@@ -105,17 +105,18 @@ Last beat (beat 351) of a DF2            0 to 111
 =======================================  ==============================
 
 A field that stops short of 352 beats is written in part and is closed only
-by the next first beat. In a synchronization slot, whose fields are not
-detected, nothing of it shows at the ports, and the next slot is served as
-usual. In a served slot such a field is outside the interface. It completes
-at the next first beat, so its matched filter starts late. The field is
-counted in ``LATE_FILTER`` and its symbols are flagged, but their values are
-not defined, because the next field overwrites words before the filter reads
-them. After a DF2 cut short in a served slot, the weight-file load also falls
-inside the next slot's DF1, whose symbols can then be wrong without a flag.
-After a DF2 cut short in any running slot the block takes the next slot's
-first chip whether ``COMMIT`` is set or not. The front end must therefore
-send whole fields.
+by the next first beat, whether that beat is taken or not. In a
+synchronization slot, whose fields are not detected, nothing of it shows at
+the ports, and the next slot is served as usual. In a served slot such a field
+is outside the interface. It completes at the next first beat, so its matched
+filter is late (specification, section 7). The field is counted in
+``LATE_FILTER`` and its symbols are flagged, but their values are not defined,
+because the next field overwrites words before the filter reads them. After a
+DF2 cut short in a served slot, the weight-file load also falls inside the
+next slot's DF1, whose symbols can then be wrong without a flag. The next
+slot's first beat is judged against ``COMMIT`` alone (section 5), so a DF2 cut
+short in a running slot does not decide whether the next slot runs. The front
+end must therefore send whole fields.
 
 2.2 Channel estimates (``chest_``)
 ----------------------------------
@@ -125,8 +126,15 @@ user's set is 128 beats, one for each antenna and tap, in any order. The
 estimate is written at the antenna and tap that ``chest_tuser`` gives, and the
 beat with ``chest_tlast`` set ends the user's set. A beat whose slot parity is
 not the parity of the slot being served, or whose user is not the user being
-loaded, is accepted and discarded. ``chest_tready`` is low while the core is in
-reset, during weight initialization, and while no user is being loaded.
+loaded, is accepted and discarded. The estimates of each slot are offered in
+slot order, and none before the slot before it has started.
+
+``chest_tready`` is high while a user is being loaded and while a
+synchronization slot discards estimates (section 5), and low otherwise. It
+leaves a flop, so it falls one cycle after a user's last beat, the cutoff or
+the end of discarding. A beat taken in that cycle waits in the port and is
+kept or discarded by these rules when the next user's loading starts, or
+discarded by a synchronization.
 
 2.3 Weights (``wgt_``)
 ----------------------
@@ -147,9 +155,9 @@ of a flagged field (section 4 of the specification).
 ``sym_tready`` low holds back the substitution, which stops once ``sym_tx``
 holds one block row and the next is solved. The block never waits for
 ``sym_tready`` past a field's deadline, the edge at which the next field's
-matched filter must start. The table gives the deadlines of the revisions of
-release 1.1 at the chip rate, counted from the slot time T of the slot in
-which they fall.
+matched filter must start. The table gives the deadlines of ``bfjd_fix`` and
+``bfjd_eco_fix`` at the chip rate, counted from the slot time T of the slot
+in which they fall.
 
 =========================  ============  ==============================================
 Field held                 Deadline      Reached
@@ -173,9 +181,9 @@ its own deadline with all of its symbols dropped, because the first field's
 beat holds the port.
 
 A DF2 held past T + 12,400 also delays the per-user stage of the slot at T,
-which begins as the substitution ends. Users whose estimates are not complete
-at cycle 26,000 keep their weights and effective channels from the last slot
-that served them (section 5), and the slot is flagged and counted in
+which begins as the substitution ends. Users whose estimates miss the cutoff
+keep their weights and effective channels from the last slot that served
+them (section 5), and the slot is flagged and counted in
 ``LATE_ESTIMATES``. After a DF2 abandoned at its deadline, 4 of 6 users are
 served at 8 iteration steps (the testbench's ``stall_hang`` run). Every slot
 whose DF1 begins after ``sym_tready`` rises is served in full, so the block
@@ -218,25 +226,29 @@ The configuration registers are on ``cfg_clk`` and are read by the core only at
 a slot start, and only while ``COMMIT`` is set. The status registers are kept by
 the core and sampled on ``cfg_clk`` at a read. The table lists every register.
 
-========  ===================  ======  =============  =====================================================================================
-Offset    Name                 Access  Reset          Fields
-========  ===================  ======  =============  =====================================================================================
-0x000     ``CONTROL``          RW      0x00000000     ``[0]`` COMMIT: configuration valid, the core runs slots
-0x004     ``USERS``            RW      ``MAX_USERS``  ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
-0x008     ``ITERATIONS``       RW      0x00000008     ``[3:0]`` power-iteration steps. A write of 0 stores 1
-0x00C     ``BEAM_SHIFT``       RW      0x88888888     ``[4b+3:4b]`` combiner shift s_b of beam b
-0x010     ``CHANNEL_SHIFT``    RW      0x00000004     ``[4:0]`` effective-channel shift S_G
-0x014     ``NOISE_VARIANCE``   RW      0x00000000     ``[7:0]`` noise variance v, unsigned, revision with both changes only (section 7)
-0x020+4k  ``CODE_k``           RW      0x00000000     ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
-0x100     ``STATUS``           RO      see fields     ``[0]`` running, ``[1]`` synchronizing, ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
-0x104     ``SLOT_COUNT``       RO      0x00000000     slots started while running (wraps)
-0x108     ``LATE_ESTIMATES``   RO      0x00000000     ``[15:0]`` slots whose estimates were late (saturates)
-0x10C     ``LATE_FILTER``      RO      0x00000000     ``[15:0]`` fields whose matched filter started late (saturates)
-0x110     ``DROPPED_SYMBOLS``  RO      0x00000000     ``[15:0]`` symbols dropped (saturates)
-0x114     ``DROPPED_WEIGHTS``  RO      0x00000000     ``[15:0]`` weight vectors dropped (saturates)
-0x118     ``SLOT_BUSY``        RO      0x00000000     ``[15:0]`` lane-busy cycles of the last finished slot
-0x11C     ``SLOT_BUSY_MAX``    RO      0x00000000     ``[15:0]`` largest ``SLOT_BUSY`` since reset
-========  ===================  ======  =============  =====================================================================================
+========  ========================  ======  =============  =================================================================================
+Offset    Name                      Access  Reset          Fields
+========  ========================  ======  =============  =================================================================================
+0x000     ``CONTROL``               RW      0x00000000     ``[0]`` COMMIT: configuration valid, the core runs slots
+0x004     ``USERS``                 RW      ``MAX_USERS``  ``[3:0]`` user count K. A write is clamped to 1 ... ``MAX_USERS``
+0x008     ``ITERATIONS``            RW      0x00000008     ``[3:0]`` power-iteration steps. A write of 0 stores 1
+0x00C     ``BEAM_SHIFT``            RW      0x88888888     ``[4b+3:4b]`` combiner shift s_b of beam b
+0x010     ``CHANNEL_SHIFT``         RW      0x00000004     ``[4:0]`` effective-channel shift S_G
+0x014     ``NOISE_VARIANCE``        RW      0x00000000     ``[7:0]`` noise variance v, unsigned, revision with both changes only (section 7)
+0x020+4k  ``CODE_k`` (k = 0 ... 7)  RW      0x00000000     ``[2q+1:2q]`` code chip q of user k (0 = +1, 1 = +j, 2 = -1, 3 = -j)
+0x100     ``STATUS``                RO      0x00000362     ``[0]`` running, ``[1]`` synchronizing: set from a core reset and from each idle
+                                                           slot until the synchronization slot that follows ends its discarding
+                                                           (section 5), ``[7:4]`` ``MAX_USERS``, ``[11:8]`` ``LANES``
+0x104     ``SLOT_COUNT``            RO      0x00000000     slots started while running (wraps)
+0x108     ``LATE_ESTIMATES``        RO      0x00000000     ``[15:0]`` slots whose estimates were late (saturates)
+0x10C     ``LATE_FILTER``           RO      0x00000000     ``[15:0]`` fields whose matched filter was late by the rule of the
+                                                           specification, section 7 (saturates)
+0x110     ``DROPPED_SYMBOLS``       RO      0x00000000     ``[15:0]`` symbols dropped (saturates)
+0x114     ``DROPPED_WEIGHTS``       RO      0x00000000     ``[15:0]`` weight vectors dropped (saturates)
+0x118     ``SLOT_BUSY``             RO      0x00000000     ``[15:0]`` cycles in which a lane task was busy between the last two first
+                                                           beats of DF1 (saturates)
+0x11C     ``SLOT_BUSY_MAX``         RO      0x00000000     ``[15:0]`` largest ``SLOT_BUSY`` since reset
+========  ========================  ======  =============  =================================================================================
 
 Unused bits of a register read as zero and ignore writes. ``MAX_USERS`` is
 the user count that ``LANES`` serves: 6 for 3 lanes, 8 for 4
@@ -261,7 +273,8 @@ Event                     Outcome
                           values, which clears ``COMMIT`` (and ``NOISE_VARIANCE``). Outstanding
                           AXI4-Lite transfers are lost. The slot in progress finishes in full with
                           the configuration loaded at its start, both of its fields detected, and the
-                          next slot is idle.
+                          next slot is idle. Section 6 gives the slot that a reset at a slot start
+                          decides.
 ``core_rst_n`` alone      Every stream port stops: ``chest_tready``, ``wgt_tvalid`` and ``sym_tvalid``
                           are low and ``ant_`` beats are ignored. A beat presented on ``wgt_`` or
                           ``sym_`` is withdrawn, and neither it nor the rest of its packet or field
@@ -284,46 +297,46 @@ and ``axil_wready``. At the fourth edge it accepts the read and the write
 (section 2.5), and the read returns the value before the write.
 
 After a core reset, an estimate offered in the first cycle waits for
-``chest_tready``, which rises once the weight initialization is done. An
-``ant_`` beat in that cycle is ignored, because the weight initialization is
-still running.
+``chest_tready``, which rises at T + 3 of the first slot that runs after the
+weight initialization (its synchronization, section 5). An ``ant_`` beat in
+that cycle is ignored, because the weight initialization is still running.
 
 A core reset in mid-slot abandons that slot. When the reset ends before the
-slot's DF2, ``ant_rx`` takes the DF2's first beat as the start of a field if
-it arrives after the weight initialization while ``COMMIT`` is set, and
-ignores it and the rest of the field otherwise. A DF2 that is taken is
-combined with the unit beams and written to the data-field buffer with S = 1,
-so the fields after it take S = 4, 16 and so on. It is never detected, because
-no slot runs: none of its symbols leaves and no counter moves. The next DF1
-then starts a slot, which synchronizes (section 5), and the slot after it is
-served with its symbols flagged.
+slot's DF2, that DF2 is ignored, because no slot runs. None of its symbols
+leaves and no counter moves. The next DF1 then starts a slot, which
+synchronizes (section 5), and the slot after it is served with its symbols
+flagged. Section 7 gives how earlier releases take such a DF2.
 
 5 Running, idling and synchronization
 ======================================
 
-At each slot start the core samples ``COMMIT``. If it is set, the shadow
-registers load the configuration and the slot runs. If it is clear, the core
-idles for that slot. It pulls no estimates, sends no weights and starts no
-field. Work that belongs to an earlier slot (the matched filter, substitution
-and symbols of the previous DF2) still finishes with the detector's own copy of
-the configuration.
+The first beat of a slot's DF1, sampled at edge T, is taken when ``COMMIT``
+is set in the cycle after T. This holds for the first beat of every slot,
+whatever the slot before did. Section 6 gives the slot that a write or a cfg
+reset near T decides. When the first beat is taken, the shadow registers load
+the configuration and the slot runs in full, whatever ``COMMIT`` does later
+in the slot. When it is not taken, the core idles for that slot. It pulls no
+estimates, sends no weights and starts no field. Work that belongs to an
+earlier slot (the matched filter, substitution and symbols of the previous
+DF2) still finishes with the detector's own copy of the configuration.
 
 After a core reset and after any idle slot the block synchronizes before it
-serves a slot. It accepts and discards every estimate until cycle 26,000 of one
-complete slot, then serves the next slot. Estimates left over from before the
-idle period cannot then be taken for the current slot, whatever their parity.
-The first slot served after a core reset, and after synchronization, has its
-symbols flagged. The fields of a synchronization slot are written to the
-data-field buffer and take their S, but are not detected. The fields of an idle
-slot are not written and take no S.
+serves a slot. The first slot that runs then discards every estimate taken by
+edge T + 26,002 and takes none after edge T + 26,003, and the block serves the
+next slot. Estimates left over from before the idle period cannot then be
+taken for the current slot, whatever their parity. The first slot served after
+a core reset, and after synchronization, has its symbols flagged. The fields of
+a synchronization slot are written to the data-field buffer and take their S,
+but are not detected. The fields of an idle slot are not written and take no
+S.
 
-At cycle 26,000 of a served slot the block stops pulling estimates. A user
-whose estimates were all taken before then is finished in full (weights,
-effective channels and set select bit). A user whose estimates were not
-complete keeps its weights and effective channels from the last slot that
-served it, or zero effective channels if no slot has served it since a core
-reset. A beat that is discarded (wrong parity or user) ends nothing, even with
-``chest_tlast`` set.
+In a served slot the block takes no estimate after edge T + 26,004, the
+cutoff. A user whose last beat is taken by edge T + 26,001 is finished in full
+(weights, effective channels and set select bit), and a set that ends later is
+late. A late user keeps its weights and effective channels from the last slot
+that served it, or zero effective channels if no slot has served it since a
+core reset. A beat that is discarded (wrong parity or user) ends nothing, even
+with ``chest_tlast`` set.
 
 ``SLOT_COUNT`` counts every slot start at which ``COMMIT`` is set,
 synchronization slots included. A slot with late estimates flags both of its
@@ -347,13 +360,17 @@ that loads the detector's copy             that samples the first DF1 beat. A wr
                                            the next served slot
 ``NOISE_VARIANCE`` written while a Gram    The Gram keeps the value copied at the start of its slot. Both
 runs                                       fields of the slot use it
+``COMMIT`` written at a slot start         A write whose handshake edge is T or earlier decides the slot at
+                                           T, and one at T + 1 or later decides the next. A cfg reset
+                                           decides in the same way by the edge at which ``COMMIT`` takes
+                                           its reset value
 ``COMMIT`` cleared during a slot           The slot in progress finishes. The next slot is idle
 Combiner write and matched-filter read,    Both are served in the same slot order. The write waits in a
 same data-field macro                      4-word queue and takes the port when the queue is full
 Estimate of the wrong slot parity          Accepted and discarded
-Estimates incomplete at cycle 26,000       The users not yet served keep their weights and effective channels
-                                           from the last slot that served them. The slot is flagged and
-                                           counted in ``LATE_ESTIMATES``
+Estimates incomplete at the cutoff         The users not yet served keep their weights and effective channels
+                                           from the last slot that served them (section 5). The slot is
+                                           flagged and counted in ``LATE_ESTIMATES``
 New weight vector while ``wgt_`` busy      The new vector is dropped and counted
 Next field's matched filter due while a    The beat presented stays and every later symbol of the field is
 field's symbols are held back              dropped and counted, for any release time (section 2.4). The
@@ -361,17 +378,18 @@ field's symbols are held back              dropped and counted, for any release 
                                            when ``sym_tready`` rises just before the deadline
 First beat of a field during the           Not allowed (section 2.1). The chips would be combined with
 weight-file load                           weights of two sets
-DF2 first beat after a core reset that     Taken while ``COMMIT`` is set, written, never detected (section 4)
+DF2 first beat after a core reset that     Ignored and never detected (section 4)
 ended in mid-slot
 =========================================  =================================================================
 
 7 Revisions
 ===========
 
-Release 1.0 has three revisions (specification, section 12), and release 1.1
-adds two with the stall fix (specification, section 13). Their ports, stream
-framing, reset outcomes and timing are the same. The table lists what differs
-at the ports and registers.
+Release 1.0 has three revisions (specification, section 12). Release 1.1
+adds two with the stall fix, and release 1.2 gives these two the slot timing
+of sections 2.1, 4 and 5 (specification, section 13). Their ports, stream
+framing and port timing are the same. The table lists what differs at the
+ports and registers.
 
 ===========================  ======================================================================
 Revision                     Difference seen at the ports and registers
@@ -388,10 +406,30 @@ Base with both changes       as the first change, and ``NOISE_VARIANCE`` at 0x01
                              the term changes a stored diagonal (specification, section 12.2)
 Base with the fix            as the base, except when ``sym_tready`` rises shortly before a field's
 (``bfjd_fix``)               deadline. A field abandoned then drops only its own later symbols,
-                             and the block neither hangs nor changes another field (section 2.4)
+                             and the block neither hangs nor changes another field (section 2.4).
+                             The slot timing differs from the base in the cases listed below
 Both changes with the fix    as the base with both changes, with the same difference as the base
 (``bfjd_eco_fix``)           with the fix
 ===========================  ======================================================================
+
+The slot timing of sections 2.1, 4 and 5 and of the specification, section 7,
+is that of release 1.2. The revisions of release 1.0, and those of release
+1.1 (commit 8b3b4b6), differ from it in these cases:
+
+* A matched filter is late when it starts after the next field has begun, or
+  after a fixed cycle of the slot, 650 cycles before the next field's first
+  beat at the chip rate. A next field that begins less than 650 cycles after
+  an earlier start does not make it late.
+* ``COMMIT`` cleared at T + 1, by a write or a cfg reset, leaves the slot
+  counted and its DF2 detected, while its DF1 is cut short after its first
+  beat. That DF1 is counted in ``LATE_FILTER`` and flagged, and its symbols
+  are not defined.
+* After a DF2 cut short in a running slot, the next slot's first beat is taken
+  whether ``COMMIT`` is set or not.
+* After a core reset that ends in mid-slot, the slot's DF2 is taken when its
+  first beat comes after the weight initialization while ``COMMIT`` is set. It
+  is combined with the unit beams and written to the data-field buffer, and
+  never detected, so nothing of it shows at the ports.
 
 ``NOISE_VARIANCE`` follows the rules of the other configuration registers. A
 write with ``axil_wstrb[0]`` clear leaves it unchanged. A write and a read of

@@ -297,9 +297,9 @@ its power iteration ends.
 
 * the field belongs to the first slot served after a core reset or after
   synchronization,
-* the slot's estimates were late (some user's estimates not complete by
-  cycle 26,000, the rule of the interface description, section 5),
-* the field's matched filter started after its deadline (section 7).
+* the slot's estimates were late (some user's estimates incomplete at the
+  cutoff of the interface description, section 5),
+* the field's matched filter was late (section 7).
 
 5 Memories
 ==========
@@ -449,22 +449,44 @@ Within a pair it works in groups of at most 8 symbols. For each group it
 finishes both beams and every user before it moves on, so every chip word of
 the group is read for the last time before the next group starts. Chips 0 to
 128(g+1) - 1 of a pair are released when group g ends. This keeps the reader
-ahead of the next field's writer, which reaches the pair's word k only at chip
-k / 4 of the new field.
+ahead of the next field's writer, which at the chip rate of the interface
+description (section 2.1) reaches the pair's word k only at chip k / 4 of the
+new field.
 
 The first chip of the next field overwrites chips 0 to 3 of beam pair 0, which
 the filter reads for the last time about 560 cycles after its start at 8 users
 on 4 lanes (650 cycles when the data-field port loses 15% of its cycles to the
-writer). The matched filter of DF1 must therefore start at least 650 cycles
-before the first chip of DF2, and that of DF2 at least 650 cycles before the
-first chip of the next DF1. A later start is counted in ``LATE_FILTER`` and flags the field.
-The nominal starts leave about 7,800 and 975 cycles.
+writer). The matched filter of a field therefore needs a lead of 650 cycles
+over the first beat of the next field, which is DF2 for the filter of DF1 and
+the next slot's DF1 for the filter of DF2.
 
-Estimates are due by cycle 26,000 of their slot. From that cycle the DF1
-chain of a late slot, with its lengths measured at 8 users on 4 lanes (filter
-10,900, Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near
-51,300, ahead of the latest start of DF2's filter at 52,000. A deadline at
-cycle 27,000 would leave that chain 300 cycles short.
+A filter starts at the edge at which the sequencer starts the filter task.
+That edge comes 35 cycles after the field's last beat, once the combiner and
+the write queue have drained, or later when the task before it has not ended
+(the per-user task for DF1, DF1's substitution for DF2). At the chip rate
+DF2's last beat is sampled at T + 51,614 and its filter starts at T + 51,649.
+The filter is late when the next field's first beat, whether it is taken or
+not, is sampled before the start or less than 650 cycles after it. The field
+is then counted once in ``LATE_FILTER`` and its symbols are flagged (section
+4). Nothing else makes a filter late, so the rule holds for every slot length
+and field spacing that the interface allows. At the chip rate and the nominal
+schedule of section 6, the filter of DF1 leads DF2 by about 7,800 cycles and
+that of DF2 leads the next slot by 1,001.
+
+The rule is that of release 1.2 (section 13.4). The
+sequencer loads a lead counter with 651 at each filter start and counts it
+down to zero. It sees a first beat one cycle after the edge that samples it,
+so a first beat that it sees while the counter is not zero, or a next field
+that began before the start, makes the field late. An assertion in the RTL
+checks that no substitution starts before the count has ended, so the flag is
+settled before the field's first symbol leaves.
+
+Estimates are cut off at cycle 26,000 of their slot (the interface
+description, section 5, gives the edges). From that cycle the DF1 chain of a
+late slot, with its lengths measured at 8 users on 4 lanes (filter 10,900,
+Gram 6,500, Cholesky 3,300, substitution 4,600 cycles), ends near 51,300,
+ahead of the DF1 deadline of section 13.3. A cutoff at cycle 27,000 would end
+that chain about 300 cycles past it.
 
 8 Floorplan
 ===========
@@ -748,28 +770,29 @@ within 0.05 ns of each other, so the new paths need no hold buffer. No
 timing exception is needed. The slack of the changed layout is that of the
 revision's own timing sign-off.
 
-13 Stall fix
-============
+13 Stall fix and slot timing
+============================
 
-The revisions of release 1.1 add one change to the base and to the base with
-both changes: the results of an abandoned solve are dropped before any task
-can take them. The table lists the two revisions.
+The revisions of release 1.1 add a change to the base and to the base with
+both changes, and release 1.2 a second: the results of an abandoned solve are
+dropped before any task can take them (section 13.2), and the slot timing of
+section 13.4. The table lists the two revisions.
 
-===========================  ================  ==============================================
+===========================  ================  ==================================================
 Revision                     Configuration     Difference
-===========================  ================  ==============================================
-Base with the fix            ``bfjd_fix``      the base, with the flush of section 13.2
-Both changes with the fix    ``bfjd_eco_fix``  the base with both changes, with the flush
-===========================  ================  ==============================================
+===========================  ================  ==================================================
+Base with the fix            ``bfjd_fix``      the base, with the flush and the slot timing
+Both changes with the fix    ``bfjd_eco_fix``  the base with both changes, with the flush and the
+                                               slot timing
+===========================  ================  ==================================================
 
 13.1 Fault
 ----------
 
-The sequencer abandons a solve in two places (section 7): a DF1 solve once
-DF2 is ready and the latest start of DF2's matched filter has come or the
-next field has begun, and a DF2 solve once the next slot's DF1 is ready. The
-solve then stops issuing, clears its own pipeline and reports done in the
-next cycle. Operations that it issued in the last LANE_LATENCY cycles are
+The sequencer abandons a solve in two places: a DF1 solve once DF2 is ready
+and either its deadline of section 13.3 has come or the next field has begun,
+and a DF2 solve once the next slot's DF1 is ready. The solve then stops
+issuing, clears its own pipeline and reports done in the next cycle. Operations that it issued in the last LANE_LATENCY cycles are
 still in the lanes. Results reach every task whose busy flag is set, and the
 next task (the per-user task after a DF2 solve, or a matched filter) can be
 busy three cycles after the abort. It then takes up to three results that
@@ -828,8 +851,8 @@ Gram and the Cholesky task count or wait for their own results and report
 done only after the last one has left the lanes, so none of their operations
 is in the lanes when the next task starts. The substitution is the only task
 that is abandoned with operations in the lanes, and the flush of section 13.2
-drops their results. This section gives what the revisions of release 1.1 do
-in every case in which work is abandoned or cut short.
+drops their results. This section gives what ``bfjd_fix`` and
+``bfjd_eco_fix`` do in every case in which work is abandoned or cut short.
 
 A substitution waits for nothing but ``sym_tready``, and it has a deadline at
 which the next field's matched filter must start. The table gives the
@@ -839,13 +862,22 @@ falls (the edge that samples the first beat of DF1).
 ======================  ============  ===================================================
 Field held              Deadline      Condition
 ======================  ============  ===================================================
-DF1 of the slot at T    T + 51,994    the slot's DF2 is complete, 35 cycles after its last
-                                      beat. A DF2 cut short completes only at the next
-                                      first beat, and the deadline is then 35 cycles later
+DF1 of the slot at T    T + 51,994    the slot's DF2 has ended 35 cycles before. A DF2
+                                      that ends later moves the deadline to 35 cycles
+                                      after its last beat. A DF2 cut short completes
+                                      only at the next first beat, and the deadline is
+                                      then 35 cycles later
 DF2 of the slot before  T + 21,424    35 cycles after the last beat of DF1, in the next
                                       slot that is served. Idle and synchronization slots
                                       have no deadline, and the substitution waits
 ======================  ============  ===================================================
+
+The DF1 deadline is set for a next slot at its nominal start, whatever the
+next slot's real start. The sequencer abandons a DF1 substitution once DF2 is
+ready and the slot timer, which reads 1 from edge T + 2, has reached
+52,650 - 650 - 8 = 51,992. DF2's matched filter then starts by T + 51,997,
+at least 650 cycles before a next slot at its nominal start. Whether that
+filter is late is judged against the next slot's real first beat (section 7).
 
 At its deadline the substitution stops and its field is abandoned. The beat
 presented on ``sym_`` at that edge stays until it is taken. Every later symbol
@@ -864,16 +896,16 @@ The table gives the outcome of each case. The counters and the flag bit
 =============================  ===========================================================  ====================
 Case                           Outcome                                                      Counted in
 =============================  ===========================================================  ====================
-``sym_tready`` low across a    The rest of the field is dropped at T + 51,994. The DF2's    ``DROPPED_SYMBOLS``
-DF1's substitution             matched filter starts on time, by T + 51,997, and every
-                               slot is served
+``sym_tready`` low across a    The rest of the field is dropped at its deadline. The        ``DROPPED_SYMBOLS``
+DF1's substitution             DF2's matched filter starts in time for a next slot at
+                               its nominal start, and every slot is served
 ``sym_tready`` low across a    The rest of the field is dropped at its deadline. The        ``DROPPED_SYMBOLS``,
 DF2's substitution             per-user stage of slot T begins as the substitution ends,    ``LATE_ESTIMATES``
                                at T + 21,427 after one abandoned at its deadline. Users     and the flag on both
-                               whose estimates are not complete by cycle 26,000 are late.   fields of a late slot
-                               A stage that begins at T + 21,427 serves users 0 to 3 of 6
-                               at 8 steps (the ``stall_hang`` run). The DF1 chain of a
-                               late slot ends by about T + 47,400 and is not late
+                               whose estimates miss the cutoff are late. A stage that       fields of a late slot
+                               begins at T + 21,427 serves users 0 to 3 of 6 at 8 steps
+                               (the ``stall_hang`` run). The DF1 chain of a late slot
+                               ends by about T + 47,400 and is not late
 ``sym_tready`` low across      Each field is abandoned at its own deadline. Every field     as above, for every
 several fields                 after the first loses all of its symbols, because the        field and slot
                                first field's beat holds the port. Every slot whose
@@ -881,15 +913,16 @@ several fields                 after the first loses all of its symbols, because
 A DF2 held while the next      The substitution waits for ``sym_tready`` until the next     as the DF2 row
 slots are idle or              served slot's DF1 is ready, and its symbols leave whole
 synchronize                    if ``sym_tready`` rises first
-A field cut short (outside     The field is closed by the next first beat. Its matched      ``LATE_FILTER`` and
-the interface)                 filter starts late, and its symbols are flagged and not      the flag
-                               defined. No task is abandoned, apart from a held DF1
-                               substitution whose DF2 is cut short
-Estimates late or missing      At cycle 26,000 the per-user task takes no further user.     ``LATE_ESTIMATES``
-                               It finishes the user in progress if that user's estimates    and the flag on both
-                               are complete and drains its own lane results before it       fields
-                               reports done. Late users keep their weights and effective
-                               channels and send no weights
+A field cut short (outside     The field is closed by the next first beat, taken or not.    ``LATE_FILTER`` and
+the interface)                 Its matched filter is late (section 7), and its symbols      the flag
+                               are flagged and not defined. No task is abandoned, apart
+                               from a held DF1 substitution whose DF2 is cut short
+Estimates late or missing      At the cutoff (interface description, section 5) the         ``LATE_ESTIMATES``
+                               per-user task takes no further user. It finishes the user    and the flag on both
+                               in progress if that user's estimates are complete and        fields
+                               drains its own lane results before it reports done. Late
+                               users keep their weights and effective channels and send
+                               no weights
 ``wgt_tready`` low             The block never waits for ``wgt_``. A vector whose first     ``DROPPED_WEIGHTS``
                                weight reaches ``wgt_tx`` before the packet held there has
                                left is dropped whole. The block uses the new weights
@@ -902,6 +935,8 @@ before                         start and to detection from DF1's matched filter.
 Configuration written,         The slot in progress and the DF2 of the slot before finish   none
 ``COMMIT`` cleared or cfg      with the configuration loaded at their start. No task is
 reset during a slot            abandoned. A cleared ``COMMIT`` makes the next slot idle
+                               (the interface description, section 6, gives the edge
+                               that decides a slot)
 Core reset in a slot           Every task stops at once. The lanes, the flush counter,      none
                                ``sym_tx`` and ``wgt_tx`` are cleared, so results in flight
                                and a beat presented on a stream port are lost. The
@@ -912,12 +947,12 @@ Core reset in a slot           Every task stops at once. The lanes, the flush co
 Once ``sym_tready`` is high, no task waits for it. The beat presented leaves
 at the first edge with ``sym_tready`` high, and a held substitution ends after
 its remaining symbols or at its deadline, whichever comes first. A DF1 held by
-a stall is abandoned by T + 51,994, so the DF2's matched filter starts on
-time. A DF2 held by a stall that ends before the next slot's first DF1 beat
-ends within the length of one substitution (2,776 cycles at 6 users), long
-before the per-user stage of that slot must begin, and it holds none of that
-slot's work. Every slot whose
-DF1 begins after ``sym_tready`` rises is thus served in full. All of its users
+a stall is abandoned at its deadline, so the DF2's matched filter starts in
+time for a next slot at its nominal start. A DF2 held by a stall that ends
+before the next slot's first DF1 beat ends within the length of one
+substitution (2,776 cycles at 6 users), long before the per-user stage of that
+slot must begin, and it holds none of that slot's work. Every slot whose DF1
+begins after ``sym_tready`` rises is thus served in full. All of its users
 are served, none of its symbols is dropped, and no flag or counter moves
 because of the stall. Its weights and soft symbols can still differ from those
 of a run without the stall, because users that a late slot did not serve start
@@ -935,3 +970,22 @@ starts, and every DF2 is detected before it is complete. After a missing DF2
 the same happens with the fields exchanged. Each slot then adds a whole field
 to ``DROPPED_SYMBOLS`` and one to ``LATE_FILTER``, which tells software to
 apply a core reset.
+
+13.4 Slot timing
+----------------
+
+The revisions of release 1.2 judge a late matched filter by the rule of
+section 7 and take the first beat of a slot by the rule of the interface
+description, section 5.
+
+``ant_rx`` takes the first beat of a DF1 while ``COMMIT`` is set and the
+weight initialization is done, whatever the slot before did. It takes every
+other beat while the slot that this first beat decides is running, from the
+cycle after T + 1, in which the sequencer decides the slot's mode. A
+``COMMIT`` cleared at T + 1 or later therefore leaves the slot whole. A DF2 is
+taken only inside a running slot, so a DF2 after a core reset that ends in
+mid-slot is ignored (interface description, section 4).
+
+The changes add the 10-bit ``lead_count`` and the ``lead_field`` flop to the
+sequencer and remove its ``expect_slot`` flop. The interface description,
+section 7, gives how earlier releases differ at the ports.
