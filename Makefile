@@ -793,23 +793,60 @@ mutant-equiv-%: tests/cases/mutants/%.sed $(RTL_FILES)
 # Continuous integration
 # ==============================================================================
 
-# CI runs three independent chains side by side, each writing its own
-# folders: sign-off's function checks, the layout flow through placement
-# with the checks that read it, and the benches of the units and of the
-# patched revisions. THREADS is shared out among them.
-CI_THREADS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 2 : 3 )))
-UNIT_JOBS  = 2
+# CI runs four independent chains side by side, each writing its own
+# folders: sign-off's function checks of the base and of both revisions of
+# release 1.1, the early sign-off of those revisions, the layout flow through
+# placement with the checks that read it, and the benches of the units and of
+# the patched revisions. THREADS is shared out among them, and the revisions'
+# mutant runs, which take longest, get the most.
+CI_THREADS      = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 2 : 3 )))
+CHAIN_THREADS   = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) / 2 : 2 )))
+UNIT_JOBS       = 2
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-benches
+.PHONY: ci ci-function ci-function-base ci-function-fix ci-function-eco-fix ci-early early-fix early-eco-fix \
+        ci-layout ci-benches ci-units ci-stall
 
+# The revisions' source trees are written once, before the chains that read
+# them start, and no chain writes them again.
 ci:
 	python3 -m pytest -q model
-	$(MAKE) -j 3 --output-sync=target ci-function ci-layout ci-benches
+	$(MAKE) fix-src eco-fix-src
+	$(MAKE) -j 4 --output-sync=target ci-function ci-early ci-layout ci-benches
 
+# Function checks
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	$(MAKE) -j 3 ci-function-base ci-function-fix ci-function-eco-fix
+
+# The base's mutants are left to the revisions, whose runs draw the same
+# mutants but for the lines that their patches replace.
+ci-function-base:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(CHAIN_THREADS) \
 	    --out $(BUILD_DIR)/signoff-function
 
+ci-function-fix:
+	signoff run signoff/$(DESIGN)_fix.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out build/signoff-fix-function
+
+ci-function-eco-fix:
+	signoff run signoff/$(DESIGN)_eco_fix.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) \
+	    --out build/signoff-eco-fix-function
+
+# Early sign-off of the 1.1 revisions
+ci-early:
+	$(MAKE) early-fix
+	$(MAKE) early-eco-fix
+
+# CI does not lay out the revisions, so their early sign-off reads the
+# synthesized netlist. Run fix-src or eco-fix-src first.
+early-fix: fix-synth
+	signoff run signoff/$(DESIGN)_fix.toml --early $(FIX_DIR)/synth/$(DESIGN).v -j $(CHAIN_THREADS) \
+	    --out build/signoff-fix-early
+
+early-eco-fix: eco-fix-synth
+	signoff run signoff/$(DESIGN)_eco_fix.toml --early $(ECO_FIX_DIR)/synth/$(DESIGN).v -j $(CHAIN_THREADS) \
+	    --out build/signoff-eco-fix-early
+
+# Layout and its checks
 ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
@@ -827,10 +864,16 @@ ci-layout:
 	$(MAKE) four-state-bad
 	$(MAKE) eco-layout-bad
 
+# Unit and revision benches
 ci-benches:
+	$(MAKE) -j 3 ci-units ci-eco ci-stall THREADS=$(CHAIN_THREADS)
+
+ci-units:
 	$(MAKE) -j $(UNIT_JOBS) unit unit-index-bad bench-load-bad
-	$(MAKE) ci-eco THREADS=4
-	$(MAKE) -j 2 bench-stall bench-stall-eco-fix
+	$(MAKE) -o fix-src -o eco-fix-src unit-slot-timing unit-slot-timing-bad
+
+ci-stall:
+	$(MAKE) -j 2 -o fix-src -o eco-fix-src bench-stall bench-stall-eco-fix
 	$(MAKE) late-sweep-bad
 
 FORCE:
