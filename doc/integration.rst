@@ -238,13 +238,66 @@ beside ``u_task_gram``. Run 42 breaks the workload power down: the clock
 network takes about 104 of the 142.5 mW, and 58.7% of the ``core_clk`` flops
 are behind a clock gate.
 
-8 Build history
+8 Release 1.2
+=============
+
+Release 1.2 hands over the same two revisions, ``bfjd_fix`` and
+``bfjd_eco_fix``, with the slot timing of the interface description
+(sections 2.1, 5 and 6) and of the specification (sections 7 and 13.4). A
+chip that integrated a revision of release 1.1 takes the revision of the same
+name in its place. The slot timing is a second late change on each routed 1.1
+database (``flow/repair.tcl``), and ``make fix`` and ``make eco-fix`` now
+write the layout with it. Release 1.1 is commit 8b3b4b6, where those targets
+build it.
+
+What changes at the ports:
+
+* A matched filter is late when the next field's first beat comes before its
+  start or less than 650 cycles after it, and at no other time, so
+  ``LATE_FILTER`` and the symbol flag follow the real arrival of the next
+  field for any slot length.
+* A slot whose first beat is taken runs in full, so ``COMMIT`` cleared by a
+  write or a cfg reset at T + 1 affects the next slot only.
+* The first beat of every slot is taken on ``COMMIT`` alone, so after a DF2
+  cut short a slot with ``COMMIT`` clear idles.
+
+The ports, registers, pins, outline, power grid, macros and clock buffers are
+those of release 1.1, and the committed abstracts are equal. The timing
+models and the ``func`` constraints of ``bfjd_fix`` differ (the latter only
+in the register that serves as reference pin of the port budgets). The
+change adds the 11 flops of the lead counter to ``core_clk`` chains and
+removes ``expect_slot`` from its chain, so the scan-chain lists differ.
+
+The table gives sign-off's figures of each revision, from the whole sign-off
+of a clean checkout (run 45).
+
+================================  ==================  ==================
+Figure                            ``bfjd_fix``        ``bfjd_eco_fix``
+================================  ==================  ==================
+Cells added, removed              85, 24              98, 24
+Cells moved, resized              26, 48              31, 32
+Setup at ss, func                 +0.448 ns           +0.198 ns
+Hold at ff, func                  +0.076 ns           +0.061 ns
+Hold at ff, shift                 +0.077 ns           +0.075 ns
+Recovery at ss, shift             +1.326 ns           +0.223 ns
+core_clk skew at ss (sign-off)    0.280 ns            0.288 ns
+Port registers, core_clk at ss    0.131 ns            0.134 ns
+Clock slew at tt                  110.86 ps           110.86 ps
+Static IR drop, VDD and VSS       0.492%, 0.460%      0.492%, 0.460%
+Power on the workload at tt       142.5 mW            142.6 mW
+Sign-off                          run 45              run 45
+================================  ==================  ==================
+
+The cells count against the routed base and against ECO 2's final layout,
+and take in the stall fix of release 1.1.
+
+9 Build history
 ===============
 
 This section keeps the detail of both releases that the README no longer
 gives.
 
-8.1 RTL freeze
+9.1 RTL freeze
 --------------
 
 The RTL is frozen at commit f78239a. From then on an RTL change needs a
@@ -270,7 +323,7 @@ counts the 93,669 standard cells alone, and its size check counts 92,889
 without the 778 buffers and 2 tie cells (run 35). No cell is removed between
 the two.
 
-8.2 Release 1.0
+9.2 Release 1.0
 ---------------
 
 The late changes of the requirements are scripts on the routed base
@@ -362,7 +415,7 @@ revisions:
   select gate, which is sized up, and the operand keeps 1.363 ns
   (``flow/operand_repair.tcl``, run 36).
 
-8.3 Routing reserve
+9.3 Routing reserve
 -------------------
 
 Global routing of run 18 ended 3,902 tracks over the routing reserve under
@@ -375,7 +428,7 @@ three attempts, run 21, left 55 tracks over the reserve, and the base of run
 tracks over with free tracks left, while the router ends with no violation.
 The global router's rip-up rounds end there before the overflow is gone.
 
-8.4 Shift mode
+9.4 Shift mode
 --------------
 
 In shift mode the worst max-type item at ss is the recovery of ``core_rst_n``
@@ -389,7 +442,7 @@ those of runs 25, 29 and 31. In ``bfjd_eco_fix`` the recovery falls from
 second change and of the fix put five buffers in series on its reset branch
 (run 41, ``make shift-recovery-eco-fix``).
 
-8.5 CI and bench times
+9.5 CI and bench times
 ----------------------
 
 ``make ci`` took 20 minutes on 8 threads from a clean checkout of commit

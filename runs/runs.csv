@@ -44,3 +44,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 41,shift recovery trace bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,41_shift_recovery.rst
 42,power baseline bfjd_fix and bfjd_eco_fix (no layout change),,,,,,,,42_power_baseline.rst
 43,release signoff bfjd_fix and bfjd_eco_fix (clean checkout 8e84fcc),0.196,0.000,0.061,,0,,,43_release_check.rst
+44,slot-timing repair bfjd_fix (flow extraction),0.394,0.000,0.066,,0,,,44_slot_timing_repair.rst
+44,slot-timing repair bfjd_eco_fix (flow extraction),0.280,0.000,0.063,,0,,,44_slot_timing_repair.rst
+45,signoff bfjd_fix (clean checkout bd1df84),0.448,0.000,0.076,,0,1265060,94373,45_signoff_release_1_2.rst
+45,signoff bfjd_eco_fix (clean checkout bd1df84),0.198,0.000,0.061,,0,,93462,45_signoff_release_1_2.rst

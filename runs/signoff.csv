@@ -52,39 +52,39 @@ bfjd_eco1,setup_slack_ns,0.202855
 bfjd_eco1,synth_cells,93800
 bfjd_eco1,timed_endpoints,94417
 bfjd_eco1,wire_length_um,6.87226e+06
-bfjd_fix,bench_round_bias_lsb,0.001188
-bfjd_fix,bench_round_tie_bias_lsb,0.5
-bfjd_fix,bench_slot_cycles,40443
-bfjd_fix,bench_users,6
-bfjd_fix,cell_area_um2,1.26453e+06
-bfjd_fix,core_area_um2,5.66908e+06
-bfjd_fix,die_area_um2,5.79803e+06
-bfjd_fix,excepted_endpoints,11216
-bfjd_fix,exceptions,13
-bfjd_fix,hold_slack_ns,0.076121
-bfjd_fix,max_delays_ns,12.82
-bfjd_fix,period_ns,12.82
-bfjd_fix,power_mw,142.473
-bfjd_fix,setup_slack_ns,0.447567
-bfjd_fix,synth_cells,94302
-bfjd_fix,timed_endpoints,94435
-bfjd_fix,wire_length_um,6.86318e+06
 bfjd_eco_fix,bench_round_bias_lsb,0.000475
 bfjd_eco_fix,bench_round_tie_bias_lsb,0.029412
 bfjd_eco_fix,bench_slot_cycles,40443
 bfjd_eco_fix,bench_symbol_mse_mmse,0.2286
 bfjd_eco_fix,bench_symbol_mse_zf,0.2512
 bfjd_eco_fix,bench_users,6
-bfjd_eco_fix,cell_area_um2,1.26736e+06
+bfjd_eco_fix,cell_area_um2,1.26789e+06
 bfjd_eco_fix,core_area_um2,5.66908e+06
 bfjd_eco_fix,die_area_um2,5.79803e+06
-bfjd_eco_fix,excepted_endpoints,11270
+bfjd_eco_fix,excepted_endpoints,11290
 bfjd_eco_fix,exceptions,13
-bfjd_eco_fix,hold_slack_ns,0.061224
+bfjd_eco_fix,hold_slack_ns,0.061223
 bfjd_eco_fix,max_delays_ns,12.82
 bfjd_eco_fix,period_ns,12.82
-bfjd_eco_fix,power_mw,142.576
-bfjd_eco_fix,setup_slack_ns,0.195715
-bfjd_eco_fix,synth_cells,93693
-bfjd_eco_fix,timed_endpoints,94533
-bfjd_eco_fix,wire_length_um,6.93213e+06
+bfjd_eco_fix,power_mw,142.628
+bfjd_eco_fix,setup_slack_ns,0.19806
+bfjd_eco_fix,synth_cells,93462
+bfjd_eco_fix,timed_endpoints,94593
+bfjd_eco_fix,wire_length_um,6.93627e+06
+bfjd_fix,bench_round_bias_lsb,0.001188
+bfjd_fix,bench_round_tie_bias_lsb,0.5
+bfjd_fix,bench_slot_cycles,40443
+bfjd_fix,bench_users,6
+bfjd_fix,cell_area_um2,1.26506e+06
+bfjd_fix,core_area_um2,5.66908e+06
+bfjd_fix,die_area_um2,5.79803e+06
+bfjd_fix,excepted_endpoints,11236
+bfjd_fix,exceptions,13
+bfjd_fix,hold_slack_ns,0.076213
+bfjd_fix,max_delays_ns,12.82
+bfjd_fix,period_ns,12.82
+bfjd_fix,power_mw,142.522
+bfjd_fix,setup_slack_ns,0.447567
+bfjd_fix,synth_cells,94373
+bfjd_fix,timed_endpoints,94495
+bfjd_fix,wire_length_um,6.86694e+06
