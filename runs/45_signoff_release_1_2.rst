@@ -16,7 +16,7 @@ The slot-timing repair moves figures such as ``synth_cells`` and the power,
 so the record had to be written first. In the same checkout ``make
 signoff-run-fix`` and ``signoff-run-eco-fix`` then ran with
 ``RECORD=--record``, one after the other, in 94 and 104 minutes, beside CI
-runs (the DRC deck took 94 and 103 minutes of them)::
+runs::
 
     SIGNOFF PASS bfjd_fix: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS bfjd_eco_fix: 31 passed; not applicable: levels, faults, record
