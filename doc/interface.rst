@@ -331,10 +331,11 @@ but are not detected. The fields of an idle slot are not written and take no
 S.
 
 In a served slot the block takes no estimate after edge T + 26,004, the
-cutoff. A user whose last beat is taken by edge T + 26,001 is finished in full
-(weights, effective channels and set select bit), and a set that ends later is
-late. A late user keeps its weights and effective channels from the last slot
-that served it, or zero effective channels if no slot has served it since a
+cutoff, and the beat taken at that edge waits in the port (section 2.2). A
+user whose last beat is taken by edge T + 26,001 is finished in full (weights,
+effective channels and set select bit), and a set that ends later is late.
+A late user keeps its weights and effective channels from the last slot that
+served it, or zero effective channels if no slot has served it since a
 core reset. A beat that is discarded (wrong parity or user) ends nothing, even
 with ``chest_tlast`` set.
 

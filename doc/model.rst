@@ -135,10 +135,10 @@ where the weight initialization would meet the DF2's first beat.
 
 A slot's ``core_release`` gives the cycle at which its core reset ends. When
 the weight initialization (512 cycles) is over before the DF2's first beat,
-the model writes that DF2 with the unit beams and the next S (S = 1) and
-does not detect it, as the interface states. ``short_field`` names a field
-whose last beat is not sent, which changes no output of a synchronization
-slot.
+the model writes that DF2 with the unit beams and the next S and does not
+detect it. The revisions of release 1.2 ignore it (interface description,
+section 4), which no port shows. ``short_field`` names a field whose last
+beat is not sent, which changes no output of a synchronization slot.
 
 3.5 Stalls and abandoned work
 -----------------------------
