@@ -131,10 +131,10 @@ slot order, and none before the slot before it has started.
 
 ``chest_tready`` is high while a user is being loaded and while a
 synchronization slot discards estimates (section 5), and low otherwise. It
-leaves a flop, so it falls one cycle after a user's last beat, the cutoff or
-the end of discarding. A beat taken in that cycle waits in the port and is
-kept or discarded by these rules when the next user's loading starts, or
-discarded by a synchronization.
+leaves a flop, so it falls one cycle after a user's last beat or the end of
+discarding, and at the cutoff edge itself (section 5). A beat taken at the
+edge at which it falls waits in the port and is kept or discarded by these
+rules when the next user's loading starts, or discarded by a synchronization.
 
 2.3 Weights (``wgt_``)
 ----------------------
