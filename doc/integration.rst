@@ -269,7 +269,9 @@ change adds the 11 flops of the lead counter to ``core_clk`` chains and
 removes ``expect_slot`` from its chain, so the scan-chain lists differ.
 
 The table gives sign-off's figures of each revision, from the whole sign-off
-of a clean checkout (run 45).
+of a clean checkout (run 45). The release bars, run on a clean checkout of a
+later commit with no RTL, constraint, layout script or sign-off
+configuration changed, passed with the same figures (run 46).
 
 ================================  ==================  ==================
 Figure                            ``bfjd_fix``        ``bfjd_eco_fix``
@@ -285,7 +287,7 @@ Port registers, core_clk at ss    0.131 ns            0.134 ns
 Clock slew at tt                  110.86 ps           110.86 ps
 Static IR drop, VDD and VSS       0.492%, 0.460%      0.492%, 0.460%
 Power on the workload at tt       142.5 mW            142.6 mW
-Sign-off                          run 45              run 45
+Sign-off                          runs 45, 46         runs 45, 46
 ================================  ==================  ==================
 
 The cells count against the routed base and against ECO 2's final layout,

@@ -48,3 +48,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 44,slot-timing repair bfjd_eco_fix (flow extraction),0.280,0.000,0.063,,0,,,44_slot_timing_repair.rst
 45,signoff bfjd_fix (clean checkout bd1df84),0.448,0.000,0.076,,0,1265060,94373,45_signoff_release_1_2.rst
 45,signoff bfjd_eco_fix (clean checkout bd1df84),0.198,0.000,0.061,,0,,93462,45_signoff_release_1_2.rst
+46,release bars bfjd_fix (clean checkout dd3c3f5),0.448,0.000,0.076,,0,1265058,94373,46_release_check.rst
+46,release bars bfjd_eco_fix (clean checkout dd3c3f5),0.198,0.000,0.061,,0,1267891,93462,46_release_check.rst
